@@ -1,0 +1,274 @@
+Siamang-CT plan
+===============
+
+Siamang-CT holds 4,096 sessions in a cuckoo hash table and answers one lookup
+per cycle at 1.190 GHz, which is the minimum-frame rate of 800 Gb/s (84 bytes
+of frame and overhead per packet, so 800 Gb/s / 672 bit = 1.19 G packets/s).
+It is built in ASAP7 as four placed copies of one hardened partition,
+``shard``, under the top, ``siamang_ct``. This document is the
+specification of the implementation: floorplan, clocking, pipeline, reset,
+test structure and the sizes and margins behind them. What you see at the
+ports is specified in the Siamang-CT interface document, and the protocol
+models are described in Siamang-CT protocol models.
+
+Blocks
+------
+
+===================== ==========================================================================
+Unit                  Contents
+===================== ==========================================================================
+ingress               request register, three seeded CRC-16s, reorder slot allocation, stash compare
+dispatch lane (x4)    credit counters, dispatch register, marker, return buffer of 8 answers
+reorder               reorder buffer (``fakeregfile_64x64``), done flags, bypass, result register
+command path          command queue (two ``fakeregfile_128x64``), issue, in-order responses
+stash                 8 entries, compares for lookups and commands, re-insert scheduling
+configuration         seeds, walk limit, counters, occupancy
+clocking              clock mux, phase counter, four group clock gates, reset synchronizer,
+                      scan enable register, reset registers
+shard (x4)            request queue and head register, lookup pipeline, walker with its own
+                      index CRCs, memory arbiter, clear, four ``fakeram_256x128``
+===================== ==========================================================================
+
+Sizes
+~~~~~
+
+Each shard holds 2 sub-tables x 256 buckets x 2 ways = 1,024 entries, so the
+tile holds 4,096. Way w of sub-table t is one 256 x 128 macro, and an entry
+fills one word ({valid, handle[14:0], key[111:0]}), so no write needs a mask.
+
+The request queue depth, ``REQUEST_QUEUE_DEPTH``, is the parameter that moves
+the partition's size most. It is 8 by default and may be set from 4 to 12.
+The planned sizes are 23,000 cells per partition and 17,000 in the top's own
+logic. The counts of each synthesis are recorded in the run records.
+
+Pipeline
+--------
+
+============ ========================================== =============================
+Cycle        Stage                                      Place
+============ ========================================== =============================
+1            request register                           top, west column
+2            hash, slot, stash compare, credit check    top, west column
+3            dispatch register                          top, strip next to the shard
+4            queue write, or head register when empty   shard, port edge
+5            macro read, carry compare                  shard
+6            key compare of macro data, hit register    shard, column between a macro pair
+7            handle select, answer register            shard, port edge
+8            return buffer                              top, strip
+9            reorder write or bypass, stash merge       top, west column
+10           result register                            top, west edge
+============ ========================================== =============================
+
+The latency without contention is 10 cycles against the limit of 14, so four
+cycles remain for stages that timing may still need.
+
+Two stages set the clock. In cycle 5 the read address and the key both come
+from the head register, so the queue's read mux never stands in front of the
+112-bit carry compare. In cycle 6 the macro data must be compared and
+registered in one cycle:
+
+====================================================== ==========
+Item                                                   ps
+====================================================== ==========
+period                                                 840
+setup uncertainty (3%)                                 -25
+macro clock to output (218 ps typical view, +10%)      -240
+wire from the macro pins to the column                 -20
+flop setup                                             -15
+left for four 112-bit compares and the hit logic       540
+====================================================== ==========
+
+LVT is the primary threshold voltage of both levels. SLVT is kept for the few
+paths that need it, under the cap of 25% of cells.
+
+Credits
+~~~~~~~
+
+Each dispatch lane holds two credit counts. Queue credits
+(``REQUEST_QUEUE_DEPTH`` + 1, the queue and the head register) are taken when
+an item enters the dispatch register and come back from the head register in
+one registered hop, so a credit returns 4 cycles after it was taken. With 5
+credits at depth 4, a single shard already takes one lookup per cycle.
+Return credits (8) are taken with the queue credit and come back when the
+answer is written to the reorder buffer, 7 cycles later without contention.
+The reorder buffer has one write port while up to four shards answer in the
+same cycle, and ``answer_*`` has no ready, so the return credits are what
+keeps every answer. A lookup waits in cycle 2 until its lane has both.
+
+Stash hand-off
+~~~~~~~~~~~~~~
+
+The walker holds its entry in motion in the carry register, which every
+lookup compares in the cycle in which it presents its read address. The carry
+register changes at the same edge as the macro write that places or removes
+its entry, so at every read a present key is in a macro, in the carry register
+or in the stash. When a walk reaches the walk limit, the shard reports the
+entry, the top writes it into the stash entry that it reserved when the insert
+started, and sends a marker down the lookup path of that shard. The carry
+register keeps the entry until the marker reaches the read stage, so every
+lookup that searched the stash before the write still finds it there, and the
+insert responds only after that release.
+
+Commands and re-inserts
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Commands issue in command order, at most one per shard, and a stash re-insert
+counts as a command of its shard. A command searches the stash only when its
+shard has no update outstanding, so it sees every spill and every re-insert
+that came before it. A configuration write or counter read waits until every
+earlier command has responded and no update is outstanding. A re-insert that
+fails sets its entry aside until a delete completes in its shard, and a
+re-insert in progress ends at its next move when a command waits for its
+shard.
+
+Clocks, reset and test
+----------------------
+
+``clk`` (1.190 GHz, timed at 0.840 ns) and ``test_clk`` (800 MHz) enter at
+the southwest corner into one clock mux, which ``test_mode`` switches. Its
+output is the root clock. A two-bit phase counter on the root clock and four
+group clock gates (ICG cells with their test enable tied to 0, and enable =
+not test_mode or phase = g) make four group clocks. In functional mode every
+group clock is the root clock. In shift mode group g is ``test_clk`` divided
+by four, rising on test-clock edge g, so the groups switch 1.25 ns apart.
+
+======= =============== ================================================
+Group   Partition       Top quarter
+======= =============== ================================================
+0       ``u_shard0``    ingress, dispatch lane 0
+1       ``u_shard1``    stash, dispatch lane 1
+2       ``u_shard2``    reorder, dispatch lane 2
+3       ``u_shard3``    command path, configuration, dispatch lane 3
+======= =============== ================================================
+
+Clock budget
+~~~~~~~~~~~~
+
+Insertion delay is measured flat from the clock port to every register and
+macro clock pin, at most 595 ps for ``clk`` and 714 ps for the shift clocks,
+with skew within 100 ps. The farthest partition clock pin (``u_shard3``) is
+about 540 um from the corner. The budget is 370 ps from the port to a
+partition pin and 200 ps inside the partition, which leaves 25 ps. The spine
+uses LVT clock cells, SLVT repeaters of x12 or x16 on M6 and M7 with a
+double-width rule, and no detour. The top's own registers are balanced to the
+partitions' registers.
+
+Reset
+~~~~~
+
+======================================== ==============================================
+Item                                     Value
+======================================== ==============================================
+minimum ``rst_n`` low time               4 root clock cycles
+synchronizer                             2 flops, asynchronous assertion, on the root clock
+distribution                             1 register next to each partition and unit
+macro clear                              256 cycles, all four macros of a shard in parallel
+ready after release                      at most 270 cycles
+======================================== ==============================================
+
+Only the reset synchronizer has an asynchronous clear. Every other register
+has a synchronous reset or none, because ASAP7's scan flops have no reset pin.
+Four cycles cover the synchronizer's two stages, the distribution register and
+one cycle of the synchronous reset itself. The clear writes 0 to every row,
+which makes every entry invalid, and every ready stays 0 until it ends. A
+reset drops every request and command in progress without a result or
+response.
+
+Scan
+~~~~
+
+The design has full scan, with 32 chains in four groups. Chain ``8g+i`` runs
+from ``scan_in[8g+i]`` through the top quarter's segment and chain i of
+partition g to ``scan_out[8g+i]``. No chain crosses groups, because a hop
+into a group that shifts later would lose a bit. Every scan output is ANDed
+with ``test_mode``. The registers outside the chains are the reset
+synchronizer, the phase counter and the scan enable register.
+
+``scan_enable`` is registered on group 0's clock beside the scan ports, and
+the register's output ANDed with ``test_mode`` drives every scan enable, every
+functional clock gate's test enable and the macro deselects. That net has
+1.25 ns to reach group 1, 2.5 ns to group 2, 3.75 ns to group 3 and 5 ns to
+group 0. Groups 1 to 3 therefore change between shift and capture one frame
+before group 0.
+
+In test mode ``rst_n`` is released synchronously to ``test_clk``, timed at the
+synchronizer like a scan input, so the phase counter starts on a known edge.
+
+Floorplan
+---------
+
+::
+
+   +------------+-----------------------------------------------+
+   |            |  north strip: lanes 1 and 3, buses, clock      |
+   |  west      +----------------------+--+---------------------+
+   |  column    |  u_shard1 (MX)       |12|  u_shard3 (MX)      |
+   |  ingress,  +----------------------+--+---------------------+  12 um
+   |  reorder,  |  u_shard0 (R0)       |12|  u_shard2 (R0)      |
+   |  stash,    +----------------------+--+---------------------+
+   |  command,  |  south strip: lanes 0 and 2, buses, clock      |
+   |  clocking  |                                                |
+   +------------+-----------------------------------------------+
+    clk and test_clk at the southwest corner
+
+================================ ============== ==================================================
+Item                             Size (um)      Derivation
+================================ ============== ==================================================
+partition                        130 x 98       two macro pairs (2 x 16.72 + 23) = 56.4 each, plus
+                                                margins; 84 um macros plus a 14 um port strip
+logic column of a macro pair     23             four 112-bit compares and the hit registers
+channel between partitions       12             the requirement's maximum
+strip                            28             630 nets at the column on M4 and M6
+                                                (20.8 + 15.6 tracks/um) at 60% use
+west column                      120            ingress, stash, reorder, command queue, clocking
+top                              396 x 264      120 + 2 x 130 + 12 + margins; 2 x 98 + 12 + 2 x 28
+================================ ============== ==================================================
+
+The four macros of a partition stand upright in two facing pairs, one pair
+for each sub-table. The left macro of each pair is mirrored so that the pins
+of both face the logic column between them. Every partition port is on the
+south long edge, with the queue, the head register and the answer logic in the
+strip along it. The partition starts at 54% utilization, measured as cell area
+over the core area less the macros and their halos.
+
+The partitions sit back to back, 12 um apart in both directions. The south
+row (R0) faces the south strip and the north row (MX) the north strip. Each
+strip carries the broadcast lookup and update buses, two shards' answers and
+reports, and its groups' clock branches, and holds those shards' dispatch
+lanes. These sizes are first estimates, and the run records give the sizes
+derived from each synthesis.
+
+Power
+-----
+
+Partitions have M1 and M2 rails and M5 and M6 straps with their supply pins
+on M6, and route signals up to M6. M5 straps cross each macro's M4 supply
+pins. The top adds M7 straps and an M8 and M9 mesh fed from VDD and VSS bumps
+that alternate on a 50 um grid (a checkerboard, first bump 25 um from the
+origin), and routes signals up to M7.
+
+The limit is 3% static drop per rail at 1.25 times peak power, so the drop at
+the workload's own power may be 3% / 1.25 = 2.4%. It is shared as 1.6% for
+the top (bumps to partition pins) and 0.8% for a partition (its pins to its
+cells). SRAM power for the analysis is 3 mW per ``fakeram_256x128`` and 1 mW
+per register file at full rate, and 0.1 mW each while deselected in shift.
+The functional workload is lookups every cycle with walks that reach the walk
+limit. The shift workload shifts random data at the shift clocks.
+
+Memories
+--------
+
+===================== =========== ============== =============================
+Macro                 Instances   Size (um)      Place
+===================== =========== ============== =============================
+``fakeram_256x128``   16          16.72 x 84.0   partition, 4 each
+``fakeregfile_128x64`` 2          8.36 x 33.6    top, west column
+``fakeregfile_64x64`` 1           8.36 x 28.0    top, west column
+===================== =========== ============== =============================
+
+Each sits behind a wrapper (``sram_single_port``, ``sram_dual_port``). The
+platform's register file models have the wrong ports and its table macro model
+ORs each write into the old word, so the project has its own models of all
+three with a plain write, in ``sim/``. No macro has a GDS, so each is a black
+box in the decks. Their timing views are typical-only, and every figure that
+rests on them is an estimate.
