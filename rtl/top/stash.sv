@@ -1,0 +1,284 @@
+// Stash
+
+module stash (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_enable,
+
+  input  logic [111:0]      lookup_key,
+  output logic              lookup_stash_hit,
+  output logic [14:0]       lookup_stash_handle,
+
+  input  logic [111:0]      command_key,
+  output logic              command_match,
+  input  logic              command_replace,
+  input  logic              command_remove,
+  input  logic [14:0]       command_handle,
+
+  output logic              free_available,
+  input  logic              reserve,
+  input  logic [1:0]        reserve_shard,
+
+  input  logic [3:0]        reinsert_allowed,
+  output logic              candidate_valid,
+  output logic [111:0]      candidate_key,
+  output logic [14:0]       candidate_handle,
+  output logic [1:0]        candidate_shard,
+  input  logic              reinsert_start,
+
+  input  logic [3:0]        report_valid,
+  input  logic [3:0][2:0]   report_status,
+  input  logic [3:0][111:0] report_key,
+  input  logic [3:0][14:0]  report_handle,
+
+  output logic [3:0]        marker_request,
+  output logic [3:0]        stash_occupancy
+);
+
+  import siamang_pkg::STASH_ENTRIES;
+  import siamang_pkg::REPORT_SPILL;
+  import siamang_pkg::REPORT_PLACED;
+  import siamang_pkg::REPORT_REPLACED;
+  import siamang_pkg::REPORT_DELETED;
+
+  localparam int ENTRIES = STASH_ENTRIES;
+
+  // Entry state
+  logic [ENTRIES-1:0]         reserved;
+  logic [ENTRIES-1:0]         visible;
+  logic [ENTRIES-1:0]         busy;
+  logic [ENTRIES-1:0]         blocked;
+  logic [ENTRIES-1:0][1:0]    entry_shard;
+  logic [ENTRIES-1:0][111:0]  entry_key;
+  logic [ENTRIES-1:0][14:0]   entry_handle;
+
+  // older[i][j] is 1 when entry j became visible before entry i
+  logic [ENTRIES-1:0][ENTRIES-1:0] older;
+
+  logic [3:0]               spill;
+  logic [3:0]               final_report;
+  logic [3:0]               placed;
+  logic [3:0]               deleted;
+  logic [ENTRIES-1:0]       entry_spill;
+  logic [ENTRIES-1:0]       free_select;
+  logic [ENTRIES-1:0]       eligible;
+  logic [ENTRIES-1:0]       candidate;
+  logic [ENTRIES-1:0]       lookup_match;
+  logic [ENTRIES-1:0]       command_match_vector;
+
+  // Decode the reports of each shard
+  for (genvar shard = 0; shard < 4; shard++) begin : g_report
+    assign spill[shard] = report_valid[shard] & (report_status[shard] == REPORT_SPILL);
+    assign final_report[shard] = report_valid[shard] & (report_status[shard] != REPORT_SPILL);
+    assign placed[shard] = (report_status[shard] == REPORT_PLACED) | (report_status[shard] == REPORT_REPLACED);
+    assign deleted[shard] = report_valid[shard] & (report_status[shard] == REPORT_DELETED);
+  end
+
+  // Pick the lowest free entry for a reservation
+  always_comb begin
+    free_select = '0;
+    for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
+      if (!reserved[entry] && !visible[entry]) begin
+        free_select = '0;
+        free_select[entry] = 1'b1;
+      end
+    end
+  end
+
+  assign free_available = |free_select;
+
+  // Pick the oldest entry that may be re-inserted
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_candidate
+    assign eligible[entry] = visible[entry] & ~busy[entry] & ~blocked[entry] & reinsert_allowed[entry_shard[entry]];
+    assign candidate[entry] = eligible[entry] & ~|(eligible & older[entry]);
+  end
+
+  assign candidate_valid = |candidate;
+
+  always_comb begin
+    candidate_key = '0;
+    candidate_handle = '0;
+    candidate_shard = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      candidate_key = candidate_key | ({112{candidate[entry]}} & entry_key[entry]);
+      candidate_handle = candidate_handle | ({15{candidate[entry]}} & entry_handle[entry]);
+      candidate_shard = candidate_shard | ({2{candidate[entry]}} & entry_shard[entry]);
+    end
+  end
+
+  // Compare lookups with the visible entries
+  always_comb begin
+    lookup_stash_handle = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      lookup_match[entry] = visible[entry] & (entry_key[entry] == lookup_key);
+      lookup_stash_handle = lookup_stash_handle | ({15{lookup_match[entry]}} & entry_handle[entry]);
+    end
+  end
+
+  assign lookup_stash_hit = |lookup_match;
+
+  // Compare the head command, one cycle ahead of its use
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      command_match_vector <= '0;
+    end else begin
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        command_match_vector[entry] <= visible[entry] & (entry_key[entry] == command_key);
+      end
+    end
+  end
+
+  assign command_match = |command_match_vector;
+
+  // Entries
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
+    logic               key_clk;
+    logic               handle_clk;
+    logic               handle_write;
+    logic               take_reservation;
+    logic               entry_final;
+    logic               reserved_q;
+    logic               visible_q;
+    logic               busy_q;
+    logic               blocked_q;
+    logic [1:0]         shard_q;
+    logic [111:0]       key_q;
+    logic [14:0]        handle_q;
+    logic [ENTRIES-1:0] older_q;
+
+    assign reserved[entry] = reserved_q;
+    assign visible[entry] = visible_q;
+    assign busy[entry] = busy_q;
+    assign blocked[entry] = blocked_q;
+    assign entry_shard[entry] = shard_q;
+    assign entry_key[entry] = key_q;
+    assign entry_handle[entry] = handle_q;
+    assign older[entry] = older_q;
+
+    assign entry_spill[entry] = spill[shard_q] & (reserved_q | (visible_q & busy_q));
+    assign entry_final = final_report[shard_q];
+    assign take_reservation = reserve & free_select[entry];
+    assign handle_write = entry_spill[entry] | (command_replace & command_match_vector[entry]);
+
+    // Payload
+    clock_gate u_key_gate (
+      .clk        (clk),
+      .enable     (entry_spill[entry] | ~rst_n),
+      .test_enable(scan_enable),
+      .gated_clk  (key_clk)
+    );
+
+    clock_gate u_handle_gate (
+      .clk        (clk),
+      .enable     (handle_write | ~rst_n),
+      .test_enable(scan_enable),
+      .gated_clk  (handle_clk)
+    );
+
+    always_ff @(posedge key_clk) begin
+      if (!rst_n) begin
+        key_q <= '0;
+      end else begin
+        key_q <= report_key[shard_q];
+      end
+    end
+
+    always_ff @(posedge handle_clk) begin
+      if (!rst_n) begin
+        handle_q <= '0;
+      end else if (entry_spill[entry]) begin
+        handle_q <= report_handle[shard_q];
+      end else begin
+        handle_q <= command_handle;
+      end
+    end
+
+    // State
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        reserved_q <= 1'b0;
+        visible_q <= 1'b0;
+        busy_q <= 1'b0;
+        blocked_q <= 1'b0;
+        shard_q <= '0;
+      end else begin
+        if (take_reservation) begin
+          reserved_q <= 1'b1;
+          shard_q <= reserve_shard;
+        end
+
+        if (entry_spill[entry]) begin
+          reserved_q <= 1'b0;
+          visible_q <= 1'b1;
+        end
+
+        // Release an unused reservation
+        if (entry_final & reserved_q) begin
+          reserved_q <= 1'b0;
+        end
+
+        // End a re-insert
+        if (entry_final & visible_q & busy_q) begin
+          busy_q <= 1'b0;
+          if (placed[shard_q]) begin
+            visible_q <= 1'b0;
+            blocked_q <= 1'b0;
+          end else begin
+            blocked_q <= 1'b1;
+          end
+        end
+
+        // Retry blocked entries once the shard has room again
+        if (deleted[shard_q]) begin
+          blocked_q <= 1'b0;
+        end
+
+        if (reinsert_start & candidate[entry]) begin
+          busy_q <= 1'b1;
+        end
+
+        if (command_remove & command_match_vector[entry]) begin
+          visible_q <= 1'b0;
+          blocked_q <= 1'b0;
+        end
+      end
+    end
+
+    // Age order, a spilled entry becomes the newest
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        older_q <= '0;
+      end else begin
+        for (int other = 0; other < ENTRIES; other++) begin
+          if (other == entry) begin
+            older_q[other] <= 1'b0;
+          end else if (entry_spill[entry] & entry_spill[other]) begin
+            older_q[other] <= (other < entry);
+          end else if (entry_spill[entry]) begin
+            older_q[other] <= 1'b1;
+          end else if (entry_spill[other]) begin
+            older_q[other] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // Mark the lookup path in the cycle in which the spilled entry is first compared
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      marker_request <= '0;
+    end else begin
+      marker_request <= spill;
+    end
+  end
+
+  // Count the visible entries
+  always_comb begin
+    stash_occupancy = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      stash_occupancy = stash_occupancy + 4'(visible[entry]);
+    end
+  end
+
+endmodule
