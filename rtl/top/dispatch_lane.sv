@@ -1,0 +1,128 @@
+// Dispatch lane of one shard
+
+module dispatch_lane
+  import siamang_pkg::*;
+#(
+  parameter int QUEUE_CREDITS = 9,
+  parameter int RETURN_DEPTH = 8
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    scan_enable,
+
+  // Ingress
+  input  logic                    dispatch_valid,
+  input  logic [KEY_WIDTH-1:0]    dispatch_key,
+  input  logic [INDEX_WIDTH-1:0]  dispatch_index0,
+  input  logic [INDEX_WIDTH-1:0]  dispatch_index1,
+  input  logic [TAG_WIDTH-1:0]    dispatch_tag,
+  output logic                    lane_ready,
+  input  logic                    marker_request,
+
+  // Shard lookup port
+  output logic                    lookup_valid,
+  output logic                    lookup_probe,
+  output logic                    lookup_marker,
+  output logic [KEY_WIDTH-1:0]    lookup_key,
+  output logic [INDEX_WIDTH-1:0]  lookup_index0,
+  output logic [INDEX_WIDTH-1:0]  lookup_index1,
+  output logic [TAG_WIDTH-1:0]    lookup_tag,
+  input  logic                    answer_valid,
+  input  logic [TAG_WIDTH-1:0]    answer_tag,
+  input  logic                    answer_hit,
+  input  logic [HANDLE_WIDTH-1:0] answer_handle,
+  input  logic                    answer_credit,
+
+  // Reorder
+  output logic                    return_valid,
+  output logic [TAG_WIDTH-1:0]    return_tag,
+  output logic                    return_hit,
+  output logic [HANDLE_WIDTH-1:0] return_handle,
+  input  logic                    return_pop
+);
+
+  localparam int QUEUE_COUNT_WIDTH = $clog2(QUEUE_CREDITS + 1);
+  localparam int RETURN_COUNT_WIDTH = $clog2(RETURN_DEPTH + 1);
+  localparam int ANSWER_WIDTH = TAG_WIDTH + 1 + HANDLE_WIDTH;
+
+  logic [QUEUE_COUNT_WIDTH-1:0]  queue_credits;
+  logic [QUEUE_COUNT_WIDTH-1:0]  queue_credits_next;
+  logic                          queue_credit_available;
+  logic [RETURN_COUNT_WIDTH-1:0] return_credits;
+  logic [RETURN_COUNT_WIDTH-1:0] return_credits_next;
+  logic                          return_credit_available;
+  logic                          marker_pending;
+  logic                          marker_wanted;
+  logic                          marker_alone;
+  logic                          item_load;
+  logic                          dispatch_clk;
+
+  // Choose the item for the dispatch register
+  assign lane_ready = queue_credit_available && return_credit_available;
+  assign marker_wanted = marker_pending || marker_request;
+  assign marker_alone = marker_wanted && !dispatch_valid && queue_credit_available;
+  assign item_load = dispatch_valid || marker_alone;
+
+  // Count queue and return credits
+  assign queue_credits_next = queue_credits - QUEUE_COUNT_WIDTH'(item_load) + QUEUE_COUNT_WIDTH'(answer_credit);
+  assign return_credits_next = return_credits - RETURN_COUNT_WIDTH'(dispatch_valid) + RETURN_COUNT_WIDTH'(return_pop);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_credits <= QUEUE_COUNT_WIDTH'(QUEUE_CREDITS);
+      queue_credit_available <= 1'b1;
+      return_credits <= RETURN_COUNT_WIDTH'(RETURN_DEPTH);
+      return_credit_available <= 1'b1;
+      marker_pending <= 1'b0;
+    end else begin
+      queue_credits <= queue_credits_next;
+      queue_credit_available <= (queue_credits_next != '0);
+      return_credits <= return_credits_next;
+      return_credit_available <= (return_credits_next != '0);
+      marker_pending <= marker_wanted && !item_load;
+    end
+  end
+
+  // Load the dispatch register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lookup_valid <= 1'b0;
+      lookup_probe <= 1'b0;
+      lookup_marker <= 1'b0;
+    end else begin
+      lookup_valid <= item_load;
+      lookup_probe <= dispatch_valid;
+      lookup_marker <= item_load && marker_wanted;
+    end
+  end
+
+  clock_gate u_dispatch_gate (
+    .clk        (clk),
+    .enable     (item_load),
+    .test_enable(scan_enable),
+    .gated_clk  (dispatch_clk)
+  );
+
+  always_ff @(posedge dispatch_clk) begin
+    lookup_key <= dispatch_key;
+    lookup_index0 <= dispatch_index0;
+    lookup_index1 <= dispatch_index1;
+    lookup_tag <= dispatch_tag;
+  end
+
+  // Buffer answers until the reorder buffer takes them
+  return_buffer #(
+    .DEPTH(RETURN_DEPTH),
+    .WIDTH(ANSWER_WIDTH)
+  ) u_return_buffer (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_enable(scan_enable),
+    .push       (answer_valid),
+    .push_item  ({answer_tag, answer_hit, answer_handle}),
+    .pop        (return_pop),
+    .head_valid (return_valid),
+    .head_item  ({return_tag, return_hit, return_handle})
+  );
+
+endmodule
