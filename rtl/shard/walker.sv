@@ -1,0 +1,366 @@
+// Update walker
+
+module walker
+  import siamang_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    scan_enable,
+  input  logic                    clear_finish,
+
+  input  logic                    update_valid,
+  output logic                    update_ready,
+  input  logic [1:0]              update_opcode,
+  input  logic [KEY_WIDTH-1:0]    update_key,
+  input  logic [HANDLE_WIDTH-1:0] update_handle,
+  input  logic                    update_may_walk,
+  input  logic                    update_abort,
+
+  output logic                    report_valid,
+  output logic [2:0]              report_status,
+  output logic [WALK_WIDTH-1:0]   report_walk_length,
+  output logic [KEY_WIDTH-1:0]    report_key,
+  output logic [HANDLE_WIDTH-1:0] report_handle,
+
+  input  logic [SEED_WIDTH-1:0]   config_seed0,
+  input  logic [SEED_WIDTH-1:0]   config_seed1,
+  input  logic [WALK_WIDTH-1:0]   config_walk_limit,
+
+  output logic                    walker_request,
+  output logic                    walker_write,
+  output logic [3:0]              walker_select,
+  output logic [INDEX_WIDTH-1:0]  walker_index0,
+  output logic [INDEX_WIDTH-1:0]  walker_index1,
+  output logic [ENTRY_WIDTH-1:0]  walker_write_data,
+  input  logic                    walker_grant,
+
+  output logic                    walker_compare,
+  input  logic [3:0]              slot_match,
+  input  logic [ENTRY_WIDTH-1:0]  read_data [4],
+  input  logic                    marker_release,
+
+  output logic                    carry_valid,
+  output logic [KEY_WIDTH-1:0]    carry_key,
+  output logic [HANDLE_WIDTH-1:0] carry_handle
+);
+
+  localparam int ITEM_WIDTH = HANDLE_WIDTH + KEY_WIDTH;
+  localparam logic [15:0] LFSR_TAPS = 16'hB400;
+  localparam logic [15:0] LFSR_RESET = 16'hACE1;
+
+  typedef enum logic [2:0] {
+    WAIT_CLEAR,
+    IDLE,
+    HASH,
+    READ,
+    CHECK,
+    DECIDE,
+    WRITE,
+    SPILL_WAIT
+  } walker_state_t;
+
+  walker_state_t            state;
+  walker_state_t            state_next;
+  logic                     accept;
+  logic [1:0]               opcode;
+  logic                     may_walk;
+  logic [WALK_WIDTH-1:0]    moves;
+  logic                     alternate_table;
+  logic [3:0]               read_mask;
+  logic [15:0]              lfsr;
+  logic [1:0]               victim_pick;
+  logic [3:0]               occupied;
+  logic [1:0]               victim_slot;
+  logic [HANDLE_WIDTH-1:0]  victim_handle;
+  logic [KEY_WIDTH-1:0]     victim_key;
+  logic [INDEX_WIDTH-1:0]   hash_index0;
+  logic [INDEX_WIDTH-1:0]   hash_index1;
+  logic [3:0]               match;
+  logic [3:0]               free;
+  logic [1:0]               match_slot;
+  logic [1:0]               free_slot;
+  logic                     spill_now;
+  logic [1:0]               write_slot;
+  logic                     write_move;
+  logic [2:0]               write_status;
+  logic                     write_done;
+  logic                     move_done;
+  logic                     release_done;
+  logic                     report_now;
+  logic [2:0]               report_status_next;
+  logic                     carry_load;
+  logic [ITEM_WIDTH-1:0]    carry_next;
+
+  assign accept = update_valid && update_ready;
+  assign write_done = (state == WRITE) && walker_grant;
+  assign move_done = write_done && write_move;
+  assign release_done = (state == SPILL_WAIT) && marker_release;
+
+  // Hash the entry in hand
+  index_hash u_index_hash (
+    .key   (carry_key),
+    .seed0 (config_seed0),
+    .seed1 (config_seed1),
+    .index0(hash_index0),
+    .index1(hash_index1)
+  );
+
+  always_ff @(posedge clk) begin
+    if (state == HASH) begin
+      walker_index0 <= hash_index0;
+      walker_index1 <= hash_index1;
+    end
+  end
+
+  // Request macro operations
+  // Slot s is sub-table s[1], way s[0]. The first read takes both buckets, later reads the alternate one.
+  always_comb begin
+    if (moves == '0) begin
+      read_mask = 4'b1111;
+    end else if (alternate_table) begin
+      read_mask = 4'b1100;
+    end else begin
+      read_mask = 4'b0011;
+    end
+  end
+
+  assign walker_request = (state == READ) || (state == WRITE);
+  assign walker_write = (state == WRITE);
+  assign walker_select = (state == WRITE) ? (4'b0001 << write_slot) : read_mask;
+  assign walker_write_data = (opcode == UPDATE_DELETE) ? '0 : {1'b1, carry_handle, carry_key};
+  assign walker_compare = (state == CHECK);
+
+  // Pick a victim from the bucket being read
+  assign victim_pick = (moves == '0) ? lfsr[1:0] : {alternate_table, lfsr[0]};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lfsr <= LFSR_RESET;
+    end else if (state == CHECK) begin
+      lfsr <= {1'b0, lfsr[15:1]} ^ (lfsr[0] ? LFSR_TAPS : 16'h0000);
+    end
+  end
+
+  // Capture the read result
+  always_ff @(posedge clk) begin
+    if (state == CHECK) begin
+      occupied <= read_mask & {read_data[3][ENTRY_WIDTH-1], read_data[2][ENTRY_WIDTH-1], read_data[1][ENTRY_WIDTH-1], read_data[0][ENTRY_WIDTH-1]};
+      victim_slot <= victim_pick;
+    end
+  end
+
+  gated_register #(
+    .WIDTH(ITEM_WIDTH)
+  ) u_victim (
+    .clk        (clk),
+    .scan_enable(scan_enable),
+    .enable     (state == CHECK),
+    .d          (read_data[victim_pick][ITEM_WIDTH-1:0]),
+    .q          ({victim_handle, victim_key})
+  );
+
+  // Find a match or a free way
+  // A moved entry can't be present in its alternate bucket, so only the first read looks for the key.
+  assign match = slot_match & read_mask & {4{moves == '0}};
+  assign free = read_mask & ~occupied;
+
+  always_comb begin
+    if (match[0]) begin
+      match_slot = 2'd0;
+    end else if (match[1]) begin
+      match_slot = 2'd1;
+    end else if (match[2]) begin
+      match_slot = 2'd2;
+    end else begin
+      match_slot = 2'd3;
+    end
+  end
+
+  always_comb begin
+    if (free[0]) begin
+      free_slot = 2'd0;
+    end else if (free[1]) begin
+      free_slot = 2'd1;
+    end else if (free[2]) begin
+      free_slot = 2'd2;
+    end else begin
+      free_slot = 2'd3;
+    end
+  end
+
+  assign spill_now = (moves == config_walk_limit) || ((opcode == UPDATE_REINSERT) && update_abort);
+
+  // Step the walker
+  always_comb begin
+    state_next = state;
+    report_now = 1'b0;
+    report_status_next = REPORT_PLACED;
+    case (state)
+      WAIT_CLEAR: begin
+        if (clear_finish) begin
+          state_next = IDLE;
+        end
+      end
+      IDLE: begin
+        if (accept) begin
+          state_next = HASH;
+        end
+      end
+      HASH: begin
+        state_next = READ;
+      end
+      READ: begin
+        if (walker_grant) begin
+          state_next = CHECK;
+        end
+      end
+      CHECK: begin
+        state_next = DECIDE;
+      end
+      DECIDE: begin
+        if (opcode == UPDATE_DELETE) begin
+          if (match != '0) begin
+            state_next = WRITE;
+          end else begin
+            state_next = IDLE;
+            report_now = 1'b1;
+            report_status_next = REPORT_NOT_FOUND;
+          end
+        end else if ((match != '0) || (free != '0)) begin
+          state_next = WRITE;
+        end else if ((opcode == UPDATE_INSERT) && !may_walk) begin
+          state_next = IDLE;
+          report_now = 1'b1;
+          report_status_next = REPORT_REJECTED;
+        end else if (spill_now) begin
+          state_next = SPILL_WAIT;
+          report_now = 1'b1;
+          report_status_next = REPORT_SPILL;
+        end else begin
+          state_next = WRITE;
+        end
+      end
+      WRITE: begin
+        if (walker_grant) begin
+          if (write_move) begin
+            state_next = HASH;
+          end else begin
+            state_next = IDLE;
+            report_now = 1'b1;
+            report_status_next = write_status;
+          end
+        end
+      end
+      SPILL_WAIT: begin
+        if (marker_release) begin
+          state_next = IDLE;
+          report_now = 1'b1;
+          report_status_next = REPORT_SPILLED;
+        end
+      end
+      default: begin
+        state_next = WAIT_CLEAR;
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= WAIT_CLEAR;
+      update_ready <= 1'b0;
+    end else begin
+      state <= state_next;
+      update_ready <= (state_next == IDLE);
+    end
+  end
+
+  // Hold the update and plan the write
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      opcode <= update_opcode;
+      may_walk <= update_may_walk;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == DECIDE) begin
+      if (match != '0) begin
+        write_slot <= match_slot;
+        write_move <= 1'b0;
+        write_status <= (opcode == UPDATE_DELETE) ? REPORT_DELETED : REPORT_REPLACED;
+      end else if (free != '0) begin
+        write_slot <= free_slot;
+        write_move <= 1'b0;
+        write_status <= REPORT_PLACED;
+      end else begin
+        write_slot <= victim_slot;
+        write_move <= 1'b1;
+        write_status <= REPORT_PLACED;
+      end
+    end
+  end
+
+  // Count moves
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      moves <= '0;
+      alternate_table <= 1'b0;
+    end else if (move_done) begin
+      moves <= moves + 1'b1;
+      alternate_table <= !victim_slot[1];
+    end
+  end
+
+  // Keep the entry in hand in the carry register
+  // The valid bit is set by the write that evicts a victim and cleared by the write that places it or by the marker's read,
+  // so lookups always find the entry. A new key is not shown before it is written, because a rejected insert must never hit.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      carry_valid <= 1'b0;
+    end else if (write_done) begin
+      carry_valid <= write_move;
+    end else if (release_done) begin
+      carry_valid <= 1'b0;
+    end
+  end
+
+  assign carry_load = accept || move_done;
+  assign carry_next = accept ? {update_handle, update_key} : {victim_handle, victim_key};
+
+  gated_register #(
+    .WIDTH(ITEM_WIDTH)
+  ) u_carry (
+    .clk        (clk),
+    .scan_enable(scan_enable),
+    .enable     (carry_load),
+    .d          (carry_next),
+    .q          ({carry_handle, carry_key})
+  );
+
+  // Report each result
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      report_valid <= 1'b0;
+    end else begin
+      report_valid <= report_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (report_now) begin
+      report_status <= report_status_next;
+      report_walk_length <= moves;
+    end
+  end
+
+  gated_register #(
+    .WIDTH(ITEM_WIDTH)
+  ) u_report_entry (
+    .clk        (clk),
+    .scan_enable(scan_enable),
+    .enable     (report_now && (report_status_next == REPORT_SPILL)),
+    .d          ({carry_handle, carry_key}),
+    .q          ({report_handle, report_key})
+  );
+
+endmodule
