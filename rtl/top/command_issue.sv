@@ -18,15 +18,19 @@ module command_issue (
   output logic            head_pop,
 
   input  logic            slot_free,
+  input  logic            counter_free,
   input  logic [2:0]      allocate_slot,
   output logic            allocate,
   output logic            allocate_filled,
-  output logic [31:0]     allocate_data,
+  output logic            allocate_counter,
+  output logic [11:0]     allocate_word,
   output logic [3:0]      fill_valid,
   output logic [3:0][2:0] fill_slot,
   output logic [3:0][3:0] fill_status,
   output logic [3:0][5:0] fill_walk_length,
 
+  output logic            check_start,
+  input  logic            check_active,
   input  logic            stash_match,
   output logic            stash_replace,
   output logic            stash_remove,
@@ -42,7 +46,6 @@ module command_issue (
 
   output logic            config_write,
   input  logic            config_refused,
-  input  logic [31:0]     counter_value,
   output logic [4:0]      completion_valid,
   output logic [4:0][3:0] completion_status,
   output logic [3:0]      spill_event,
@@ -82,11 +85,7 @@ module command_issue (
   import siamang_pkg::REPORT_REJECTED;
   import siamang_pkg::REPORT_SPILLED;
 
-  localparam logic [1:0] PHASE_WAIT = 2'd0;
-  localparam logic [1:0] PHASE_CHECK = 2'd1;
-  localparam logic [1:0] PHASE_DECIDE = 2'd2;
-
-  logic [1:0]      phase;
+  logic            checking;
   logic [1:0]      head_shard;
   logic            shard_current;
   logic            head_update;
@@ -130,50 +129,38 @@ module command_issue (
   assign all_idle = ~|busy;
   assign update_free = ~|update_valid;
 
-  // Head command steps
-  assign start_check = (phase == PHASE_WAIT) & head_valid & head_update & shard_current & ~busy[head_shard] & slot_free;
-  assign immediate_pop = (phase == PHASE_WAIT) & head_valid & slot_free & (head_bad | ((head_config | head_counter) & all_idle));
-  assign stash_pop = (phase == PHASE_DECIDE) & stash_match;
-  assign send_pop = (phase == PHASE_DECIDE) & ~stash_match & update_free;
+  // Head command steps, the stash check takes one cycle per entry
+  assign start_check = ~checking & head_valid & head_update & shard_current & ~busy[head_shard] & slot_free;
+  assign immediate_pop = ~checking & head_valid & slot_free & (head_bad | (head_config & all_idle) | (head_counter & all_idle & counter_free));
+  assign stash_pop = checking & ~check_active & stash_match;
+  assign send_pop = checking & ~check_active & ~stash_match & update_free;
   assign head_pop = immediate_pop | stash_pop | send_pop;
+  assign check_start = start_check;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      phase <= PHASE_WAIT;
-    end else begin
-      case (phase)
-        PHASE_WAIT: begin
-          if (start_check) begin
-            phase <= PHASE_CHECK;
-          end
-        end
-        PHASE_CHECK: begin
-          phase <= PHASE_DECIDE;
-        end
-        default: begin
-          if (stash_pop | send_pop) begin
-            phase <= PHASE_WAIT;
-          end
-        end
-      endcase
+      checking <= 1'b0;
+    end else if (start_check) begin
+      checking <= 1'b1;
+    end else if (stash_pop | send_pop) begin
+      checking <= 1'b0;
     end
   end
 
   // Responses known at issue
   assign allocate = head_pop;
   assign allocate_filled = immediate_pop | stash_pop;
+  assign allocate_counter = head_counter;
 
   always_comb begin
-    allocate_data = '0;
-    if (head_counter) begin
-      allocate_data = counter_value;
-    end else if (head_config) begin
-      allocate_data[31:28] = config_refused ? STATUS_REFUSED : STATUS_CONFIGURED;
+    allocate_word = '0;
+    if (head_config) begin
+      allocate_word[11:8] = config_refused ? STATUS_REFUSED : STATUS_CONFIGURED;
     end else if (head_bad) begin
-      allocate_data[31:28] = STATUS_BAD_OPCODE;
+      allocate_word[11:8] = STATUS_BAD_OPCODE;
     end else begin
-      allocate_data[31:28] = head_insert ? STATUS_REPLACED : STATUS_DELETED;
-      allocate_data[27:26] = head_shard;
+      allocate_word[11:8] = head_insert ? STATUS_REPLACED : STATUS_DELETED;
+      allocate_word[7:6] = head_shard;
     end
   end
 
@@ -285,6 +272,6 @@ module command_issue (
   end
 
   assign completion_valid[4] = stash_pop;
-  assign completion_status[4] = allocate_data[31:28];
+  assign completion_status[4] = allocate_word[11:8];
 
 endmodule

@@ -56,16 +56,20 @@ module command_path (
 
   // Response slots
   logic            slot_free;
+  logic            counter_free;
   logic [2:0]      allocate_slot;
   logic            allocate;
   logic            allocate_filled;
-  logic [31:0]     allocate_data;
+  logic            allocate_counter;
+  logic [11:0]     allocate_word;
   logic [3:0]      fill_valid;
   logic [3:0][2:0] fill_slot;
   logic [3:0][3:0] fill_status;
   logic [3:0][5:0] fill_walk_length;
 
   // Stash control
+  logic         check_start;
+  logic         check_active;
   logic         stash_match;
   logic         stash_replace;
   logic         stash_remove;
@@ -125,14 +129,18 @@ module command_path (
     .head_key          (head_key),
     .head_pop          (head_pop),
     .slot_free         (slot_free),
+    .counter_free      (counter_free),
     .allocate_slot     (allocate_slot),
     .allocate          (allocate),
     .allocate_filled   (allocate_filled),
-    .allocate_data     (allocate_data),
+    .allocate_counter  (allocate_counter),
+    .allocate_word     (allocate_word),
     .fill_valid        (fill_valid),
     .fill_slot         (fill_slot),
     .fill_status       (fill_status),
     .fill_walk_length  (fill_walk_length),
+    .check_start       (check_start),
+    .check_active      (check_active),
     .stash_match       (stash_match),
     .stash_replace     (stash_replace),
     .stash_remove      (stash_remove),
@@ -147,7 +155,6 @@ module command_path (
     .reinsert_start    (reinsert_start),
     .config_write      (config_write),
     .config_refused    (config_refused),
-    .counter_value     (counter_value),
     .completion_valid  (completion_valid),
     .completion_status (completion_status),
     .spill_event       (spill_event),
@@ -171,10 +178,13 @@ module command_path (
     .rst_n           (command_rst_n),
     .scan_enable     (scan_enable),
     .slot_free       (slot_free),
+    .counter_free    (counter_free),
     .allocate_slot   (allocate_slot),
     .allocate        (allocate),
     .allocate_filled (allocate_filled),
-    .allocate_data   (allocate_data),
+    .allocate_counter(allocate_counter),
+    .allocate_word   (allocate_word),
+    .counter_value   (counter_value),
     .fill_valid      (fill_valid),
     .fill_slot       (fill_slot),
     .fill_status     (fill_status),
@@ -192,6 +202,8 @@ module command_path (
     .lookup_stash_hit   (lookup_stash_hit),
     .lookup_stash_handle(lookup_stash_handle),
     .command_key        (head_key),
+    .check_start        (check_start),
+    .check_active       (check_active),
     .command_match      (stash_match),
     .command_replace    (stash_replace),
     .command_remove     (stash_remove),

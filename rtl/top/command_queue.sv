@@ -69,20 +69,16 @@ module command_queue (
     endcase
   end
 
-  // Input register
+  // Input register, its word is not reset because input_valid guards it
   clock_gate u_input_gate (
     .clk        (clk),
-    .enable     (accept | ~rst_n),
+    .enable     (accept),
     .test_enable(scan_enable),
     .gated_clk  (input_clk)
   );
 
   always_ff @(posedge input_clk) begin
-    if (!rst_n) begin
-      input_word <= '0;
-    end else begin
-      input_word <= packed_command;
-    end
+    input_word <= packed_command;
   end
 
   always_ff @(posedge clk) begin
@@ -140,7 +136,7 @@ module command_queue (
     end
   end
 
-  // Decode into the head register
+  // Decode into the head register, the kind is reset and the fields are not
   clock_gate u_head_gate (
     .clk        (clk),
     .enable     (output_take | ~rst_n),
@@ -155,19 +151,19 @@ module command_queue (
       head_config <= 1'b0;
       head_counter <= 1'b0;
       head_bad <= 1'b0;
-      head_address <= '0;
-      head_handle <= '0;
-      head_key <= '0;
     end else begin
       head_insert <= read_word[127];
       head_delete <= ~read_word[127] & (read_word[126:125] == KIND_DELETE);
       head_config <= ~read_word[127] & (read_word[126:125] == KIND_CONFIG);
       head_counter <= ~read_word[127] & (read_word[126:125] == KIND_COUNTER);
       head_bad <= ~read_word[127] & (read_word[126:125] == KIND_BAD);
-      head_address <= read_word[119:112];
-      head_handle <= read_word[126:112];
-      head_key <= read_word[111:0];
     end
+  end
+
+  always_ff @(posedge head_clk) begin
+    head_address <= read_word[119:112];
+    head_handle <= read_word[126:112];
+    head_key <= read_word[111:0];
   end
 
   always_ff @(posedge clk) begin

@@ -8,10 +8,13 @@ module response_order #(
   input  logic                           scan_enable,
 
   output logic                           slot_free,
+  output logic                           counter_free,
   output logic [$clog2(DEPTH)-1:0]       allocate_slot,
   input  logic                           allocate,
   input  logic                           allocate_filled,
-  input  logic [31:0]                    allocate_data,
+  input  logic                           allocate_counter,
+  input  logic [11:0]                    allocate_word,
+  input  logic [31:0]                    counter_value,
 
   input  logic [3:0]                     fill_valid,
   input  logic [3:0][$clog2(DEPTH)-1:0]  fill_slot,
@@ -29,21 +32,26 @@ module response_order #(
   logic [POINTER_WIDTH-1:0] tail_pointer;
   logic [POINTER_WIDTH:0]   used_count;
   logic [DEPTH-1:0]         filled;
-  logic [31:0]              entry_data [DEPTH];
+  logic [DEPTH-1:0]         counter_entry;
+  logic [11:0]              entry_word [DEPTH];
   logic                     release_head;
+  logic                     counter_held;
+  logic [31:0]              counter_data;
 
   assign slot_free = (used_count != (POINTER_WIDTH + 1)'(DEPTH));
+  assign counter_free = ~counter_held;
   assign allocate_slot = tail_pointer;
   assign release_head = filled[head_pointer] & (~response_valid | response_ready);
 
-  // Entry payloads, written once per command
+  // Entries hold the upper 12 bits of a response, the rest is 0 unless it is a counter read
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
     logic        allocate_write;
     logic [3:0]  shard_write;
     logic        entry_clk;
-    logic [31:0] write_data;
-    logic [31:0] stored_data;
+    logic [11:0] write_word;
+    logic [11:0] stored_word;
     logic        stored_filled;
+    logic        stored_counter;
 
     assign allocate_write = allocate & allocate_filled & (tail_pointer == POINTER_WIDTH'(entry));
 
@@ -53,41 +61,54 @@ module response_order #(
 
     // Select the writer, at most one per entry and cycle
     always_comb begin
-      write_data = allocate_data;
+      write_word = allocate_word;
       for (int shard = 0; shard < 4; shard++) begin
         if (shard_write[shard]) begin
-          write_data = {fill_status[shard], 2'(shard), fill_walk_length[shard], 20'd0};
+          write_word = {fill_status[shard], 2'(shard), fill_walk_length[shard]};
         end
       end
     end
 
+    // The word is not reset, because it is read only once the entry is filled
     clock_gate u_entry_gate (
       .clk        (clk),
-      .enable     (allocate_write | (|shard_write) | ~rst_n),
+      .enable     (allocate_write | (|shard_write)),
       .test_enable(scan_enable),
       .gated_clk  (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      if (!rst_n) begin
-        stored_data <= '0;
-      end else begin
-        stored_data <= write_data;
-      end
+      stored_word <= write_word;
     end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         stored_filled <= 1'b0;
+        stored_counter <= 1'b0;
       end else if (allocate_write | (|shard_write)) begin
         stored_filled <= 1'b1;
+        stored_counter <= allocate_write & allocate_counter;
       end else if (release_head & (head_pointer == POINTER_WIDTH'(entry))) begin
         stored_filled <= 1'b0;
       end
     end
 
-    assign entry_data[entry] = stored_data;
+    assign entry_word[entry] = stored_word;
     assign filled[entry] = stored_filled;
+    assign counter_entry[entry] = stored_counter;
+  end
+
+  // One counter value waits at a time
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      counter_held <= 1'b0;
+      counter_data <= '0;
+    end else if (allocate & allocate_counter) begin
+      counter_held <= 1'b1;
+      counter_data <= counter_value;
+    end else if (release_head & counter_entry[head_pointer]) begin
+      counter_held <= 1'b0;
+    end
   end
 
   // Pointers
@@ -114,7 +135,7 @@ module response_order #(
       response_data <= '0;
     end else if (release_head) begin
       response_valid <= 1'b1;
-      response_data <= entry_data[head_pointer];
+      response_data <= counter_entry[head_pointer] ? counter_data : {entry_word[head_pointer], 20'd0};
     end else if (response_ready) begin
       response_valid <= 1'b0;
     end

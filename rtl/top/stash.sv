@@ -10,6 +10,8 @@ module stash (
   output logic [14:0]       lookup_stash_handle,
 
   input  logic [111:0]      command_key,
+  input  logic              check_start,
+  output logic              check_active,
   output logic              command_match,
   input  logic              command_replace,
   input  logic              command_remove,
@@ -64,7 +66,12 @@ module stash (
   logic [ENTRIES-1:0]       eligible;
   logic [ENTRIES-1:0]       candidate;
   logic [ENTRIES-1:0]       lookup_match;
-  logic [ENTRIES-1:0]       command_match_vector;
+  logic [ENTRIES-1:0]       match_select;
+  logic [ENTRIES-1:0]       read_select;
+  logic [ENTRIES-1:0]       check_select;
+  logic [2:0]               check_index;
+  logic [111:0]             read_key;
+  logic                     read_visible;
 
   // Decode the reports of each shard
   for (genvar shard = 0; shard < 4; shard++) begin : g_report
@@ -93,18 +100,30 @@ module stash (
     assign candidate[entry] = eligible[entry] & ~|(eligible & older[entry]);
   end
 
-  assign candidate_valid = |candidate;
+  // A command check borrows the read port from the re-insert candidate
+  assign candidate_valid = (|candidate) & ~check_active;
 
   always_comb begin
-    candidate_key = '0;
+    check_select = '0;
+    check_select[check_index] = 1'b1;
+  end
+
+  assign read_select = check_active ? check_select : candidate;
+
+  always_comb begin
+    read_key = '0;
+    read_visible = 1'b0;
     candidate_handle = '0;
     candidate_shard = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      candidate_key = candidate_key | ({112{candidate[entry]}} & entry_key[entry]);
+      read_key = read_key | ({112{read_select[entry]}} & entry_key[entry]);
+      read_visible = read_visible | (read_select[entry] & visible[entry]);
       candidate_handle = candidate_handle | ({15{candidate[entry]}} & entry_handle[entry]);
       candidate_shard = candidate_shard | ({2{candidate[entry]}} & entry_shard[entry]);
     end
   end
+
+  assign candidate_key = read_key;
 
   // Compare lookups with the visible entries
   always_comb begin
@@ -117,18 +136,28 @@ module stash (
 
   assign lookup_stash_hit = |lookup_match;
 
-  // Compare the head command, one cycle ahead of its use
+  // Check the head command against one entry per cycle
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      command_match_vector <= '0;
-    end else begin
-      for (int entry = 0; entry < ENTRIES; entry++) begin
-        command_match_vector[entry] <= visible[entry] & (entry_key[entry] == command_key);
+      check_active <= 1'b0;
+      check_index <= '0;
+      match_select <= '0;
+    end else if (check_start) begin
+      check_active <= 1'b1;
+      check_index <= '0;
+      match_select <= '0;
+    end else if (check_active) begin
+      check_index <= check_index + 3'd1;
+      if (check_index == 3'(ENTRIES - 1)) begin
+        check_active <= 1'b0;
+      end
+      if (read_visible & (read_key == command_key)) begin
+        match_select <= check_select;
       end
     end
   end
 
-  assign command_match = |command_match_vector;
+  assign command_match = |match_select;
 
   // Entries
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
@@ -145,6 +174,7 @@ module stash (
     logic [111:0]       key_q;
     logic [14:0]        handle_q;
     logic [ENTRIES-1:0] older_q;
+    logic [111:0]       spill_key;
 
     assign reserved[entry] = reserved_q;
     assign visible[entry] = visible_q;
@@ -158,35 +188,37 @@ module stash (
     assign entry_spill[entry] = spill[shard_q] & (reserved_q | (visible_q & busy_q));
     assign entry_final = final_report[shard_q];
     assign take_reservation = reserve & free_select[entry];
-    assign handle_write = entry_spill[entry] | (command_replace & command_match_vector[entry]);
+    assign handle_write = entry_spill[entry] | (command_replace & match_select[entry]);
 
-    // Payload
+    // Payloads are not reset, because a free entry is never compared or read
     clock_gate u_key_gate (
       .clk        (clk),
-      .enable     (entry_spill[entry] | ~rst_n),
+      .enable     (entry_spill[entry]),
       .test_enable(scan_enable),
       .gated_clk  (key_clk)
     );
 
     clock_gate u_handle_gate (
       .clk        (clk),
-      .enable     (handle_write | ~rst_n),
+      .enable     (handle_write),
       .test_enable(scan_enable),
       .gated_clk  (handle_clk)
     );
 
-    always_ff @(posedge key_clk) begin
-      if (!rst_n) begin
-        key_q <= '0;
-      end else begin
-        key_q <= report_key[shard_q];
+    // Select the spilling shard with an AND-OR, which maps smaller than an indexed mux
+    always_comb begin
+      spill_key = '0;
+      for (int shard = 0; shard < 4; shard++) begin
+        spill_key = spill_key | ({112{shard_q == 2'(shard)}} & report_key[shard]);
       end
     end
 
+    always_ff @(posedge key_clk) begin
+      key_q <= spill_key;
+    end
+
     always_ff @(posedge handle_clk) begin
-      if (!rst_n) begin
-        handle_q <= '0;
-      end else if (entry_spill[entry]) begin
+      if (entry_spill[entry]) begin
         handle_q <= report_handle[shard_q];
       end else begin
         handle_q <= command_handle;
@@ -237,7 +269,7 @@ module stash (
           busy_q <= 1'b1;
         end
 
-        if (command_remove & command_match_vector[entry]) begin
+        if (command_remove & match_select[entry]) begin
           visible_q <= 1'b0;
           blocked_q <= 1'b0;
         end
