@@ -1,0 +1,1363 @@
+// Siamang-CT testbench
+
+`timescale 1ns/1ps
+
+module siamang_ct_tb;
+
+  import session_table_model_pkg::*;
+
+  localparam int OUTSTANDING_LIMIT = 64;
+  localparam int COMMAND_QUEUE_ENTRIES = 128;
+  localparam int CLEAR_LIMIT = 270;
+  localparam int LATENCY_UNCONTENDED = 10;
+  localparam int LATENCY_LIMIT = 14;
+  localparam int ERROR_LIMIT = 20;
+  localparam int UPDATE_INTERVAL = 32;
+
+  typedef key_t key_list_t[$];
+
+  // Clock, reset and ports
+  real period_ns;
+  bit clk;
+  bit rst_n;
+  bit test_clk;
+  bit test_mode;
+  bit scan_enable;
+  bit [31:0] scan_in;
+  wire [31:0] scan_out;
+  bit request_valid;
+  wire request_ready;
+  bit [127:0] request_data;
+  wire result_valid;
+  bit result_ready;
+  wire [31:0] result_data;
+  bit command_valid;
+  wire command_ready;
+  bit [143:0] command_data;
+  wire response_valid;
+  bit response_ready;
+  wire [31:0] response_data;
+
+  siamang_ct dut (
+    .clk            (clk),
+    .test_clk       (test_clk),
+    .rst_n          (rst_n),
+    .test_mode      (test_mode),
+    .scan_enable    (scan_enable),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .request_valid  (request_valid),
+    .request_ready  (request_ready),
+    .request_data   (request_data),
+    .result_valid   (result_valid),
+    .result_ready   (result_ready),
+    .result_data    (result_data),
+    .command_valid  (command_valid),
+    .command_ready  (command_ready),
+    .command_data   (command_data),
+    .response_valid (response_valid),
+    .response_ready (response_ready),
+    .response_data  (response_data)
+  );
+
+  // Run control
+  string test_name;
+  int seed;
+  longint watchdog_limit;
+  session_table_model model;
+  int error_count;
+  longint cycle;
+
+  // Reset tracking
+  int reset_edges;
+  bit release_pending;
+  longint release_edge;
+  bit request_ready_seen;
+  bit command_ready_seen;
+  bit clear_overrun_reported;
+  int reset_ready_worst;
+  longint first_request_edge;
+  longint first_request_ready_edge;
+
+  // Request link
+  typedef struct {
+    bit [15:0] id;
+    key_t key;
+    longint cycle;
+    bit present;
+    handle_t handle;
+  } lookup_t;
+
+  key_t request_keys[$];
+  bit request_stream;
+  int request_offer_pct;
+  key_t lookup_pool[$];
+  int lookup_pool_pct;
+  int lookup_present_pct;
+  int lookup_fresh_shard;
+  bit [15:0] next_request_id;
+  bit request_taken;
+  lookup_t outstanding[$];
+  longint lookups_total;
+  longint hits_total;
+  longint lookup_ring[8];
+  longint hit_ring[8];
+  int latency_max;
+  int latency_last;
+  int outstanding_peak;
+  int result_ready_pct;
+  bit result_held;
+  bit [31:0] result_held_data;
+  longint result_progress_cycle;
+
+  // Command link
+  typedef struct {
+    bit [143:0] word;
+    int expected;
+    int sequence_number;
+  } command_request_t;
+
+  command_request_t command_queue[$];
+  command_entry expected_responses[$];
+  bit [31:0] responses[int];
+  longint response_cycles[int];
+  int next_sequence;
+  bit command_taken;
+  int response_ready_pct;
+  bit response_held;
+  bit [31:0] response_held_data;
+  longint response_progress_cycle;
+  longint commands_total;
+  longint responses_total;
+
+  // Periodic inserts and deletes
+  bit updates_on;
+  int update_shard;
+  int update_interval;
+  bit updates_counted;
+  int offered_inserts[$];
+  int offered_commands[$];
+  key_t protected_keys[key_t];
+  int focus_covered;
+
+  // Reporting
+
+  function automatic void note(string text);
+    $display("[%0d] %s", cycle, text);
+  endfunction
+
+  function automatic void error(string text);
+    error_count++;
+    if (error_count <= ERROR_LIMIT) $display("ERROR at cycle %0d (%0.3f ns): %s", cycle, $realtime, text);
+    if (error_count == ERROR_LIMIT) begin
+      $display("BENCH FAIL: stopped after %0d errors", error_count);
+      $finish;
+    end
+  endfunction
+
+  function automatic void figure(string name, real value);
+    $display("FIGURE %s %0.2f", name, value);
+  endfunction
+
+  function automatic string describe_command(command_entry entry);
+    case (entry.opcode())
+      OPCODE_INSERT: return $sformatf("insert of key %028h handle %0d (command %0d, accepted at cycle %0d)", entry.key(), entry.handle(),
+                                      entry.sequence_number, entry.accept_cycle);
+      OPCODE_DELETE: return $sformatf("delete of key %028h (command %0d, accepted at cycle %0d)", entry.key(), entry.sequence_number,
+                                      entry.accept_cycle);
+      OPCODE_CONFIGURE: return $sformatf("configuration write to address %0d data %012h (command %0d, accepted at cycle %0d)", entry.address(),
+                                         entry.word[47:0], entry.sequence_number, entry.accept_cycle);
+      OPCODE_COUNTER: return $sformatf("read of counter %0d (command %0d, accepted at cycle %0d)", entry.address(), entry.sequence_number,
+                                       entry.accept_cycle);
+      default: return $sformatf("command with opcode %0d (command %0d, accepted at cycle %0d)", entry.opcode(), entry.sequence_number,
+                                entry.accept_cycle);
+    endcase
+  endfunction
+
+  // Monitor
+
+  function automatic longint oldest_lookup_cycle();
+    return outstanding.size() > 0 ? outstanding[0].cycle : cycle;
+  endfunction
+
+  function automatic void sample_reset();
+    if (reset_edges == 0) begin
+      outstanding.delete();
+      expected_responses.delete();
+      model.reset();
+      lookups_total = 0;
+      hits_total = 0;
+      foreach (lookup_ring[i]) lookup_ring[i] = 0;
+      foreach (hit_ring[i]) hit_ring[i] = 0;
+      result_held = 0;
+      response_held = 0;
+    end
+    reset_edges++;
+    request_ready_seen = 0;
+    command_ready_seen = 0;
+    if (reset_edges >= 3 && (request_ready || result_valid || command_ready || response_valid)) begin
+      error($sformatf("%0d edges into reset: request_ready %0d, result_valid %0d, command_ready %0d, response_valid %0d, expected all 0",
+                      reset_edges, request_ready, result_valid, command_ready, response_valid));
+    end
+  endfunction
+
+  function automatic void sample_release();
+    if (reset_edges > 0) begin
+      release_edge = cycle;
+      release_pending = 1;
+      clear_overrun_reported = 0;
+      first_request_edge = -1;
+      first_request_ready_edge = -1;
+      reset_edges = 0;
+    end
+    if (!release_pending) return;
+    if (!request_ready_seen && request_ready) begin
+      request_ready_seen = 1;
+      first_request_ready_edge = cycle;
+    end
+    if (!command_ready_seen && command_ready) command_ready_seen = 1;
+    if (request_ready_seen && command_ready_seen) begin
+      release_pending = 0;
+      if (cycle - release_edge > reset_ready_worst) reset_ready_worst = int'(cycle - release_edge);
+    end
+    if (cycle - release_edge > CLEAR_LIMIT + 1 && !clear_overrun_reported) begin
+      clear_overrun_reported = 1;
+      error($sformatf("request_ready %0d and command_ready %0d still 0 %0d cycles after the release of rst_n, expected 1 by %0d",
+                      request_ready, command_ready, cycle - release_edge, CLEAR_LIMIT));
+    end
+  endfunction
+
+  function automatic void accept_request();
+    lookup_t lookup;
+    if (outstanding.size() >= OUTSTANDING_LIMIT) error($sformatf("request accepted while %0d were outstanding", outstanding.size()));
+    lookup.id = request_data[127:112];
+    lookup.key = request_data[111:0];
+    lookup.cycle = cycle;
+    lookup.present = model.is_present(lookup.key);
+    lookup.handle = model.handle_of(lookup.key);
+    outstanding.push_back(lookup);
+    if (outstanding.size() > outstanding_peak) outstanding_peak = outstanding.size();
+    lookups_total++;
+    if (first_request_edge < 0) first_request_edge = cycle;
+    request_taken = 1;
+  endfunction
+
+  function automatic void take_result();
+    lookup_t lookup;
+    bit hit;
+    handle_t handle;
+    if (outstanding.size() == 0) begin
+      error($sformatf("result %08h with no request outstanding", result_data));
+      return;
+    end
+    lookup = outstanding.pop_front();
+    hit = result_data[15];
+    handle = result_data[14:0];
+    if (hit) hits_total++;
+    latency_last = int'(cycle - lookup.cycle);
+    if (latency_last > latency_max) latency_max = latency_last;
+    if (result_data[31:16] != lookup.id) begin
+      error($sformatf("result with request id %04h, expected %04h of the request accepted at cycle %0d (result lost or out of order)",
+                      result_data[31:16], lookup.id, lookup.cycle));
+    end else if (!model.lookup_allowed(lookup.key, lookup.cycle, cycle, lookup.present, lookup.handle, hit, handle)) begin
+      error($sformatf("lookup of key %028h (id %04h, accepted at cycle %0d) returned hit %0d handle %0d; the key was %s at the request and is %s",
+                      lookup.key, lookup.id, lookup.cycle, hit, handle,
+                      lookup.present ? $sformatf("present with handle %0d", lookup.handle) : "absent", model.describe_state(lookup.key)));
+    end
+  endfunction
+
+  function automatic void accept_command();
+    command_request_t request;
+    command_entry entry;
+    if (command_queue.size() == 0) begin
+      error("command transfer with no command offered");
+      return;
+    end
+    request = command_queue.pop_front();
+    entry = new;
+    entry.sequence_number = request.sequence_number;
+    entry.word = command_data;
+    entry.accept_cycle = cycle;
+    entry.expected_status = request.expected;
+    entry.lookups_floor = lookup_ring[(cycle - 4) & 7];
+    entry.hits_floor = hit_ring[(cycle - 4) & 7];
+    if (entry.opcode() == OPCODE_INSERT) entry.record = model.begin_command(entry.key(), 1, entry.handle(), cycle, oldest_lookup_cycle());
+    if (entry.opcode() == OPCODE_DELETE) entry.record = model.begin_command(entry.key(), 0, 15'd0, cycle, oldest_lookup_cycle());
+    expected_responses.push_back(entry);
+    commands_total++;
+    command_taken = 1;
+  endfunction
+
+  function automatic void take_response();
+    command_entry entry;
+    int later_inserts;
+    int later_deletes;
+    string problem;
+    if (expected_responses.size() == 0) begin
+      error($sformatf("response %08h with no command outstanding", response_data));
+      return;
+    end
+    entry = expected_responses.pop_front();
+    later_inserts = 0;
+    later_deletes = 0;
+    foreach (expected_responses[i]) begin
+      if (expected_responses[i].opcode() == OPCODE_INSERT) later_inserts++;
+      if (expected_responses[i].opcode() == OPCODE_DELETE) later_deletes++;
+    end
+    case (entry.opcode())
+      OPCODE_INSERT: problem = model.check_insert(entry, response_data, cycle);
+      OPCODE_DELETE: problem = model.check_delete(entry, response_data, cycle);
+      OPCODE_CONFIGURE: problem = model.check_configure(entry, response_data);
+      OPCODE_COUNTER: problem = model.check_counter(entry, response_data, entry.lookups_floor, lookups_total, entry.hits_floor, hits_total,
+                                                     later_inserts, later_deletes);
+      default: problem = model.check_bad_opcode(entry, response_data);
+    endcase
+    if (problem != "") error($sformatf("response %08h to the %s: %s", response_data, describe_command(entry), problem));
+    responses[entry.sequence_number] = response_data;
+    response_cycles[entry.sequence_number] = cycle;
+    responses_total++;
+  endfunction
+
+  function automatic void sample_links();
+    sample_release();
+
+    // Check held outputs
+    if (result_held && (!result_valid || result_data != result_held_data)) begin
+      error($sformatf("result changed before its transfer: valid %0d data %08h, held %08h", result_valid, result_data, result_held_data));
+    end
+    if (response_held && (!response_valid || response_data != response_held_data)) begin
+      error($sformatf("response changed before its transfer: valid %0d data %08h, held %08h", response_valid, response_data, response_held_data));
+    end
+
+    // Take transfers
+    if (request_valid && request_ready) accept_request();
+    if (result_valid && result_ready) take_result();
+    if (command_valid && command_ready) accept_command();
+    if (response_valid && response_ready) take_response();
+    result_held = result_valid && !result_ready;
+    result_held_data = result_data;
+    response_held = response_valid && !response_ready;
+    response_held_data = response_data;
+
+    // Check for a stalled result or response link
+    if (outstanding.size() == 0 || !result_ready || result_valid) result_progress_cycle = cycle;
+    if (cycle - result_progress_cycle == 2000) error($sformatf("no result for 2000 cycles with %0d requests outstanding", outstanding.size()));
+    if (expected_responses.size() == 0 || !response_ready || response_valid) response_progress_cycle = cycle;
+    if (cycle - response_progress_cycle == 40000) error($sformatf("no response for 40000 cycles with %0d commands outstanding", expected_responses.size()));
+  endfunction
+
+  always @(posedge clk) begin
+    cycle++;
+    if (cycle == watchdog_limit) begin
+      error($sformatf("watchdog: run %s still going after %0d cycles", test_name, cycle));
+      $display("BENCH FAIL: watchdog");
+      $finish;
+    end
+    if (scan_out != 32'h0) error($sformatf("scan_out is %08h with test_mode 0", scan_out));
+    if (!rst_n) sample_reset();
+    else sample_links();
+    lookup_ring[cycle & 7] = lookups_total;
+    hit_ring[cycle & 7] = hits_total;
+  end
+
+  // Drivers
+
+  function automatic key_t next_lookup_key();
+    int pick;
+    pick = $urandom_range(99);
+    if (lookup_pool.size() > 0 && pick < lookup_pool_pct) return lookup_pool[$urandom_range(lookup_pool.size() - 1)];
+    if (model.occupancy() > 0 && pick < lookup_pool_pct + lookup_present_pct) return model.any_present_key();
+    if (lookup_fresh_shard >= 0) return model.craft_in_shard(lookup_fresh_shard);
+    return random_key();
+  endfunction
+
+  function automatic void present_request(key_t key);
+    request_data = {next_request_id, key};
+    next_request_id++;
+    request_valid = 1;
+  endfunction
+
+  always @(negedge clk) begin
+    if (request_taken) begin
+      request_valid = 0;
+      request_taken = 0;
+    end
+    if (command_taken) begin
+      command_valid = 0;
+      command_taken = 0;
+    end
+    if (rst_n) begin
+      if (!request_valid) begin
+        if (request_keys.size() > 0) present_request(request_keys.pop_front());
+        else if (request_stream && $urandom_range(99) < request_offer_pct) present_request(next_lookup_key());
+      end
+      if (!command_valid && command_queue.size() > 0) begin
+        command_data = command_queue[0].word;
+        command_valid = 1;
+      end
+    end
+    result_ready = $urandom_range(99) < result_ready_pct;
+    response_ready = $urandom_range(99) < response_ready_pct;
+  end
+
+  // Test steps
+
+  function automatic int send(bit [143:0] word, int expected = -1);
+    command_request_t request;
+    request.word = word;
+    request.expected = expected;
+    request.sequence_number = next_sequence;
+    next_sequence++;
+    command_queue.push_back(request);
+    return request.sequence_number;
+  endfunction
+
+  function automatic handle_t random_handle();
+    return handle_t'($urandom_range(0, 32767));
+  endfunction
+
+  function automatic key_t fresh_key(int shard);
+    return shard < 0 ? random_key() : model.craft_in_shard(shard);
+  endfunction
+
+  // Return count keys of one shard that share both buckets.
+  function automatic key_list_t make_group(int shard, int count);
+    key_list_t keys;
+    bit [17:0] place;
+    do place = {shard[1:0], 8'($urandom), 8'($urandom)};
+    while (!model.buckets_empty(place));
+    for (int i = 0; i < count; i++) keys.push_back(model.craft(place, 18'h3FFFF));
+    return keys;
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_response(int sequence_number, output bit [31:0] word);
+    longint start;
+    start = cycle;
+    word = 0;
+    while (!responses.exists(sequence_number)) begin
+      @(negedge clk);
+      if (cycle - start > 200000) begin
+        error($sformatf("no response to command %0d after %0d cycles", sequence_number, cycle - start));
+        return;
+      end
+    end
+    word = responses[sequence_number];
+  endtask
+
+  task automatic run_command(bit [143:0] word, int expected, output bit [31:0] response);
+    int sequence_number;
+    sequence_number = send(word, expected);
+    wait_response(sequence_number, response);
+  endtask
+
+  task automatic drain_commands();
+    longint start;
+    start = cycle;
+    while (command_queue.size() > 0 || expected_responses.size() > 0) begin
+      @(negedge clk);
+      if (cycle - start > 400000) begin
+        error($sformatf("%0d commands still waiting and %0d without response after %0d cycles", command_queue.size(), expected_responses.size(),
+                        cycle - start));
+        return;
+      end
+    end
+  endtask
+
+  task automatic drain_lookups();
+    longint start;
+    start = cycle;
+    request_stream = 0;
+    while (request_keys.size() > 0 || request_valid || outstanding.size() > 0) begin
+      @(negedge clk);
+      if (cycle - start > 20000) begin
+        error($sformatf("%0d requests outstanding after %0d cycles", outstanding.size(), cycle - start));
+        return;
+      end
+    end
+  endtask
+
+  task automatic read_counter(bit [7:0] address, output bit [31:0] value);
+    run_command(counter_word(address), -1, value);
+  endtask
+
+  task automatic expect_counter(bit [7:0] address, longint expected);
+    bit [31:0] value;
+    read_counter(address, value);
+    if (value != expected) error($sformatf("counter %0d reads %0d, expected %0d", address, value, expected));
+  endtask
+
+  // Poll the stash occupancy until it reaches expected.
+  task automatic expect_stash_drains(int expected, int limit);
+    bit [31:0] value;
+    longint start;
+    start = cycle;
+    read_counter(COUNTER_STASH, value);
+    while (value != expected && cycle - start < limit) begin
+      wait_cycles(100);
+      read_counter(COUNTER_STASH, value);
+    end
+    if (value != expected) error($sformatf("stash holds %0d entries %0d cycles after a slot was freed, expected %0d", value, cycle - start, expected));
+  endtask
+
+  task automatic set_walk_limit(int limit);
+    bit [31:0] response;
+    run_command(configure_word(ADDRESS_WALK_LIMIT, 48'(limit)), STATUS_CONFIGURED, response);
+  endtask
+
+  task automatic insert_keys(key_list_t keys, int expected);
+    int last;
+    bit [31:0] response;
+    foreach (keys[i]) last = send(insert_word(keys[i], random_handle()), expected);
+    if (keys.size() > 0) wait_response(last, response);
+  endtask
+
+  task automatic delete_keys(key_list_t keys, int expected);
+    int last;
+    bit [31:0] response;
+    foreach (keys[i]) last = send(delete_word(keys[i]), expected);
+    if (keys.size() > 0) wait_response(last, response);
+  endtask
+
+  // Insert fresh keys until the table holds target entries.
+  task automatic fill_table(int target, int shard);
+    longint start;
+    int missing;
+    start = cycle;
+    while (model.occupancy() < target) begin
+      missing = target - model.occupancy() - command_queue.size() - expected_responses.size();
+      for (int i = 0; i < missing; i++) void'(send(insert_word(fresh_key(shard), random_handle())));
+      @(negedge clk);
+      if (cycle - start > 400000) begin
+        error($sformatf("table holds %0d entries after %0d cycles of filling, target %0d", model.occupancy(), cycle - start, target));
+        return;
+      end
+    end
+    drain_commands();
+    note($sformatf("filled %0d entries in %0d cycles, %0d rejected", model.occupancy(), cycle - start, model.rejects));
+  endtask
+
+  // Offer one insert and one delete every update_interval cycles.
+  task automatic periodic_updates();
+    key_t key;
+    int sequence_number;
+    forever begin
+      @(negedge clk);
+      if (updates_on && rst_n) begin
+        if (cycle % update_interval == 0) begin
+          key = fresh_key(update_shard);
+          sequence_number = send(insert_word(key, random_handle()));
+          if (updates_counted) begin
+            offered_inserts.push_back(sequence_number);
+            offered_commands.push_back(sequence_number);
+          end
+        end
+        if (cycle % update_interval == update_interval / 2 && model.occupancy() > 0) begin
+          key = model.any_present_key();
+          if (!protected_keys.exists(key)) begin
+            sequence_number = send(delete_word(key));
+            if (updates_counted) offered_commands.push_back(sequence_number);
+          end
+        end
+      end
+    end
+  endtask
+
+  // Share of the counted inserts that were stored by the deadline.
+  function automatic real insert_rate(longint deadline);
+    int effective;
+    int rejected;
+    int late;
+    int status;
+    effective = 0;
+    rejected = 0;
+    late = 0;
+    foreach (offered_inserts[i]) begin
+      if (responses.exists(offered_inserts[i]) && response_cycles[offered_inserts[i]] <= deadline) begin
+        status = responses[offered_inserts[i]][31:28];
+        if (status == STATUS_INSERTED || status == STATUS_SPILLED) effective++;
+        if (status == STATUS_REJECTED) rejected++;
+      end else begin
+        late++;
+      end
+    end
+    note($sformatf("%0d inserts offered: %0d stored, %0d rejected, %0d without response by cycle %0d", offered_inserts.size(), effective, rejected,
+                   late, deadline));
+    return offered_inserts.size() > 0 ? 100.0 * effective / offered_inserts.size() : 0.0;
+  endfunction
+
+  function automatic real command_rate(longint deadline);
+    int done;
+    done = 0;
+    foreach (offered_commands[i]) begin
+      if (responses.exists(offered_commands[i]) && response_cycles[offered_commands[i]] <= deadline) done++;
+    end
+    return offered_commands.size() > 0 ? 100.0 * done / offered_commands.size() : 0.0;
+  endfunction
+
+  // Assert rst_n at a random point of a cycle for exactly four cycles.
+  task automatic pulse_reset();
+    int percent;
+    @(negedge clk);
+    percent = $urandom_range(0, 1) ? $urandom_range(5, 44) : $urandom_range(56, 95);
+    #(period_ns * percent / 100.0);
+    rst_n = 0;
+    request_valid = 0;
+    command_valid = 0;
+    request_taken = 0;
+    command_taken = 0;
+    request_stream = 0;
+    updates_on = 0;
+    request_keys.delete();
+    command_queue.delete();
+    request_ready_seen = 0;
+    command_ready_seen = 0;
+    #(period_ns * 4);
+    rst_n = 1;
+    note("reset released");
+  endtask
+
+  // Reset and, when asked, offer a lookup and an insert from the release on.
+  task automatic reset_tile(bit access_after, key_t access_key);
+    pulse_reset();
+    if (access_after) begin
+      request_keys.push_back(access_key);
+      void'(send(insert_word(access_key, random_handle()), STATUS_INSERTED));
+    end
+    wait_ready();
+    if (access_after && first_request_edge != first_request_ready_edge) begin
+      error($sformatf("request_ready rose at cycle %0d but the waiting request was taken at cycle %0d", first_request_ready_edge, first_request_edge));
+    end
+  endtask
+
+  task automatic wait_ready();
+    longint start;
+    start = cycle;
+    @(negedge clk);
+    while (!(request_ready_seen && command_ready_seen) || release_pending) begin
+      @(negedge clk);
+      if (cycle - start > 4 * CLEAR_LIMIT) begin
+        error("request_ready or command_ready never rose after reset");
+        return;
+      end
+    end
+    note($sformatf("ready %0d cycles after the release", first_request_ready_edge - release_edge));
+  endtask
+
+  function automatic void stop_traffic();
+    request_stream = 0;
+    updates_on = 0;
+    lookup_pool.delete();
+    lookup_pool_pct = 0;
+    lookup_present_pct = 0;
+    lookup_fresh_shard = -1;
+  endfunction
+
+  // Runs
+
+  task automatic run_workload();
+    longint window_start;
+    longint window_end;
+    longint lookups_start;
+    bit [31:0] stash;
+    int stash_max;
+    int window;
+    real lookup_rate;
+    window = 8192;
+    note("workload: filling the table to 3480 entries (85%)");
+    fill_table(3480, -1);
+
+    note("workload: lookups every cycle, one insert and one delete every 32 cycles");
+    lookup_present_pct = 50;
+    request_offer_pct = 100;
+    request_stream = 1;
+    update_shard = -1;
+    update_interval = UPDATE_INTERVAL;
+    updates_counted = 1;
+    offered_inserts.delete();
+    @(negedge clk);
+    while (cycle % UPDATE_INTERVAL != UPDATE_INTERVAL - 1) @(negedge clk);
+    updates_on = 1;
+    window_start = cycle;
+    lookups_start = lookups_total;
+    stash_max = 0;
+    while (cycle - window_start < window) begin
+      read_counter(COUNTER_STASH, stash);
+      note($sformatf("stash occupancy %0d, table occupancy %0d", stash, model.occupancy()));
+      if (stash > stash_max) stash_max = stash;
+      wait_cycles(1024);
+    end
+    window_end = cycle;
+    lookup_rate = 100.0 * (lookups_total - lookups_start) / (window_end - window_start);
+    updates_on = 0;
+    updates_counted = 0;
+    request_stream = 0;
+    drain_commands();
+    figure("lookup_rate_pct", lookup_rate);
+    figure("insert_rate_pct", insert_rate(window_end + 1024));
+    figure("stash_occupancy_max", stash_max);
+  endtask
+
+  task automatic run_latency();
+    int isolated_max;
+    key_t key;
+    note("latency: single lookups in the empty tile");
+    isolated_max = 0;
+    for (int i = 0; i < 24; i++) begin
+      if (i == 12) begin
+        note("latency: single lookups with 256 entries stored");
+        fill_table(256, -1);
+        wait_cycles(50);
+      end
+      key = i % 2 == 1 && model.occupancy() > 0 ? model.any_present_key() : random_key();
+      request_keys.push_back(key);
+      drain_lookups();
+      if (latency_last != LATENCY_UNCONTENDED) error($sformatf("single lookup took %0d cycles, expected %0d", latency_last, LATENCY_UNCONTENDED));
+      if (latency_last > isolated_max) isolated_max = latency_last;
+      wait_cycles($urandom_range(0, 4));
+    end
+
+    note("latency: lookups every cycle, result_ready held at 1");
+    latency_max = 0;
+    lookup_present_pct = 50;
+    request_offer_pct = 100;
+    request_stream = 1;
+    wait_cycles(2000);
+    drain_lookups();
+    if (isolated_max > latency_max) latency_max = isolated_max;
+    if (latency_max > LATENCY_LIMIT) error($sformatf("longest uncontended latency is %0d cycles, limit %0d", latency_max, LATENCY_LIMIT));
+    figure("lookup_latency_cycles", latency_max);
+  endtask
+
+  task automatic run_single_shard();
+    longint window_start;
+    longint window_end;
+    longint lookups_start;
+    int window;
+    window = 4096;
+    note("single_shard: filling shard 0 to 870 entries (85%)");
+    fill_table(870, 0);
+
+    note("single_shard: lookups every cycle to shard 0, one insert and one delete every 32 cycles to shard 0");
+    lookup_present_pct = 50;
+    lookup_fresh_shard = 0;
+    request_offer_pct = 100;
+    request_stream = 1;
+    update_shard = 0;
+    update_interval = UPDATE_INTERVAL;
+    updates_counted = 1;
+    offered_inserts.delete();
+    offered_commands.delete();
+    @(negedge clk);
+    while (cycle % UPDATE_INTERVAL != UPDATE_INTERVAL - 1) @(negedge clk);
+    updates_on = 1;
+    window_start = cycle;
+    lookups_start = lookups_total;
+    wait_cycles(window);
+    window_end = cycle;
+    updates_on = 0;
+    updates_counted = 0;
+    note($sformatf("single_shard: %0d commands waiting or in flight at the end of the window", command_queue.size() + expected_responses.size()));
+    figure("single_shard_lookup_rate_pct", 100.0 * (lookups_total - lookups_start) / (window_end - window_start));
+    request_stream = 0;
+    drain_commands();
+    figure("single_shard_insert_rate_pct", insert_rate(window_end + 1024));
+    figure("single_shard_command_rate_pct", command_rate(window_end + 1024));
+  endtask
+
+  // Five keys share both buckets, so with a small walk limit the fifth insert spills.
+  task automatic spill_round(int round, int limit, int follow);
+    key_list_t group;
+    key_list_t rest;
+    key_t focus;
+    int spill;
+    bit [31:0] response;
+    bit [31:0] reinserts_before;
+    bit [31:0] reinserts_after;
+    set_walk_limit(limit);
+    group = make_group(round % 4, 5);
+    insert_keys(group[0:3], STATUS_INSERTED);
+    focus = group[$urandom_range(0, 3)];
+    lookup_pool = group;
+    if (follow == 0) begin
+      lookup_pool.delete();
+      lookup_pool.push_back(focus);
+    end
+    lookup_pool_pct = 100;
+    request_offer_pct = 100;
+    request_stream = 1;
+    wait_cycles($urandom_range(4, 24));
+
+    spill = send(insert_word(group[4], random_handle()), STATUS_SPILLED);
+    case (follow)
+      0: begin
+        wait_response(spill, response);
+        wait_cycles(150);
+        read_counter(COUNTER_REINSERTS, reinserts_before);
+        run_command(delete_word(focus), STATUS_DELETED, response);
+        lookup_pool = group;
+        wait_cycles(300);
+        expect_stash_drains(0, 3000);
+        read_counter(COUNTER_REINSERTS, reinserts_after);
+        if (reinserts_after == reinserts_before) begin
+          note($sformatf("round %0d: the key looked up every cycle was the entry in the stash", round));
+          focus_covered++;
+        end
+      end
+      1: begin
+        run_command(delete_word(limit == 0 ? group[4] : group[$urandom_range(0, 3)]), STATUS_DELETED, response);
+        wait_cycles(300);
+        expect_stash_drains(0, 3000);
+      end
+      default: begin
+        focus = group[$urandom_range(0, 4)];
+        run_command(insert_word(focus, 15'h7FFF - handle_t'(round)), STATUS_REPLACED, response);
+        wait_cycles(300);
+      end
+    endcase
+
+    rest.delete();
+    foreach (group[i]) if (model.is_present(group[i])) rest.push_back(group[i]);
+    delete_keys(rest, STATUS_DELETED);
+    expect_counter(COUNTER_OCCUPANCY, 0);
+    expect_stash_drains(0, 1000);
+    request_stream = 0;
+  endtask
+
+  task automatic run_spill();
+    int limits[4];
+    limits = '{1, 2, 3, 5};
+    focus_covered = 0;
+    note("spill: delete or insert directly behind a spilling insert");
+    for (int round = 0; round < 9; round++) begin
+      note($sformatf("spill: round %0d, walk limit %0d, %s behind the spill", round, round % 3, round < 6 ? "delete" : "insert"));
+      spill_round(round, round % 3, round < 6 ? 1 : 2);
+    end
+    note("spill: lookups of one key every cycle around the spill");
+    for (int round = 9; round < 25; round++) begin
+      note($sformatf("spill: round %0d, walk limit %0d", round, limits[round % 4]));
+      spill_round(round, limits[round % 4], 0);
+    end
+    figure("spill_rounds_focus_stashed", focus_covered);
+    if (focus_covered == 0) note("spill: the key looked up every cycle was never the one left in the stash");
+  endtask
+
+  task automatic run_stash();
+    key_list_t groups[$];
+    key_list_t group;
+    key_list_t all_keys;
+    key_t victim;
+    bit [31:0] response;
+    int sequence_number;
+    longint window_start;
+    longint window_end;
+
+    note("stash: filling the stash with walk limit 0");
+    set_walk_limit(0);
+    request_offer_pct = 100;
+    lookup_pool_pct = 100;
+    request_stream = 1;
+    for (int g = 0; g < 9; g++) begin
+      group = make_group(g % 4, 5);
+      groups.push_back(group);
+      foreach (group[i]) lookup_pool.push_back(group[i]);
+      insert_keys(group[0:3], STATUS_INSERTED);
+      run_command(insert_word(group[4], random_handle()), g < 8 ? STATUS_SPILLED : STATUS_REJECTED, response);
+    end
+    expect_counter(COUNTER_STASH, 8);
+    run_command(insert_word(random_key(), random_handle()), STATUS_INSERTED, response);
+    run_command(delete_word(groups[0][4]), STATUS_DELETED, response);
+    expect_counter(COUNTER_STASH, 7);
+    run_command(insert_word(groups[8][4], random_handle()), STATUS_SPILLED, response);
+    expect_counter(COUNTER_STASH, 8);
+    wait_cycles(200);
+
+    note("stash: emptying the table, the stash must drain as slots free up");
+    foreach (groups[g]) begin
+      all_keys.delete();
+      foreach (groups[g][i]) if (model.is_present(groups[g][i])) all_keys.push_back(groups[g][i]);
+      delete_keys(all_keys, STATUS_DELETED);
+    end
+    all_keys = model.present_keys;
+    delete_keys(all_keys, STATUS_DELETED);
+    expect_counter(COUNTER_OCCUPANCY, 0);
+    expect_counter(COUNTER_STASH, 0);
+
+    note("stash: insert or delete of a key while it is re-inserted from the stash");
+    for (int round = 0; round < 16; round++) begin
+      group = make_group(round % 4, 5);
+      lookup_pool = group;
+      insert_keys(group[0:3], STATUS_INSERTED);
+      run_command(insert_word(group[4], 15'd1), STATUS_SPILLED, response);
+      wait_cycles(60);
+      run_command(delete_word(group[0]), STATUS_DELETED, response);
+      wait_cycles(round % 8 * 2);
+      if (round < 8) run_command(insert_word(group[4], 15'd2), STATUS_REPLACED, response);
+      else run_command(delete_word(group[4]), STATUS_DELETED, response);
+      lookup_pool.delete();
+      lookup_pool.push_back(group[4]);
+      wait_cycles(200);
+      run_command(delete_word(group[1]), STATUS_DELETED, response);
+      wait_cycles(200);
+      all_keys.delete();
+      foreach (group[i]) if (model.is_present(group[i])) all_keys.push_back(group[i]);
+      delete_keys(all_keys, STATUS_DELETED);
+      lookup_pool = group;
+      wait_cycles(100);
+      expect_counter(COUNTER_OCCUPANCY, 0);
+      expect_counter(COUNTER_STASH, 0);
+    end
+
+    note("stash: a key that can never be placed, with walk limit 63 and commands flowing");
+    set_walk_limit(63);
+    fill_table(1000, -1);
+    group = make_group(1, 5);
+    foreach (group[i]) protected_keys[group[i]] = group[i];
+    lookup_pool = group;
+    lookup_pool_pct = 20;
+    lookup_present_pct = 40;
+    insert_keys(group[0:3], -1);
+    run_command(insert_word(group[4], random_handle()), STATUS_SPILLED, response);
+    update_shard = -1;
+    update_interval = UPDATE_INTERVAL;
+    updates_counted = 1;
+    offered_inserts.delete();
+    offered_commands.delete();
+    updates_on = 1;
+    window_start = cycle;
+    for (int i = 0; i < 4096 / UPDATE_INTERVAL; i++) begin
+      // Add an insert and a delete in the shard of the stuck entry.
+      wait_cycles(UPDATE_INTERVAL / 4);
+      sequence_number = send(insert_word(model.craft_in_shard(1), random_handle()));
+      offered_commands.push_back(sequence_number);
+      offered_inserts.push_back(sequence_number);
+      wait_cycles(UPDATE_INTERVAL / 2);
+      for (int attempt = 0; attempt < 16; attempt++) begin
+        victim = model.any_present_key();
+        if (!protected_keys.exists(victim) && model.shard_of(victim) == 1) begin
+          offered_commands.push_back(send(delete_word(victim)));
+          break;
+        end
+      end
+      wait_cycles(UPDATE_INTERVAL / 4);
+    end
+    window_end = cycle;
+    updates_on = 0;
+    updates_counted = 0;
+    note($sformatf("stash: %0d commands waiting or in flight at the end of the window", command_queue.size() + expected_responses.size()));
+    drain_commands();
+    figure("stuck_stash_command_rate_pct", command_rate(window_end + 512));
+    figure("stuck_stash_insert_rate_pct", insert_rate(window_end + 512));
+    if (command_rate(window_end + 2048) < 100.0) error("commands behind a stash entry that cannot be placed took over 2048 cycles");
+    read_counter(COUNTER_STASH, response);
+    if (response < 1) error($sformatf("stash holds %0d entries, expected at least the one key that cannot be placed", response));
+    protected_keys.delete();
+  endtask
+
+  task automatic run_reset();
+    key_list_t old_keys;
+    key_list_t group;
+    bit [31:0] response;
+    bit [47:0] seeds;
+    for (int round = 0; round < 6; round++) begin
+      note($sformatf("reset: round %0d", round));
+      if (round % 2 == 1) begin
+        old_keys = model.present_keys;
+        delete_keys(old_keys, STATUS_DELETED);
+        seeds = {$urandom, $urandom};
+        run_command(configure_word(ADDRESS_SEEDS, seeds), STATUS_CONFIGURED, response);
+        set_walk_limit($urandom_range(0, 5));
+      end
+      old_keys.delete();
+      for (int i = 0; i < 400; i++) begin
+        old_keys.push_back(random_key());
+        void'(send(insert_word(old_keys[i], random_handle())));
+      end
+      lookup_pool = old_keys;
+      lookup_pool_pct = 70;
+      request_offer_pct = 80;
+      request_stream = 1;
+      result_ready_pct = $urandom_range(30, 100);
+      response_ready_pct = $urandom_range(30, 100);
+      update_shard = -1;
+      update_interval = 8;
+      updates_on = 1;
+      wait_cycles($urandom_range(50, 700));
+
+      reset_tile(1, old_keys[$urandom_range(0, 399)]);
+      request_stream = 1;
+      result_ready_pct = 100;
+      response_ready_pct = 100;
+      note("reset: old keys must miss");
+      wait_cycles(300);
+      expect_counter(COUNTER_INSERTS, 1);
+      expect_counter(COUNTER_OCCUPANCY, 1);
+    end
+
+    note("reset: a second reset during the clear");
+    pulse_reset();
+    wait_cycles($urandom_range(20, 200));
+    pulse_reset();
+    wait_ready();
+
+    note("reset: seeds and walk limit return to their reset values");
+    request_stream = 1;
+    group = make_group(2, 5);
+    lookup_pool = group;
+    insert_keys(group[0:3], STATUS_INSERTED);
+    run_command(insert_word(group[4], random_handle()), STATUS_SPILLED, response);
+    if (response[25:20] != 63) error($sformatf("walk of %0d moves after reset, expected the reset walk limit 63", response[25:20]));
+    figure("reset_ready_cycles", reset_ready_worst);
+  endtask
+
+  task automatic run_backpressure();
+    longint start;
+    int accepted;
+    int offered;
+    bit command_stalled;
+    fill_table(600, -1);
+
+    note("backpressure: random result_ready and response_ready");
+    lookup_present_pct = 50;
+    request_offer_pct = 100;
+    request_stream = 1;
+    result_ready_pct = 50;
+    response_ready_pct = 40;
+    update_shard = -1;
+    update_interval = 4;
+    updates_on = 1;
+    wait_cycles(3000);
+    updates_on = 0;
+
+    note("backpressure: result_ready held at 0, requests must stop at 64 outstanding");
+    result_ready_pct = 0;
+    wait_cycles(300);
+    if (outstanding.size() != OUTSTANDING_LIMIT) error($sformatf("%0d requests outstanding with result_ready held at 0, expected %0d",
+                                                                  outstanding.size(), OUTSTANDING_LIMIT));
+    result_ready_pct = 100;
+    wait_cycles(100);
+    result_ready_pct = 30;
+    wait_cycles(300);
+    result_ready_pct = 100;
+
+    note("backpressure: response_ready held at 0, the command queue must take 128 commands");
+    drain_commands();
+    response_ready_pct = 0;
+    start = commands_total;
+    offered = 0;
+    command_stalled = 0;
+    for (int i = 0; i < 400; i++) begin
+      @(negedge clk);
+      if (command_queue.size() < 2) begin
+        void'(send(i % 3 == 2 && model.occupancy() > 0 ? delete_word(model.any_present_key()) : insert_word(random_key(), random_handle())));
+        offered++;
+      end
+      if (command_valid && !command_ready) command_stalled = 1;
+    end
+    accepted = int'(commands_total - start);
+    note($sformatf("backpressure: %0d commands taken while responses were held", accepted));
+    if (accepted < COMMAND_QUEUE_ENTRIES) error($sformatf("only %0d commands taken with response_ready at 0, the queue holds %0d", accepted,
+                                                          COMMAND_QUEUE_ENTRIES));
+    if (!command_stalled) error("command_ready never fell with response_ready held at 0 for 400 cycles");
+    response_ready_pct = 100;
+    drain_commands();
+
+    note("backpressure: shard 0 queue full behind its walker, then lookups to shard 1 with result_ready at 0");
+    for (int round = 0; round < 4; round++) begin
+      update_shard = 0;
+      update_interval = 8;
+      updates_on = 1;
+      lookup_present_pct = 0;
+      lookup_fresh_shard = 0;
+      result_ready_pct = 100;
+      wait_cycles(400);
+      lookup_fresh_shard = 1;
+      result_ready_pct = 0;
+      wait_cycles(100 + 50 * round);
+      result_ready_pct = round % 2 == 0 ? 100 : 20;
+      wait_cycles(300);
+    end
+    updates_on = 0;
+    result_ready_pct = 100;
+    figure("outstanding_peak", outstanding_peak);
+  endtask
+
+  task automatic run_config();
+    bit [31:0] response;
+    bit [31:0] value;
+    key_t key;
+    key_list_t group;
+    key_list_t keys;
+    bit [47:0] seeds;
+
+    note("config: counters after reset");
+    for (int address = 0; address <= 12; address++) expect_counter(8'(address), 0);
+    expect_counter(8'd255, 0);
+
+    note("config: bad opcodes change nothing");
+    for (int opcode = 0; opcode < 16; opcode++) begin
+      if (opcode >= 1 && opcode <= 4) continue;
+      key = random_key();
+      run_command({4'(opcode), 4'd0, 8'd1, 1'b0, random_handle(), key}, STATUS_BAD_OPCODE, response);
+      request_keys.push_back(key);
+    end
+    drain_lookups();
+    for (int address = 2; address <= 10; address++) expect_counter(8'(address), 0);
+
+    note("config: seed write directly behind an insert into the empty table");
+    for (int variant = 0; variant < 4; variant++) begin
+      key = random_key();
+      void'(send(insert_word(key, random_handle()), STATUS_INSERTED));
+      if (variant == 1) void'(send(configure_word(ADDRESS_WALK_LIMIT, 48'd63), STATUS_CONFIGURED));
+      if (variant == 2) void'(send(counter_word(COUNTER_OCCUPANCY)));
+      if (variant == 3) void'(send(delete_word(key), STATUS_DELETED));
+      run_command(configure_word(ADDRESS_SEEDS, {$urandom, $urandom}), variant == 3 ? STATUS_CONFIGURED : STATUS_REFUSED, response);
+      repeat (4) request_keys.push_back(key);
+      drain_lookups();
+      if (variant != 3) run_command(delete_word(key), STATUS_DELETED, response);
+    end
+
+    note("config: seed write to the empty table, lookups around it");
+    lookup_present_pct = 0;
+    request_offer_pct = 100;
+    request_stream = 1;
+    wait_cycles(20);
+    seeds = {$urandom, $urandom};
+    run_command(configure_word(ADDRESS_SEEDS, seeds), STATUS_CONFIGURED, response);
+    wait_cycles(20);
+
+    note("config: placement follows the new seeds");
+    fill_table(200, -1);
+    lookup_present_pct = 80;
+    set_walk_limit(0);
+    group = make_group(2, 5);
+    insert_keys(group[0:3], STATUS_INSERTED);
+    run_command(insert_word(group[4], random_handle()), STATUS_SPILLED, response);
+    set_walk_limit(4);
+    group = make_group(3, 5);
+    insert_keys(group[0:3], STATUS_INSERTED);
+    run_command(insert_word(group[4], random_handle()), STATUS_SPILLED, response);
+
+    note("config: seed write refused with entries stored");
+    run_command(configure_word(ADDRESS_SEEDS, {$urandom, $urandom}), STATUS_REFUSED, response);
+
+    note("config: writes to unused addresses change nothing");
+    run_command(configure_word(8'd2, {$urandom, $urandom}), STATUS_CONFIGURED, response);
+    run_command(configure_word(8'd255, 48'h3F), STATUS_CONFIGURED, response);
+    group = make_group(0, 5);
+    insert_keys(group[0:3], STATUS_INSERTED);
+    run_command(insert_word(group[4], random_handle()), STATUS_SPILLED, response);
+    if (response[25:20] != 4) error($sformatf("walk of %0d moves, expected 4", response[25:20]));
+
+    note("config: every counter against the model");
+    drain_lookups();
+    for (int address = 0; address <= 12; address++) read_counter(8'(address), value);
+    expect_counter(COUNTER_OCCUPANCY, model.occupancy());
+    expect_counter(COUNTER_STASH, 3);
+
+    note("config: empty the table and return to the reset seeds");
+    request_stream = 1;
+    keys = model.present_keys;
+    delete_keys(keys, STATUS_DELETED);
+    run_command(configure_word(ADDRESS_SEEDS, 48'hFFFF_FFFF_FFFF), STATUS_CONFIGURED, response);
+    set_walk_limit(63);
+    group = make_group(1, 5);
+    insert_keys(group[0:3], STATUS_INSERTED);
+    run_command(insert_word(group[4], random_handle()), STATUS_SPILLED, response);
+    set_walk_limit(2);
+    fill_table(1200, -1);
+  endtask
+
+  // Random mixed traffic
+  task automatic run_random();
+    key_list_t pool;
+    key_list_t group;
+    bit [31:0] response;
+    int pick;
+    int segments;
+    int command_pct;
+    int reset_segment;
+    segments = 24;
+    reset_segment = $urandom_range(8, 16);
+    for (int segment = 0; segment < segments; segment++) begin
+      if (segment % 8 == 0) begin
+        pool.delete();
+        for (int g = 0; g < 10; g++) begin
+          group = make_group($urandom_range(0, 3), $urandom_range(3, 7));
+          foreach (group[i]) pool.push_back(group[i]);
+        end
+        for (int i = 0; i < 150; i++) pool.push_back(random_key());
+        lookup_pool = pool;
+      end
+      if (segment == reset_segment) begin
+        note("random: reset in mid-traffic");
+        reset_tile(1, pool[0]);
+      end
+      lookup_pool_pct = $urandom_range(50, 95);
+      lookup_present_pct = 100 - lookup_pool_pct;
+      request_offer_pct = $urandom_range(0, 3) == 0 ? 100 : $urandom_range(10, 100);
+      request_stream = 1;
+      result_ready_pct = $urandom_range(0, 2) == 0 ? 100 : $urandom_range(5, 100);
+      response_ready_pct = $urandom_range(0, 2) == 0 ? 100 : $urandom_range(5, 100);
+      command_pct = $urandom_range(2, 40);
+      note($sformatf("random: segment %0d, lookups %0d%%, result_ready %0d%%, response_ready %0d%%, commands %0d%%", segment, request_offer_pct,
+                     result_ready_pct, response_ready_pct, command_pct));
+      for (int i = 0; i < 600; i++) begin
+        @(negedge clk);
+        if (command_queue.size() < 8 && $urandom_range(99) < command_pct) begin
+          pick = $urandom_range(99);
+          if (pick < 40) void'(send(insert_word(pool[$urandom_range(pool.size() - 1)], random_handle())));
+          else if (pick < 70) void'(send(delete_word(pool[$urandom_range(pool.size() - 1)])));
+          else if (pick < 78) void'(send(insert_word(random_key(), random_handle())));
+          else if (pick < 86) void'(send(counter_word(8'($urandom_range(0, 12)))));
+          else if (pick < 91) void'(send(configure_word(ADDRESS_WALK_LIMIT, 48'($urandom_range(0, 1) ? $urandom_range(0, 4) : $urandom_range(0, 63)))));
+          else if (pick < 94) void'(send(configure_word(ADDRESS_SEEDS, {$urandom, $urandom})));
+          else if (pick < 96) void'(send(configure_word(8'($urandom_range(2, 255)), {$urandom, $urandom})));
+          else if (pick < 98) void'(send({4'($urandom_range(5, 15)), 4'd0, 8'd0, 1'b0, random_handle(), random_key()}));
+          else if (model.occupancy() > 0) void'(send(delete_word(model.any_present_key())));
+        end
+      end
+      if (segment % 8 == 7) begin
+        note("random: emptying the table for a seed change");
+        request_stream = 0;
+        drain_commands();
+        group = model.present_keys;
+        delete_keys(group, STATUS_DELETED);
+        run_command(configure_word(ADDRESS_SEEDS, {$urandom, $urandom}), STATUS_CONFIGURED, response);
+      end
+    end
+  endtask
+
+  // Drain, compare every counter with the model and give the verdict.
+  task automatic finish_run();
+    bit [31:0] reinserts;
+    bit [31:0] stash;
+    bit [31:0] spills;
+    bit [31:0] value;
+    stop_traffic();
+    result_ready_pct = 100;
+    response_ready_pct = 100;
+    drain_lookups();
+    drain_commands();
+    wait_cycles(100);
+    note("final counter check");
+    read_counter(COUNTER_REINSERTS, reinserts);
+    read_counter(COUNTER_STASH, stash);
+    read_counter(COUNTER_SPILLS, spills);
+    if (64'(stash) + reinserts > spills) error($sformatf("stash %0d plus re-inserts %0d exceed spills %0d", stash, reinserts, spills));
+    for (int address = 0; address <= 11; address++) read_counter(8'(address), value);
+    read_counter(8'd255, value);
+    expect_counter(COUNTER_LOOKUPS, lookups_total);
+    expect_counter(COUNTER_HITS, hits_total);
+    expect_counter(COUNTER_OCCUPANCY, model.occupancy());
+    figure("cycles", cycle);
+    note($sformatf("%0d lookups, %0d hits, %0d commands, %0d responses, %0d entries stored, %0d in the stash, %0d spills, %0d re-inserts",
+                   lookups_total, hits_total, commands_total, responses_total, model.occupancy(), stash, spills, reinserts));
+    if (error_count > 0) $display("BENCH FAIL: %0d errors in run %s", error_count, test_name);
+    else $display("BENCH PASS");
+    $finish;
+  endtask
+
+  initial begin
+    period_ns = 0.84;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    if (!$value$plusargs("test=%s", test_name)) test_name = "random";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($urandom(seed));
+
+    // Clear the bench state, which gate-level runs start at random.
+    clk = 0;
+    rst_n = 0;
+    test_clk = 0;
+    test_mode = 0;
+    scan_enable = 0;
+    scan_in = 0;
+    request_valid = 0;
+    request_data = 0;
+    result_ready = 0;
+    command_valid = 0;
+    command_data = 0;
+    response_ready = 0;
+    error_count = 0;
+    cycle = 0;
+    reset_edges = 0;
+    release_pending = 0;
+    release_edge = 0;
+    request_ready_seen = 0;
+    command_ready_seen = 0;
+    clear_overrun_reported = 0;
+    reset_ready_worst = 0;
+    first_request_edge = -1;
+    first_request_ready_edge = -1;
+    request_stream = 0;
+    request_offer_pct = 0;
+    lookup_pool_pct = 0;
+    lookup_present_pct = 0;
+    lookup_fresh_shard = -1;
+    next_request_id = 0;
+    request_taken = 0;
+    lookups_total = 0;
+    hits_total = 0;
+    foreach (lookup_ring[i]) lookup_ring[i] = 0;
+    foreach (hit_ring[i]) hit_ring[i] = 0;
+    latency_max = 0;
+    latency_last = 0;
+    outstanding_peak = 0;
+    result_ready_pct = 100;
+    result_held = 0;
+    result_held_data = 0;
+    result_progress_cycle = 0;
+    next_sequence = 0;
+    command_taken = 0;
+    response_ready_pct = 100;
+    response_held = 0;
+    response_held_data = 0;
+    response_progress_cycle = 0;
+    commands_total = 0;
+    responses_total = 0;
+    updates_on = 0;
+    update_shard = -1;
+    update_interval = UPDATE_INTERVAL;
+    updates_counted = 0;
+    focus_covered = 0;
+    model = new;
+
+    case (test_name)
+      "workload": watchdog_limit = 200000;
+      "single_shard": watchdog_limit = 60000;
+      "random": watchdog_limit = 60000;
+      default: watchdog_limit = 100000;
+    endcase
+    note($sformatf("run %s, seed %0d, clock period %0.3f ns", test_name, seed, period_ns));
+
+    // Run the clock
+    fork
+      forever #(period_ns / 2.0) clk = ~clk;
+      periodic_updates();
+    join_none
+
+    // Release the reset held from time 0
+    repeat (4) @(negedge clk);
+    #(period_ns * 0.25);
+    rst_n = 1;
+    wait_ready();
+
+    case (test_name)
+      "workload": run_workload();
+      "latency": run_latency();
+      "single_shard": run_single_shard();
+      "spill": run_spill();
+      "stash": run_stash();
+      "reset": run_reset();
+      "backpressure": run_backpressure();
+      "config": run_config();
+      "random": run_random();
+      default: error($sformatf("unknown run %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule

@@ -1,0 +1,117 @@
+#!/usr/bin/env bash
+# Build and run the Siamang-CT testbench with Verilator
+
+set -u -o pipefail
+
+usage() {
+  cat <<'EOF'
+usage: tests/run_bench.sh [-G REQUEST_QUEUE_DEPTH=N] [-p PERIOD_NS] [RUN ...]
+
+Builds the testbench into build/tb/ and runs the named runs, or all of them.
+Runs: workload latency single_shard spill stash reset backpressure config
+      random1 random2 random3
+-G sets the shard request queue depth of the instance for a depth study.
+EOF
+}
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root" || exit 2
+
+depth=""
+period=0.84
+while getopts "G:p:h" option; do
+  case $option in
+    G)
+      case $OPTARG in
+        REQUEST_QUEUE_DEPTH=[0-9]*) depth=${OPTARG#REQUEST_QUEUE_DEPTH=} ;;
+        *) echo "only REQUEST_QUEUE_DEPTH can be set, not $OPTARG" >&2; exit 2 ;;
+      esac
+      ;;
+    p) period=$OPTARG ;;
+    h) usage; exit 0 ;;
+    *) usage >&2; exit 2 ;;
+  esac
+done
+shift $((OPTIND - 1))
+
+# Plusargs of each run, as the sign-off configuration lists them
+declare -A plusargs=(
+  [workload]="+test=workload"
+  [latency]="+test=latency"
+  [single_shard]="+test=single_shard"
+  [spill]="+test=spill"
+  [stash]="+test=stash"
+  [reset]="+test=reset"
+  [backpressure]="+test=backpressure"
+  [config]="+test=config"
+  [random1]="+test=random +seed=1"
+  [random2]="+test=random +seed=2"
+  [random3]="+test=random +seed=3"
+)
+order=(workload latency single_shard spill stash reset backpressure config random1 random2 random3)
+
+runs=("$@")
+if [ ${#runs[@]} -eq 0 ]; then
+  runs=("${order[@]}")
+fi
+for run in "${runs[@]}"; do
+  if [ -z "${plusargs[$run]+set}" ]; then
+    echo "unknown run $run" >&2
+    usage >&2
+    exit 2
+  fi
+done
+
+# Pick the bench source, with the depth set on the instance when asked
+work=build/tb/default
+bench=tb/siamang_ct_tb.sv
+if [ -n "$depth" ]; then
+  work=build/tb/depth$depth
+  mkdir -p "$work"
+  sed "s/^\(\s*\)siamang_ct dut (/\1siamang_ct #(.REQUEST_QUEUE_DEPTH($depth)) dut (/" "$bench" > "$work/siamang_ct_tb.sv"
+  if ! grep -q "REQUEST_QUEUE_DEPTH($depth)" "$work/siamang_ct_tb.sv"; then
+    echo "could not set the depth on the instance" >&2
+    exit 2
+  fi
+  bench=$work/siamang_ct_tb.sv
+fi
+mkdir -p "$work"
+
+# Build
+sources=(rtl/siamang_pkg.sv)
+for file in rtl/*.sv rtl/shard/*.sv rtl/top/*.sv sim/*.sv; do
+  [ "$file" = rtl/siamang_pkg.sv ] || sources+=("$file")
+done
+sources+=(tb/session_table_model.sv "$bench")
+
+echo "building the bench in $work${depth:+ with REQUEST_QUEUE_DEPTH $depth}"
+if ! TMPDIR=/tmp verilator --binary --timing --timescale 1ns/1ps -j 4 \
+    -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
+    --x-initial unique --x-assign unique -O1 \
+    --top-module siamang_ct_tb --Mdir "$work/obj" -o bench \
+    "${sources[@]}" > "$work/build.log" 2>&1; then
+  grep -m 5 "%Error" "$work/build.log" >&2
+  echo "build failed, see $work/build.log" >&2
+  exit 2
+fi
+
+# Run
+failed=0
+for run in "${runs[@]}"; do
+  log=$work/$run.log
+  start=$(date +%s.%N)
+  # shellcheck disable=SC2086
+  "$work/obj/bench" ${plusargs[$run]} "+period_ns=$period" > "$log" 2>&1
+  code=$?
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  verdict=$(grep -v -E '^(FIGURE |- )' "$log" | grep -v '^\s*$' | tail -n 1)
+  if [ $code -ne 0 ] || grep -q "BENCH FAIL\|%Error" "$log" || [ "$verdict" != "BENCH PASS" ]; then
+    failed=$((failed + 1))
+    first=$(grep -m 1 "ERROR\|%Error\|BENCH FAIL" "$log")
+    printf '%-13s FAIL %6.1f s  %s\n' "$run" "$seconds" "${first:-no verdict, exit $code}"
+  else
+    printf '%-13s PASS %6.1f s  %s\n' "$run" "$seconds" "$(grep '^FIGURE' "$log" | sed 's/^FIGURE //' | tr '\n' ' ')"
+  fi
+done
+echo "$((${#runs[@]} - failed)) of ${#runs[@]} runs passed, logs in $work"
+[ $failed -eq 0 ]
