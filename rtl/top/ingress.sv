@@ -68,12 +68,9 @@ module ingress
   logic                         stage1_clk;
   logic                         stage2_clk;
 
-  // Only the low bits of each CRC select a shard or a bucket
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [15:0]                  shard_crc;
-  logic [15:0]                  index0_crc;
-  logic [15:0]                  index1_crc;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic [1:0]                   shard_crc;
+  logic [INDEX_WIDTH-1:0]       index0_crc;
+  logic [INDEX_WIDTH-1:0]       index1_crc;
 
   // Move requests through the stages
   assign request_ready = request_ready_q;
@@ -148,9 +145,32 @@ module ingress
   end
 
   // Hash the key
-  assign shard_crc = crc16(seed_shard, SHARD_POLY, stage1_request[KEY_WIDTH-1:0]);
-  assign index0_crc = crc16(seed_index0, INDEX0_POLY, stage1_request[KEY_WIDTH-1:0]);
-  assign index1_crc = crc16(seed_index1, INDEX1_POLY, stage1_request[KEY_WIDTH-1:0]);
+  key_hash #(
+    .POLY (SHARD_POLY),
+    .WIDTH(2)
+  ) u_shard_hash (
+    .key (stage1_request[KEY_WIDTH-1:0]),
+    .seed(seed_shard),
+    .crc (shard_crc)
+  );
+
+  key_hash #(
+    .POLY (INDEX0_POLY),
+    .WIDTH(INDEX_WIDTH)
+  ) u_index0_hash (
+    .key (stage1_request[KEY_WIDTH-1:0]),
+    .seed(seed_index0),
+    .crc (index0_crc)
+  );
+
+  key_hash #(
+    .POLY (INDEX1_POLY),
+    .WIDTH(INDEX_WIDTH)
+  ) u_index1_hash (
+    .key (stage1_request[KEY_WIDTH-1:0]),
+    .seed(seed_index1),
+    .crc (index1_crc)
+  );
 
   // Load the hash register
   always_ff @(posedge clk) begin
@@ -171,9 +191,9 @@ module ingress
   always_ff @(posedge stage2_clk) begin
     stage2_key <= stage1_request[KEY_WIDTH-1:0];
     stage2_id <= stage1_request[REQUEST_WIDTH-1:KEY_WIDTH];
-    stage2_shard <= shard_crc[1:0];
-    stage2_index0 <= index0_crc[INDEX_WIDTH-1:0];
-    stage2_index1 <= index1_crc[INDEX_WIDTH-1:0];
+    stage2_shard <= shard_crc;
+    stage2_index0 <= index0_crc;
+    stage2_index1 <= index1_crc;
   end
 
   // Allocate reorder slots in request order
