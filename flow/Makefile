@@ -1,0 +1,132 @@
+# Physical design flow
+
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+BUILD = $(ROOT)/build
+override NUM_CORES := 4
+export TMPDIR = /tmp
+
+# Keep DFFHQx4, which has no scan twin, and the platform's list out of synthesis
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+.PHONY: shard-inputs shard-synth shard-floorplan shard-place-global shard-place \
+        shard-timing shard-check shard-abstract ci-shard
+
+# Copy a macro's LEF and Liberty, and one Liberty a corner under its own library name
+define copy_macro_views
+	rsync -rc $(PLATFORM_DIR)/lef/$(1).lef $(PLATFORM_DIR)/lib/NLDM/$(1).lib $(2)/
+	for corner in slow fast typ; do \
+	  sed 's/^library($(1))/library($(1)_'$$corner')/' $(2)/$(1).lib > $(2)/$(1)_$$corner.lib.new; \
+	  cmp -s $(2)/$(1)_$$corner.lib.new $(2)/$(1)_$$corner.lib || mv $(2)/$(1)_$$corner.lib.new $(2)/$(1)_$$corner.lib; \
+	  rm -f $(2)/$(1)_$$corner.lib.new; \
+	done
+endef
+
+# Shard partition
+REQUEST_QUEUE_DEPTH ?= 8
+SHARD_WORK = $(BUILD)/shard
+SHARD_RESULTS = $(SHARD_WORK)/results/asap7/shard/base
+SHARD_REPORTS = $(SHARD_WORK)/reports/asap7/shard/base
+SHARD_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(SHARD_WORK)/inputs/flow/shard/config.mk \
+  WORK_HOME=$(SHARD_WORK) NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS='$(DONT_USE_CELLS)' REQUEST_QUEUE_DEPTH=$(REQUEST_QUEUE_DEPTH)
+
+# Copy the inputs by content, so unchanged files keep their dates and stages
+shard-inputs:
+	@echo "shard: copying flow inputs to $(SHARD_WORK)/inputs"
+	@mkdir -p $(SHARD_WORK)/inputs/macros
+	rsync -rc --delete $(ROOT)/rtl $(ROOT)/constraints $(SHARD_WORK)/inputs/
+	rsync -rc --delete --exclude Makefile $(ROOT)/flow $(SHARD_WORK)/inputs/
+	$(call copy_macro_views,fakeram_256x128,$(SHARD_WORK)/inputs/macros)
+
+shard-synth: shard-inputs
+	$(SHARD_ORFS) synth
+	@grep -E "Number of cells|Chip area" $(SHARD_REPORTS)/synth_stat.txt | tail -2
+
+shard-floorplan: shard-inputs
+	$(SHARD_ORFS) floorplan
+
+shard-place-global: shard-inputs
+	$(SHARD_ORFS) $(SHARD_RESULTS)/3_3_place_gp.odb
+
+shard-place: shard-inputs
+	$(SHARD_ORFS) place
+
+# Worst paths at the slow corner after detailed placement
+shard-timing: shard-place
+	$(SHARD_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/report_timing.tcl \
+	  RUN_LOG_NAME_STEM=3_timing STAGE_ODB=3_place.odb CORNERS=slow
+
+# Floorplan and scan targets on the placed shard
+shard-check: shard-place-global
+	$(ROOT)/scripts/check_floorplan.tcl shard $(SHARD_RESULTS)/3_3_place_gp.odb $(SHARD_WORK)/inputs/flow/shard/config.mk
+
+# Abstract for the top, one corner a session so each view keeps its own clock-to-output
+ABSTRACT_SOURCE ?= 3_place
+shard-abstract: shard-place
+	for corner in slow fast typ; do \
+	  $(SHARD_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/write_abstract.tcl \
+	    RUN_LOG_NAME_STEM=abstract_$$corner CORNERS=$$corner ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) || exit 1; \
+	done
+
+# CI: through global placement, then the run's checks
+ci-shard: shard-place-global
+	$(SHARD_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/check_placed.tcl \
+	  RUN_LOG_NAME_STEM=ci_checks STAGE_ODB=3_3_place_gp.odb CORNERS=slow
+	$(ROOT)/scripts/check_floorplan.tcl shard $(SHARD_RESULTS)/3_3_place_gp.odb $(SHARD_WORK)/inputs/flow/shard/config.mk
+	$(ROOT)/scripts/test_check_floorplan.sh $(SHARD_RESULTS)/3_3_place_gp.odb $(SHARD_WORK)/inputs/flow/shard/config.mk
+	@if [ -f $(ROOT)/signoff/shard.toml ]; then \
+	  echo "ci-shard: signoff early on the placed shard"; \
+	  cd $(ROOT) && signoff run signoff/shard.toml --early $(SHARD_RESULTS)/3_3_place_gp.odb --out build/signoff/shard.early; \
+	else \
+	  echo "ci-shard: signoff/shard.toml is missing, so signoff early did not run"; exit 1; \
+	fi
+
+# Top level, the shards as hardened blocks
+.PHONY: top-inputs top-synth top-floorplan top-place top-timing top-early top-early-input
+
+TOP_WORK = $(BUILD)/siamang_ct
+TOP_RESULTS = $(TOP_WORK)/results/asap7/siamang_ct/base
+TOP_REPORTS = $(TOP_WORK)/reports/asap7/siamang_ct/base
+SHARD_VIEWS ?= $(SHARD_RESULTS)
+TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(TOP_WORK)/inputs/flow/siamang_ct/config.mk \
+  WORK_HOME=$(TOP_WORK) NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS='$(DONT_USE_CELLS)' REQUEST_QUEUE_DEPTH=$(REQUEST_QUEUE_DEPTH)
+
+top-inputs:
+	@echo "top: copying flow inputs to $(TOP_WORK)/inputs"
+	@mkdir -p $(TOP_WORK)/inputs/macros
+	rsync -rc --delete $(ROOT)/rtl $(ROOT)/constraints $(TOP_WORK)/inputs/
+	rsync -rc --delete --exclude Makefile $(ROOT)/flow $(TOP_WORK)/inputs/
+	$(call copy_macro_views,fakeregfile_128x64,$(TOP_WORK)/inputs/macros)
+	$(call copy_macro_views,fakeregfile_64x64,$(TOP_WORK)/inputs/macros)
+	$(ROOT)/flow/siamang_ct/prepare_inputs.sh $(TOP_WORK)/inputs $(SHARD_VIEWS)
+
+top-synth: top-inputs
+	$(TOP_ORFS) synth
+	@grep -E "cells$$|Chip area" $(TOP_REPORTS)/synth_stat.txt | tail -2
+
+top-floorplan: top-inputs
+	$(TOP_ORFS) floorplan
+
+top-place: top-inputs
+	$(TOP_ORFS) place
+
+# Worst paths at the slow corner after detailed placement
+top-timing: top-place
+	$(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/siamang_ct/report_timing.tcl \
+	  RUN_LOG_NAME_STEM=3_timing STAGE_ODB=3_place.odb CORNERS=slow
+
+# The placed top if it exists, else its netlist
+top-early-input:
+	@if [ -f $(TOP_RESULTS)/3_place.odb ]; then echo $(TOP_RESULTS)/3_place.odb; else echo $(TOP_RESULTS)/1_2_yosys.v; fi
+
+top-early:
+	@if [ ! -f $(ROOT)/signoff/siamang_ct.toml ]; then \
+	  echo "top-early: signoff/siamang_ct.toml is missing, so signoff early did not run"; exit 1; \
+	fi
+	cd $(ROOT) && signoff run signoff/siamang_ct.toml --early $$($(MAKE) -s -C $(ROOT)/flow top-early-input) \
+	  --out build/signoff/siamang_ct.early

@@ -1,0 +1,47 @@
+# Shard partition flow
+
+export DESIGN_NAME = shard
+export DESIGN_NICKNAME = shard
+
+# Inputs, copied into the run folder by content
+INPUTS = $(WORK_HOME)/inputs
+SHARD_RESULTS = $(WORK_HOME)/results/asap7/$(DESIGN_NICKNAME)/$(or $(FLOW_VARIANT),base)
+
+MACROS = fakeram_256x128
+include $(INPUTS)/flow/common/asap7.mk
+
+# Synthesis
+REQUEST_QUEUE_DEPTH ?= 8
+export VERILOG_FILES = $(INPUTS)/rtl/siamang_pkg.sv \
+                       $(INPUTS)/rtl/clock_gate.sv \
+                       $(INPUTS)/rtl/sram_single_port.sv \
+                       $(sort $(wildcard $(INPUTS)/rtl/shard/*.sv))
+export VERILOG_TOP_PARAMS = REQUEST_QUEUE_DEPTH $(REQUEST_QUEUE_DEPTH)
+export SYNTH_HIERARCHICAL = 0
+export SDC_FILE = $(INPUTS)/constraints/shard_func.sdc
+
+# Floorplan, 111 x 92 um with a 1.08 um core margin, sized for 54% at the start
+export DIE_AREA = 0 0 111.078 91.800
+export CORE_AREA = 1.080 1.080 109.998 90.720
+export FOOTPRINT_TCL = $(INPUTS)/flow/shard/pin_placement.tcl
+export POST_FLOORPLAN_TCL = $(INPUTS)/flow/common/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(INPUTS)/flow/shard/macro_placement.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(INPUTS)/flow/shard/pdn.tcl
+export MAX_ROUTING_LAYER = M6
+
+# Placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# Rerun synthesis when a setting that it reads changes
+SYNTH_SETTINGS := $(VERILOG_TOP_PARAMS) $(SYNTH_HIERARCHICAL) $(SYNTH_ARGS) $(ADDER_MAP_FILE) $(ASAP7_USE_VT) $(CORNER) $(DONT_USE_CELLS)
+SYNTH_STAMP = $(INPUTS)/synth_settings.txt
+$(shell echo '$(SYNTH_SETTINGS)' | cmp -s - $(SYNTH_STAMP) || echo '$(SYNTH_SETTINGS)' > $(SYNTH_STAMP))
+$(SHARD_RESULTS)/1_1_yosys_canonicalize.rtlil: $(SYNTH_STAMP)
+
+# Rerun the floorplan when its settings or hooks change, which ORFS does not track
+$(SHARD_RESULTS)/2_1_floorplan.odb: $(INPUTS)/flow/shard/config.mk $(wildcard $(INPUTS)/flow/common/*.tcl)
