@@ -599,7 +599,8 @@ package session_table_model_pkg;
           high = 0;
         end
       endcase
-      if (value < low || value > high) begin
+      if (low < 0) low = 0;
+      if (longint'(value) < low || longint'(value) > high) begin
         if (low == high) return $sformatf("counter %0d reads %0d, expected %0d", entry.address(), value, low);
         return $sformatf("counter %0d reads %0d, expected %0d to %0d", entry.address(), value, low, high);
       end

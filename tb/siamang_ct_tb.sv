@@ -18,8 +18,8 @@ module siamang_ct_tb;
 
   // Clock, reset and ports
   real period_ns;
-  bit clk;
-  bit rst_n;
+  bit clk = 0;
+  bit rst_n = 0;
   bit test_clk;
   bit test_mode;
   bit scan_enable;
@@ -61,6 +61,7 @@ module siamang_ct_tb;
   );
 
   // Run control
+  bit started = 0;
   string test_name;
   int seed;
   longint watchdog_limit;
@@ -222,8 +223,9 @@ module siamang_ct_tb;
     end
     if (cycle - release_edge > CLEAR_LIMIT + 1 && !clear_overrun_reported) begin
       clear_overrun_reported = 1;
-      error($sformatf("request_ready %0d and command_ready %0d still 0 %0d cycles after the release of rst_n, expected 1 by %0d",
-                      request_ready, command_ready, cycle - release_edge, CLEAR_LIMIT));
+      error($sformatf("%s still 0 %0d cycles after the release of rst_n, expected 1 by %0d",
+                      request_ready_seen ? "command_ready" : command_ready_seen ? "request_ready" : "request_ready and command_ready",
+                      cycle - release_edge, CLEAR_LIMIT));
     end
   endfunction
 
@@ -346,7 +348,7 @@ module siamang_ct_tb;
     if (cycle - response_progress_cycle == 40000) error($sformatf("no response for 40000 cycles with %0d commands outstanding", expected_responses.size()));
   endfunction
 
-  always @(posedge clk) begin
+  function automatic void sample_edge();
     cycle++;
     if (cycle == watchdog_limit) begin
       error($sformatf("watchdog: run %s still going after %0d cycles", test_name, cycle));
@@ -358,7 +360,9 @@ module siamang_ct_tb;
     else sample_links();
     lookup_ring[cycle & 7] = lookups_total;
     hit_ring[cycle & 7] = hits_total;
-  end
+  endfunction
+
+  always @(posedge clk) if (started) sample_edge();
 
   // Drivers
 
@@ -377,7 +381,7 @@ module siamang_ct_tb;
     request_valid = 1;
   endfunction
 
-  always @(negedge clk) begin
+  function automatic void drive_edge();
     if (request_taken) begin
       request_valid = 0;
       request_taken = 0;
@@ -398,7 +402,9 @@ module siamang_ct_tb;
     end
     result_ready = $urandom_range(99) < result_ready_pct;
     response_ready = $urandom_range(99) < response_ready_pct;
-  end
+  endfunction
+
+  always @(negedge clk) if (started) drive_edge();
 
   // Test steps
 
@@ -678,6 +684,7 @@ module siamang_ct_tb;
     update_interval = UPDATE_INTERVAL;
     updates_counted = 1;
     offered_inserts.delete();
+    offered_commands.delete();
     @(negedge clk);
     while (cycle % UPDATE_INTERVAL != UPDATE_INTERVAL - 1) @(negedge clk);
     updates_on = 1;
@@ -698,6 +705,7 @@ module siamang_ct_tb;
     drain_commands();
     figure("lookup_rate_pct", lookup_rate);
     figure("insert_rate_pct", insert_rate(window_end + 1024));
+    figure("workload_command_rate_pct", command_rate(window_end + 1024));
     figure("stash_occupancy_max", stash_max);
   endtask
 
@@ -845,15 +853,42 @@ module siamang_ct_tb;
     if (focus_covered == 0) note("spill: the key looked up every cycle was never the one left in the stash");
   endtask
 
+  // Offer one insert and one delete every 32 cycles, every other pair in shard 1.
+  longint window_closed;
+
+  task automatic command_window(int length, output real rate);
+    key_t victim;
+    int shard;
+    int sequence_number;
+    offered_inserts.delete();
+    offered_commands.delete();
+    for (int i = 0; i < length / UPDATE_INTERVAL; i++) begin
+      shard = i % 2 == 0 ? 1 : -1;
+      sequence_number = send(insert_word(fresh_key(shard), random_handle()));
+      offered_commands.push_back(sequence_number);
+      offered_inserts.push_back(sequence_number);
+      wait_cycles(UPDATE_INTERVAL / 2);
+      for (int attempt = 0; attempt < 16; attempt++) begin
+        victim = model.any_present_key();
+        if (!protected_keys.exists(victim) && (shard < 0 || model.shard_of(victim) == shard)) begin
+          offered_commands.push_back(send(delete_word(victim)));
+          break;
+        end
+      end
+      wait_cycles(UPDATE_INTERVAL / 2);
+    end
+    window_closed = cycle;
+    note($sformatf("%0d commands waiting or in flight at the end of the window", command_queue.size() + expected_responses.size()));
+    drain_commands();
+    rate = command_rate(window_closed + 512);
+  endtask
+
   task automatic run_stash();
     key_list_t groups[$];
     key_list_t group;
     key_list_t all_keys;
-    key_t victim;
     bit [31:0] response;
-    int sequence_number;
-    longint window_start;
-    longint window_end;
+    real rate;
 
     note("stash: filling the stash with walk limit 0");
     set_walk_limit(0);
@@ -920,38 +955,14 @@ module siamang_ct_tb;
     lookup_pool_pct = 20;
     lookup_present_pct = 40;
     insert_keys(group[0:3], -1);
+    note("stash: commands without the stuck entry");
+    command_window(2048, rate);
+    figure("flowing_command_rate_pct", rate);
     run_command(insert_word(group[4], random_handle()), STATUS_SPILLED, response);
-    update_shard = -1;
-    update_interval = UPDATE_INTERVAL;
-    updates_counted = 1;
-    offered_inserts.delete();
-    offered_commands.delete();
-    updates_on = 1;
-    window_start = cycle;
-    for (int i = 0; i < 4096 / UPDATE_INTERVAL; i++) begin
-      // Add an insert and a delete in the shard of the stuck entry.
-      wait_cycles(UPDATE_INTERVAL / 4);
-      sequence_number = send(insert_word(model.craft_in_shard(1), random_handle()));
-      offered_commands.push_back(sequence_number);
-      offered_inserts.push_back(sequence_number);
-      wait_cycles(UPDATE_INTERVAL / 2);
-      for (int attempt = 0; attempt < 16; attempt++) begin
-        victim = model.any_present_key();
-        if (!protected_keys.exists(victim) && model.shard_of(victim) == 1) begin
-          offered_commands.push_back(send(delete_word(victim)));
-          break;
-        end
-      end
-      wait_cycles(UPDATE_INTERVAL / 4);
-    end
-    window_end = cycle;
-    updates_on = 0;
-    updates_counted = 0;
-    note($sformatf("stash: %0d commands waiting or in flight at the end of the window", command_queue.size() + expected_responses.size()));
-    drain_commands();
-    figure("stuck_stash_command_rate_pct", command_rate(window_end + 512));
-    figure("stuck_stash_insert_rate_pct", insert_rate(window_end + 512));
-    if (command_rate(window_end + 2048) < 100.0) error("commands behind a stash entry that cannot be placed took over 2048 cycles");
+    note("stash: commands with the stuck entry");
+    command_window(4096, rate);
+    figure("stuck_stash_command_rate_pct", rate);
+    if (command_rate(window_closed + 2048) < 100.0) error("commands behind a stash entry that cannot be placed took over 2048 cycles");
     read_counter(COUNTER_STASH, response);
     if (response < 1) error($sformatf("stash holds %0d entries, expected at least the one key that cannot be placed", response));
     protected_keys.delete();
@@ -1256,6 +1267,8 @@ module siamang_ct_tb;
     figure("cycles", cycle);
     note($sformatf("%0d lookups, %0d hits, %0d commands, %0d responses, %0d entries stored, %0d in the stash, %0d spills, %0d re-inserts",
                    lookups_total, hits_total, commands_total, responses_total, model.occupancy(), stash, spills, reinserts));
+    note($sformatf("responses: %0d inserted or spilled, %0d spilled, %0d replaced, %0d deleted, %0d not found, %0d rejected", model.inserts,
+                   model.walk_spills, model.replaces, model.deletes, model.delete_misses, model.rejects));
     if (error_count > 0) $display("BENCH FAIL: %0d errors in run %s", error_count, test_name);
     else $display("BENCH PASS");
     $finish;
@@ -1332,6 +1345,7 @@ module siamang_ct_tb;
       default: watchdog_limit = 100000;
     endcase
     note($sformatf("run %s, seed %0d, clock period %0.3f ns", test_name, seed, period_ns));
+    started = 1;
 
     // Run the clock
     fork
