@@ -111,6 +111,14 @@ module siamang_ct_tb;
   bit [31:0] result_held_data;
   longint result_progress_cycle;
 
+  // Inputs and readies as they were before the drivers last changed them
+  bit request_ready_before;
+  bit command_ready_before;
+  bit request_valid_before;
+  bit command_valid_before;
+  bit result_ready_before;
+  bit response_ready_before;
+
   // Command link
   typedef struct {
     bit [143:0] word;
@@ -323,6 +331,14 @@ module siamang_ct_tb;
   function automatic void sample_links();
     sample_release();
 
+    // Check that no ready follows its valid within a cycle
+    if (request_ready != request_ready_before && request_valid != request_valid_before && result_ready == result_ready_before) begin
+      error($sformatf("request_ready went to %0d between clock edges as request_valid went to %0d", request_ready, request_valid));
+    end
+    if (command_ready != command_ready_before && command_valid != command_valid_before && response_ready == response_ready_before) begin
+      error($sformatf("command_ready went to %0d between clock edges as command_valid went to %0d", command_ready, command_valid));
+    end
+
     // Check held outputs
     if (result_held && (!result_valid || result_data != result_held_data)) begin
       error($sformatf("result changed before its transfer: valid %0d data %08h, held %08h", result_valid, result_data, result_held_data));
@@ -382,6 +398,12 @@ module siamang_ct_tb;
   endfunction
 
   function automatic void drive_edge();
+    request_ready_before = request_ready;
+    command_ready_before = command_ready;
+    request_valid_before = request_valid;
+    command_valid_before = command_valid;
+    result_ready_before = result_ready;
+    response_ready_before = response_ready;
     if (request_taken) begin
       request_valid = 0;
       request_taken = 0;
@@ -1006,6 +1028,7 @@ module siamang_ct_tb;
       wait_cycles(300);
       expect_counter(COUNTER_INSERTS, 1);
       expect_counter(COUNTER_OCCUPANCY, 1);
+      for (int address = 0; address <= 12; address++) read_counter(8'(address), response);
     end
 
     note("reset: a second reset during the clear");
@@ -1296,6 +1319,12 @@ module siamang_ct_tb;
     response_ready = 0;
     error_count = 0;
     cycle = 0;
+    request_ready_before = 0;
+    command_ready_before = 0;
+    request_valid_before = 0;
+    command_valid_before = 0;
+    result_ready_before = 0;
+    response_ready_before = 0;
     reset_edges = 0;
     release_pending = 0;
     release_edge = 0;
