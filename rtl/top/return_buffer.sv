@@ -14,23 +14,42 @@ module return_buffer #(
   output logic [WIDTH-1:0] head_item
 );
 
-  localparam int POINTER_WIDTH = $clog2(DEPTH);
-  localparam int COUNT_WIDTH = $clog2(DEPTH + 1);
-  localparam logic [POINTER_WIDTH-1:0] LAST_ENTRY = POINTER_WIDTH'(DEPTH - 1);
+  // The head register is one of the DEPTH places, so that the reorder unit
+  // sees a register and no read mux at the far end of the strip.
+  localparam int ENTRIES = DEPTH - 1;
+  localparam int POINTER_WIDTH = $clog2(ENTRIES);
+  localparam int COUNT_WIDTH = $clog2(ENTRIES + 1);
+  localparam logic [POINTER_WIDTH-1:0] LAST_ENTRY = POINTER_WIDTH'(ENTRIES - 1);
 
-  logic [WIDTH-1:0]         entries [DEPTH];
+  logic [WIDTH-1:0]         entries [ENTRIES];
   logic [POINTER_WIDTH-1:0] write_pointer;
   logic [POINTER_WIDTH-1:0] read_pointer;
   logic [COUNT_WIDTH-1:0]   count;
-  logic [COUNT_WIDTH-1:0]   count_next;
+  logic                     head_open;
+  logic                     queue_empty;
+  logic                     bypass;
+  logic                     enqueue;
+  logic                     dequeue;
+  logic                     head_load;
+  logic [WIDTH-1:0]         head_next;
+  logic                     head_clk;
 
-  // Write answers into their entries
-  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+  // Choose the head source
+  assign head_open = !head_valid || pop;
+  assign queue_empty = (count == '0);
+  assign bypass = push && queue_empty && head_open;
+  assign enqueue = push && !bypass;
+  assign dequeue = head_open && !queue_empty;
+  assign head_load = bypass || dequeue;
+  assign head_next = queue_empty ? push_item : entries[read_pointer];
+
+  // Write queued answers into their entries
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
     logic             entry_write;
     logic             entry_clk;
     logic [WIDTH-1:0] entry_item;
 
-    assign entry_write = push && (write_pointer == POINTER_WIDTH'(entry));
+    assign entry_write = enqueue && (write_pointer == POINTER_WIDTH'(entry));
 
     clock_gate u_entry_gate (
       .clk        (clk),
@@ -47,26 +66,42 @@ module return_buffer #(
   end
 
   // Move pointers and count
-  assign count_next = count + COUNT_WIDTH'(push) - COUNT_WIDTH'(pop);
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
       count <= '0;
-      head_valid <= 1'b0;
     end else begin
-      if (push) begin
+      if (enqueue) begin
         write_pointer <= (write_pointer == LAST_ENTRY) ? '0 : write_pointer + 1'b1;
       end
-      if (pop) begin
+      if (dequeue) begin
         read_pointer <= (read_pointer == LAST_ENTRY) ? '0 : read_pointer + 1'b1;
       end
-      count <= count_next;
-      head_valid <= (count_next != '0);
+      count <= count + COUNT_WIDTH'(enqueue) - COUNT_WIDTH'(dequeue);
     end
   end
 
-  assign head_item = entries[read_pointer];
+  // Load the head register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+    end else if (head_load) begin
+      head_valid <= 1'b1;
+    end else if (pop) begin
+      head_valid <= 1'b0;
+    end
+  end
+
+  clock_gate u_head_gate (
+    .clk        (clk),
+    .enable     (head_load),
+    .test_enable(scan_enable),
+    .gated_clk  (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_item <= head_next;
+  end
 
 endmodule
