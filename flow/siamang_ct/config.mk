@@ -1,0 +1,60 @@
+# Siamang-CT top level flow
+
+export DESIGN_NAME = siamang_ct
+export DESIGN_NICKNAME = siamang_ct
+
+# Inputs, copied into the run folder by content
+INPUTS = $(WORK_HOME)/inputs
+TOP_RESULTS = $(WORK_HOME)/results/asap7/$(DESIGN_NICKNAME)/$(or $(FLOW_VARIANT),base)
+
+MACROS = fakeregfile_128x64 fakeregfile_64x64 shard
+include $(INPUTS)/flow/common/asap7.mk
+
+# Use clock gate views whose held-open arc is kept, because the group clock
+# gates are held open in functional mode and the stock view would then pass
+# no rising edge, leaving every register behind them untimed.
+gate_views = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(lib)),$(INPUTS)/lib/$(notdir $(lib)),$(lib)))
+export SLOW_LIB_FILES = $(call gate_views,$(WC_NLDM_LIB_FILES)) $(foreach macro,$(MACROS),$(INPUTS)/macros/$(macro)_slow.lib)
+export FAST_LIB_FILES = $(call gate_views,$(BC_NLDM_LIB_FILES)) $(foreach macro,$(MACROS),$(INPUTS)/macros/$(macro)_fast.lib)
+export TYP_LIB_FILES = $(call gate_views,$(TC_NLDM_LIB_FILES)) $(foreach macro,$(MACROS),$(INPUTS)/macros/$(macro)_typ.lib)
+
+# Synthesis. The shard is a black box from its abstract's Liberty, so its
+# RTL stays out.
+REQUEST_QUEUE_DEPTH ?= 8
+export VERILOG_FILES = $(INPUTS)/rtl/siamang_pkg.sv \
+                       $(INPUTS)/rtl/clock_gate.sv \
+                       $(INPUTS)/rtl/clock_mux.sv \
+                       $(INPUTS)/rtl/group_clock_gate.sv \
+                       $(INPUTS)/rtl/reset_sync.sv \
+                       $(INPUTS)/rtl/sram_dual_port.sv \
+                       $(sort $(wildcard $(INPUTS)/rtl/top/*.sv))
+export VERILOG_TOP_PARAMS = REQUEST_QUEUE_DEPTH $(REQUEST_QUEUE_DEPTH)
+export SYNTH_HIERARCHICAL = 0
+export ABC_CLOCK_PERIOD_IN_PS = 840
+export SDC_FILE = $(INPUTS)/constraints/siamang_ct_func.sdc
+
+# Floorplan, sized from the shard's abstract
+export PRE_FLOORPLAN_TCL = $(INPUTS)/flow/siamang_ct/die_size.tcl
+export FOOTPRINT_TCL = $(INPUTS)/flow/siamang_ct/pin_placement.tcl
+export POST_FLOORPLAN_TCL = $(INPUTS)/flow/siamang_ct/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(INPUTS)/flow/siamang_ct/macro_placement.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(INPUTS)/flow/siamang_ct/pdn.tcl
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY = 0.50
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# Rerun synthesis when a setting that it reads changes
+SYNTH_SETTINGS := $(VERILOG_TOP_PARAMS) $(SYNTH_HIERARCHICAL) $(SYNTH_ARGS) $(ADDER_MAP_FILE) $(ASAP7_USE_VT) $(CORNER) $(DONT_USE_CELLS)
+SYNTH_STAMP = $(INPUTS)/synth_settings.txt
+$(shell echo '$(SYNTH_SETTINGS)' | cmp -s - $(SYNTH_STAMP) || echo '$(SYNTH_SETTINGS)' > $(SYNTH_STAMP))
+$(TOP_RESULTS)/1_1_yosys_canonicalize.rtlil: $(SYNTH_STAMP)
+
+# Rerun the floorplan when its settings or hooks change, which ORFS does not track
+$(TOP_RESULTS)/2_1_floorplan.odb: $(INPUTS)/flow/siamang_ct/config.mk $(wildcard $(INPUTS)/flow/common/*.tcl) \
+  $(INPUTS)/flow/siamang_ct/die_size.tcl $(INPUTS)/flow/siamang_ct/scan_replace.tcl

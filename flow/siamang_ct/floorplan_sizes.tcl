@@ -1,0 +1,21 @@
+# Top floorplan sizes
+
+# West column for ingress, reorder buffer, stash, command queue and clocking
+set column_width 120.0
+
+# South and north strips hold the dispatch lanes. The widest crossing, about
+# 630 nets at the column, takes 60% of the M4 and M6 tracks (20.8 and 15.6
+# a micron) in 28 um.
+set strip_height 28.0
+
+# Channel between partitions, the requirement's maximum
+set channel 12.0
+
+# Room east of the partitions for the supply ring and edge rows
+set east_margin 4.0
+
+# Core inset from the die edge, four rows
+set core_margin 1.08
+
+# Die sizes round up to 10 sites and 2 rows
+set die_grid 0.54
