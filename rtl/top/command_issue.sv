@@ -46,6 +46,7 @@ module command_issue (
 
   output logic            config_write,
   input  logic            config_refused,
+  input  logic            counters_settled,
   output logic [4:0]      completion_valid,
   output logic [4:0][3:0] completion_status,
   output logic [3:0]      spill_event,
@@ -110,13 +111,36 @@ module command_issue (
 
   assign head_update = head_insert | head_delete;
 
+  // The CRC is linear, so each shard bit is the parity of fixed key and seed taps.
+  // Writing it as two parity trees keeps synthesis from building an XOR chain.
+  function automatic logic [111:0] key_taps(input logic [3:0] position);
+    logic [15:0] value;
+    for (int index = 0; index < 112; index++) begin
+      value = crc16(16'h0000, SHARD_POLY, 112'(1) << index);
+      key_taps[index] = value[position];
+    end
+  endfunction
+
+  function automatic logic [15:0] seed_taps(input logic [3:0] position);
+    logic [15:0] value;
+    for (int index = 0; index < 16; index++) begin
+      value = crc16(16'(1) << index, SHARD_POLY, 112'd0);
+      seed_taps[index] = value[position];
+    end
+  endfunction
+
+  localparam logic [1:0][111:0] KEY_TAPS = {key_taps(4'd1), key_taps(4'd0)};
+  localparam logic [1:0][15:0] SEED_TAPS = {seed_taps(4'd1), seed_taps(4'd0)};
+
   // Hash the head key one cycle after it arrives, with the seed then in place
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_shard <= '0;
       shard_current <= 1'b0;
     end else begin
-      head_shard <= 2'(crc16(seed_shard, SHARD_POLY, head_key));
+      for (int position = 0; position < 2; position++) begin
+        head_shard[position] <= (^(head_key & KEY_TAPS[position])) ^ (^(seed_shard & SEED_TAPS[position]));
+      end
       shard_current <= head_valid & ~head_pop;
     end
   end
@@ -126,7 +150,8 @@ module command_issue (
     assign head_wants[shard] = head_valid & ((head_update & shard_current & (head_shard == 2'(shard))) | head_config | head_counter);
   end
 
-  assign all_idle = ~|busy;
+  // Idle also waits for the last completion to reach the counters
+  assign all_idle = ~|busy & counters_settled;
   assign update_free = ~|update_valid;
 
   // Head command steps, the stash check takes one cycle per entry

@@ -87,6 +87,7 @@ module command_path (
   // Configuration and counters
   logic            config_write;
   logic            config_refused;
+  logic            counters_settled;
   logic [31:0]     counter_value;
   logic [4:0]      completion_valid;
   logic [4:0][3:0] completion_status;
@@ -155,6 +156,7 @@ module command_path (
     .reinsert_start    (reinsert_start),
     .config_write      (config_write),
     .config_refused    (config_refused),
+    .counters_settled  (counters_settled),
     .completion_valid  (completion_valid),
     .completion_status (completion_status),
     .spill_event       (spill_event),
@@ -233,6 +235,7 @@ module command_path (
     .config_data      (head_key[47:0]),
     .config_refused   (config_refused),
     .counter_value    (counter_value),
+    .counters_settled (counters_settled),
     .lookup_accepted  (lookup_accepted),
     .result_hit_sent  (result_hit_sent),
     .completion_valid (completion_valid),

@@ -52,8 +52,9 @@ module command_queue (
   logic [127:0] read_word;
   logic         head_clk;
   logic [7:0]   held_count;
-  logic [7:0]   count_after_pop;
-  logic         ready_next;
+  logic [7:0]   count_settled;
+  logic         ready_after_accept;
+  logic         ready_after_idle;
 
   assign accept = command_valid & command_ready;
 
@@ -174,17 +175,19 @@ module command_queue (
     end
   end
 
-  // Count every command held, from acceptance to issue, so the queue holds exactly DEPTH
-  assign count_after_pop = held_count - {7'd0, head_pop};
-  assign ready_next = shards_ready & (accept ? (count_after_pop < 8'(DEPTH - 1)) : (count_after_pop < 8'(DEPTH)));
+  // Count every command held, from acceptance to issue, so the queue holds exactly DEPTH.
+  // The count takes the input register a cycle late, so the late command_valid only drives the ready select.
+  assign count_settled = held_count + {7'd0, input_valid} - {7'd0, head_pop};
+  assign ready_after_accept = shards_ready & (count_settled < 8'(DEPTH - 1));
+  assign ready_after_idle = shards_ready & (count_settled < 8'(DEPTH));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held_count <= '0;
       command_ready <= 1'b0;
     end else begin
-      held_count <= count_after_pop + {7'd0, accept};
-      command_ready <= ready_next;
+      held_count <= count_settled;
+      command_ready <= accept ? ready_after_accept : ready_after_idle;
     end
   end
 

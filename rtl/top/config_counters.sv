@@ -9,6 +9,7 @@ module config_counters (
   input  logic [47:0]     config_data,
   output logic            config_refused,
   output logic [31:0]     counter_value,
+  output logic            counters_settled,
 
   input  logic            lookup_accepted,
   input  logic            result_hit_sent,
@@ -44,6 +45,7 @@ module config_counters (
   logic [31:0] reject_count;
   logic [31:0] spill_count;
   logic [31:0] reinsert_count;
+  logic [8:0]  carry_pending;
 
   // Table and stash hold at most 4,104 entries
   logic [12:0] occupancy;
@@ -55,6 +57,13 @@ module config_counters (
   logic [2:0] rejects_now;
   logic [2:0] spills_now;
   logic [2:0] reinserts_now;
+  logic [2:0] inserts_pending;
+  logic [2:0] replaces_pending;
+  logic [2:0] deletes_pending;
+  logic [2:0] misses_pending;
+  logic [2:0] rejects_pending;
+  logic [2:0] spills_pending;
+  logic [2:0] reinserts_pending;
 
   // Count this cycle's completions by status
   always_comb begin
@@ -87,30 +96,125 @@ module config_counters (
     end
   end
 
-  // Event counters
+  // Add the counts one cycle later, to keep the count and the 32-bit add apart
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      lookup_count <= '0;
-      hit_count <= '0;
-      insert_count <= '0;
-      replace_count <= '0;
-      delete_count <= '0;
-      miss_count <= '0;
-      reject_count <= '0;
-      spill_count <= '0;
-      reinsert_count <= '0;
+      inserts_pending <= '0;
+      replaces_pending <= '0;
+      deletes_pending <= '0;
+      misses_pending <= '0;
+      rejects_pending <= '0;
+      spills_pending <= '0;
+      reinserts_pending <= '0;
+    end else begin
+      inserts_pending <= inserts_now;
+      replaces_pending <= replaces_now;
+      deletes_pending <= deletes_now;
+      misses_pending <= misses_now;
+      rejects_pending <= rejects_now;
+      spills_pending <= spills_now;
+      reinserts_pending <= reinserts_now;
+    end
+  end
+
+  assign counters_settled = ~|{inserts_pending, replaces_pending, deletes_pending, misses_pending, rejects_pending, spills_pending, reinserts_pending, carry_pending};
+
+  // Event counters
+  event_counter #(
+    .INCREMENT_WIDTH(1)
+  ) u_lookup_counter (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .increment    (lookup_accepted),
+    .count        (lookup_count),
+    .carry_pending(carry_pending[0])
+  );
+
+  event_counter #(
+    .INCREMENT_WIDTH(1)
+  ) u_hit_counter (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .increment    (result_hit_sent),
+    .count        (hit_count),
+    .carry_pending(carry_pending[1])
+  );
+
+  event_counter #(
+    .INCREMENT_WIDTH(3)
+  ) u_insert_counter (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .increment    (inserts_pending),
+    .count        (insert_count),
+    .carry_pending(carry_pending[2])
+  );
+
+  event_counter #(
+    .INCREMENT_WIDTH(3)
+  ) u_replace_counter (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .increment    (replaces_pending),
+    .count        (replace_count),
+    .carry_pending(carry_pending[3])
+  );
+
+  event_counter #(
+    .INCREMENT_WIDTH(3)
+  ) u_delete_counter (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .increment    (deletes_pending),
+    .count        (delete_count),
+    .carry_pending(carry_pending[4])
+  );
+
+  event_counter #(
+    .INCREMENT_WIDTH(3)
+  ) u_miss_counter (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .increment    (misses_pending),
+    .count        (miss_count),
+    .carry_pending(carry_pending[5])
+  );
+
+  event_counter #(
+    .INCREMENT_WIDTH(3)
+  ) u_reject_counter (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .increment    (rejects_pending),
+    .count        (reject_count),
+    .carry_pending(carry_pending[6])
+  );
+
+  event_counter #(
+    .INCREMENT_WIDTH(3)
+  ) u_spill_counter (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .increment    (spills_pending),
+    .count        (spill_count),
+    .carry_pending(carry_pending[7])
+  );
+
+  event_counter #(
+    .INCREMENT_WIDTH(3)
+  ) u_reinsert_counter (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .increment    (reinserts_pending),
+    .count        (reinsert_count),
+    .carry_pending(carry_pending[8])
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       occupancy <= '0;
     end else begin
-      lookup_count <= lookup_count + 32'(lookup_accepted);
-      hit_count <= hit_count + 32'(result_hit_sent);
-      insert_count <= insert_count + 32'(inserts_now);
-      replace_count <= replace_count + 32'(replaces_now);
-      delete_count <= delete_count + 32'(deletes_now);
-      miss_count <= miss_count + 32'(misses_now);
-      reject_count <= reject_count + 32'(rejects_now);
-      spill_count <= spill_count + 32'(spills_now);
-      reinsert_count <= reinsert_count + 32'(reinserts_now);
-      occupancy <= occupancy + 13'(inserts_now) - 13'(deletes_now);
+      occupancy <= occupancy + 13'(inserts_pending) - 13'(deletes_pending);
     end
   end
 

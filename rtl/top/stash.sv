@@ -68,8 +68,6 @@ module stash (
   logic [ENTRIES-1:0]       lookup_match;
   logic [ENTRIES-1:0]       match_select;
   logic [ENTRIES-1:0]       read_select;
-  logic [ENTRIES-1:0]       check_select;
-  logic [2:0]               check_index;
   logic [111:0]             read_key;
   logic                     read_visible;
 
@@ -100,16 +98,7 @@ module stash (
     assign candidate[entry] = eligible[entry] & ~|(eligible & older[entry]);
   end
 
-  // A command check borrows the read port from the re-insert candidate
-  assign candidate_valid = (|candidate) & ~check_active;
-
-  always_comb begin
-    check_select = '0;
-    check_select[check_index] = 1'b1;
-  end
-
-  assign read_select = check_active ? check_select : candidate;
-
+  // Read port, selected by last cycle's candidate or by the command check
   always_comb begin
     read_key = '0;
     read_visible = 1'b0;
@@ -118,12 +107,15 @@ module stash (
     for (int entry = 0; entry < ENTRIES; entry++) begin
       read_key = read_key | ({112{read_select[entry]}} & entry_key[entry]);
       read_visible = read_visible | (read_select[entry] & visible[entry]);
-      candidate_handle = candidate_handle | ({15{candidate[entry]}} & entry_handle[entry]);
-      candidate_shard = candidate_shard | ({2{candidate[entry]}} & entry_shard[entry]);
+      candidate_handle = candidate_handle | ({15{read_select[entry]}} & entry_handle[entry]);
+      candidate_shard = candidate_shard | ({2{read_select[entry]}} & entry_shard[entry]);
     end
   end
 
   assign candidate_key = read_key;
+
+  // The registered candidate may be a cycle old, so check that it is still eligible
+  assign candidate_valid = ~check_active & (|(read_select & eligible));
 
   // Compare lookups with the visible entries
   always_comb begin
@@ -136,24 +128,28 @@ module stash (
 
   assign lookup_stash_hit = |lookup_match;
 
-  // Check the head command against one entry per cycle
+  // Check the head command against one entry per cycle, then return the port to the candidate
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       check_active <= 1'b0;
-      check_index <= '0;
+      read_select <= '0;
       match_select <= '0;
     end else if (check_start) begin
       check_active <= 1'b1;
-      check_index <= '0;
+      read_select <= ENTRIES'(1);
       match_select <= '0;
     end else if (check_active) begin
-      check_index <= check_index + 3'd1;
-      if (check_index == 3'(ENTRIES - 1)) begin
-        check_active <= 1'b0;
-      end
       if (read_visible & (read_key == command_key)) begin
-        match_select <= check_select;
+        match_select <= read_select;
       end
+      if (read_select[ENTRIES-1]) begin
+        check_active <= 1'b0;
+        read_select <= candidate;
+      end else begin
+        read_select <= read_select << 1;
+      end
+    end else begin
+      read_select <= candidate;
     end
   end
 
@@ -265,7 +261,7 @@ module stash (
           blocked_q <= 1'b0;
         end
 
-        if (reinsert_start & candidate[entry]) begin
+        if (reinsert_start & read_select[entry]) begin
           busy_q <= 1'b1;
         end
 
