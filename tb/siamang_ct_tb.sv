@@ -147,6 +147,8 @@ module siamang_ct_tb;
   int offered_inserts[$];
   int offered_commands[$];
   key_t protected_keys[key_t];
+  bit [17:0] protected_place;
+  longint window_closed;
   int focus_covered;
 
   // Reporting
@@ -446,6 +448,12 @@ module siamang_ct_tb;
 
   function automatic key_t fresh_key(int shard);
     return shard < 0 ? random_key() : model.craft_in_shard(shard);
+  endfunction
+
+  function automatic bit shares_bucket(key_t key, bit [17:0] place);
+    bit [17:0] own;
+    own = model.place_of(key);
+    return own[17:16] == place[17:16] && (own[15:8] == place[15:8] || own[7:0] == place[7:0]);
   endfunction
 
   // Return count keys of one shard that share both buckets.
@@ -876,8 +884,6 @@ module siamang_ct_tb;
   endtask
 
   // Offer one insert and one delete every 32 cycles, every other pair in shard 1.
-  longint window_closed;
-
   task automatic command_window(int length, output real rate);
     key_t victim;
     int shard;
@@ -886,7 +892,9 @@ module siamang_ct_tb;
     offered_commands.delete();
     for (int i = 0; i < length / UPDATE_INTERVAL; i++) begin
       shard = i % 2 == 0 ? 1 : -1;
-      sequence_number = send(insert_word(fresh_key(shard), random_handle()));
+      do victim = fresh_key(shard);
+      while (shares_bucket(victim, protected_place));
+      sequence_number = send(insert_word(victim, random_handle()));
       offered_commands.push_back(sequence_number);
       offered_inserts.push_back(sequence_number);
       wait_cycles(UPDATE_INTERVAL / 2);
@@ -910,6 +918,8 @@ module siamang_ct_tb;
     key_list_t group;
     key_list_t all_keys;
     bit [31:0] response;
+    bit [31:0] spills_before;
+    bit [31:0] spills_after;
     real rate;
 
     note("stash: filling the stash with walk limit 0");
@@ -972,6 +982,7 @@ module siamang_ct_tb;
     set_walk_limit(63);
     fill_table(1000, -1);
     group = make_group(1, 5);
+    protected_place = model.place_of(group[0]);
     foreach (group[i]) protected_keys[group[i]] = group[i];
     lookup_pool = group;
     lookup_pool_pct = 20;
@@ -981,6 +992,13 @@ module siamang_ct_tb;
     command_window(2048, rate);
     figure("flowing_command_rate_pct", rate);
     run_command(insert_word(group[4], random_handle()), STATUS_SPILLED, response);
+    note("stash: no retry of the stuck entry until a delete completes in its shard");
+    wait_cycles(1500);
+    read_counter(COUNTER_SPILLS, spills_before);
+    wait_cycles(2000);
+    read_counter(COUNTER_SPILLS, spills_after);
+    if (spills_after != spills_before) error($sformatf("spills went from %0d to %0d with no command, so the stuck entry was retried without a delete",
+                                                       spills_before, spills_after));
     note("stash: commands with the stuck entry");
     command_window(4096, rate);
     figure("stuck_stash_command_rate_pct", rate);
@@ -1365,6 +1383,8 @@ module siamang_ct_tb;
     update_interval = UPDATE_INTERVAL;
     updates_counted = 0;
     focus_covered = 0;
+    protected_place = '1;
+    window_closed = 0;
     model = new;
 
     case (test_name)
