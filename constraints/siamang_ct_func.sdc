@@ -39,12 +39,16 @@ set outside [at_mean_arrival clk]
 
 # Set one link's budget on its inputs and outputs, with a minimum of 0
 proc set_link_budget {outside patterns budget} {
-  set inputs [get_ports -filter "direction == input" $patterns]
-  set outputs [get_ports -filter "direction == output" $patterns]
-  set_input_delay {*}$outside -max $budget $inputs
-  set_input_delay {*}$outside -min 0 $inputs
-  set_output_delay {*}$outside -max $budget $outputs
-  set_output_delay {*}$outside -min 0 $outputs
+  set inputs [get_ports -quiet -filter "direction == input" $patterns]
+  set outputs [get_ports -quiet -filter "direction == output" $patterns]
+  if {[llength $inputs]} {
+    set_input_delay {*}$outside -max $budget $inputs
+    set_input_delay {*}$outside -min 0 $inputs
+  }
+  if {[llength $outputs]} {
+    set_output_delay {*}$outside -max $budget $outputs
+    set_output_delay {*}$outside -min 0 $outputs
+  }
 }
 
 # Lookup request and result links, west edge
@@ -61,7 +65,3 @@ set_link_budget $outside {response_*} 420
 # 0 from the second root clock edge after it.
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-
-# Leave scan_in untimed here, because it reaches only scan flop SI pins and
-# the scan enable is 0 whenever test_mode is 0. The shift mode times it.
-set_false_path -from [get_ports scan_in*]

@@ -84,7 +84,9 @@ foreach group {0 1 2 3} {
 # and group 0 with a full shift period, and capture is timed as well.
 set_link_budget [at_mean_arrival shift_clk0] {scan_enable} $scan_budget
 
-# Time the release of rst_n against test_clk at the synchronizer, within 40%
-# of a test clock period as the tester drives it, so that the phase counter
-# starts on a known edge.
-set_link_budget [at_mean_arrival test_clk] {rst_n} [expr {0.40 * $test_period}]
+# Bound rst_n to one test clock period, as the functional mode bounds it to
+# one clk period, because it is asynchronous at the synchronizer and the
+# specification's limits give it no input budget. The tester's release,
+# synchronous to test_clk, is therefore not timed against a clock edge here.
+set_max_delay $test_period -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
