@@ -117,7 +117,7 @@ top-place: top-inputs
 
 # Worst paths at the slow corner after detailed placement
 top-timing: top-place
-	$(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/siamang_ct/report_timing.tcl \
+	$(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/report_timing.tcl \
 	  RUN_LOG_NAME_STEM=3_timing STAGE_ODB=3_place.odb CORNERS=slow
 
 # The placed top if it exists, else its netlist
