@@ -29,8 +29,6 @@ module command_issue (
   output logic [3:0][3:0] fill_status,
   output logic [3:0][5:0] fill_walk_length,
 
-  output logic            check_start,
-  input  logic            check_active,
   input  logic            stash_match,
   output logic            stash_replace,
   output logic            stash_remove,
@@ -154,13 +152,12 @@ module command_issue (
   assign all_idle = ~|busy & counters_settled;
   assign update_free = ~|update_valid;
 
-  // Head command steps, the stash check takes one cycle per entry
+  // Head command steps. The stash compare runs in the cycle that first sees the shard idle, and its registered result is used in the next.
   assign start_check = ~checking & head_valid & head_update & shard_current & ~busy[head_shard] & slot_free;
   assign immediate_pop = ~checking & head_valid & slot_free & (head_bad | (head_config & all_idle) | (head_counter & all_idle & counter_free));
-  assign stash_pop = checking & ~check_active & stash_match;
-  assign send_pop = checking & ~check_active & ~stash_match & update_free;
+  assign stash_pop = checking & stash_match;
+  assign send_pop = checking & ~stash_match & update_free;
   assign head_pop = immediate_pop | stash_pop | send_pop;
-  assign check_start = start_check;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

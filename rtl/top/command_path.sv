@@ -68,8 +68,6 @@ module command_path (
   logic [3:0][5:0] fill_walk_length;
 
   // Stash control
-  logic         check_start;
-  logic         check_active;
   logic         stash_match;
   logic         stash_replace;
   logic         stash_remove;
@@ -140,8 +138,6 @@ module command_path (
     .fill_slot         (fill_slot),
     .fill_status       (fill_status),
     .fill_walk_length  (fill_walk_length),
-    .check_start       (check_start),
-    .check_active      (check_active),
     .stash_match       (stash_match),
     .stash_replace     (stash_replace),
     .stash_remove      (stash_remove),
@@ -204,8 +200,6 @@ module command_path (
     .lookup_stash_hit   (lookup_stash_hit),
     .lookup_stash_handle(lookup_stash_handle),
     .command_key        (head_key),
-    .check_start        (check_start),
-    .check_active       (check_active),
     .command_match      (stash_match),
     .command_replace    (stash_replace),
     .command_remove     (stash_remove),

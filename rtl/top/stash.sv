@@ -10,8 +10,6 @@ module stash (
   output logic [14:0]       lookup_stash_handle,
 
   input  logic [111:0]      command_key,
-  input  logic              check_start,
-  output logic              check_active,
   output logic              command_match,
   input  logic              command_replace,
   input  logic              command_remove,
@@ -69,7 +67,6 @@ module stash (
   logic [ENTRIES-1:0]       match_select;
   logic [ENTRIES-1:0]       read_select;
   logic [111:0]             read_key;
-  logic                     read_visible;
 
   // Decode the reports of each shard
   for (genvar shard = 0; shard < 4; shard++) begin : g_report
@@ -98,15 +95,13 @@ module stash (
     assign candidate[entry] = eligible[entry] & ~|(eligible & older[entry]);
   end
 
-  // Read port, selected by last cycle's candidate or by the command check
+  // Read port, selected by last cycle's candidate
   always_comb begin
     read_key = '0;
-    read_visible = 1'b0;
     candidate_handle = '0;
     candidate_shard = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
       read_key = read_key | ({112{read_select[entry]}} & entry_key[entry]);
-      read_visible = read_visible | (read_select[entry] & visible[entry]);
       candidate_handle = candidate_handle | ({15{read_select[entry]}} & entry_handle[entry]);
       candidate_shard = candidate_shard | ({2{read_select[entry]}} & entry_shard[entry]);
     end
@@ -115,7 +110,7 @@ module stash (
   assign candidate_key = read_key;
 
   // The registered candidate may be a cycle old, so check that it is still eligible
-  assign candidate_valid = ~check_active & (|(read_select & eligible));
+  assign candidate_valid = |(read_select & eligible);
 
   // Compare lookups with the visible entries
   always_comb begin
@@ -128,28 +123,16 @@ module stash (
 
   assign lookup_stash_hit = |lookup_match;
 
-  // Check the head command against one entry per cycle, then return the port to the candidate
+  // Compare the head command with every entry, registered for use in the next cycle
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      check_active <= 1'b0;
       read_select <= '0;
       match_select <= '0;
-    end else if (check_start) begin
-      check_active <= 1'b1;
-      read_select <= ENTRIES'(1);
-      match_select <= '0;
-    end else if (check_active) begin
-      if (read_visible & (read_key == command_key)) begin
-        match_select <= read_select;
-      end
-      if (read_select[ENTRIES-1]) begin
-        check_active <= 1'b0;
-        read_select <= candidate;
-      end else begin
-        read_select <= read_select << 1;
-      end
     end else begin
       read_select <= candidate;
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        match_select[entry] <= visible[entry] & (entry_key[entry] == command_key);
+      end
     end
   end
 
