@@ -63,6 +63,9 @@ proc union_area {rectangles} {
 }
 
 proc read_block {path} {
+  if {![file readable $path]} {
+    error "cannot read $path"
+  }
   set database [odb::dbDatabase_create]
   odb::read_db $database $path
   set chip [$database getChip]
@@ -113,6 +116,50 @@ proc start_utilization {block halo_x halo_y} {
   set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
   set free_area [expr {$core_area - [union_area $keep_outs]}]
   return [list [expr {100.0 * $cell_area / $free_area}] $cell_area $free_area]
+}
+
+# No standard cell within a macro or its halo
+proc check_keep_outs {block halo_x halo_y} {
+  set keep_outs {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend keep_outs [list [expr {[microns [$box xMin]] - $halo_x}] [expr {[microns [$box yMin]] - $halo_y}] \
+        [expr {[microns [$box xMax]] + $halo_x}] [expr {[microns [$box yMax]] + $halo_y}]]
+    }
+  }
+  set inside {}
+  set cells 0
+  set off_site 0
+  set row [lindex [$block getRows] 0]
+  set site_width [[$row getSite] getWidth]
+  set row_x [lindex [$row getOrigin] 0]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+    incr cells
+    if {([[$inst getBBox] xMin] - $row_x) % $site_width} {
+      incr off_site
+    }
+    set box [$inst getBBox]
+    set x0 [microns [$box xMin]]
+    set y0 [microns [$box yMin]]
+    set x1 [microns [$box xMax]]
+    set y1 [microns [$box yMax]]
+    foreach keep_out $keep_outs {
+      lassign $keep_out kx0 ky0 kx1 ky1
+      if {min($x1, $kx1) - max($x0, $kx0) > 1e-6 && min($y1, $ky1) - max($y0, $ky0) > 1e-6} {
+        lappend inside [$inst getName]
+        break
+      }
+    }
+  }
+  # Cells of a global placement overlap until they are legalized
+  if {$off_site > 0} {
+    puts "INFO keep_outs: not judged, $off_site of $cells cells are off the site grid before legalization"
+    return
+  }
+  report [expr {$cells > 0 && [llength $inside] == 0}] keep_outs \
+    "$cells placed cells, [llength $inside] inside a macro or its $halo_x x $halo_y um halo [lrange $inside 0 4]"
 }
 
 # Edge of the die that a placed pin touches
@@ -371,6 +418,7 @@ proc main {arguments} {
       lassign [start_utilization $block $halo_x $halo_y] now cells free
       puts [format "INFO placed_utilization: %.1f%% on the placed database" $now]
 
+      check_keep_outs $block $halo_x $halo_y
       check_pin_edges $block {{*} south}
       check_supply_pins $block M6
       check_table_macros $block

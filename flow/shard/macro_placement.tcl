@@ -47,3 +47,4 @@ foreach pair {0 1} {
   utl::info FLW 822 [format "macro_placement: sub-table %d, %s MY at %.3f, %s R0 at %.3f, y %.3f" \
     $pair $left_macro $left_x $right_macro $right_x $macro_bottom]
 }
+
