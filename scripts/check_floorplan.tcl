@@ -133,11 +133,12 @@ proc check_keep_outs {block halo_x halo_y} {
   set off_site 0
   set row [lindex [$block getRows] 0]
   set site_width [[$row getSite] getWidth]
-  set row_x [lindex [$row getOrigin] 0]
+  set site_height [[$row getSite] getHeight]
+  lassign [$row getOrigin] row_x row_y
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
     incr cells
-    if {([[$inst getBBox] xMin] - $row_x) % $site_width} {
+    if {([[$inst getBBox] xMin] - $row_x) % $site_width || ([[$inst getBBox] yMin] - $row_y) % $site_height} {
       incr off_site
     }
     set box [$inst getBBox]

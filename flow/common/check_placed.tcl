@@ -15,7 +15,7 @@ proc report {passed name detail} {
 
 set stage $::env(STAGE_ODB)
 puts "check_placed: $::env(DESIGN_NAME) $stage with $::env(SDC_FILE)"
-read_db $::env(RESULTS_DIR)/$stage
+read_db [file join $::env(RESULTS_DIR) $stage]
 set block [ord::get_db_block]
 
 # Record every object query in the SDC that matches nothing
@@ -36,7 +36,7 @@ report [expr {[llength $unmatched] == 0}] sdc_matches "[llength $unmatched] quer
 # Find endpoints that no constraint reaches
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
-set endpoint_report $::env(REPORTS_DIR)/[file rootname $stage]_unconstrained.rpt
+set endpoint_report $::env(REPORTS_DIR)/[file rootname [file tail $stage]]_unconstrained.rpt
 check_setup -verbose -unconstrained_endpoints > $endpoint_report
 set handle [open $endpoint_report]
 set unconstrained [lsearch -all -inline -not -regexp [split [string trim [read $handle]] "\n"] {^\s*$|unconstrained endpoints}]
@@ -88,8 +88,27 @@ foreach inst [$block getInsts] {
   }
 }
 report [expr {[llength $loose] == 0}] supply_pins_connected "[llength $loose] supply pins off their net [lrange $loose 0 4]"
+# Cells of a global placement are off the rows, so judge the grid with the macros and taps alone
+set row [lindex [$block getRows] 0]
+set site_width [[$row getSite] getWidth]
+set site_height [[$row getSite] getHeight]
+lassign [$row getOrigin] row_x row_y
+set off_site {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {([$box xMin] - $row_x) % $site_width || ([$box yMin] - $row_y) % $site_height} {
+    lappend off_site $inst
+  }
+}
+if {[llength $off_site] > 0} {
+  puts "check_placed: [llength $off_site] cells before legalization are left out of the grid check"
+  foreach inst $off_site {
+    odb::dbInst_destroy $inst
+  }
+}
 foreach net {VDD VSS} {
-  set result [catch {check_power_grid -net $net -error_file $::env(REPORTS_DIR)/grid_$net.rpt} message]
+  set result [catch {check_power_grid -net $net -error_file $::env(REPORTS_DIR)/[file rootname [file tail $stage]]_grid_$net.rpt} message]
   report [expr {$result == 0}] grid_$net [expr {$result ? $message : "every instance reaches the grid"}]
 }
 

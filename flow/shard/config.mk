@@ -32,8 +32,11 @@ export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(INPUTS)/flow/shard/pdn.tcl
 export MAX_ROUTING_LAYER = M6
 
-# Placement
+# Placement, connecting the supplies of every cell that a step adds
 export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(INPUTS)/flow/common/global_connect.tcl
+export POST_RESIZE_TCL = $(INPUTS)/flow/common/global_connect.tcl
+export POST_DETAIL_PLACE_TCL = $(INPUTS)/flow/common/global_connect.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
@@ -44,4 +47,5 @@ $(shell echo '$(SYNTH_SETTINGS)' | cmp -s - $(SYNTH_STAMP) || echo '$(SYNTH_SETT
 $(SHARD_RESULTS)/1_1_yosys_canonicalize.rtlil: $(SYNTH_STAMP)
 
 # Rerun the floorplan when its settings or hooks change, which ORFS does not track
-$(SHARD_RESULTS)/2_1_floorplan.odb: $(INPUTS)/flow/shard/config.mk $(wildcard $(INPUTS)/flow/common/*.tcl)
+$(SHARD_RESULTS)/2_1_floorplan.odb: $(INPUTS)/flow/shard/config.mk $(INPUTS)/flow/common/scan_replace.tcl
+$(SHARD_RESULTS)/3_3_place_gp.odb: $(INPUTS)/flow/common/global_connect.tcl
