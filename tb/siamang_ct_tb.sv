@@ -96,6 +96,8 @@ module siamang_ct_tb;
   int lookup_pool_pct;
   int lookup_present_pct;
   int lookup_fresh_shard;
+  bit lookup_rotate;
+  int lookup_turn;
   bit [15:0] next_request_id;
   bit request_taken;
   lookup_t outstanding[$];
@@ -387,6 +389,10 @@ module siamang_ct_tb;
   function automatic key_t next_lookup_key();
     int pick;
     pick = $urandom_range(99);
+    if (lookup_rotate && lookup_pool.size() > 0) begin
+      lookup_turn++;
+      return lookup_pool[lookup_turn % lookup_pool.size()];
+    end
     if (lookup_pool.size() > 0 && pick < lookup_pool_pct) return lookup_pool[$urandom_range(lookup_pool.size() - 1)];
     if (model.occupancy() > 0 && pick < lookup_pool_pct + lookup_present_pct) return model.any_present_key();
     if (lookup_fresh_shard >= 0) return model.craft_in_shard(lookup_fresh_shard);
@@ -690,23 +696,37 @@ module siamang_ct_tb;
     lookup_pool_pct = 0;
     lookup_present_pct = 0;
     lookup_fresh_shard = -1;
+    lookup_rotate = 0;
   endfunction
 
   // Runs
+
+  // Print the stash occupancy every 1024 cycles while stash_sampling is set.
+  bit stash_sampling;
+  int stash_max;
+
+  task automatic sample_stash();
+    bit [31:0] stash;
+    while (stash_sampling) begin
+      read_counter(COUNTER_STASH, stash);
+      note($sformatf("stash occupancy %0d, table occupancy %0d", stash, model.occupancy()));
+      if (stash > stash_max) stash_max = stash;
+      wait_cycles(1024);
+    end
+  endtask
 
   task automatic run_workload();
     longint window_start;
     longint window_end;
     longint lookups_start;
-    bit [31:0] stash;
-    int stash_max;
+    int warm_inserts[$];
     int window;
     real lookup_rate;
     window = 8192;
     note("workload: filling the table to 3480 entries (85%)");
     fill_table(3480, -1);
 
-    note("workload: lookups every cycle, one insert and one delete every 32 cycles");
+    note("workload: lookups every cycle, one insert and one delete every 32 cycles, 4096 cycles of warm-up");
     lookup_present_pct = 50;
     request_offer_pct = 100;
     request_stream = 1;
@@ -714,29 +734,34 @@ module siamang_ct_tb;
     update_interval = UPDATE_INTERVAL;
     updates_counted = 1;
     offered_inserts.delete();
-    offered_commands.delete();
-    @(negedge clk);
-    while (cycle % UPDATE_INTERVAL != UPDATE_INTERVAL - 1) @(negedge clk);
+    stash_max = 0;
+    stash_sampling = 1;
+    fork
+      sample_stash();
+    join_none
     updates_on = 1;
+    wait_cycles(4096);
+    warm_inserts = offered_inserts;
+
+    note("workload: measured window");
+    offered_inserts.delete();
+    offered_commands.delete();
     window_start = cycle;
     lookups_start = lookups_total;
-    stash_max = 0;
-    while (cycle - window_start < window) begin
-      read_counter(COUNTER_STASH, stash);
-      note($sformatf("stash occupancy %0d, table occupancy %0d", stash, model.occupancy()));
-      if (stash > stash_max) stash_max = stash;
-      wait_cycles(1024);
-    end
+    wait_cycles(window);
     window_end = cycle;
     lookup_rate = 100.0 * (lookups_total - lookups_start) / (window_end - window_start);
     updates_on = 0;
     updates_counted = 0;
+    stash_sampling = 0;
     request_stream = 0;
     drain_commands();
     figure("lookup_rate_pct", lookup_rate);
     figure("insert_rate_pct", insert_rate(window_end + 1024));
     figure("workload_command_rate_pct", command_rate(window_end + 1024));
     figure("stash_occupancy_max", stash_max);
+    offered_inserts = warm_inserts;
+    note($sformatf("warm-up: %0.2f%% of its inserts stored by cycle %0d", insert_rate(window_start + 1024), window_start + 1024));
   endtask
 
   task automatic run_latency();
@@ -824,6 +849,10 @@ module siamang_ct_tb;
       lookup_pool.delete();
       lookup_pool.push_back(focus);
     end
+    if (follow == 3) begin
+      lookup_pool = group[0:3];
+      lookup_rotate = 1;
+    end
     lookup_pool_pct = 100;
     request_offer_pct = 100;
     request_stream = 1;
@@ -844,6 +873,15 @@ module siamang_ct_tb;
           note($sformatf("round %0d: the key looked up every cycle was the entry in the stash", round));
           focus_covered++;
         end
+      end
+      3: begin
+        wait_response(spill, response);
+        wait_cycles(300);
+        lookup_rotate = 0;
+        lookup_pool = group;
+        run_command(delete_word(group[$urandom_range(0, 4)]), STATUS_DELETED, response);
+        wait_cycles(300);
+        expect_stash_drains(0, 3000);
       end
       1: begin
         run_command(delete_word(limit == 0 ? group[4] : group[$urandom_range(0, 3)]), STATUS_DELETED, response);
@@ -878,6 +916,11 @@ module siamang_ct_tb;
     for (int round = 9; round < 25; round++) begin
       note($sformatf("spill: round %0d, walk limit %0d", round, limits[round % 4]));
       spill_round(round, limits[round % 4], 0);
+    end
+    note("spill: lookups rotating over the four resident keys around the spill");
+    for (int round = 25; round < 49; round++) begin
+      note($sformatf("spill: round %0d, walk limit %0d", round, limits[round % 4]));
+      spill_round(round, limits[round % 4], 3);
     end
     figure("spill_rounds_focus_stashed", focus_covered);
     if (focus_covered == 0) note("spill: the key looked up every cycle was never the one left in the stash");
@@ -1022,11 +1065,9 @@ module siamang_ct_tb;
         run_command(configure_word(ADDRESS_SEEDS, seeds), STATUS_CONFIGURED, response);
         set_walk_limit($urandom_range(0, 5));
       end
-      old_keys.delete();
-      for (int i = 0; i < 400; i++) begin
-        old_keys.push_back(random_key());
-        void'(send(insert_word(old_keys[i], random_handle())));
-      end
+      fill_table(1000, -1);
+      old_keys = model.present_keys;
+      for (int i = 0; i < 200; i++) void'(send(insert_word(random_key(), random_handle())));
       lookup_pool = old_keys;
       lookup_pool_pct = 70;
       request_offer_pct = 80;
@@ -1038,12 +1079,12 @@ module siamang_ct_tb;
       updates_on = 1;
       wait_cycles($urandom_range(50, 700));
 
-      reset_tile(1, old_keys[$urandom_range(0, 399)]);
-      request_stream = 1;
+      reset_tile(1, old_keys[$urandom_range(0, old_keys.size() - 1)]);
       result_ready_pct = 100;
       response_ready_pct = 100;
-      note("reset: old keys must miss");
-      wait_cycles(300);
+      note($sformatf("reset: all %0d keys stored before the reset must miss", old_keys.size()));
+      foreach (old_keys[i]) request_keys.push_back(old_keys[i]);
+      drain_lookups();
       expect_counter(COUNTER_INSERTS, 1);
       expect_counter(COUNTER_OCCUPANCY, 1);
       for (int address = 0; address <= 12; address++) read_counter(8'(address), response);
@@ -1357,6 +1398,8 @@ module siamang_ct_tb;
     lookup_pool_pct = 0;
     lookup_present_pct = 0;
     lookup_fresh_shard = -1;
+    lookup_rotate = 0;
+    lookup_turn = 0;
     next_request_id = 0;
     request_taken = 0;
     lookups_total = 0;
@@ -1383,15 +1426,17 @@ module siamang_ct_tb;
     update_interval = UPDATE_INTERVAL;
     updates_counted = 0;
     focus_covered = 0;
+    stash_sampling = 0;
+    stash_max = 0;
     protected_place = '1;
     window_closed = 0;
     model = new;
 
     case (test_name)
       "workload": watchdog_limit = 200000;
-      "single_shard": watchdog_limit = 60000;
-      "random": watchdog_limit = 60000;
-      default: watchdog_limit = 100000;
+      "single_shard": watchdog_limit = 150000;
+      "random": watchdog_limit = 150000;
+      default: watchdog_limit = 200000;
     endcase
     note($sformatf("run %s, seed %0d, clock period %0.3f ns", test_name, seed, period_ns));
     started = 1;
