@@ -1,0 +1,93 @@
+{
+  "top": "shard",
+  "files": [
+    "rtl/siamang_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/clock_mux.sv",
+    "rtl/group_clock_gate.sv",
+    "rtl/reset_sync.sv",
+    "rtl/sram_dual_port.sv",
+    "rtl/sram_single_port.sv",
+    "rtl/shard/gated_register.sv",
+    "rtl/shard/index_hash.sv",
+    "rtl/shard/lookup_pipeline.sv",
+    "rtl/shard/memory_arbiter.sv",
+    "rtl/shard/request_queue.sv",
+    "rtl/shard/shard.sv",
+    "rtl/shard/table_clear.sv",
+    "rtl/shard/walker.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.84,
+      "target_ns": 0.84
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "siamang_ct_tb",
+    "files": [
+      "rtl/top/clock_unit.sv",
+      "rtl/top/command_issue.sv",
+      "rtl/top/command_path.sv",
+      "rtl/top/command_queue.sv",
+      "rtl/top/config_counters.sv",
+      "rtl/top/dispatch_lane.sv",
+      "rtl/top/event_counter.sv",
+      "rtl/top/ingress.sv",
+      "rtl/top/key_hash.sv",
+      "rtl/top/reorder.sv",
+      "rtl/top/reset_register.sv",
+      "rtl/top/response_order.sv",
+      "rtl/top/return_buffer.sv",
+      "rtl/top/siamang_ct.sv",
+      "rtl/top/stash.sv",
+      "tb/session_table_model.sv",
+      "tb/siamang_ct_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=single_shard",
+      "+test=spill",
+      "+test=stash",
+      "+test=reset",
+      "+test=backpressure",
+      "+test=config",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
+    ],
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_shard0"
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/session_table_model.sv",
+  "macros": [
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/shard/config.mk",
+    "sdc": [
+      "constraints/shard_func.sdc",
+      "constraints/shard_shift.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "An Active Splitter Architecture for Intrusion Detection and Prevention"
+    ]
+  }
+}
