@@ -17,7 +17,7 @@ module lookup_pipeline
   input  logic [HANDLE_WIDTH-1:0] carry_handle,
   input  logic                    walker_compare,
   input  logic [ENTRY_WIDTH-1:0]  read_data [4],
-  output logic [3:0]              slot_match,
+  output logic [3:0]              slot_hit,
 
   output logic                    answer_valid,
   output logic [TAG_WIDTH-1:0]    answer_tag,
@@ -38,6 +38,7 @@ module lookup_pipeline
   logic [TAG_WIDTH-1:0]      read_tag;
   logic [KEY_WIDTH-1:0]      read_key;
   logic [KEY_WIDTH-1:0]      compare_key;
+  logic [3:0]                slot_match;
   logic [HANDLE_WIDTH-1:0]   slot_handle [4];
   logic                      compare_valid;
   logic                      compare_carry_hit;
@@ -72,12 +73,15 @@ module lookup_pipeline
   );
 
   // Compare the four slots
-  // The walker shares these comparators, because its check cycle never follows a lookup read.
+  // The walker shares these comparators and takes the hits unregistered in its CHECK cycle.
+  // That cycle always follows a walker operation, never a lookup read.
   assign compare_key = walker_compare ? carry_key : read_key;
 
   for (genvar slot = 0; slot < 4; slot++) begin : g_slot
+    assign slot_hit[slot] = read_data[slot][ENTRY_WIDTH-1] && (read_data[slot][KEY_WIDTH-1:0] == compare_key);
+
     always_ff @(posedge clk) begin
-      slot_match[slot] <= read_data[slot][ENTRY_WIDTH-1] && (read_data[slot][KEY_WIDTH-1:0] == compare_key);
+      slot_match[slot] <= slot_hit[slot];
     end
 
     assign slot_handle[slot] = read_data[slot][KEY_WIDTH+:HANDLE_WIDTH];

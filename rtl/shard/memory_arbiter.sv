@@ -18,8 +18,8 @@ module memory_arbiter
   output logic                   lookup_grant,
 
   input  logic                   walker_request,
-  input  logic                   walker_write,
-  input  logic [3:0]             walker_select,
+  input  logic [3:0]             walker_enable,
+  input  logic [3:0]             walker_write,
   input  logic [INDEX_WIDTH-1:0] walker_index0,
   input  logic [INDEX_WIDTH-1:0] walker_index1,
   input  logic [ENTRY_WIDTH-1:0] walker_write_data,
@@ -63,8 +63,8 @@ module memory_arbiter
 
     assign lookup_index = (TABLE == 0) ? lookup_index0 : lookup_index1;
     assign walker_index = (TABLE == 0) ? walker_index0 : walker_index1;
-    assign macro_enable[slot] = clear_grant || (lookup_grant && lookup_read) || (walker_grant && walker_select[slot]);
-    assign macro_write[slot] = clear_grant || (walker_grant && walker_write);
+    assign macro_enable[slot] = clear_grant || (lookup_grant && lookup_read) || (walker_grant && walker_enable[slot]);
+    assign macro_write[slot] = clear_grant || (walker_grant && walker_write[slot]);
 
     always_comb begin
       if (clear_busy) begin

@@ -67,14 +67,14 @@ module shard
   logic                    lookup_grant;
   logic                    marker_release;
   logic                    walker_request;
-  logic                    walker_write;
-  logic [3:0]              walker_select;
+  logic [3:0]              walker_enable;
+  logic [3:0]              walker_write;
   logic [INDEX_WIDTH-1:0]  walker_index0;
   logic [INDEX_WIDTH-1:0]  walker_index1;
   logic [ENTRY_WIDTH-1:0]  walker_write_data;
   logic                    walker_grant;
   logic                    walker_compare;
-  logic [3:0]              slot_match;
+  logic [3:0]              slot_hit;
   logic                    carry_valid;
   logic [KEY_WIDTH-1:0]    carry_key;
   logic [HANDLE_WIDTH-1:0] carry_handle;
@@ -132,8 +132,8 @@ module shard
     .lookup_index1    (head_index1),
     .lookup_grant     (lookup_grant),
     .walker_request   (walker_request),
+    .walker_enable    (walker_enable),
     .walker_write     (walker_write),
-    .walker_select    (walker_select),
     .walker_index0    (walker_index0),
     .walker_index1    (walker_index1),
     .walker_write_data(walker_write_data),
@@ -170,7 +170,7 @@ module shard
     .carry_handle  (carry_handle),
     .walker_compare(walker_compare),
     .read_data     (read_data),
-    .slot_match    (slot_match),
+    .slot_hit      (slot_hit),
     .answer_valid  (answer_valid),
     .answer_tag    (answer_tag),
     .answer_hit    (answer_hit),
@@ -200,14 +200,14 @@ module shard
     .config_seed1      (config_seed1),
     .config_walk_limit (config_walk_limit),
     .walker_request    (walker_request),
+    .walker_enable     (walker_enable),
     .walker_write      (walker_write),
-    .walker_select     (walker_select),
     .walker_index0     (walker_index0),
     .walker_index1     (walker_index1),
     .walker_write_data (walker_write_data),
     .walker_grant      (walker_grant),
     .walker_compare    (walker_compare),
-    .slot_match        (slot_match),
+    .slot_hit          (slot_hit),
     .read_data         (read_data),
     .marker_release    (marker_release),
     .carry_valid       (carry_valid),

@@ -27,15 +27,15 @@ module walker
   input  logic [WALK_WIDTH-1:0]   config_walk_limit,
 
   output logic                    walker_request,
-  output logic                    walker_write,
-  output logic [3:0]              walker_select,
+  output logic [3:0]              walker_enable,
+  output logic [3:0]              walker_write,
   output logic [INDEX_WIDTH-1:0]  walker_index0,
   output logic [INDEX_WIDTH-1:0]  walker_index1,
   output logic [ENTRY_WIDTH-1:0]  walker_write_data,
   input  logic                    walker_grant,
 
   output logic                    walker_compare,
-  input  logic [3:0]              slot_match,
+  input  logic [3:0]              slot_hit,
   input  logic [ENTRY_WIDTH-1:0]  read_data [4],
   input  logic                    marker_release,
 
@@ -54,7 +54,7 @@ module walker
     HASH,
     READ,
     CHECK,
-    DECIDE,
+    MOVE,
     WRITE,
     SPILL_WAIT
   } walker_state_t;
@@ -65,23 +65,26 @@ module walker
   logic [1:0]               opcode;
   logic                     may_walk;
   logic [WALK_WIDTH-1:0]    moves;
+  logic                     first_step;
   logic                     alternate_table;
   logic [3:0]               read_mask;
+  logic [3:0]               read_valid;
   logic [15:0]              lfsr;
   logic [1:0]               victim_pick;
-  logic [3:0]               occupied;
-  logic [1:0]               victim_slot;
+  logic [ITEM_WIDTH-1:0]    victim_entry;
   logic [HANDLE_WIDTH-1:0]  victim_handle;
   logic [KEY_WIDTH-1:0]     victim_key;
+  logic [KEY_WIDTH-1:0]     hash_key;
   logic [INDEX_WIDTH-1:0]   hash_index0;
   logic [INDEX_WIDTH-1:0]   hash_index1;
   logic [3:0]               match;
   logic [3:0]               free;
   logic [1:0]               match_slot;
   logic [1:0]               free_slot;
+  logic                     walk_step;
   logic                     spill_now;
   logic [1:0]               write_slot;
-  logic                     write_move;
+  logic [3:0]               write_one_hot;
   logic [2:0]               write_status;
   logic                     write_done;
   logic                     move_done;
@@ -93,29 +96,14 @@ module walker
 
   assign accept = update_valid && update_ready;
   assign write_done = (state == WRITE) && walker_grant;
-  assign move_done = write_done && write_move;
+  assign move_done = (state == MOVE) && walker_grant;
   assign release_done = (state == SPILL_WAIT) && marker_release;
+  assign first_step = (moves == '0);
 
-  // Hash the entry in hand
-  index_hash u_index_hash (
-    .key   (carry_key),
-    .seed0 (config_seed0),
-    .seed1 (config_seed1),
-    .index0(hash_index0),
-    .index1(hash_index1)
-  );
-
-  always_ff @(posedge clk) begin
-    if (state == HASH) begin
-      walker_index0 <= hash_index0;
-      walker_index1 <= hash_index1;
-    end
-  end
-
-  // Request macro operations
+  // Select the read bucket and the victim
   // Slot s is sub-table s[1], way s[0]. The first read takes both buckets, later reads the alternate one.
   always_comb begin
-    if (moves == '0) begin
+    if (first_step) begin
       read_mask = 4'b1111;
     end else if (alternate_table) begin
       read_mask = 4'b1100;
@@ -124,14 +112,8 @@ module walker
     end
   end
 
-  assign walker_request = (state == READ) || (state == WRITE);
-  assign walker_write = (state == WRITE);
-  assign walker_select = (state == WRITE) ? (4'b0001 << write_slot) : read_mask;
-  assign walker_write_data = (opcode == UPDATE_DELETE) ? '0 : {1'b1, carry_handle, carry_key};
-  assign walker_compare = (state == CHECK);
-
-  // Pick a victim from the bucket being read
-  assign victim_pick = (moves == '0) ? lfsr[1:0] : {alternate_table, lfsr[0]};
+  assign victim_pick = first_step ? lfsr[1:0] : {alternate_table, lfsr[0]};
+  assign victim_entry = read_data[victim_pick][ITEM_WIDTH-1:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -141,28 +123,49 @@ module walker
     end
   end
 
-  // Capture the read result
-  always_ff @(posedge clk) begin
-    if (state == CHECK) begin
-      occupied <= read_mask & {read_data[3][ENTRY_WIDTH-1], read_data[2][ENTRY_WIDTH-1], read_data[1][ENTRY_WIDTH-1], read_data[0][ENTRY_WIDTH-1]};
-      victim_slot <= victim_pick;
-    end
-  end
+  // Hash the new key in HASH and the victim in CHECK
+  // The victim comes straight from the macro outputs, so the CRCs are flat XOR trees
+  // rather than the bit-serial form, which maps to a chain about a hundred gates deep.
+  assign hash_key = (state == CHECK) ? victim_entry[KEY_WIDTH-1:0] : carry_key;
 
-  gated_register #(
-    .WIDTH(ITEM_WIDTH)
-  ) u_victim (
-    .clk        (clk),
-    .scan_enable(scan_enable),
-    .enable     (state == CHECK),
-    .d          (read_data[victim_pick][ITEM_WIDTH-1:0]),
-    .q          ({victim_handle, victim_key})
-  );
+  function automatic logic [KEY_WIDTH-1:0] find_key_mask(input logic [15:0] poly, input logic [3:0] crc_bit);
+    logic [KEY_WIDTH-1:0] mask;
+    logic [15:0]          value;
+    mask = '0;
+    for (int key_bit = 0; key_bit < KEY_WIDTH; key_bit++) begin
+      value = crc16(16'h0000, poly, KEY_WIDTH'(1) << key_bit);
+      mask[key_bit] = value[crc_bit];
+    end
+    return mask;
+  endfunction
+
+  function automatic logic [SEED_WIDTH-1:0] find_seed_mask(input logic [15:0] poly, input logic [3:0] crc_bit);
+    logic [SEED_WIDTH-1:0] mask;
+    logic [15:0]           value;
+    mask = '0;
+    for (int seed_bit = 0; seed_bit < SEED_WIDTH; seed_bit++) begin
+      value = crc16(SEED_WIDTH'(1) << seed_bit, poly, '0);
+      mask[seed_bit] = value[crc_bit];
+    end
+    return mask;
+  endfunction
+
+  for (genvar crc_bit = 0; crc_bit < INDEX_WIDTH; crc_bit++) begin : g_hash
+    localparam logic [KEY_WIDTH-1:0] KEY_MASK0 = find_key_mask(INDEX0_POLY, 4'(crc_bit));
+    localparam logic [KEY_WIDTH-1:0] KEY_MASK1 = find_key_mask(INDEX1_POLY, 4'(crc_bit));
+    localparam logic [SEED_WIDTH-1:0] SEED_MASK0 = find_seed_mask(INDEX0_POLY, 4'(crc_bit));
+    localparam logic [SEED_WIDTH-1:0] SEED_MASK1 = find_seed_mask(INDEX1_POLY, 4'(crc_bit));
+
+    assign hash_index0[crc_bit] = ^(hash_key & KEY_MASK0) ^ ^(config_seed0 & SEED_MASK0);
+    assign hash_index1[crc_bit] = ^(hash_key & KEY_MASK1) ^ ^(config_seed1 & SEED_MASK1);
+  end
 
   // Find a match or a free way
   // A moved entry can't be present in its alternate bucket, so only the first read looks for the key.
-  assign match = slot_match & read_mask & {4{moves == '0}};
-  assign free = read_mask & ~occupied;
+  assign read_valid = {read_data[3][ENTRY_WIDTH-1], read_data[2][ENTRY_WIDTH-1], read_data[1][ENTRY_WIDTH-1], read_data[0][ENTRY_WIDTH-1]};
+  assign match = slot_hit & {4{first_step}};
+  assign free = read_mask & ~read_valid;
+  assign walk_step = (opcode != UPDATE_DELETE) && (match == '0) && (free == '0);
 
   always_comb begin
     if (match[0]) begin
@@ -190,6 +193,66 @@ module walker
 
   assign spill_now = (moves == config_walk_limit) || ((opcode == UPDATE_REINSERT) && update_abort);
 
+  // Keep the indices of the next operation
+  // After HASH both are the new key's buckets. A walk step replaces the index of the
+  // victim's alternate sub-table and keeps the other, which addresses the MOVE's write.
+  always_ff @(posedge clk) begin
+    if (state == HASH) begin
+      walker_index0 <= hash_index0;
+      walker_index1 <= hash_index1;
+    end else if ((state == CHECK) && walk_step) begin
+      if (victim_pick[1]) begin
+        walker_index0 <= hash_index0;
+      end else begin
+        walker_index1 <= hash_index1;
+      end
+    end
+  end
+
+  // Capture the victim
+  gated_register #(
+    .WIDTH(ITEM_WIDTH)
+  ) u_victim (
+    .clk        (clk),
+    .scan_enable(scan_enable),
+    .enable     (state == CHECK),
+    .d          (victim_entry),
+    .q          ({victim_handle, victim_key})
+  );
+
+  // Request macro operations
+  // A MOVE writes the victim's slot and reads the victim's alternate bucket, which is
+  // always in the other sub-table, so the write and the reads use different macros.
+  assign write_one_hot = 4'b0001 << write_slot;
+
+  always_comb begin
+    walker_request = 1'b0;
+    walker_enable = '0;
+    walker_write = '0;
+    case (state)
+      READ: begin
+        walker_request = 1'b1;
+        walker_enable = 4'b1111;
+      end
+      MOVE: begin
+        walker_request = 1'b1;
+        walker_enable = write_one_hot | (write_slot[1] ? 4'b0011 : 4'b1100);
+        walker_write = write_one_hot;
+      end
+      WRITE: begin
+        walker_request = 1'b1;
+        walker_enable = write_one_hot;
+        walker_write = write_one_hot;
+      end
+      default: begin
+        walker_request = 1'b0;
+      end
+    endcase
+  end
+
+  assign walker_write_data = (opcode == UPDATE_DELETE) ? '0 : {1'b1, carry_handle, carry_key};
+  assign walker_compare = (state == CHECK);
+
   // Step the walker
   always_comb begin
     state_next = state;
@@ -215,9 +278,6 @@ module walker
         end
       end
       CHECK: begin
-        state_next = DECIDE;
-      end
-      DECIDE: begin
         if (opcode == UPDATE_DELETE) begin
           if (match != '0) begin
             state_next = WRITE;
@@ -237,18 +297,19 @@ module walker
           report_now = 1'b1;
           report_status_next = REPORT_SPILL;
         end else begin
-          state_next = WRITE;
+          state_next = MOVE;
+        end
+      end
+      MOVE: begin
+        if (walker_grant) begin
+          state_next = CHECK;
         end
       end
       WRITE: begin
         if (walker_grant) begin
-          if (write_move) begin
-            state_next = HASH;
-          end else begin
-            state_next = IDLE;
-            report_now = 1'b1;
-            report_status_next = write_status;
-          end
+          state_next = IDLE;
+          report_now = 1'b1;
+          report_status_next = write_status;
         end
       end
       SPILL_WAIT: begin
@@ -283,18 +344,15 @@ module walker
   end
 
   always_ff @(posedge clk) begin
-    if (state == DECIDE) begin
+    if (state == CHECK) begin
       if (match != '0) begin
         write_slot <= match_slot;
-        write_move <= 1'b0;
         write_status <= (opcode == UPDATE_DELETE) ? REPORT_DELETED : REPORT_REPLACED;
       end else if (free != '0) begin
         write_slot <= free_slot;
-        write_move <= 1'b0;
         write_status <= REPORT_PLACED;
       end else begin
-        write_slot <= victim_slot;
-        write_move <= 1'b1;
+        write_slot <= victim_pick;
         write_status <= REPORT_PLACED;
       end
     end
@@ -307,19 +365,19 @@ module walker
       alternate_table <= 1'b0;
     end else if (move_done) begin
       moves <= moves + 1'b1;
-      alternate_table <= !victim_slot[1];
+      alternate_table <= !write_slot[1];
     end
   end
 
   // Keep the entry in hand in the carry register
-  // The valid bit is set by the write that evicts a victim and cleared by the write that places it or by the marker's read,
+  // The valid bit is set by the move that evicts a victim and cleared by the write that places it or by the marker's read,
   // so lookups always find the entry. A new key is not shown before it is written, because a rejected insert must never hit.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       carry_valid <= 1'b0;
-    end else if (write_done) begin
-      carry_valid <= write_move;
-    end else if (release_done) begin
+    end else if (move_done) begin
+      carry_valid <= 1'b1;
+    end else if (write_done || release_done) begin
       carry_valid <= 1'b0;
     end
   end
