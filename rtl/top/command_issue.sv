@@ -1,6 +1,8 @@
 // Command issue
 
-module command_issue (
+module command_issue #(
+  parameter int SLOTS = 8
+) (
   input  logic            clk,
   input  logic            rst_n,
   input  logic            scan_enable,
@@ -17,21 +19,26 @@ module command_issue (
   input  logic [111:0]    head_key,
   output logic            head_pop,
 
-  input  logic            slot_free,
-  input  logic            counter_free,
-  input  logic [2:0]      allocate_slot,
-  output logic            allocate,
-  output logic            allocate_filled,
-  output logic            allocate_counter,
-  output logic [11:0]     allocate_word,
-  output logic [3:0]      fill_valid,
-  output logic [3:0][2:0] fill_slot,
-  output logic [3:0][3:0] fill_status,
-  output logic [3:0][5:0] fill_walk_length,
+  input  logic                          slot_free,
+  input  logic                          counter_free,
+  input  logic [$clog2(SLOTS)-1:0]      allocate_slot,
+  output logic                          allocate,
+  output logic                          allocate_filled,
+  output logic [11:0]                   allocate_word,
+  output logic                          issue_fill,
+  output logic [$clog2(SLOTS)-1:0]      issue_slot,
+  output logic [11:0]                   issue_word,
+  output logic                          issue_counter,
+  output logic [3:0]                    fill_valid,
+  output logic [3:0][$clog2(SLOTS)-1:0] fill_slot,
+  output logic [3:0][3:0]               fill_status,
+  output logic [3:0][5:0]               fill_walk_length,
 
+  output logic [111:0]    compare_key,
   input  logic            stash_match,
   output logic            stash_replace,
   output logic            stash_remove,
+  output logic [14:0]     stash_handle,
   input  logic            free_available,
   output logic            reserve,
   output logic [1:0]      reserve_shard,
@@ -43,6 +50,8 @@ module command_issue (
   output logic            reinsert_start,
 
   output logic            config_write,
+  output logic [7:0]      config_address,
+  output logic [47:0]     config_data,
   input  logic            config_refused,
   input  logic            counters_settled,
   output logic [4:0]      completion_valid,
@@ -84,16 +93,54 @@ module command_issue (
   import siamang_pkg::REPORT_REJECTED;
   import siamang_pkg::REPORT_SPILLED;
 
-  logic            checking;
-  logic [1:0]      head_shard;
-  logic            shard_current;
-  logic            head_update;
-  logic [3:0]      head_wants;
+  localparam int SLOT_WIDTH = $clog2(SLOTS);
+  localparam int WINDOW = 4;
+
+  // Issue window, oldest command in entry 0
+  logic [WINDOW-1:0]                 entry_valid;
+  logic [WINDOW-1:0]                 entry_update;
+  logic [WINDOW-1:0]                 entry_insert;
+  logic [WINDOW-1:0]                 entry_config;
+  logic [WINDOW-1:0]                 entry_counter;
+  logic [WINDOW-1:0]                 entry_checking;
+  logic [WINDOW-1:0]                 entry_done;
+  logic [WINDOW-1:0]                 entry_live;
+  logic [WINDOW-1:0][1:0]            entry_shard;
+  logic [WINDOW-1:0][SLOT_WIDTH-1:0] entry_slot;
+  logic [WINDOW-1:0][14:0]           entry_handle;
+  logic [WINDOW-1:0][111:0]          entry_key;
+
+  // Window control
+  logic [1:0]        head_shard;
+  logic              config_waiting;
+  logic              enter;
+  logic              bad_pop;
+  logic [WINDOW-1:0] same_shard_earlier;
+  logic [WINDOW-1:0] barrier_earlier;
+  logic [WINDOW-1:0] entry_ready;
+  logic [WINDOW-1:0] start_select;
+  logic [WINDOW-1:0] leave;
+  logic [WINDOW-1:0] shift;
+  logic [WINDOW-1:0] compact_valid;
+  logic [WINDOW-1:0] insert_here;
+  logic [WINDOW-1:0] checking_kept;
+  logic [WINDOW-1:0] done_kept;
+
+  // Command under stash check
+  logic                  checking;
+  logic                  match_valid;
+  logic                  check_pop;
+  logic                  stash_pop;
+  logic                  send_pop;
+  logic                  barrier_issue;
+  logic                  check_insert;
+  logic [1:0]            check_shard;
+  logic [SLOT_WIDTH-1:0] check_slot;
+  logic [14:0]           check_handle;
+  logic [3:0]            stash_status;
+
   logic            all_idle;
-  logic            start_check;
-  logic            immediate_pop;
-  logic            stash_pop;
-  logic            send_pop;
+  logic [3:0]      shard_wanted;
   logic            update_free;
   logic            update_clk;
   logic [1:0]      update_opcode_q;
@@ -102,12 +149,10 @@ module command_issue (
   logic            update_may_walk_q;
 
   // Per-shard record of the update in progress
-  logic [3:0]      busy;
-  logic [3:0]      running_command;
-  logic [3:0][2:0] command_slot;
-  logic [3:0]      final_report;
-
-  assign head_update = head_insert | head_delete;
+  logic [3:0]                 busy;
+  logic [3:0]                 running_command;
+  logic [3:0][SLOT_WIDTH-1:0] command_slot;
+  logic [3:0]                 final_report;
 
   // The CRC is linear, so each shard bit is the parity of fixed key and seed taps.
   // Writing it as two parity trees keeps synthesis from building an XOR chain.
@@ -130,71 +175,278 @@ module command_issue (
   localparam logic [1:0][111:0] KEY_TAPS = {key_taps(4'd1), key_taps(4'd0)};
   localparam logic [1:0][15:0] SEED_TAPS = {seed_taps(4'd1), seed_taps(4'd0)};
 
-  // Hash the head key one cycle after it arrives, with the seed then in place
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      head_shard <= '0;
-      shard_current <= 1'b0;
-    end else begin
-      for (int position = 0; position < 2; position++) begin
-        head_shard[position] <= (^(head_key & KEY_TAPS[position])) ^ (^(seed_shard & SEED_TAPS[position]));
+  // Hash the head key on its way into the window
+  for (genvar position = 0; position < 2; position++) begin : g_head_shard
+    assign head_shard[position] = (^(head_key & KEY_TAPS[position])) ^ (^(seed_shard & SEED_TAPS[position]));
+  end
+
+  // Take the head into the window, or answer a bad opcode at once.
+  // Nothing enters behind a configuration write, because a seed write changes the shard of later keys.
+  assign config_waiting = |(entry_valid & entry_config);
+  assign enter = head_valid & ~head_bad & slot_free & ~entry_valid[WINDOW-1] & ~config_waiting;
+  assign bad_pop = head_valid & head_bad & slot_free;
+  assign head_pop = enter | bad_pop;
+
+  // Allocate the response slot in command order
+  assign allocate = head_pop;
+  assign allocate_filled = bad_pop;
+  assign allocate_word = {STATUS_BAD_OPCODE, 8'd0};
+
+  // Find the commands that may start
+  always_comb begin
+    same_shard_earlier = '0;
+    barrier_earlier = '0;
+    for (int entry = 1; entry < WINDOW; entry++) begin
+      for (int earlier = 0; earlier < entry; earlier++) begin
+        if (entry_live[earlier] && entry_update[earlier] && (entry_shard[earlier] == entry_shard[entry])) begin
+          same_shard_earlier[entry] = 1'b1;
+        end
+        if (entry_live[earlier] && (entry_config[earlier] || entry_counter[earlier])) begin
+          barrier_earlier[entry] = 1'b1;
+        end
       end
-      shard_current <= head_valid & ~head_pop;
     end
   end
 
-  // A configuration write or counter read waits for every shard
-  for (genvar shard = 0; shard < 4; shard++) begin : g_wants
-    assign head_wants[shard] = head_valid & ((head_update & shard_current & (head_shard == 2'(shard))) | head_config | head_counter);
+  for (genvar entry = 0; entry < WINDOW; entry++) begin : g_ready
+    assign entry_ready[entry] = entry_live[entry] & entry_update[entry] & ~entry_checking[entry] & ~busy[entry_shard[entry]] &
+                                ~same_shard_earlier[entry] & ~barrier_earlier[entry];
+  end
+
+  // Steps of the checked command. Its key goes to the stash compare in the cycle after the start, and the registered result is used in the next.
+  // The compare key is selected by the registered checking flag, so the start decision stays off the 112-bit compare.
+  assign checking = |entry_checking;
+  assign stash_pop = checking & match_valid & stash_match;
+  assign send_pop = checking & match_valid & ~stash_match & update_free;
+  assign check_pop = stash_pop | send_pop;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      match_valid <= 1'b0;
+    end else begin
+      match_valid <= checking & ~check_pop;
+    end
+  end
+
+  // Start the oldest ready command once the compare register is free
+  always_comb begin
+    start_select = '0;
+    for (int entry = WINDOW - 1; entry >= 0; entry--) begin
+      if (entry_ready[entry]) begin
+        start_select = '0;
+        start_select[entry] = ~checking | check_pop;
+      end
+    end
+  end
+
+  always_comb begin
+    compare_key = '0;
+    check_insert = 1'b0;
+    check_shard = '0;
+    check_slot = '0;
+    check_handle = '0;
+    for (int entry = 0; entry < WINDOW; entry++) begin
+      compare_key = compare_key | ({112{entry_checking[entry]}} & entry_key[entry]);
+      check_insert = check_insert | (entry_checking[entry] & entry_insert[entry]);
+      check_shard = check_shard | ({2{entry_checking[entry]}} & entry_shard[entry]);
+      check_slot = check_slot | ({SLOT_WIDTH{entry_checking[entry]}} & entry_slot[entry]);
+      check_handle = check_handle | ({15{entry_checking[entry]}} & entry_handle[entry]);
+    end
   end
 
   // Idle also waits for the last completion to reach the counters
   assign all_idle = ~|busy & counters_settled;
   assign update_free = ~|update_valid;
 
-  // Head command steps. The stash compare runs in the cycle that first sees the shard idle, and its registered result is used in the next.
-  assign start_check = ~checking & head_valid & head_update & shard_current & ~busy[head_shard] & slot_free;
-  assign immediate_pop = ~checking & head_valid & slot_free & (head_bad | (head_config & all_idle) | (head_counter & all_idle & counter_free));
-  assign stash_pop = checking & stash_match;
-  assign send_pop = checking & ~stash_match & update_free;
-  assign head_pop = immediate_pop | stash_pop | send_pop;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      checking <= 1'b0;
-    end else if (start_check) begin
-      checking <= 1'b1;
-    end else if (stash_pop | send_pop) begin
-      checking <= 1'b0;
-    end
-  end
+  // A configuration write or counter read issues as the oldest command with every shard idle
+  assign barrier_issue = entry_live[0] & ~checking & all_idle & ((entry_config[0]) | (entry_counter[0] & counter_free));
+  assign config_write = barrier_issue & entry_config[0];
+  assign config_address = entry_handle[0][7:0];
+  assign config_data = entry_key[0][47:0];
 
   // Responses known at issue
-  assign allocate = head_pop;
-  assign allocate_filled = immediate_pop | stash_pop;
-  assign allocate_counter = head_counter;
+  assign stash_status = check_insert ? STATUS_REPLACED : STATUS_DELETED;
+  assign issue_fill = stash_pop | barrier_issue;
+  assign issue_slot = stash_pop ? check_slot : entry_slot[0];
+  assign issue_counter = barrier_issue & entry_counter[0];
 
   always_comb begin
-    allocate_word = '0;
-    if (head_config) begin
-      allocate_word[11:8] = config_refused ? STATUS_REFUSED : STATUS_CONFIGURED;
-    end else if (head_bad) begin
-      allocate_word[11:8] = STATUS_BAD_OPCODE;
+    issue_word = '0;
+    if (stash_pop) begin
+      issue_word[11:8] = stash_status;
+      issue_word[7:6] = check_shard;
+    end else if (config_refused) begin
+      issue_word[11:8] = STATUS_REFUSED;
     end else begin
-      allocate_word[11:8] = head_insert ? STATUS_REPLACED : STATUS_DELETED;
-      allocate_word[7:6] = head_shard;
+      issue_word[11:8] = STATUS_CONFIGURED;
     end
   end
 
-  assign config_write = immediate_pop & head_config;
-  assign stash_replace = stash_pop & head_insert;
-  assign stash_remove = stash_pop & head_delete;
-  assign reserve = send_pop & head_insert & free_available;
-  assign reserve_shard = head_shard;
+  assign stash_handle = check_handle;
+  assign stash_replace = stash_pop & check_insert;
+  assign stash_remove = stash_pop & ~check_insert;
+  assign reserve = send_pop & check_insert & free_available;
+  assign reserve_shard = check_shard;
 
-  // Re-insert when a shard is idle and no command waits for it
-  for (genvar shard = 0; shard < 4; shard++) begin : g_allowed
-    assign reinsert_allowed[shard] = shards_ready & ~busy[shard] & ~head_wants[shard];
+  // Mark the issued command done, and take it out of the window in the next cycle.
+  // The compaction then depends on registers only, which keeps the issue decision off the payload mux select.
+  assign leave = entry_done;
+  assign entry_live = entry_valid & ~entry_done;
+
+  for (genvar entry = 0; entry < WINDOW; entry++) begin : g_compact
+    assign shift[entry] = |leave[entry:0];
+    assign checking_kept[entry] = (entry_checking[entry] & ~check_pop) | start_select[entry];
+    if (entry == 0) begin : g_oldest
+      assign done_kept[entry] = entry_done[entry] | (entry_checking[entry] & check_pop) | barrier_issue;
+    end else begin : g_younger
+      assign done_kept[entry] = entry_done[entry] | (entry_checking[entry] & check_pop);
+    end
+    if (entry == WINDOW - 1) begin : g_last
+      assign compact_valid[entry] = entry_valid[entry] & ~shift[entry];
+    end else begin : g_inner
+      assign compact_valid[entry] = shift[entry] ? entry_valid[entry + 1] : entry_valid[entry];
+    end
+    if (entry == 0) begin : g_first
+      assign insert_here[entry] = enter & ~compact_valid[entry];
+    end else begin : g_later
+      assign insert_here[entry] = enter & ~compact_valid[entry] & compact_valid[entry - 1];
+    end
+  end
+
+  for (genvar entry = 0; entry < WINDOW; entry++) begin : g_entry
+    logic                  payload_clk;
+    logic                  take_next;
+    logic                  next_valid;
+    logic                  next_update;
+    logic                  next_insert;
+    logic                  next_config;
+    logic                  next_counter;
+    logic                  next_checking;
+    logic                  next_done;
+    logic [1:0]            next_shard;
+    logic [SLOT_WIDTH-1:0] next_slot;
+    logic [14:0]           next_handle;
+    logic [111:0]          next_key;
+    logic                  valid_q;
+    logic                  update_q;
+    logic                  insert_q;
+    logic                  config_q;
+    logic                  counter_q;
+    logic                  checking_q;
+    logic                  done_q;
+    logic [1:0]            shard_q;
+    logic [SLOT_WIDTH-1:0] slot_q;
+    logic [14:0]           handle_q;
+    logic [111:0]          key_q;
+
+    assign entry_valid[entry] = valid_q;
+    assign entry_update[entry] = update_q;
+    assign entry_insert[entry] = insert_q;
+    assign entry_config[entry] = config_q;
+    assign entry_counter[entry] = counter_q;
+    assign entry_checking[entry] = checking_q;
+    assign entry_done[entry] = done_q;
+    assign entry_shard[entry] = shard_q;
+    assign entry_slot[entry] = slot_q;
+    assign entry_handle[entry] = handle_q;
+    assign entry_key[entry] = key_q;
+
+    // Select the entry above, or nothing for the top entry
+    if (entry == WINDOW - 1) begin : g_top
+      assign take_next = 1'b0;
+      assign next_valid = 1'b0;
+      assign next_update = 1'b0;
+      assign next_insert = 1'b0;
+      assign next_config = 1'b0;
+      assign next_counter = 1'b0;
+      assign next_checking = 1'b0;
+      assign next_done = 1'b0;
+      assign next_shard = '0;
+      assign next_slot = '0;
+      assign next_handle = '0;
+      assign next_key = '0;
+    end else begin : g_below
+      assign take_next = shift[entry] & entry_valid[entry + 1];
+      assign next_valid = entry_valid[entry + 1];
+      assign next_update = entry_update[entry + 1];
+      assign next_insert = entry_insert[entry + 1];
+      assign next_config = entry_config[entry + 1];
+      assign next_counter = entry_counter[entry + 1];
+      assign next_checking = checking_kept[entry + 1];
+      assign next_done = done_kept[entry + 1];
+      assign next_shard = entry_shard[entry + 1];
+      assign next_slot = entry_slot[entry + 1];
+      assign next_handle = entry_handle[entry + 1];
+      assign next_key = entry_key[entry + 1];
+    end
+
+    // Kind and state, the payload below is not reset because valid guards it
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        valid_q <= 1'b0;
+        update_q <= 1'b0;
+        insert_q <= 1'b0;
+        config_q <= 1'b0;
+        counter_q <= 1'b0;
+        checking_q <= 1'b0;
+        done_q <= 1'b0;
+      end else if (insert_here[entry]) begin
+        valid_q <= 1'b1;
+        update_q <= head_insert | head_delete;
+        insert_q <= head_insert;
+        config_q <= head_config;
+        counter_q <= head_counter;
+        checking_q <= 1'b0;
+        done_q <= 1'b0;
+      end else if (shift[entry]) begin
+        valid_q <= next_valid;
+        update_q <= next_update;
+        insert_q <= next_insert;
+        config_q <= next_config;
+        counter_q <= next_counter;
+        checking_q <= next_checking;
+        done_q <= next_done;
+      end else begin
+        checking_q <= checking_kept[entry];
+        done_q <= done_kept[entry];
+      end
+    end
+
+    clock_gate u_payload_gate (
+      .clk        (clk),
+      .enable     (insert_here[entry] | take_next),
+      .test_enable(scan_enable),
+      .gated_clk  (payload_clk)
+    );
+
+    always_ff @(posedge payload_clk) begin
+      if (insert_here[entry]) begin
+        shard_q <= head_shard;
+        slot_q <= allocate_slot;
+        handle_q <= head_handle;
+        key_q <= head_key;
+      end else begin
+        shard_q <= next_shard;
+        slot_q <= next_slot;
+        handle_q <= next_handle;
+        key_q <= next_key;
+      end
+    end
+  end
+
+  // Shards that a window command waits for, all of them behind a configuration write or counter read
+  for (genvar shard = 0; shard < 4; shard++) begin : g_wanted
+    always_comb begin
+      shard_wanted[shard] = entry_live[0] & (entry_config[0] | entry_counter[0]);
+      for (int entry = 0; entry < WINDOW; entry++) begin
+        if (entry_live[entry] && entry_update[entry] && (entry_shard[entry] == 2'(shard))) begin
+          shard_wanted[shard] = 1'b1;
+        end
+      end
+    end
+
+    // Re-insert when a shard is idle and no command waits for it
+    assign reinsert_allowed[shard] = shards_ready & ~busy[shard] & ~shard_wanted[shard];
   end
 
   assign reinsert_start = candidate_valid & update_free & ~send_pop;
@@ -214,10 +466,10 @@ module command_issue (
       update_handle_q <= '0;
       update_may_walk_q <= 1'b0;
     end else if (send_pop) begin
-      update_opcode_q <= head_insert ? UPDATE_INSERT : UPDATE_DELETE;
-      update_key_q <= head_key;
-      update_handle_q <= head_handle;
-      update_may_walk_q <= head_insert & free_available;
+      update_opcode_q <= check_insert ? UPDATE_INSERT : UPDATE_DELETE;
+      update_key_q <= compare_key;
+      update_handle_q <= check_handle;
+      update_may_walk_q <= check_insert & free_available;
     end else begin
       update_opcode_q <= UPDATE_REINSERT;
       update_key_q <= candidate_key;
@@ -271,10 +523,10 @@ module command_issue (
         update_valid[shard] <= 1'b0;
         update_abort[shard] <= 1'b0;
       end else begin
-        if (send_pop & (head_shard == 2'(shard))) begin
+        if (send_pop & (check_shard == 2'(shard))) begin
           busy[shard] <= 1'b1;
           running_command[shard] <= 1'b1;
-          command_slot[shard] <= allocate_slot;
+          command_slot[shard] <= check_slot;
           update_valid[shard] <= 1'b1;
         end else if (reinsert_start & (candidate_shard == 2'(shard))) begin
           busy[shard] <= 1'b1;
@@ -288,12 +540,12 @@ module command_issue (
             update_valid[shard] <= 1'b0;
           end
         end
-        update_abort[shard] <= head_wants[shard] & busy[shard] & ~running_command[shard];
+        update_abort[shard] <= shard_wanted[shard] & busy[shard] & ~running_command[shard];
       end
     end
   end
 
   assign completion_valid[4] = stash_pop;
-  assign completion_status[4] = allocate_word[11:8];
+  assign completion_status[4] = stash_status;
 
 endmodule

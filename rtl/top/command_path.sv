@@ -42,6 +42,9 @@ module command_path (
   input  logic              result_hit_sent
 );
 
+  localparam int RESPONSE_SLOTS = 8;
+  localparam int SLOT_WIDTH = $clog2(RESPONSE_SLOTS);
+
   // Head of the command queue
   logic         head_valid;
   logic         head_insert;
@@ -49,28 +52,32 @@ module command_path (
   logic         head_config;
   logic         head_counter;
   logic         head_bad;
-  logic [7:0]   head_address;
   logic [14:0]  head_handle;
   logic [111:0] head_key;
   logic         head_pop;
 
   // Response slots
-  logic            slot_free;
-  logic            counter_free;
-  logic [2:0]      allocate_slot;
-  logic            allocate;
-  logic            allocate_filled;
-  logic            allocate_counter;
-  logic [11:0]     allocate_word;
-  logic [3:0]      fill_valid;
-  logic [3:0][2:0] fill_slot;
-  logic [3:0][3:0] fill_status;
-  logic [3:0][5:0] fill_walk_length;
+  logic                       slot_free;
+  logic                       counter_free;
+  logic [SLOT_WIDTH-1:0]      allocate_slot;
+  logic                       allocate;
+  logic                       allocate_filled;
+  logic [11:0]                allocate_word;
+  logic                       issue_fill;
+  logic [SLOT_WIDTH-1:0]      issue_slot;
+  logic [11:0]                issue_word;
+  logic                       issue_counter;
+  logic [3:0]                 fill_valid;
+  logic [3:0][SLOT_WIDTH-1:0] fill_slot;
+  logic [3:0][3:0]            fill_status;
+  logic [3:0][5:0]            fill_walk_length;
 
   // Stash control
+  logic [111:0] compare_key;
   logic         stash_match;
   logic         stash_replace;
   logic         stash_remove;
+  logic [14:0]  stash_handle;
   logic         free_available;
   logic         reserve;
   logic [1:0]   reserve_shard;
@@ -84,6 +91,8 @@ module command_path (
 
   // Configuration and counters
   logic            config_write;
+  logic [7:0]      config_address;
+  logic [47:0]     config_data;
   logic            config_refused;
   logic            counters_settled;
   logic [31:0]     counter_value;
@@ -106,13 +115,14 @@ module command_path (
     .head_config  (head_config),
     .head_counter (head_counter),
     .head_bad     (head_bad),
-    .head_address (head_address),
     .head_handle  (head_handle),
     .head_key     (head_key),
     .head_pop     (head_pop)
   );
 
-  command_issue u_command_issue (
+  command_issue #(
+    .SLOTS(RESPONSE_SLOTS)
+  ) u_command_issue (
     .clk               (command_clk),
     .rst_n             (command_rst_n),
     .scan_enable       (scan_enable),
@@ -132,15 +142,20 @@ module command_path (
     .allocate_slot     (allocate_slot),
     .allocate          (allocate),
     .allocate_filled   (allocate_filled),
-    .allocate_counter  (allocate_counter),
     .allocate_word     (allocate_word),
+    .issue_fill        (issue_fill),
+    .issue_slot        (issue_slot),
+    .issue_word        (issue_word),
+    .issue_counter     (issue_counter),
     .fill_valid        (fill_valid),
     .fill_slot         (fill_slot),
     .fill_status       (fill_status),
     .fill_walk_length  (fill_walk_length),
+    .compare_key       (compare_key),
     .stash_match       (stash_match),
     .stash_replace     (stash_replace),
     .stash_remove      (stash_remove),
+    .stash_handle      (stash_handle),
     .free_available    (free_available),
     .reserve           (reserve),
     .reserve_shard     (reserve_shard),
@@ -151,6 +166,8 @@ module command_path (
     .candidate_shard   (candidate_shard),
     .reinsert_start    (reinsert_start),
     .config_write      (config_write),
+    .config_address    (config_address),
+    .config_data       (config_data),
     .config_refused    (config_refused),
     .counters_settled  (counters_settled),
     .completion_valid  (completion_valid),
@@ -170,7 +187,7 @@ module command_path (
   );
 
   response_order #(
-    .DEPTH(8)
+    .DEPTH(RESPONSE_SLOTS)
   ) u_response_order (
     .clk             (command_clk),
     .rst_n           (command_rst_n),
@@ -180,8 +197,11 @@ module command_path (
     .allocate_slot   (allocate_slot),
     .allocate        (allocate),
     .allocate_filled (allocate_filled),
-    .allocate_counter(allocate_counter),
     .allocate_word   (allocate_word),
+    .issue_fill      (issue_fill),
+    .issue_slot      (issue_slot),
+    .issue_word      (issue_word),
+    .issue_counter   (issue_counter),
     .counter_value   (counter_value),
     .fill_valid      (fill_valid),
     .fill_slot       (fill_slot),
@@ -199,11 +219,11 @@ module command_path (
     .lookup_key         (lookup_key),
     .lookup_stash_hit   (lookup_stash_hit),
     .lookup_stash_handle(lookup_stash_handle),
-    .command_key        (head_key),
+    .command_key        (compare_key),
     .command_match      (stash_match),
     .command_replace    (stash_replace),
     .command_remove     (stash_remove),
-    .command_handle     (head_handle),
+    .command_handle     (stash_handle),
     .free_available     (free_available),
     .reserve            (reserve),
     .reserve_shard      (reserve_shard),
@@ -224,9 +244,9 @@ module command_path (
   config_counters u_config_counters (
     .clk              (command_clk),
     .rst_n            (command_rst_n),
-    .address          (head_address),
+    .address          (config_address),
     .config_write     (config_write),
-    .config_data      (head_key[47:0]),
+    .config_data      (config_data),
     .config_refused   (config_refused),
     .counter_value    (counter_value),
     .counters_settled (counters_settled),

@@ -19,7 +19,6 @@ module command_queue (
   output logic         head_config,
   output logic         head_counter,
   output logic         head_bad,
-  output logic [7:0]   head_address,
   output logic [14:0]  head_handle,
   output logic [111:0] head_key,
   input  logic         head_pop
@@ -162,7 +161,6 @@ module command_queue (
   end
 
   always_ff @(posedge head_clk) begin
-    head_address <= read_word[119:112];
     head_handle <= read_word[126:112];
     head_key <= read_word[111:0];
   end

@@ -12,8 +12,12 @@ module response_order #(
   output logic [$clog2(DEPTH)-1:0]       allocate_slot,
   input  logic                           allocate,
   input  logic                           allocate_filled,
-  input  logic                           allocate_counter,
   input  logic [11:0]                    allocate_word,
+
+  input  logic                           issue_fill,
+  input  logic [$clog2(DEPTH)-1:0]       issue_slot,
+  input  logic [11:0]                    issue_word,
+  input  logic                           issue_counter,
   input  logic [31:0]                    counter_value,
 
   input  logic [3:0]                     fill_valid,
@@ -46,6 +50,7 @@ module response_order #(
   // Entries hold the upper 12 bits of a response, the rest is 0 unless it is a counter read
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
     logic        allocate_write;
+    logic        issue_write;
     logic [3:0]  shard_write;
     logic        entry_clk;
     logic [11:0] write_word;
@@ -54,6 +59,7 @@ module response_order #(
     logic        stored_counter;
 
     assign allocate_write = allocate & allocate_filled & (tail_pointer == POINTER_WIDTH'(entry));
+    assign issue_write = issue_fill & (issue_slot == POINTER_WIDTH'(entry));
 
     for (genvar shard = 0; shard < 4; shard++) begin : g_shard
       assign shard_write[shard] = fill_valid[shard] & (fill_slot[shard] == POINTER_WIDTH'(entry));
@@ -61,7 +67,7 @@ module response_order #(
 
     // Select the writer, at most one per entry and cycle
     always_comb begin
-      write_word = allocate_word;
+      write_word = issue_write ? issue_word : allocate_word;
       for (int shard = 0; shard < 4; shard++) begin
         if (shard_write[shard]) begin
           write_word = {fill_status[shard], 2'(shard), fill_walk_length[shard]};
@@ -72,7 +78,7 @@ module response_order #(
     // The word is not reset, because it is read only once the entry is filled
     clock_gate u_entry_gate (
       .clk        (clk),
-      .enable     (allocate_write | (|shard_write)),
+      .enable     (allocate_write | issue_write | (|shard_write)),
       .test_enable(scan_enable),
       .gated_clk  (entry_clk)
     );
@@ -85,9 +91,9 @@ module response_order #(
       if (!rst_n) begin
         stored_filled <= 1'b0;
         stored_counter <= 1'b0;
-      end else if (allocate_write | (|shard_write)) begin
+      end else if (allocate_write | issue_write | (|shard_write)) begin
         stored_filled <= 1'b1;
-        stored_counter <= allocate_write & allocate_counter;
+        stored_counter <= issue_write & issue_counter;
       end else if (release_head & (head_pointer == POINTER_WIDTH'(entry))) begin
         stored_filled <= 1'b0;
       end
@@ -103,7 +109,7 @@ module response_order #(
     if (!rst_n) begin
       counter_held <= 1'b0;
       counter_data <= '0;
-    end else if (allocate & allocate_counter) begin
+    end else if (issue_fill & issue_counter) begin
       counter_held <= 1'b1;
       counter_data <= counter_value;
     end else if (release_head & counter_entry[head_pointer]) begin
