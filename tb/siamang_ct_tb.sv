@@ -215,6 +215,7 @@ module siamang_ct_tb;
   endfunction
 
   function automatic void sample_release();
+    string late_ready;
     if (reset_edges > 0) begin
       release_edge = cycle;
       release_pending = 1;
@@ -235,9 +236,10 @@ module siamang_ct_tb;
     end
     if (cycle - release_edge > CLEAR_LIMIT + 1 && !clear_overrun_reported) begin
       clear_overrun_reported = 1;
-      error($sformatf("%s still 0 %0d cycles after the release of rst_n, expected 1 by %0d",
-                      request_ready_seen ? "command_ready" : command_ready_seen ? "request_ready" : "request_ready and command_ready",
-                      cycle - release_edge, CLEAR_LIMIT));
+      if (request_ready_seen) late_ready = "command_ready";
+      else if (command_ready_seen) late_ready = "request_ready";
+      else late_ready = "request_ready and command_ready";
+      error($sformatf("%s still 0 %0d cycles after the release of rst_n, expected 1 by %0d", late_ready, cycle - release_edge, CLEAR_LIMIT));
     end
   endfunction
 
@@ -720,9 +722,11 @@ module siamang_ct_tb;
     longint window_end;
     longint lookups_start;
     int warm_inserts[$];
+    int last_top_up;
+    bit [31:0] response;
     int window;
     real lookup_rate;
-    window = 8192;
+    window = 16384;
     note("workload: filling the table to 3480 entries (85%)");
     fill_table(3480, -1);
 
@@ -741,11 +745,23 @@ module siamang_ct_tb;
     join_none
     updates_on = 1;
     wait_cycles(4096);
+    window_closed = cycle;
     warm_inserts = offered_inserts;
+    updates_counted = 0;
 
-    note("workload: measured window");
+    // Restore the load that the warm-up lost to rejected inserts.
+    note($sformatf("workload: topping up %0d entries to 3480", 3480 - model.occupancy()));
+    while (model.occupancy() < 3480 && cycle - window_closed < 20000) begin
+      last_top_up = send(insert_word(random_key(), random_handle()));
+      wait_response(last_top_up, response);
+    end
+    wait_cycles(512);
+
+    note($sformatf("workload: measured window at %0d entries", model.occupancy()));
+    updates_counted = 1;
     offered_inserts.delete();
     offered_commands.delete();
+    stash_max = 0;
     window_start = cycle;
     lookups_start = lookups_total;
     wait_cycles(window);
