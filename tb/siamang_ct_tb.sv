@@ -726,7 +726,7 @@ module siamang_ct_tb;
     bit [31:0] response;
     int window;
     real lookup_rate;
-    window = 16384;
+    if (!$value$plusargs("window=%d", window)) window = 65536;
     note("workload: filling the table to 3480 entries (85%)");
     fill_table(3480, -1);
 
