@@ -10,7 +10,7 @@ read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
-set report_path $::env(REPORTS_DIR)/[file rootname $stage]_timing.rpt
+set report_path $::env(REPORTS_DIR)/[file rootname $stage]_[file rootname [file tail $::env(SDC_FILE)]].rpt
 set report [open $report_path w]
 proc emit {text} {
   global report
@@ -18,7 +18,7 @@ proc emit {text} {
   puts $report $text
 }
 
-emit "Timing of $stage at [sta::cmd_scene] with placement parasitics"
+emit "Timing of $stage with [file tail $::env(SDC_FILE)] at [sta::cmd_scene], placement parasitics"
 emit [format "worst setup slack %.1f ps, total negative slack %.1f ps" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 emit [format "worst hold slack %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
