@@ -91,8 +91,11 @@ Table organisation
 Each shard holds two sub-tables of 256 buckets with two ways each. A key K
 that maps to shard s can be stored in four slots of shard s: way 0 or 1 of
 bucket ``index0(K)`` in sub-table 0, and way 0 or 1 of bucket ``index1(K)``
-in sub-table 1. A key is stored at most once in the table, and a key is never
-in the table and the stash at the same time once its command has responded.
+in sub-table 1. A key is stored at most once in the table. While a stash
+entry is re-inserted, its key can be in the table and the stash at the same
+time with the same handle, and the occupancy counters count it once. Once a
+command on a key has responded and no re-insert of it runs, the key is in at
+most one place.
 
 The stash holds up to 8 entries that the table could not place. Every lookup
 and every insert or delete also searches the stash. The tile moves stash
@@ -380,5 +383,11 @@ Status  Name           Meaning
 
 After a spill report the top writes the entry into the reserved stash entry
 and then sends a marker on the lookup path, on the next item for that shard or
-alone. When the marked item reaches the read stage the shard releases its
-carry register and reports spilled.
+alone. The marker never rides on an item that has already searched the stash
+before the write. When the marked item reaches the read stage the shard
+releases its carry register and reports spilled.
+
+A re-insert is sent with ``update_may_walk`` at 1, because its own stash entry
+is the reserved one. It reports placed (or replaced), or spill and then
+spilled, in which case the top writes the last entry in motion back into the
+same stash entry. ``update_abort`` acts only between moves.
