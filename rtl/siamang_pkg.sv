@@ -16,6 +16,10 @@ package siamang_pkg;
   localparam int STASH_ENTRIES = 8;
   localparam int ROWS = 256;
 
+  // Request queue depth of each shard, 4 to 12
+  // It sizes the partition; 12 brings it nearest the planned 23,000 cells.
+  localparam int REQUEST_QUEUE_DEPTH = 12;
+
   // Hash polynomials and reset seeds
   localparam logic [15:0] SHARD_POLY = 16'h8005;
   localparam logic [15:0] INDEX0_POLY = 16'h1021;

@@ -10,7 +10,7 @@ usage: tests/run_bench.sh [-G REQUEST_QUEUE_DEPTH=N] [-p PERIOD_NS] [RUN ...]
 Builds the testbench into build/tb/ and runs the named runs, or all of them.
 Runs: workload latency single_shard spill stash reset backpressure config
       random1 random2 random3
--G sets the shard request queue depth of the instance for a depth study.
+-G sets the shard request queue depth in a copy of the package, for a depth study.
 EOF
 }
 
@@ -62,23 +62,24 @@ for run in "${runs[@]}"; do
   fi
 done
 
-# Pick the bench source, with the depth set on the instance when asked
+# Pick the sources, with the depth set in a copy of the package when asked
 work=build/tb/default
 bench=tb/siamang_ct_tb.sv
+package=rtl/siamang_pkg.sv
 if [ -n "$depth" ]; then
   work=build/tb/depth$depth
   mkdir -p "$work"
-  sed "s/^\(\s*\)siamang_ct dut (/\1siamang_ct #(.REQUEST_QUEUE_DEPTH($depth)) dut (/" "$bench" > "$work/siamang_ct_tb.sv"
-  if ! grep -q "REQUEST_QUEUE_DEPTH($depth)" "$work/siamang_ct_tb.sv"; then
-    echo "could not set the depth on the instance" >&2
+  sed "s/^\(\s*localparam int REQUEST_QUEUE_DEPTH = \)[0-9]*;/\1$depth;/" rtl/siamang_pkg.sv > "$work/siamang_pkg.sv"
+  if ! grep -q "REQUEST_QUEUE_DEPTH = $depth;" "$work/siamang_pkg.sv"; then
+    echo "could not set the depth in the package" >&2
     exit 2
   fi
-  bench=$work/siamang_ct_tb.sv
+  package=$work/siamang_pkg.sv
 fi
 mkdir -p "$work"
 
 # Build
-sources=(rtl/siamang_pkg.sv)
+sources=("$package")
 for file in rtl/*.sv rtl/shard/*.sv rtl/top/*.sv sim/*.sv; do
   [ "$file" = rtl/siamang_pkg.sv ] || sources+=("$file")
 done

@@ -11,12 +11,10 @@ MACROS = fakeram_256x128
 include $(INPUTS)/flow/common/asap7.mk
 
 # Synthesis
-REQUEST_QUEUE_DEPTH ?= 8
 export VERILOG_FILES = $(INPUTS)/rtl/siamang_pkg.sv \
                        $(INPUTS)/rtl/clock_gate.sv \
                        $(INPUTS)/rtl/sram_single_port.sv \
                        $(sort $(wildcard $(INPUTS)/rtl/shard/*.sv))
-export VERILOG_TOP_PARAMS = REQUEST_QUEUE_DEPTH $(REQUEST_QUEUE_DEPTH)
 export SYNTH_HIERARCHICAL = 0
 export SDC_FILE = $(INPUTS)/constraints/shard_func.sdc
 
@@ -41,7 +39,7 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # Rerun synthesis when a setting that it reads changes
-SYNTH_SETTINGS := $(VERILOG_TOP_PARAMS) $(SYNTH_HIERARCHICAL) $(SYNTH_ARGS) $(ADDER_MAP_FILE) $(ASAP7_USE_VT) $(CORNER) $(DONT_USE_CELLS)
+SYNTH_SETTINGS := $(SYNTH_HIERARCHICAL) $(SYNTH_ARGS) $(ADDER_MAP_FILE) $(ASAP7_USE_VT) $(CORNER) $(DONT_USE_CELLS)
 SYNTH_STAMP = $(INPUTS)/synth_settings.txt
 $(shell echo '$(SYNTH_SETTINGS)' | cmp -s - $(SYNTH_STAMP) || echo '$(SYNTH_SETTINGS)' > $(SYNTH_STAMP))
 $(SHARD_RESULTS)/1_1_yosys_canonicalize.rtlil: $(SYNTH_STAMP)

@@ -2,9 +2,7 @@
 
 module shard
   import siamang_pkg::*;
-#(
-  parameter int REQUEST_QUEUE_DEPTH = 8
-) (
+(
   input  logic                    clk,
   input  logic                    rst_n,
   input  logic                    scan_enable,

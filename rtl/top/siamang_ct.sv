@@ -2,9 +2,7 @@
 
 module siamang_ct
   import siamang_pkg::*;
-#(
-  parameter int REQUEST_QUEUE_DEPTH = 8
-) (
+(
   input  logic         clk,
   input  logic         test_clk,
   input  logic         rst_n,
@@ -271,9 +269,7 @@ module siamang_ct
   );
 
   // Shard partitions
-  shard #(
-    .REQUEST_QUEUE_DEPTH(REQUEST_QUEUE_DEPTH)
-  ) u_shard0 (
+  shard u_shard0 (
     .clk               (group_clk[0]),
     .rst_n             (shard_rst_n[0]),
     .scan_enable       (internal_scan_enable),
@@ -309,9 +305,7 @@ module siamang_ct
     .config_walk_limit (walk_limit)
   );
 
-  shard #(
-    .REQUEST_QUEUE_DEPTH(REQUEST_QUEUE_DEPTH)
-  ) u_shard1 (
+  shard u_shard1 (
     .clk               (group_clk[1]),
     .rst_n             (shard_rst_n[1]),
     .scan_enable       (internal_scan_enable),
@@ -347,9 +341,7 @@ module siamang_ct
     .config_walk_limit (walk_limit)
   );
 
-  shard #(
-    .REQUEST_QUEUE_DEPTH(REQUEST_QUEUE_DEPTH)
-  ) u_shard2 (
+  shard u_shard2 (
     .clk               (group_clk[2]),
     .rst_n             (shard_rst_n[2]),
     .scan_enable       (internal_scan_enable),
@@ -385,9 +377,7 @@ module siamang_ct
     .config_walk_limit (walk_limit)
   );
 
-  shard #(
-    .REQUEST_QUEUE_DEPTH(REQUEST_QUEUE_DEPTH)
-  ) u_shard3 (
+  shard u_shard3 (
     .clk               (group_clk[3]),
     .rst_n             (shard_rst_n[3]),
     .scan_enable       (internal_scan_enable),
