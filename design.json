@@ -86,8 +86,7 @@
   "flow": {
     "config": "flow/siamang_ct/config.mk",
     "sdc": [
-      "constraints/siamang_ct_func.sdc",
-      "constraints/siamang_ct_shift.sdc"
+      "constraints/siamang_ct_func.sdc"
     ]
   },
   "goal": {

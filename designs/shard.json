@@ -73,14 +73,15 @@
   "spec": "doc/interface.rst",
   "model": "tb/session_table_model.sv",
   "macros": [
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "fakeregfile_128x64",
+    "fakeregfile_64x64"
   ],
   "platform": "asap7",
   "flow": {
     "config": "flow/shard/config.mk",
     "sdc": [
-      "constraints/shard_func.sdc",
-      "constraints/shard_shift.sdc"
+      "constraints/shard_func.sdc"
     ]
   },
   "goal": null,
