@@ -24,14 +24,13 @@ define copy_macro_views
 endef
 
 # Shard partition
-REQUEST_QUEUE_DEPTH ?= 8
 SHARD_WORK = $(BUILD)/shard
 SHARD_RESULTS = $(SHARD_WORK)/results/asap7/shard/base
 SHARD_REPORTS = $(SHARD_WORK)/reports/asap7/shard/base
 SHARD_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(SHARD_WORK)/inputs/flow/shard/config.mk \
   WORK_HOME=$(SHARD_WORK) NUM_CORES=$(NUM_CORES) \
-  DONT_USE_CELLS='$(DONT_USE_CELLS)' REQUEST_QUEUE_DEPTH=$(REQUEST_QUEUE_DEPTH)
+  DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
 # Copy the inputs by content, so unchanged files keep their dates and stages
 shard-inputs:
@@ -94,7 +93,7 @@ SHARD_VIEWS ?= $(SHARD_RESULTS)
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(TOP_WORK)/inputs/flow/siamang_ct/config.mk \
   WORK_HOME=$(TOP_WORK) NUM_CORES=$(NUM_CORES) \
-  DONT_USE_CELLS='$(DONT_USE_CELLS)' REQUEST_QUEUE_DEPTH=$(REQUEST_QUEUE_DEPTH)
+  DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
 top-inputs:
 	@echo "top: copying flow inputs to $(TOP_WORK)/inputs"
@@ -115,10 +114,11 @@ top-floorplan: top-inputs
 top-place: top-inputs
 	$(TOP_ORFS) place
 
-# Worst paths at the slow corner after detailed placement
+# Worst functional paths at the slow corner after detailed placement
 top-timing: top-place
 	$(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/report_timing.tcl \
-	  RUN_LOG_NAME_STEM=3_timing STAGE_ODB=3_place.odb CORNERS=slow
+	  RUN_LOG_NAME_STEM=3_timing STAGE_ODB=3_place.odb CORNERS=slow \
+	  SDC_FILE=$(TOP_WORK)/inputs/constraints/siamang_ct_func.sdc
 
 # The placed top if it exists, else its netlist
 top-early-input:

@@ -20,7 +20,6 @@ export TYP_LIB_FILES = $(call gate_views,$(TC_NLDM_LIB_FILES)) $(foreach macro,$
 
 # Synthesis. The shard is a black box from its abstract's Liberty, so its
 # RTL stays out.
-REQUEST_QUEUE_DEPTH ?= 8
 export VERILOG_FILES = $(INPUTS)/rtl/siamang_pkg.sv \
                        $(INPUTS)/rtl/clock_gate.sv \
                        $(INPUTS)/rtl/clock_mux.sv \
@@ -28,10 +27,12 @@ export VERILOG_FILES = $(INPUTS)/rtl/siamang_pkg.sv \
                        $(INPUTS)/rtl/reset_sync.sv \
                        $(INPUTS)/rtl/sram_dual_port.sv \
                        $(sort $(wildcard $(INPUTS)/rtl/top/*.sv))
-export VERILOG_TOP_PARAMS = REQUEST_QUEUE_DEPTH $(REQUEST_QUEUE_DEPTH)
 export SYNTH_HIERARCHICAL = 0
 export ABC_CLOCK_PERIOD_IN_PS = 840
-export SDC_FILE = $(INPUTS)/constraints/siamang_ct_func.sdc
+
+# The flow times both modes at once from the functional constraints
+export SDC_FILE = $(INPUTS)/flow/siamang_ct/flow.sdc
+export TOP_FUNC_SDC = $(INPUTS)/constraints/siamang_ct_func.sdc
 
 # Floorplan, sized from the shard's abstract
 export PRE_FLOORPLAN_TCL = $(INPUTS)/flow/siamang_ct/die_size.tcl
@@ -46,14 +47,18 @@ export MAX_ROUTING_LAYER = M7
 
 # Placement
 export PLACE_DENSITY = 0.50
-export GPL_TIMING_DRIVEN = 1
+# Timing-driven placement stops in its rebuffering with RSZ-2008 (wire step
+# options empty) on this netlist, so the top places without it and leaves
+# timing to the repair after placement.
+export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # Rerun synthesis when a setting that it reads changes
-SYNTH_SETTINGS := $(VERILOG_TOP_PARAMS) $(SYNTH_HIERARCHICAL) $(SYNTH_ARGS) $(ADDER_MAP_FILE) $(ASAP7_USE_VT) $(CORNER) $(DONT_USE_CELLS)
+SYNTH_SETTINGS := $(SYNTH_HIERARCHICAL) $(SYNTH_ARGS) $(ADDER_MAP_FILE) $(ASAP7_USE_VT) $(CORNER) $(DONT_USE_CELLS)
 SYNTH_STAMP = $(INPUTS)/synth_settings.txt
 $(shell echo '$(SYNTH_SETTINGS)' | cmp -s - $(SYNTH_STAMP) || echo '$(SYNTH_SETTINGS)' > $(SYNTH_STAMP))
 $(TOP_RESULTS)/1_1_yosys_canonicalize.rtlil: $(SYNTH_STAMP)
+$(TOP_RESULTS)/clock_period.txt: $(TOP_FUNC_SDC)
 
 # Rerun the floorplan when its settings or hooks change, which ORFS does not track
 $(TOP_RESULTS)/2_1_floorplan.odb: $(INPUTS)/flow/siamang_ct/config.mk $(wildcard $(INPUTS)/flow/common/*.tcl) \
