@@ -1,6 +1,6 @@
 # Siamang-CT
 
-.PHONY: all ci model bench function shard top early signoff clean-signoff
+.PHONY: all ci model bench function shard top early signoff pictures
 
 all: top
 
@@ -34,3 +34,13 @@ early: top
 signoff: top
 	signoff run signoff/shard.toml --out build/signoff/shard
 	signoff run signoff/siamang_ct.toml --out build/signoff/siamang_ct
+
+# Layout pictures for runs/, from the placed databases
+PICTURE = PICTURE_PIXELS=1500 QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit scripts/layout_picture.tcl
+
+pictures:
+	mkdir -p build/pictures
+	PICTURE_ODB=build/shard/results/asap7/shard/base/3_place.odb PICTURE_PNG=build/pictures/shard.png $(PICTURE)
+	PICTURE_ODB=build/siamang_ct/results/asap7/siamang_ct/base/3_place.odb PICTURE_PNG=build/pictures/siamang_ct.png $(PICTURE)
+	convert build/pictures/shard.png -resize x360 -colors 64 runs/pictures/shard.png
+	convert build/pictures/siamang_ct.png -resize x360 -colors 64 runs/pictures/siamang_ct.png

@@ -1,0 +1,72 @@
+Runs
+====
+
+Each row is a run that decided something. Timing is at the slow corner
+(SS, 0.63 V, 100 C) with 5% OCV, the uncertainties, scan flops and clock
+gates in, and placement parasitics with ideal clocks unless the record says
+otherwise. Macro timing rests on typical-only views with a 10% derate, so
+every slack here is an estimate. A dash means the stage was not reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells, area
+   * - `shard-place-01 <shard-place-01.rst>`_
+     - 7d33866
+     - shard
+     - detailed placement
+     - -827.5
+     - not recorded
+     - not recorded
+     - \-
+     - \-
+     - 10,120 cells at synthesis (depth 8)
+   * - `shard-place-02 <shard-place-02.rst>`_
+     - f1f0ac9
+     - shard
+     - detailed placement
+     - +26.1
+     - 0.0
+     - +9.8
+     - \-
+     - \-
+     - 12,642 placed cells (2,331 scan ties), 54.2%
+   * - `top-place-01 <top-place-01.rst>`_
+     - 2401142
+     - siamang_ct
+     - detailed placement
+     - -1343.8
+     - -217,474
+     - -153.5
+     - \-
+     - \-
+     - 40,035 placed cells (6,011 scan ties)
+   * - `bench-workload <bench-workload.rst>`_
+     - several
+     - tile RTL
+     - testbench
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - insert rate 47.2% to 92.7% (seed 1)
+   * - `function-01 <function-01.rst>`_
+     - df527d7
+     - tile RTL
+     - mutants, coverage
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - mutants and coverage pass, 5 survivors
