@@ -34,12 +34,10 @@ signoff_partial() {
 
 mkdir -p build/ci
 
-step function signoff_partial build/ci/function.log signoff/siamang_ct.toml --only lock,design,bench,mutants -j 8 --out build/ci/function
-step shard_place make -C flow ci-shard
-step floorplan_check make floorplan-check
-step floorplan_negative scripts/test_check_floorplan.sh
-step early_shard signoff_partial build/ci/early_shard.log signoff/shard.toml --early "$(make -s -C flow shard-placed-odb)" --out build/ci/early_shard
-step early_top signoff_partial build/ci/early_top.log signoff/siamang_ct.toml --early "$(make -s -C flow top-early-input)" --out build/ci/early_top
+step function signoff_partial build/ci/function.log signoff/siamang_ct.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/function
+step shard_flow make -C flow ci-shard
+step top_synth make -C flow shard-abstract top-synth
+step top_early make -C flow top-early
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "${passed} passed, ${failed} failed"
