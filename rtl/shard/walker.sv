@@ -70,11 +70,15 @@ module walker
   logic [3:0]               read_mask;
   logic [3:0]               read_valid;
   logic [15:0]              lfsr;
+  logic [1:0]               victim_pick_next;
   logic [1:0]               victim_pick;
+  logic [3:0]               victim_select;
+  logic                     hash_new_key;
   logic [ITEM_WIDTH-1:0]    victim_entry;
   logic [HANDLE_WIDTH-1:0]  victim_handle;
   logic [KEY_WIDTH-1:0]     victim_key;
-  logic [KEY_WIDTH-1:0]     hash_key;
+  logic [KEY_WIDTH-1:0]     hash_key0;
+  logic [KEY_WIDTH-1:0]     hash_key1;
   logic [INDEX_WIDTH-1:0]   hash_index0;
   logic [INDEX_WIDTH-1:0]   hash_index1;
   logic [3:0]               match;
@@ -82,6 +86,7 @@ module walker
   logic [1:0]               match_slot;
   logic [1:0]               free_slot;
   logic                     walk_step;
+  logic                     limit_reached;
   logic                     spill_now;
   logic [1:0]               write_slot;
   logic [3:0]               write_one_hot;
@@ -112,8 +117,28 @@ module walker
     end
   end
 
-  assign victim_pick = first_step ? lfsr[1:0] : {alternate_table, lfsr[0]};
-  assign victim_entry = read_data[victim_pick][ITEM_WIDTH-1:0];
+  // Register the victim select one cycle ahead of CHECK
+  // The select fans out to the whole victim mux, so it must come straight from flops to stay
+  // ahead of the macro outputs. The LFSR does not step before that CHECK.
+  assign victim_pick_next = (state == READ) ? lfsr[1:0] : {!write_slot[1], lfsr[0]};
+
+  always_ff @(posedge clk) begin
+    if (state_next == CHECK) begin
+      victim_pick <= victim_pick_next;
+      victim_select <= 4'b0001 << victim_pick_next;
+    end else begin
+      victim_select <= 4'b0000;
+    end
+    hash_new_key <= (state_next == HASH);
+    walker_compare <= (state_next == CHECK);
+  end
+
+  always_comb begin
+    victim_entry = '0;
+    for (int slot = 0; slot < 4; slot++) begin
+      victim_entry = victim_entry | (read_data[slot][ITEM_WIDTH-1:0] & {ITEM_WIDTH{victim_select[slot]}});
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -124,9 +149,15 @@ module walker
   end
 
   // Hash the new key in HASH and the victim in CHECK
-  // The victim comes straight from the macro outputs, so the CRCs are flat XOR trees
-  // rather than the bit-serial form, which maps to a chain about a hundred gates deep.
-  assign hash_key = (state == CHECK) ? victim_entry[KEY_WIDTH-1:0] : carry_key;
+  // A victim in sub-table 0 only needs its index 1 and the reverse, so each CRC takes one
+  // sub-table's two macros and the carry register through a single AND-OR level. The CRCs
+  // are flat XOR trees, because the bit-serial form maps to a chain about a hundred gates deep.
+  assign hash_key1 = (read_data[0][KEY_WIDTH-1:0] & {KEY_WIDTH{victim_select[0]}})
+                   | (read_data[1][KEY_WIDTH-1:0] & {KEY_WIDTH{victim_select[1]}})
+                   | (carry_key & {KEY_WIDTH{hash_new_key}});
+  assign hash_key0 = (read_data[2][KEY_WIDTH-1:0] & {KEY_WIDTH{victim_select[2]}})
+                   | (read_data[3][KEY_WIDTH-1:0] & {KEY_WIDTH{victim_select[3]}})
+                   | (carry_key & {KEY_WIDTH{hash_new_key}});
 
   function automatic logic [KEY_WIDTH-1:0] find_key_mask(input logic [15:0] poly, input logic [3:0] crc_bit);
     logic [KEY_WIDTH-1:0] mask;
@@ -156,8 +187,8 @@ module walker
     localparam logic [SEED_WIDTH-1:0] SEED_MASK0 = find_seed_mask(INDEX0_POLY, 4'(crc_bit));
     localparam logic [SEED_WIDTH-1:0] SEED_MASK1 = find_seed_mask(INDEX1_POLY, 4'(crc_bit));
 
-    assign hash_index0[crc_bit] = ^(hash_key & KEY_MASK0) ^ ^(config_seed0 & SEED_MASK0);
-    assign hash_index1[crc_bit] = ^(hash_key & KEY_MASK1) ^ ^(config_seed1 & SEED_MASK1);
+    assign hash_index0[crc_bit] = ^(hash_key0 & KEY_MASK0) ^ ^(config_seed0 & SEED_MASK0);
+    assign hash_index1[crc_bit] = ^(hash_key1 & KEY_MASK1) ^ ^(config_seed1 & SEED_MASK1);
   end
 
   // Find a match or a free way
@@ -191,7 +222,17 @@ module walker
     end
   end
 
-  assign spill_now = (moves == config_walk_limit) || ((opcode == UPDATE_REINSERT) && update_abort);
+  // Compare the move count with the walk limit ahead of CHECK
+  // This keeps the configuration input off the CHECK decision. The limit can't change during an update.
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      limit_reached <= (config_walk_limit == '0);
+    end else if (move_done) begin
+      limit_reached <= ((moves + 1'b1) == config_walk_limit);
+    end
+  end
+
+  assign spill_now = limit_reached || ((opcode == UPDATE_REINSERT) && update_abort);
 
   // Keep the indices of the next operation
   // After HASH both are the new key's buckets. A walk step replaces the index of the
@@ -251,7 +292,6 @@ module walker
   end
 
   assign walker_write_data = (opcode == UPDATE_DELETE) ? '0 : {1'b1, carry_handle, carry_key};
-  assign walker_compare = (state == CHECK);
 
   // Step the walker
   always_comb begin
