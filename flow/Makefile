@@ -55,8 +55,11 @@ shard-place: shard-inputs
 
 # Worst paths at the slow corner after detailed placement
 shard-timing: shard-place
-	$(SHARD_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/report_timing.tcl \
-	  RUN_LOG_NAME_STEM=3_timing STAGE_ODB=3_place.odb CORNERS=slow
+	for mode in func shift; do \
+	  $(SHARD_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/report_timing.tcl \
+	    RUN_LOG_NAME_STEM=3_timing_$$mode STAGE_ODB=3_place.odb CORNERS=slow \
+	    SDC_FILE=$(SHARD_WORK)/inputs/constraints/shard_$$mode.sdc || exit 1; \
+	done
 
 # Floorplan and scan targets on the placed shard
 shard-check: shard-place-global

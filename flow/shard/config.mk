@@ -16,7 +16,9 @@ export VERILOG_FILES = $(INPUTS)/rtl/siamang_pkg.sv \
                        $(INPUTS)/rtl/sram_single_port.sv \
                        $(sort $(wildcard $(INPUTS)/rtl/shard/*.sv))
 export SYNTH_HIERARCHICAL = 0
-export SDC_FILE = $(INPUTS)/constraints/shard_func.sdc
+# The flow frees the scan enable that the functional constraints hold
+export SDC_FILE = $(INPUTS)/flow/shard/flow.sdc
+export SHARD_FUNC_SDC = $(INPUTS)/constraints/shard_func.sdc
 
 # Floorplan, 111 x 92 um with a 1.08 um core margin, sized for 54% at the start
 export DIE_AREA = 0 0 111.078 91.800
@@ -43,6 +45,7 @@ SYNTH_SETTINGS := $(SYNTH_HIERARCHICAL) $(SYNTH_ARGS) $(ADDER_MAP_FILE) $(ASAP7_
 SYNTH_STAMP = $(INPUTS)/synth_settings.txt
 $(shell echo '$(SYNTH_SETTINGS)' | cmp -s - $(SYNTH_STAMP) || echo '$(SYNTH_SETTINGS)' > $(SYNTH_STAMP))
 $(SHARD_RESULTS)/1_1_yosys_canonicalize.rtlil: $(SYNTH_STAMP)
+$(SHARD_RESULTS)/clock_period.txt: $(SHARD_FUNC_SDC)
 
 # Rerun the floorplan when its settings or hooks change, which ORFS does not track
 $(SHARD_RESULTS)/2_1_floorplan.odb: $(INPUTS)/flow/shard/config.mk $(INPUTS)/flow/common/scan_replace.tcl
