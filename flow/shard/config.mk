@@ -20,9 +20,8 @@ export SYNTH_HIERARCHICAL = 0
 export SDC_FILE = $(INPUTS)/flow/shard/flow.sdc
 export SHARD_FUNC_SDC = $(INPUTS)/constraints/shard_func.sdc
 
-# Floorplan, 111 x 92 um with a 1.08 um core margin, sized for 54% at the start
-export DIE_AREA = 0 0 111.078 91.800
-export CORE_AREA = 1.080 1.080 109.998 90.720
+# Floorplan, 91.8 um high for the upright macros, as wide as 54% start utilization needs
+export PRE_FLOORPLAN_TCL = $(INPUTS)/flow/shard/die_size.tcl
 export FOOTPRINT_TCL = $(INPUTS)/flow/shard/pin_placement.tcl
 export POST_FLOORPLAN_TCL = $(INPUTS)/flow/common/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(INPUTS)/flow/shard/macro_placement.tcl
@@ -48,5 +47,6 @@ $(SHARD_RESULTS)/1_1_yosys_canonicalize.rtlil: $(SYNTH_STAMP)
 $(SHARD_RESULTS)/clock_period.txt: $(SHARD_FUNC_SDC)
 
 # Rerun the floorplan when its settings or hooks change, which ORFS does not track
-$(SHARD_RESULTS)/2_1_floorplan.odb: $(INPUTS)/flow/shard/config.mk $(INPUTS)/flow/common/scan_replace.tcl
+$(SHARD_RESULTS)/2_1_floorplan.odb: $(INPUTS)/flow/shard/config.mk $(INPUTS)/flow/common/scan_replace.tcl \
+  $(INPUTS)/flow/shard/die_size.tcl
 $(SHARD_RESULTS)/3_3_place_gp.odb: $(INPUTS)/flow/common/global_connect.tcl
