@@ -192,7 +192,7 @@ Status  Name                 Meaning
 2       replaced             the key was present and now has the new handle
 3       deleted              the key was present and is now removed
 4       not found            delete of an absent key, no change
-5       rejected             insert of an absent key that needed a walk while the stash had no free entry, no change
+5       rejected             insert of an absent key that needed a walk when no stash entry could be reserved for it, no change
 6       configured           the configuration write took effect
 7       refused              seed write while the table or the stash holds an entry, no change
 8       bad opcode           no change
@@ -202,8 +202,12 @@ An insert of a key whose four slots are all occupied walks. It evicts an entry
 to make room, moves the evicted entry to its alternate bucket, and repeats up
 to the walk limit. An entry still without a place after the walk limit goes to
 the stash, and the insert responds with status 1. Any entry can be the one
-that ends in the stash, including the new key. A walk starts only if a stash
-entry is free, so no entry is ever lost. Otherwise the insert is rejected.
+that ends in the stash, including the new key. A walk starts only once a
+stash entry is reserved for it, so no entry is ever lost. The entry is
+reserved when the insert finds all four slots occupied. The insert is rejected
+if every stash entry is in use or 5 entries are already held for keys of its
+shard. The limit keeps the keys of one full shard from taking the whole stash,
+which would reject every walk in the other three.
 
 Configuration registers
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -270,9 +274,11 @@ several shards answer in one cycle              each shard's answers wait in its
 result_ready held at 0                          results wait in the reorder buffer, requests stop when 64 are outstanding
 =============================================== ===============================================================
 
-A stash entry that fails a re-insert is not tried again until a delete has
-completed in its shard. A re-insert in progress ends early, returning its entry
-in motion to the stash, when a command is waiting for its shard.
+A stash entry whose re-insert reaches the walk limit is not tried again until
+a delete has completed in its shard. A re-insert in progress ends early,
+returning its entry in motion to the stash, when a command has waited 32
+cycles for its shard. That entry may be tried again as soon as its shard is
+free.
 
 Reset
 -----
@@ -347,8 +353,10 @@ Port                    Dir   Width     Meaning
 ``update_opcode``       in    2         0 insert, 1 delete, 2 re-insert from the stash
 ``update_key``          in    112       key
 ``update_handle``       in    15        handle
-``update_may_walk``     in    1         a stash entry is reserved for this update
 ``update_abort``        in    1         a command waits: end a re-insert walk at the next move
+``update_walk_request`` out   1         the insert needs a walk: reserve a stash entry
+``update_walk_grant``   in    1         one cycle, a stash entry is reserved and the walk starts
+``update_walk_refuse``  in    1         one cycle, no stash entry can be reserved
 ``report_valid``        out   1         one cycle, no ready
 ``report_status``       out   3         see below
 ``report_walk_length``  out   6         moves made
@@ -376,7 +384,7 @@ Status  Name           Meaning
 1       replaced       the key was present, its handle is replaced
 2       deleted        the key was present and is removed
 3       not found      delete of an absent key
-4       rejected       insert needed a walk without ``update_may_walk``
+4       rejected       insert needed a walk and its request was refused
 5       spill          not final: ``report_key`` and ``report_handle`` go to the reserved stash entry
 6       spilled        final, after a spill: the carry register is released
 ======= ============== ==========================================================
@@ -387,7 +395,10 @@ alone. The marker never rides on an item that has already searched the stash
 before the write. When the marked item reaches the read stage the shard
 releases its carry register and reports spilled.
 
-A re-insert is sent with ``update_may_walk`` at 1, because its own stash entry
-is the reserved one. It reports placed (or replaced), or spill and then
+An insert that finds all four slots occupied raises ``update_walk_request``
+and holds it until the top answers with ``update_walk_grant`` or
+``update_walk_refuse`` for one cycle. After a grant the walk starts, after a
+refusal the insert reports rejected. A re-insert never asks, because its own
+stash entry is the reserved one. It reports placed (or replaced), or spill and then
 spilled, in which case the top writes the last entry in motion back into the
 same stash entry. ``update_abort`` acts only between moves.

@@ -13,8 +13,10 @@ module walker
   input  logic [1:0]              update_opcode,
   input  logic [KEY_WIDTH-1:0]    update_key,
   input  logic [HANDLE_WIDTH-1:0] update_handle,
-  input  logic                    update_may_walk,
   input  logic                    update_abort,
+  output logic                    update_walk_request,
+  input  logic                    update_walk_grant,
+  input  logic                    update_walk_refuse,
 
   output logic                    report_valid,
   output logic [2:0]              report_status,
@@ -48,12 +50,13 @@ module walker
   localparam logic [15:0] LFSR_TAPS = 16'hB400;
   localparam logic [15:0] LFSR_RESET = 16'hACE1;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     WAIT_CLEAR,
     IDLE,
     HASH,
     READ,
     CHECK,
+    RESERVE,
     MOVE,
     WRITE,
     SPILL_WAIT
@@ -63,7 +66,6 @@ module walker
   walker_state_t            state_next;
   logic                     accept;
   logic [1:0]               opcode;
-  logic                     may_walk;
   logic [WALK_WIDTH-1:0]    moves;
   logic                     first_step;
   logic                     alternate_table;
@@ -328,15 +330,26 @@ module walker
           end
         end else if ((match != '0) || (free != '0)) begin
           state_next = WRITE;
-        end else if ((opcode == UPDATE_INSERT) && !may_walk) begin
-          state_next = IDLE;
-          report_now = 1'b1;
-          report_status_next = REPORT_REJECTED;
+        end else if ((opcode == UPDATE_INSERT) && first_step) begin
+          state_next = RESERVE;
         end else if (spill_now) begin
           state_next = SPILL_WAIT;
           report_now = 1'b1;
           report_status_next = REPORT_SPILL;
         end else begin
+          state_next = MOVE;
+        end
+      end
+      RESERVE: begin
+        if (update_walk_refuse) begin
+          state_next = IDLE;
+          report_now = 1'b1;
+          report_status_next = REPORT_REJECTED;
+        end else if (update_walk_grant && spill_now) begin
+          state_next = SPILL_WAIT;
+          report_now = 1'b1;
+          report_status_next = REPORT_SPILL;
+        end else if (update_walk_grant) begin
           state_next = MOVE;
         end
       end
@@ -365,13 +378,16 @@ module walker
     endcase
   end
 
+  // Ask the top for a stash entry once an insert needs a walk, from a flop of its own
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= WAIT_CLEAR;
       update_ready <= 1'b0;
+      update_walk_request <= 1'b0;
     end else begin
       state <= state_next;
       update_ready <= (state_next == IDLE);
+      update_walk_request <= (state_next == RESERVE);
     end
   end
 
@@ -379,7 +395,6 @@ module walker
   always_ff @(posedge clk) begin
     if (accept) begin
       opcode <= update_opcode;
-      may_walk <= update_may_walk;
     end
   end
 

@@ -40,6 +40,7 @@ module command_issue #(
   output logic            stash_remove,
   output logic [14:0]     stash_handle,
   input  logic            free_available,
+  input  logic [3:0]      shard_full,
   output logic            reserve,
   output logic [1:0]      reserve_shard,
   output logic [3:0]      reinsert_allowed,
@@ -64,8 +65,10 @@ module command_issue #(
   output logic [3:0][1:0]     update_opcode,
   output logic [3:0][111:0]   update_key,
   output logic [3:0][14:0]    update_handle,
-  output logic [3:0]          update_may_walk,
   output logic [3:0]          update_abort,
+  input  logic [3:0]          update_walk_request,
+  output logic [3:0]          update_walk_grant,
+  output logic [3:0]          update_walk_refuse,
   input  logic [3:0]          report_valid,
   input  logic [3:0][2:0]     report_status,
   input  logic [3:0][5:0]     report_walk_length
@@ -95,6 +98,8 @@ module command_issue #(
 
   localparam int SLOT_WIDTH = $clog2(SLOTS);
   localparam int WINDOW = 4;
+  localparam int ABORT_DELAY = 32;
+  localparam int ABORT_WIDTH = $clog2(ABORT_DELAY + 1);
 
   // Issue window, oldest command in entry 0
   logic [WINDOW-1:0]                 entry_valid;
@@ -146,13 +151,17 @@ module command_issue #(
   logic [1:0]      update_opcode_q;
   logic [111:0]    update_key_q;
   logic [14:0]     update_handle_q;
-  logic            update_may_walk_q;
+  logic [3:0]      walk_pending;
+  logic [3:0]      walk_select;
+  logic [3:0]      walk_answered;
+  logic            walk_allowed;
 
   // Per-shard record of the update in progress
-  logic [3:0]                 busy;
-  logic [3:0]                 running_command;
-  logic [3:0][SLOT_WIDTH-1:0] command_slot;
-  logic [3:0]                 final_report;
+  logic [3:0]                  busy;
+  logic [3:0]                  running_command;
+  logic [3:0][SLOT_WIDTH-1:0]  command_slot;
+  logic [3:0]                  final_report;
+  logic [3:0][ABORT_WIDTH-1:0] abort_wait;
 
   // The CRC is linear, so each shard bit is the parity of fixed key and seed taps.
   // Writing it as two parity trees keeps synthesis from building an XOR chain.
@@ -285,8 +294,38 @@ module command_issue #(
   assign stash_handle = check_handle;
   assign stash_replace = stash_pop & check_insert;
   assign stash_remove = stash_pop & ~check_insert;
-  assign reserve = send_pop & check_insert & free_available;
-  assign reserve_shard = check_shard;
+
+  // Reserve a stash entry for an insert that needs a walk, one shard per cycle.
+  // Each request is answered once, and the mark clears only when the request falls,
+  // so the handshake stays safe with register stages between the shard and the top.
+  assign walk_pending = update_walk_request & ~walk_answered;
+  assign walk_allowed = free_available & ~|(walk_select & shard_full);
+
+  always_comb begin
+    walk_select = '0;
+    reserve_shard = '0;
+    for (int shard = 3; shard >= 0; shard--) begin
+      if (walk_pending[shard]) begin
+        walk_select = '0;
+        walk_select[shard] = 1'b1;
+        reserve_shard = 2'(shard);
+      end
+    end
+  end
+
+  assign reserve = |walk_select & walk_allowed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      update_walk_grant <= '0;
+      update_walk_refuse <= '0;
+      walk_answered <= '0;
+    end else begin
+      update_walk_grant <= walk_select & {4{walk_allowed}};
+      update_walk_refuse <= walk_select & {4{~walk_allowed}};
+      walk_answered <= (walk_answered | walk_select) & update_walk_request;
+    end
+  end
 
   // Mark the issued command done, and take it out of the window in the next cycle.
   // The compaction then depends on registers only, which keeps the issue decision off the payload mux select.
@@ -464,17 +503,14 @@ module command_issue #(
       update_opcode_q <= '0;
       update_key_q <= '0;
       update_handle_q <= '0;
-      update_may_walk_q <= 1'b0;
     end else if (send_pop) begin
       update_opcode_q <= check_insert ? UPDATE_INSERT : UPDATE_DELETE;
       update_key_q <= compare_key;
       update_handle_q <= check_handle;
-      update_may_walk_q <= check_insert & free_available;
     end else begin
       update_opcode_q <= UPDATE_REINSERT;
       update_key_q <= candidate_key;
       update_handle_q <= candidate_handle;
-      update_may_walk_q <= 1'b1;
     end
   end
 
@@ -482,7 +518,6 @@ module command_issue #(
     assign update_opcode[shard] = update_opcode_q;
     assign update_key[shard] = update_key_q;
     assign update_handle[shard] = update_handle_q;
-    assign update_may_walk[shard] = update_may_walk_q;
 
     assign final_report[shard] = report_valid[shard] & (report_status[shard] != REPORT_SPILL) & busy[shard];
     assign spill_event[shard] = report_valid[shard] & (report_status[shard] == REPORT_SPILL);
@@ -540,7 +575,18 @@ module command_issue #(
             update_valid[shard] <= 1'b0;
           end
         end
-        update_abort[shard] <= shard_wanted[shard] & busy[shard] & ~running_command[shard];
+        update_abort[shard] <= shard_wanted[shard] & busy[shard] & ~running_command[shard] & (abort_wait[shard] == ABORT_WIDTH'(ABORT_DELAY));
+      end
+    end
+
+    // Count the cycles a command waits behind a re-insert.
+    // The re-insert ends only after ABORT_DELAY of them, because most walks finish sooner and
+    // an early end costs the stash a drain attempt.
+    always_ff @(posedge clk) begin
+      if (!rst_n || !shard_wanted[shard] || !busy[shard] || running_command[shard]) begin
+        abort_wait[shard] <= '0;
+      end else if (abort_wait[shard] != ABORT_WIDTH'(ABORT_DELAY)) begin
+        abort_wait[shard] <= abort_wait[shard] + 1'b1;
       end
     end
   end

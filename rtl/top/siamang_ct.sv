@@ -88,8 +88,10 @@ module siamang_ct
   logic [SHARD_COUNT-1:0][1:0]              update_opcode;
   logic [SHARD_COUNT-1:0][KEY_WIDTH-1:0]    update_key;
   logic [SHARD_COUNT-1:0][HANDLE_WIDTH-1:0] update_handle;
-  logic [SHARD_COUNT-1:0]                   update_may_walk;
   logic [SHARD_COUNT-1:0]                   update_abort;
+  logic [SHARD_COUNT-1:0]                   update_walk_request;
+  logic [SHARD_COUNT-1:0]                   update_walk_grant;
+  logic [SHARD_COUNT-1:0]                   update_walk_refuse;
   logic [SHARD_COUNT-1:0]                   report_valid;
   logic [SHARD_COUNT-1:0][2:0]              report_status;
   logic [SHARD_COUNT-1:0][WALK_WIDTH-1:0]   report_walk_length;
@@ -249,8 +251,10 @@ module siamang_ct
     .update_opcode      (update_opcode),
     .update_key         (update_key),
     .update_handle      (update_handle),
-    .update_may_walk    (update_may_walk),
     .update_abort       (update_abort),
+    .update_walk_request(update_walk_request),
+    .update_walk_grant  (update_walk_grant),
+    .update_walk_refuse (update_walk_refuse),
     .report_valid       (report_valid),
     .report_status      (report_status),
     .report_walk_length (report_walk_length),
@@ -293,8 +297,10 @@ module siamang_ct
     .update_opcode     (update_opcode[0]),
     .update_key        (update_key[0]),
     .update_handle     (update_handle[0]),
-    .update_may_walk   (update_may_walk[0]),
     .update_abort      (update_abort[0]),
+    .update_walk_request(update_walk_request[0]),
+    .update_walk_grant (update_walk_grant[0]),
+    .update_walk_refuse(update_walk_refuse[0]),
     .report_valid      (report_valid[0]),
     .report_status     (report_status[0]),
     .report_walk_length(report_walk_length[0]),
@@ -329,8 +335,10 @@ module siamang_ct
     .update_opcode     (update_opcode[1]),
     .update_key        (update_key[1]),
     .update_handle     (update_handle[1]),
-    .update_may_walk   (update_may_walk[1]),
     .update_abort      (update_abort[1]),
+    .update_walk_request(update_walk_request[1]),
+    .update_walk_grant (update_walk_grant[1]),
+    .update_walk_refuse(update_walk_refuse[1]),
     .report_valid      (report_valid[1]),
     .report_status     (report_status[1]),
     .report_walk_length(report_walk_length[1]),
@@ -365,8 +373,10 @@ module siamang_ct
     .update_opcode     (update_opcode[2]),
     .update_key        (update_key[2]),
     .update_handle     (update_handle[2]),
-    .update_may_walk   (update_may_walk[2]),
     .update_abort      (update_abort[2]),
+    .update_walk_request(update_walk_request[2]),
+    .update_walk_grant (update_walk_grant[2]),
+    .update_walk_refuse(update_walk_refuse[2]),
     .report_valid      (report_valid[2]),
     .report_status     (report_status[2]),
     .report_walk_length(report_walk_length[2]),
@@ -401,8 +411,10 @@ module siamang_ct
     .update_opcode     (update_opcode[3]),
     .update_key        (update_key[3]),
     .update_handle     (update_handle[3]),
-    .update_may_walk   (update_may_walk[3]),
     .update_abort      (update_abort[3]),
+    .update_walk_request(update_walk_request[3]),
+    .update_walk_grant (update_walk_grant[3]),
+    .update_walk_refuse(update_walk_refuse[3]),
     .report_valid      (report_valid[3]),
     .report_status     (report_status[3]),
     .report_walk_length(report_walk_length[3]),

@@ -16,6 +16,7 @@ module stash (
   input  logic [14:0]       command_handle,
 
   output logic              free_available,
+  output logic [3:0]        shard_full,
   input  logic              reserve,
   input  logic [1:0]        reserve_shard,
 
@@ -30,6 +31,8 @@ module stash (
   input  logic [3:0][2:0]   report_status,
   input  logic [3:0][111:0] report_key,
   input  logic [3:0][14:0]  report_handle,
+  input  logic [3:0][5:0]   report_walk_length,
+  input  logic [5:0]        walk_limit,
 
   output logic [3:0]        marker_request,
   output logic [3:0]        stash_occupancy
@@ -42,6 +45,7 @@ module stash (
   import siamang_pkg::REPORT_DELETED;
 
   localparam int ENTRIES = STASH_ENTRIES;
+  localparam int SHARD_LIMIT = 5;
 
   // Entry state
   logic [ENTRIES-1:0]         reserved;
@@ -59,6 +63,7 @@ module stash (
   logic [3:0]               final_report;
   logic [3:0]               placed;
   logic [3:0]               deleted;
+  logic [3:0]               failed;
   logic [ENTRIES-1:0]       entry_spill;
   logic [ENTRIES-1:0]       free_select;
   logic [ENTRIES-1:0]       eligible;
@@ -74,6 +79,7 @@ module stash (
     assign final_report[shard] = report_valid[shard] & (report_status[shard] != REPORT_SPILL);
     assign placed[shard] = (report_status[shard] == REPORT_PLACED) | (report_status[shard] == REPORT_REPLACED);
     assign deleted[shard] = report_valid[shard] & (report_status[shard] == REPORT_DELETED);
+    assign failed[shard] = (report_walk_length[shard] == walk_limit);
   end
 
   // Pick the lowest free entry for a reservation
@@ -88,6 +94,21 @@ module stash (
   end
 
   assign free_available = |free_select;
+
+  // Count the entries held for each shard, so that one shard can't take the whole stash.
+  // A full shard otherwise leaves no entry for the walks of the other three.
+  for (genvar shard = 0; shard < 4; shard++) begin : g_share
+    logic [3:0] held;
+
+    always_comb begin
+      held = '0;
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        held = held + {3'd0, (reserved[entry] | visible[entry]) & (entry_shard[entry] == 2'(shard))};
+      end
+    end
+
+    assign shard_full[shard] = (held >= 4'(SHARD_LIMIT));
+  end
 
   // Pick the oldest entry that may be re-inserted
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_candidate
@@ -228,14 +249,15 @@ module stash (
           reserved_q <= 1'b0;
         end
 
-        // End a re-insert
+        // End a re-insert. An entry that reached the walk limit waits for a delete in its shard,
+        // while an entry returned by an abort may go again as soon as its shard is free.
         if (entry_final & visible_q & busy_q) begin
           busy_q <= 1'b0;
           if (placed[shard_q]) begin
             visible_q <= 1'b0;
             blocked_q <= 1'b0;
           end else begin
-            blocked_q <= 1'b1;
+            blocked_q <= failed[shard_q];
           end
         end
 
