@@ -122,12 +122,13 @@ handle          14:0   the key's handle on a hit, 0 on a miss
 
 Results leave in the order in which requests were accepted. Up to 64 requests
 can be outstanding, counted from the request transfer to the result transfer.
-``request_ready`` is 0 while 64 are outstanding, and may also be 0 for some
-cycles while a shard has no room for another request. ``result_ready`` at 0
+``request_ready`` is 0 while 64 are outstanding and in the cycle after the
+result transfer that ends this, and may also be 0 for some cycles while a
+shard has no room for another request. ``result_ready`` at 0
 stops results only. Requests keep being accepted until 64 are outstanding.
 
 Without contention (an empty tile, ``result_ready`` held at 1) the latency
-from a request transfer to its result transfer is 10 cycles. The longest
+from a request transfer to its result transfer is 11 cycles. The longest
 latency without contention is at most 14 cycles.
 
 The result of a lookup of key K reflects the table at some instant between

@@ -44,27 +44,33 @@ logic. The counts of each synthesis are recorded in the run records.
 Pipeline
 --------
 
-============ ========================================== =============================
-Cycle        Stage                                      Place
-============ ========================================== =============================
-1            request register                           top, west column
-2            hash, slot, stash compare, credit check    top, west column
-3            dispatch register                          top, strip next to the shard
-4            queue write, or head register when empty   shard, port edge
-5            macro read, carry compare                  shard
-6            key compare of macro data, hit register    shard, column between a macro pair
-7            handle select, answer register            shard, port edge
-8            return buffer                              top, strip
-9            reorder write or bypass, stash merge       top, west column
-10           result register                            top, west edge
-============ ========================================== =============================
+============ ============================================ =============================
+Cycle        Stage                                        Place
+============ ============================================ =============================
+1            request register, hash                       top, west column
+2            hash register, stash compare                 top, west column
+3            compare register, slot, credit check         top, west column
+4            dispatch register                            top, strip next to the shard
+5            queue write, or head register when empty     shard, port edge
+6            macro read, carry compare                    shard
+7            key compare of macro data, hit register      shard, column between a macro pair
+8            handle select, answer register               shard, port edge
+9            return buffer, grant, stash merge            top, strip and west column
+10           grant register, reorder write or bypass      top, west column
+11           result register                              top, west edge
+============ ============================================ =============================
 
-The latency without contention is 10 cycles against the limit of 14, so four
-cycles remain for stages that timing may still need.
+The latency without contention is 11 cycles against the limit of 14, so three
+cycles remain for stages that timing may still need. The stash compare has a
+cycle of its own, because the 112-bit compare of eight entries and the credit
+check of the far lanes do not fit into one cycle together. The reorder unit
+registers the granted answer before it decides between the buffer and the
+bypass, and a skid register at the result link keeps ``result_ready`` away
+from that decision.
 
-Two stages set the clock. In cycle 5 the read address and the key both come
+Two stages set the clock. In cycle 6 the read address and the key both come
 from the head register, so the queue's read mux never stands in front of the
-112-bit carry compare. In cycle 6 the macro data must be compared and
+112-bit carry compare. In cycle 7 the macro data must be compared and
 registered in one cycle:
 
 ====================================================== ==========
@@ -90,10 +96,13 @@ an item enters the dispatch register and come back from the head register in
 one registered hop, so a credit returns 4 cycles after it was taken. With 5
 credits at depth 4, a single shard already takes one lookup per cycle.
 Return credits (8) are taken with the queue credit and come back when the
-answer is written to the reorder buffer, 7 cycles later without contention.
+reorder unit grants the answer, 7 cycles later without contention.
 The reorder buffer has one write port while up to four shards answer in the
 same cycle, and ``answer_*`` has no ready, so the return credits are what
-keeps every answer. A lookup waits in cycle 2 until its lane has both.
+keeps every answer. A lookup waits in cycle 3 until its lane has both. The
+ingress offers the item to its lane, and the lane decides from its own
+credits, so the far strip's credit state is needed only to advance the
+ingress.
 
 Stash hand-off
 ~~~~~~~~~~~~~~
@@ -107,7 +116,11 @@ entry, the top writes it into the stash entry that it reserved when the insert
 started, and sends a marker down the lookup path of that shard. The carry
 register keeps the entry until the marker reaches the read stage, so every
 lookup that searched the stash before the write still finds it there, and the
-insert responds only after that release.
+insert responds only after that release. The marker rides only on an item
+whose stash compare ran in or after the first cycle in which the entry is
+visible. An item that waits in the compare register when the marker is
+requested therefore goes without it, and the marker takes the next item or
+goes alone.
 
 Commands and re-inserts
 ~~~~~~~~~~~~~~~~~~~~~~~

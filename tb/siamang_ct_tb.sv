@@ -9,7 +9,7 @@ module siamang_ct_tb;
   localparam int OUTSTANDING_LIMIT = 64;
   localparam int COMMAND_QUEUE_ENTRIES = 128;
   localparam int CLEAR_LIMIT = 270;
-  localparam int LATENCY_UNCONTENDED = 10;
+  localparam int LATENCY_UNCONTENDED = 11;
   localparam int LATENCY_LIMIT = 14;
   localparam int ERROR_LIMIT = 20;
   localparam int UPDATE_INTERVAL = 32;

@@ -11,7 +11,7 @@ module dispatch_lane
   input  logic                    scan_enable,
 
   // Ingress
-  input  logic                    dispatch_valid,
+  input  logic                    dispatch_offer,
   input  logic [KEY_WIDTH-1:0]    dispatch_key,
   input  logic [INDEX_WIDTH-1:0]  dispatch_index0,
   input  logic [INDEX_WIDTH-1:0]  dispatch_index1,
@@ -52,20 +52,30 @@ module dispatch_lane
   logic [RETURN_COUNT_WIDTH-1:0] return_credits_next;
   logic                          return_credit_available;
   logic                          marker_pending;
+  logic                          marker_stale;
   logic                          marker_wanted;
+  logic                          marker_carry;
   logic                          marker_alone;
+  logic                          marker_sent;
+  logic                          dispatch_take;
   logic                          item_load;
   logic                          dispatch_clk;
 
   // Choose the item for the dispatch register
+  // The offered item compared with the stash a cycle or more ago. A marker
+  // requested since then must not ride on it, because that item may have
+  // missed the new stash entry. It waits for a later item or goes alone.
   assign lane_ready = queue_credit_available && return_credit_available;
+  assign dispatch_take = dispatch_offer && lane_ready;
   assign marker_wanted = marker_pending || marker_request;
-  assign marker_alone = marker_wanted && !dispatch_valid && queue_credit_available;
-  assign item_load = dispatch_valid || marker_alone;
+  assign marker_carry = marker_pending && !marker_stale && dispatch_take;
+  assign marker_alone = marker_wanted && !dispatch_take && queue_credit_available;
+  assign marker_sent = marker_carry || marker_alone;
+  assign item_load = dispatch_take || marker_alone;
 
   // Count queue and return credits
   assign queue_credits_next = queue_credits - QUEUE_COUNT_WIDTH'(item_load) + QUEUE_COUNT_WIDTH'(answer_credit);
-  assign return_credits_next = return_credits - RETURN_COUNT_WIDTH'(dispatch_valid) + RETURN_COUNT_WIDTH'(return_pop);
+  assign return_credits_next = return_credits - RETURN_COUNT_WIDTH'(dispatch_take) + RETURN_COUNT_WIDTH'(return_pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -74,12 +84,14 @@ module dispatch_lane
       return_credits <= RETURN_COUNT_WIDTH'(RETURN_DEPTH);
       return_credit_available <= 1'b1;
       marker_pending <= 1'b0;
+      marker_stale <= 1'b0;
     end else begin
       queue_credits <= queue_credits_next;
       queue_credit_available <= (queue_credits_next != '0);
       return_credits <= return_credits_next;
       return_credit_available <= (return_credits_next != '0);
-      marker_pending <= marker_wanted && !item_load;
+      marker_pending <= marker_wanted && !marker_sent;
+      marker_stale <= dispatch_offer && !dispatch_take && (marker_request || marker_stale);
     end
   end
 
@@ -91,8 +103,8 @@ module dispatch_lane
       lookup_marker <= 1'b0;
     end else begin
       lookup_valid <= item_load;
-      lookup_probe <= dispatch_valid;
-      lookup_marker <= item_load && marker_wanted;
+      lookup_probe <= dispatch_take;
+      lookup_marker <= marker_sent;
     end
   end
 

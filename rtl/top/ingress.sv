@@ -27,7 +27,7 @@ module ingress
 
   // Dispatch lanes
   input  logic [SHARD_COUNT-1:0]  lane_ready,
-  output logic [SHARD_COUNT-1:0]  dispatch_valid,
+  output logic [SHARD_COUNT-1:0]  dispatch_offer,
   output logic [KEY_WIDTH-1:0]    dispatch_key,
   output logic [INDEX_WIDTH-1:0]  dispatch_index0,
   output logic [INDEX_WIDTH-1:0]  dispatch_index1,
@@ -52,12 +52,22 @@ module ingress
   logic                         stage2_valid;
   logic                         stage2_open;
   logic                         stage2_load;
-  logic                         stage2_dispatch;
   logic [KEY_WIDTH-1:0]         stage2_key;
   logic [ID_WIDTH-1:0]          stage2_id;
   logic [1:0]                   stage2_shard;
   logic [INDEX_WIDTH-1:0]       stage2_index0;
   logic [INDEX_WIDTH-1:0]       stage2_index1;
+  logic                         stage3_valid;
+  logic                         stage3_open;
+  logic                         stage3_load;
+  logic                         stage3_dispatch;
+  logic [SHARD_COUNT-1:0]       stage3_lane;
+  logic [KEY_WIDTH-1:0]         stage3_key;
+  logic [ID_WIDTH-1:0]          stage3_id;
+  logic [INDEX_WIDTH-1:0]       stage3_index0;
+  logic [INDEX_WIDTH-1:0]       stage3_index1;
+  logic                         stage3_stash_hit;
+  logic [HANDLE_WIDTH-1:0]      stage3_stash_handle;
   logic [SLOT_WIDTH-1:0]        slot_tail;
   logic [OUTSTANDING_WIDTH-1:0] outstanding;
   logic                         outstanding_low;
@@ -67,6 +77,7 @@ module ingress
   logic                         skid_clk;
   logic                         stage1_clk;
   logic                         stage2_clk;
+  logic                         stage3_clk;
 
   logic [1:0]                   shard_crc;
   logic [INDEX_WIDTH-1:0]       index0_crc;
@@ -75,8 +86,10 @@ module ingress
   // Move requests through the stages
   assign request_ready = request_ready_q;
   assign request_taken = request_valid && request_ready_q;
-  assign stage2_dispatch = stage2_valid && lane_ready[stage2_shard];
-  assign stage2_open = !stage2_valid || stage2_dispatch;
+  assign stage3_dispatch = ((stage3_lane & lane_ready) != '0);
+  assign stage3_open = !stage3_valid || stage3_dispatch;
+  assign stage3_load = stage3_open && stage2_valid;
+  assign stage2_open = !stage2_valid || stage3_open;
   assign stage2_load = stage2_open && stage1_valid;
   assign stage1_open = !stage1_valid || stage2_open;
   assign stage1_load = stage1_open && (skid_valid || request_taken);
@@ -196,25 +209,55 @@ module ingress
     stage2_index1 <= index1_crc;
   end
 
+  // Compare the key with the stash
+  assign stash_key = stage2_key;
+
+  // Load the compare register
+  // The stash result is registered here to keep the 112-bit compare out of the
+  // dispatch cycle. The lanes hold a marker back from an item that compared
+  // before it, so this stage must load the result with the key.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage3_valid <= 1'b0;
+      stage3_lane <= '0;
+    end else if (stage3_open) begin
+      stage3_valid <= stage2_valid;
+      for (int lane = 0; lane < SHARD_COUNT; lane++) begin
+        stage3_lane[lane] <= stage2_valid && (stage2_shard == 2'(lane));
+      end
+    end
+  end
+
+  clock_gate u_stage3_gate (
+    .clk        (clk),
+    .enable     (stage3_load),
+    .test_enable(scan_enable),
+    .gated_clk  (stage3_clk)
+  );
+
+  always_ff @(posedge stage3_clk) begin
+    stage3_key <= stage2_key;
+    stage3_id <= stage2_id;
+    stage3_index0 <= stage2_index0;
+    stage3_index1 <= stage2_index1;
+    stage3_stash_hit <= stash_hit;
+    stage3_stash_handle <= stash_handle;
+  end
+
   // Allocate reorder slots in request order
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_tail <= '0;
-    end else if (stage2_dispatch) begin
+    end else if (stage3_dispatch) begin
       slot_tail <= slot_tail + 1'b1;
     end
   end
 
-  // Send the key to the stash compare and the lanes
-  assign stash_key = stage2_key;
-
-  for (genvar lane = 0; lane < SHARD_COUNT; lane++) begin : g_lane
-    assign dispatch_valid[lane] = stage2_dispatch && (stage2_shard == 2'(lane));
-  end
-
-  assign dispatch_key = stage2_key;
-  assign dispatch_index0 = stage2_index0;
-  assign dispatch_index1 = stage2_index1;
-  assign dispatch_tag = {slot_tail, stage2_id, stash_hit, stash_handle};
+  // Offer the item to its lane, which takes it when it holds both credits
+  assign dispatch_offer = stage3_lane;
+  assign dispatch_key = stage3_key;
+  assign dispatch_index0 = stage3_index0;
+  assign dispatch_index1 = stage3_index1;
+  assign dispatch_tag = {slot_tail, stage3_id, stage3_stash_hit, stage3_stash_handle};
 
 endmodule

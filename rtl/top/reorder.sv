@@ -28,7 +28,13 @@ module reorder
   logic [1:0]              last_grant;
   logic                    grant_valid;
   logic [1:0]              grant_lane;
+  logic [TAG_WIDTH-1:0]    grant_tag;
+  logic                    grant_hit;
+  logic [HANDLE_WIDTH-1:0] grant_handle;
+  logic                    answer_valid;
   logic [TAG_WIDTH-1:0]    answer_tag;
+  logic                    answer_hit;
+  logic [HANDLE_WIDTH-1:0] answer_handle;
   logic [SLOT_WIDTH-1:0]   answer_slot;
   logic [RESULT_WIDTH-1:0] answer_result;
   logic [SLOTS-1:0]        done;
@@ -37,16 +43,20 @@ module reorder
   logic                    bypass;
   logic                    issue_buffer;
   logic                    reread;
-  logic                    stage9_valid;
-  logic                    stage9_from_buffer;
-  logic [SLOT_WIDTH-1:0]   stage9_slot;
-  logic [RESULT_WIDTH-1:0] stage9_bypass;
-  logic [RESULT_WIDTH-1:0] stage9_result;
-  logic                    stage9_open;
+  logic                    read_valid;
+  logic [SLOT_WIDTH-1:0]   read_slot;
+  logic                    read_free;
+  logic                    push;
+  logic [RESULT_WIDTH-1:0] push_result;
+  logic                    skid_valid;
+  logic [RESULT_WIDTH-1:0] skid_result;
+  logic                    take_ready;
   logic                    result_open;
+  logic                    result_load;
   logic                    read_enable;
   logic [SLOT_WIDTH-1:0]   read_address;
-  logic                    bypass_clk;
+  logic                    answer_clk;
+  logic                    skid_clk;
   logic                    result_clk;
 
   // The upper half of each buffer word is unused
@@ -78,25 +88,62 @@ module reorder
     assign return_pop[lane] = grant_valid && (grant_lane == 2'(lane));
   end
 
+  // Select the granted answer
+  always_comb begin
+    grant_tag = '0;
+    grant_hit = 1'b0;
+    grant_handle = '0;
+    for (int lane = 0; lane < SHARD_COUNT; lane++) begin
+      grant_tag = grant_tag | ({TAG_WIDTH{return_pop[lane]}} & return_tag[lane]);
+      grant_hit = grant_hit | (return_pop[lane] & return_hit[lane]);
+      grant_handle = grant_handle | ({HANDLE_WIDTH{return_pop[lane]}} & return_handle[lane]);
+    end
+  end
+
+  // Register the granted answer
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      answer_valid <= 1'b0;
+    end else begin
+      answer_valid <= grant_valid;
+    end
+  end
+
+  clock_gate u_answer_gate (
+    .clk        (clk),
+    .enable     (grant_valid),
+    .test_enable(scan_enable),
+    .gated_clk  (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk) begin
+    answer_tag <= grant_tag;
+    answer_hit <= grant_hit;
+    answer_handle <= grant_handle;
+  end
+
   // Merge the stash result, whose handle wins
-  assign answer_tag = return_tag[grant_lane];
+  // The merge follows the register, so that the grant path from the far
+  // strips ends at the select.
   assign answer_slot = answer_tag[TAG_WIDTH-1:TAG_WIDTH-SLOT_WIDTH];
   assign answer_result[RESULT_WIDTH-1:HANDLE_WIDTH+1] = answer_tag[ID_WIDTH+HANDLE_WIDTH:HANDLE_WIDTH+1];
-  assign answer_result[HANDLE_WIDTH] = answer_tag[HANDLE_WIDTH] || return_hit[grant_lane];
-  assign answer_result[HANDLE_WIDTH-1:0] = answer_tag[HANDLE_WIDTH] ? answer_tag[HANDLE_WIDTH-1:0] : return_handle[grant_lane];
+  assign answer_result[HANDLE_WIDTH] = answer_tag[HANDLE_WIDTH] || answer_hit;
+  assign answer_result[HANDLE_WIDTH-1:0] = answer_tag[HANDLE_WIDTH] ? answer_tag[HANDLE_WIDTH-1:0] : answer_handle;
 
   // Issue the next result due, from the buffer or straight from the answer
-  assign result_open = !result_valid || result_ready;
-  assign stage9_open = !stage9_valid || result_open;
+  // register. A bypass waits while a buffer read is in flight, because that
+  // read holds an earlier slot.
+  assign take_ready = !skid_valid;
+  assign read_free = !read_valid || take_ready;
   assign due_done = done[due_slot];
-  assign issue_buffer = stage9_open && due_done;
-  assign bypass = stage9_open && grant_valid && !due_done && (answer_slot == due_slot);
+  assign issue_buffer = read_free && due_done;
+  assign bypass = take_ready && !read_valid && !due_done && answer_valid && (answer_slot == due_slot);
 
-  // Read the held slot again while the result register is full, because the
-  // macro output is not specified to hold between reads.
-  assign reread = stage9_valid && stage9_from_buffer && !result_open;
+  // Read the held slot again while the output is full, because the macro
+  // output is not specified to hold between reads.
+  assign reread = read_valid && !take_ready;
   assign read_enable = issue_buffer || reread;
-  assign read_address = reread ? stage9_slot : due_slot;
+  assign read_address = reread ? read_slot : due_slot;
 
   // Write every answer, mark those that wait
   always_ff @(posedge clk) begin
@@ -104,7 +151,7 @@ module reorder
       done <= '0;
       due_slot <= '0;
     end else begin
-      if (grant_valid && !bypass) begin
+      if (answer_valid && !bypass) begin
         done[answer_slot] <= 1'b1;
       end
       if (issue_buffer) begin
@@ -123,65 +170,74 @@ module reorder
     .read_enable  (read_enable && !scan_enable),
     .read_address (read_address),
     .read_data    (read_data),
-    .write_enable (grant_valid && !scan_enable),
+    .write_enable (answer_valid && !scan_enable),
     .write_address(answer_slot),
     .write_data   (64'(answer_result))
   );
 
-  // Hold the issued result in stage 9
+  // Track the buffer read in flight
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      stage9_valid <= 1'b0;
-      stage9_from_buffer <= 1'b0;
-      stage9_slot <= '0;
-    end else if (stage9_open) begin
-      stage9_valid <= issue_buffer || bypass;
-      stage9_from_buffer <= issue_buffer;
-      stage9_slot <= due_slot;
+      read_valid <= 1'b0;
+      read_slot <= '0;
+    end else if (read_free) begin
+      read_valid <= issue_buffer;
+      read_slot <= due_slot;
     end
   end
 
-  clock_gate u_bypass_gate (
+  // Pass the read data or the bypassed answer to the output
+  assign push = (read_valid && take_ready) || bypass;
+  assign push_result = read_valid ? read_data[RESULT_WIDTH-1:0] : answer_result;
+
+  // Hold a result in the skid register while the output waits
+  // result_ready reaches only the enables and valid flags of the output and
+  // skid registers, so the issue logic above runs from registers alone.
+  assign result_open = !result_valid || result_ready;
+  assign result_load = result_open && (skid_valid || push);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skid_valid <= 1'b0;
+      result_valid <= 1'b0;
+    end else begin
+      skid_valid <= !result_open && (skid_valid || push);
+      if (result_open) begin
+        result_valid <= skid_valid || push;
+      end
+    end
+  end
+
+  clock_gate u_skid_gate (
     .clk        (clk),
-    .enable     (bypass),
+    .enable     (push && !result_open),
     .test_enable(scan_enable),
-    .gated_clk  (bypass_clk)
+    .gated_clk  (skid_clk)
   );
 
-  always_ff @(posedge bypass_clk) begin
-    stage9_bypass <= answer_result;
-  end
-
-  assign stage9_result = stage9_from_buffer ? read_data[RESULT_WIDTH-1:0] : stage9_bypass;
-
-  // Load the result register
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      result_valid <= 1'b0;
-    end else if (result_open) begin
-      result_valid <= stage9_valid;
-    end
+  always_ff @(posedge skid_clk) begin
+    skid_result <= push_result;
   end
 
   clock_gate u_result_gate (
     .clk        (clk),
-    .enable     (result_open && stage9_valid),
+    .enable     (result_load),
     .test_enable(scan_enable),
     .gated_clk  (result_clk)
   );
 
   always_ff @(posedge result_clk) begin
-    result_data <= stage9_result;
+    result_data <= skid_valid ? skid_result : push_result;
   end
 
   // Report transfers to the outstanding count and the hit counter
-  assign result_taken = result_valid && result_ready;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      result_taken <= 1'b0;
       result_hit_sent <= 1'b0;
     end else begin
-      result_hit_sent <= result_taken && result_data[HANDLE_WIDTH];
+      result_taken <= result_valid && result_ready;
+      result_hit_sent <= result_valid && result_ready && result_data[HANDLE_WIDTH];
     end
   end
 

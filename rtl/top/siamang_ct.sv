@@ -54,7 +54,7 @@ module siamang_ct
 
   // Ingress to lanes
   logic [SHARD_COUNT-1:0]                   lane_ready;
-  logic [SHARD_COUNT-1:0]                   dispatch_valid;
+  logic [SHARD_COUNT-1:0]                   dispatch_offer;
   logic [KEY_WIDTH-1:0]                     dispatch_key;
   logic [INDEX_WIDTH-1:0]                   dispatch_index0;
   logic [INDEX_WIDTH-1:0]                   dispatch_index1;
@@ -172,7 +172,7 @@ module siamang_ct
     .stash_hit      (stash_hit),
     .stash_handle   (stash_handle),
     .lane_ready     (lane_ready),
-    .dispatch_valid (dispatch_valid),
+    .dispatch_offer (dispatch_offer),
     .dispatch_key   (dispatch_key),
     .dispatch_index0(dispatch_index0),
     .dispatch_index1(dispatch_index1),
@@ -188,7 +188,7 @@ module siamang_ct
       .clk            (group_clk[shard_index]),
       .rst_n          (lane_rst_n[shard_index]),
       .scan_enable    (internal_scan_enable),
-      .dispatch_valid (dispatch_valid[shard_index]),
+      .dispatch_offer (dispatch_offer[shard_index]),
       .dispatch_key   (dispatch_key),
       .dispatch_index0(dispatch_index0),
       .dispatch_index1(dispatch_index1),
