@@ -122,6 +122,23 @@ visible. An item that waits in the compare register when the marker is
 requested therefore goes without it, and the marker takes the next item or
 goes alone.
 
+Partition boundary
+~~~~~~~~~~~~~~~~~~
+
+Every signal between the west column and a shard passes exactly one register
+in the strip next to that shard, so each flight to or from a partition pin is
+one registered hop. The strip registers hold the seeds and the walk limit, the
+update and its abort, the walk request and its answer, the report, the lookup
+ready flag and the shard's reset. The configuration values change only while
+the table is empty and every update is idle, but they are registered like the
+rest rather than covered by a multicycle exception.
+
+The command path therefore sees each shard one cycle later in both
+directions. It clears ``update_valid`` on the delayed ready, and the walker
+leaves idle as it accepts, so a repeated valid is never taken twice. It
+answers each walk request once and clears that mark only when the request
+falls, so the longer loop gives no second grant.
+
 Commands and re-inserts
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -185,7 +202,9 @@ Four cycles cover the synchronizer's two stages, the distribution register and
 one cycle of the synchronous reset itself. The clear writes 0 to every row,
 which makes every entry invalid, and every ready stays 0 until it ends. A
 reset drops every request and command in progress without a result or
-response.
+response. The distribution registers keep their own hierarchy in synthesis,
+because the equal registers of one group clock would otherwise be merged into
+one that drives a west column unit and a far partition from a single place.
 
 Scan
 ~~~~
@@ -248,8 +267,8 @@ The partitions sit back to back, 12 um apart in both directions. The south
 row (R0) faces the south strip and the north row (MX) the north strip. Each
 strip carries the broadcast lookup and update buses, two shards' answers and
 reports, and its groups' clock branches, and holds those shards' dispatch
-lanes. These sizes are first estimates, and the run records give the sizes
-derived from each synthesis.
+lanes and strip registers. These sizes are first estimates, and the run
+records give the sizes derived from each synthesis.
 
 Power
 -----

@@ -82,6 +82,28 @@ module siamang_ct
   logic [SHARD_COUNT-1:0][HANDLE_WIDTH-1:0] answer_handle;
   logic [SHARD_COUNT-1:0]                   answer_credit;
 
+  // Command path side of the strips
+  logic [SHARD_COUNT-1:0]                   strip_lookup_ready;
+  logic [SHARD_COUNT-1:0]                   command_update_valid;
+  logic [SHARD_COUNT-1:0]                   command_update_ready;
+  logic [SHARD_COUNT-1:0][1:0]              command_update_opcode;
+  logic [SHARD_COUNT-1:0][KEY_WIDTH-1:0]    command_update_key;
+  logic [SHARD_COUNT-1:0][HANDLE_WIDTH-1:0] command_update_handle;
+  logic [SHARD_COUNT-1:0]                   command_update_abort;
+  logic [SHARD_COUNT-1:0]                   command_walk_request;
+  logic [SHARD_COUNT-1:0]                   command_walk_grant;
+  logic [SHARD_COUNT-1:0]                   command_walk_refuse;
+  logic [SHARD_COUNT-1:0]                   command_report_valid;
+  logic [SHARD_COUNT-1:0][2:0]              command_report_status;
+  logic [SHARD_COUNT-1:0][WALK_WIDTH-1:0]   command_report_walk_length;
+  logic [SHARD_COUNT-1:0][KEY_WIDTH-1:0]    command_report_key;
+  logic [SHARD_COUNT-1:0][HANDLE_WIDTH-1:0] command_report_handle;
+
+  // Shard configuration ports
+  logic [SHARD_COUNT-1:0][SEED_WIDTH-1:0]   shard_seed0;
+  logic [SHARD_COUNT-1:0][SEED_WIDTH-1:0]   shard_seed1;
+  logic [SHARD_COUNT-1:0][WALK_WIDTH-1:0]   shard_walk_limit;
+
   // Shard update ports
   logic [SHARD_COUNT-1:0]                   update_valid;
   logic [SHARD_COUNT-1:0]                   update_ready;
@@ -141,19 +163,13 @@ module siamang_ct
       .sync_rst_n(sync_rst_n),
       .unit_rst_n(lane_rst_n[shard_index])
     );
-
-    reset_register u_shard_reset (
-      .clk       (group_clk[shard_index]),
-      .sync_rst_n(sync_rst_n),
-      .unit_rst_n(shard_rst_n[shard_index])
-    );
   end
 
   // Gate the scan outputs with test mode
   assign scan_out = {32{test_mode}} & shard_scan_out;
 
   // Take requests, hash and dispatch
-  assign shards_ready = &lookup_ready;
+  assign shards_ready = &strip_lookup_ready;
 
   ingress u_ingress (
     .clk            (group_clk[0]),
@@ -246,20 +262,20 @@ module siamang_ct
     .response_valid     (response_valid),
     .response_ready     (response_ready),
     .response_data      (response_data),
-    .update_valid       (update_valid),
-    .update_ready       (update_ready),
-    .update_opcode      (update_opcode),
-    .update_key         (update_key),
-    .update_handle      (update_handle),
-    .update_abort       (update_abort),
-    .update_walk_request(update_walk_request),
-    .update_walk_grant  (update_walk_grant),
-    .update_walk_refuse (update_walk_refuse),
-    .report_valid       (report_valid),
-    .report_status      (report_status),
-    .report_walk_length (report_walk_length),
-    .report_key         (report_key),
-    .report_handle      (report_handle),
+    .update_valid       (command_update_valid),
+    .update_ready       (command_update_ready),
+    .update_opcode      (command_update_opcode),
+    .update_key         (command_update_key),
+    .update_handle      (command_update_handle),
+    .update_abort       (command_update_abort),
+    .update_walk_request(command_walk_request),
+    .update_walk_grant  (command_walk_grant),
+    .update_walk_refuse (command_walk_refuse),
+    .report_valid       (command_report_valid),
+    .report_status      (command_report_status),
+    .report_walk_length (command_report_walk_length),
+    .report_key         (command_report_key),
+    .report_handle      (command_report_handle),
     .lookup_key         (stash_key),
     .lookup_stash_hit   (stash_hit),
     .lookup_stash_handle(stash_handle),
@@ -271,6 +287,53 @@ module siamang_ct
     .lookup_accepted    (lookup_accepted),
     .result_hit_sent    (result_hit_sent)
   );
+
+  // Register every signal between the west column and a shard in the strip next to it
+  for (genvar shard_index = 0; shard_index < SHARD_COUNT; shard_index++) begin : g_strip
+    shard_strip u_strip (
+      .clk                     (group_clk[shard_index]),
+      .rst_n                   (lane_rst_n[shard_index]),
+      .scan_enable             (internal_scan_enable),
+      .sync_rst_n              (sync_rst_n),
+      .seed_index0             (seed_index0),
+      .seed_index1             (seed_index1),
+      .walk_limit              (walk_limit),
+      .lookup_ready            (strip_lookup_ready[shard_index]),
+      .update_valid            (command_update_valid[shard_index]),
+      .update_ready            (command_update_ready[shard_index]),
+      .update_opcode           (command_update_opcode[shard_index]),
+      .update_key              (command_update_key[shard_index]),
+      .update_handle           (command_update_handle[shard_index]),
+      .update_abort            (command_update_abort[shard_index]),
+      .update_walk_request     (command_walk_request[shard_index]),
+      .update_walk_grant       (command_walk_grant[shard_index]),
+      .update_walk_refuse      (command_walk_refuse[shard_index]),
+      .report_valid            (command_report_valid[shard_index]),
+      .report_status           (command_report_status[shard_index]),
+      .report_walk_length      (command_report_walk_length[shard_index]),
+      .report_key              (command_report_key[shard_index]),
+      .report_handle           (command_report_handle[shard_index]),
+      .shard_rst_n             (shard_rst_n[shard_index]),
+      .shard_seed0             (shard_seed0[shard_index]),
+      .shard_seed1             (shard_seed1[shard_index]),
+      .shard_walk_limit        (shard_walk_limit[shard_index]),
+      .shard_lookup_ready      (lookup_ready[shard_index]),
+      .shard_update_valid      (update_valid[shard_index]),
+      .shard_update_ready      (update_ready[shard_index]),
+      .shard_update_opcode     (update_opcode[shard_index]),
+      .shard_update_key        (update_key[shard_index]),
+      .shard_update_handle     (update_handle[shard_index]),
+      .shard_update_abort      (update_abort[shard_index]),
+      .shard_walk_request      (update_walk_request[shard_index]),
+      .shard_walk_grant        (update_walk_grant[shard_index]),
+      .shard_walk_refuse       (update_walk_refuse[shard_index]),
+      .shard_report_valid      (report_valid[shard_index]),
+      .shard_report_status     (report_status[shard_index]),
+      .shard_report_walk_length(report_walk_length[shard_index]),
+      .shard_report_key        (report_key[shard_index]),
+      .shard_report_handle     (report_handle[shard_index])
+    );
+  end
 
   // Shard partitions
   shard u_shard0 (
@@ -306,9 +369,9 @@ module siamang_ct
     .report_walk_length(report_walk_length[0]),
     .report_key        (report_key[0]),
     .report_handle     (report_handle[0]),
-    .config_seed0      (seed_index0),
-    .config_seed1      (seed_index1),
-    .config_walk_limit (walk_limit)
+    .config_seed0      (shard_seed0[0]),
+    .config_seed1      (shard_seed1[0]),
+    .config_walk_limit (shard_walk_limit[0])
   );
 
   shard u_shard1 (
@@ -344,9 +407,9 @@ module siamang_ct
     .report_walk_length(report_walk_length[1]),
     .report_key        (report_key[1]),
     .report_handle     (report_handle[1]),
-    .config_seed0      (seed_index0),
-    .config_seed1      (seed_index1),
-    .config_walk_limit (walk_limit)
+    .config_seed0      (shard_seed0[1]),
+    .config_seed1      (shard_seed1[1]),
+    .config_walk_limit (shard_walk_limit[1])
   );
 
   shard u_shard2 (
@@ -382,9 +445,9 @@ module siamang_ct
     .report_walk_length(report_walk_length[2]),
     .report_key        (report_key[2]),
     .report_handle     (report_handle[2]),
-    .config_seed0      (seed_index0),
-    .config_seed1      (seed_index1),
-    .config_walk_limit (walk_limit)
+    .config_seed0      (shard_seed0[2]),
+    .config_seed1      (shard_seed1[2]),
+    .config_walk_limit (shard_walk_limit[2])
   );
 
   shard u_shard3 (
@@ -420,9 +483,9 @@ module siamang_ct
     .report_walk_length(report_walk_length[3]),
     .report_key        (report_key[3]),
     .report_handle     (report_handle[3]),
-    .config_seed0      (seed_index0),
-    .config_seed1      (seed_index1),
-    .config_walk_limit (walk_limit)
+    .config_seed0      (shard_seed0[3]),
+    .config_seed1      (shard_seed1[3]),
+    .config_walk_limit (shard_walk_limit[3])
   );
 
 endmodule
