@@ -9,7 +9,6 @@
     "rtl/sram_dual_port.sv",
     "rtl/sram_single_port.sv",
     "rtl/shard/gated_register.sv",
-    "rtl/shard/index_hash.sv",
     "rtl/shard/lookup_pipeline.sv",
     "rtl/shard/memory_arbiter.sv",
     "rtl/shard/request_queue.sv",
@@ -29,6 +28,7 @@
     "rtl/top/reset_register.sv",
     "rtl/top/response_order.sv",
     "rtl/top/return_buffer.sv",
+    "rtl/top/shard_strip.sv",
     "rtl/top/siamang_ct.sv",
     "rtl/top/stash.sv"
   ],
