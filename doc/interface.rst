@@ -105,12 +105,12 @@ the table has room.
 Request and result
 ------------------
 
-=============== ====== =========================================
-Field           Bits   Meaning
-=============== ====== =========================================
+=============== ======= =========================================
+Field           Bits    Meaning
+=============== ======= =========================================
 request id      127:112 returned unchanged in the result
-key             111:0  key to look up
-=============== ====== =========================================
+key             111:0   key to look up
+=============== ======= =========================================
 
 =============== ====== =========================================
 Field           Bits   Meaning

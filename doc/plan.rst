@@ -112,7 +112,7 @@ lookup compares in the cycle in which it presents its read address. The carry
 register changes at the same edge as the macro write that places or removes
 its entry, so at every read a present key is in a macro, in the carry register
 or in the stash. When a walk reaches the walk limit, the shard reports the
-entry, the top writes it into the stash entry that it reserved when the insert
+entry, the top writes it into the stash entry that it reserved when the walk
 started, and sends a marker down the lookup path of that shard. The carry
 register keeps the entry until the marker reaches the read stage, so every
 lookup that searched the stash before the write still finds it there, and the
@@ -142,14 +142,31 @@ falls, so the longer loop gives no second grant.
 Commands and re-inserts
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Commands issue in command order, at most one per shard, and a stash re-insert
-counts as a command of its shard. A command searches the stash only when its
-shard has no update outstanding, so it sees every spill and every re-insert
-that came before it. A configuration write or counter read waits until every
-earlier command has responded and no update is outstanding. A re-insert that
-fails sets its entry aside until a delete completes in its shard, and a
-re-insert in progress ends at its next move when a command waits for its
-shard.
+Commands enter a four-entry issue window in command order, and a command
+issues when its shard has no update outstanding and no earlier command in the
+window is for the same shard. A busy shard therefore holds up only its own
+commands. A stash re-insert counts as a command of its shard. A command
+searches the stash only when it issues, so it sees every spill and every
+re-insert that came before it. A configuration write or counter read issues
+only as the oldest command, once every earlier command has responded and no
+update is outstanding. Responses leave in command order.
+
+An insert asks for a stash entry only when all four of its slots are occupied
+and it must walk. The top grants an entry if one is free and fewer than 5 are
+held for that shard, and otherwise refuses, so the insert is rejected before
+anything moves. Without the limit of 5, the fullest shard's spills filled the
+whole stash and every walk in the other shards was refused. A re-insert that
+reaches the walk limit sets its entry aside until a delete completes in its
+shard. A re-insert in progress ends at its next move once a command has
+waited 32 cycles for its shard, and its entry is tried again at once.
+
+At 85% load the walk is long. A model of one shard in Python with random-walk
+victims gave a mean of 7 to 11 moves and a spill rate per insert of 0.9% at
+85%, 2.5% at 88% and 3.6% at 90% load, and the shards' loads spread by a few
+points around 85%. The walker therefore moves an entry every 2 cycles. One
+operation writes the entry in hand over the victim and reads the victim's
+alternate bucket in the other sub-table, because those are different macros,
+and the next cycle decides from the macro outputs directly.
 
 Clocks, reset and test
 ----------------------
@@ -246,9 +263,11 @@ Floorplan
 ================================ ============== ==================================================
 Item                             Size (um)      Derivation
 ================================ ============== ==================================================
-partition                        130 x 98       two macro pairs (2 x 16.72 + 23) = 56.4 each, plus
-                                                margins; 84 um macros plus a 14 um port strip
-logic column of a macro pair     23             four 112-bit compares and the hit registers
+partition                        128 x 96       4:3 at 54% start utilization from the synthesized
+                                                cell area (``flow/shard/die_size.tcl``); 84 um
+                                                macros and an 8 um port strip
+logic column of a macro pair     14             the compare and hit registers of one sub-table;
+                                                the walker sits between the two pairs
 channel between partitions       12             the requirement's maximum
 strip                            28             630 nets at the column on M4 and M6
                                                 (20.8 + 15.6 tracks/um) at 60% use
@@ -290,13 +309,13 @@ limit. The shift workload shifts random data at the shift clocks.
 Memories
 --------
 
-===================== =========== ============== =============================
-Macro                 Instances   Size (um)      Place
-===================== =========== ============== =============================
-``fakeram_256x128``   16          16.72 x 84.0   partition, 4 each
-``fakeregfile_128x64`` 2          8.36 x 33.6    top, west column
-``fakeregfile_64x64`` 1           8.36 x 28.0    top, west column
-===================== =========== ============== =============================
+====================== =========== ============== =============================
+Macro                  Instances   Size (um)      Place
+====================== =========== ============== =============================
+``fakeram_256x128``    16          16.72 x 84.0   partition, 4 each
+``fakeregfile_128x64`` 2           8.36 x 33.6    top, west column
+``fakeregfile_64x64``  1           8.36 x 28.0    top, west column
+====================== =========== ============== =============================
 
 Each sits behind a wrapper (``sram_single_port``, ``sram_dual_port``). The
 platform's register file models have the wrong ports and its table macro model
