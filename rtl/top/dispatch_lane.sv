@@ -55,6 +55,7 @@ module dispatch_lane
   logic                          marker_stale;
   logic                          marker_wanted;
   logic                          marker_carry;
+  logic                          marker_held;
   logic                          marker_alone;
   logic                          marker_sent;
   logic                          dispatch_take;
@@ -64,12 +65,16 @@ module dispatch_lane
   // Choose the item for the dispatch register
   // The offered item compared with the stash a cycle or more ago. A marker
   // requested since then must not ride on it, because that item may have
-  // missed the new stash entry. It waits for a later item or goes alone.
+  // missed the new stash entry. Nor may the marker go alone while that item
+  // waits, because the item would then read the table after the carry register
+  // is released. It waits for a later item, or goes alone once the stale item
+  // has left.
   assign lane_ready = queue_credit_available && return_credit_available;
   assign dispatch_take = dispatch_offer && lane_ready;
   assign marker_wanted = marker_pending || marker_request;
   assign marker_carry = marker_pending && !marker_stale && dispatch_take;
-  assign marker_alone = marker_wanted && !dispatch_take && queue_credit_available;
+  assign marker_held = dispatch_offer && (marker_request || marker_stale);
+  assign marker_alone = marker_wanted && !dispatch_take && !marker_held && queue_credit_available;
   assign marker_sent = marker_carry || marker_alone;
   assign item_load = dispatch_take || marker_alone;
 
