@@ -151,6 +151,7 @@ module command_issue #(
   logic [1:0]      update_opcode_q;
   logic [111:0]    update_key_q;
   logic [14:0]     update_handle_q;
+  logic [3:0]      walk_request_q;
   logic [3:0]      walk_pending;
   logic [3:0]      walk_select;
   logic [3:0]      walk_answered;
@@ -161,6 +162,9 @@ module command_issue #(
   logic [3:0]                  running_command;
   logic [3:0][SLOT_WIDTH-1:0]  command_slot;
   logic [3:0]                  final_report;
+  logic [3:0]                  report_valid_q;
+  logic [3:0][2:0]             report_status_q;
+  logic [3:0][5:0]             report_walk_length_q;
   logic [3:0][ABORT_WIDTH-1:0] abort_wait;
 
   // The CRC is linear, so each shard bit is the parity of fixed key and seed taps.
@@ -298,7 +302,7 @@ module command_issue #(
   // Reserve a stash entry for an insert that needs a walk, one shard per cycle.
   // Each request is answered once, and the mark clears only when the request falls,
   // so the handshake stays safe with register stages between the shard and the top.
-  assign walk_pending = update_walk_request & ~walk_answered;
+  assign walk_pending = walk_request_q & ~walk_answered;
   assign walk_allowed = free_available & ~|(walk_select & shard_full);
 
   always_comb begin
@@ -323,8 +327,27 @@ module command_issue #(
     end else begin
       update_walk_grant <= walk_select & {4{walk_allowed}};
       update_walk_refuse <= walk_select & {4{~walk_allowed}};
-      walk_answered <= (walk_answered | walk_select) & update_walk_request;
+      walk_answered <= (walk_answered | walk_select) & walk_request_q;
     end
+  end
+
+  // Register the walk requests and the reports as they arrive from the strips.
+  // Both cross to the west column in a cycle of their own, so the grant and the
+  // completion logic run from local registers. The stash takes its reports a cycle
+  // late as well, which keeps the two in step.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walk_request_q <= '0;
+      report_valid_q <= '0;
+    end else begin
+      walk_request_q <= update_walk_request;
+      report_valid_q <= report_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    report_status_q <= report_status;
+    report_walk_length_q <= report_walk_length;
   end
 
   // Mark the issued command done, and take it out of the window in the next cycle.
@@ -519,9 +542,9 @@ module command_issue #(
     assign update_key[shard] = update_key_q;
     assign update_handle[shard] = update_handle_q;
 
-    assign final_report[shard] = report_valid[shard] & (report_status[shard] != REPORT_SPILL) & busy[shard];
-    assign spill_event[shard] = report_valid[shard] & (report_status[shard] == REPORT_SPILL);
-    assign reinsert_event[shard] = final_report[shard] & ~running_command[shard] & ((report_status[shard] == REPORT_PLACED) | (report_status[shard] == REPORT_REPLACED));
+    assign final_report[shard] = report_valid_q[shard] & (report_status_q[shard] != REPORT_SPILL) & busy[shard];
+    assign spill_event[shard] = report_valid_q[shard] & (report_status_q[shard] == REPORT_SPILL);
+    assign reinsert_event[shard] = final_report[shard] & ~running_command[shard] & ((report_status_q[shard] == REPORT_PLACED) | (report_status_q[shard] == REPORT_REPLACED));
 
     // Final status of a command
     assign fill_valid[shard] = final_report[shard] & running_command[shard];
@@ -529,10 +552,10 @@ module command_issue #(
 
     always_comb begin
       fill_walk_length[shard] = '0;
-      case (report_status[shard])
+      case (report_status_q[shard])
         REPORT_PLACED: begin
           fill_status[shard] = STATUS_INSERTED;
-          fill_walk_length[shard] = report_walk_length[shard];
+          fill_walk_length[shard] = report_walk_length_q[shard];
         end
         REPORT_REPLACED: fill_status[shard] = STATUS_REPLACED;
         REPORT_DELETED: fill_status[shard] = STATUS_DELETED;
@@ -540,7 +563,7 @@ module command_issue #(
         REPORT_REJECTED: fill_status[shard] = STATUS_REJECTED;
         REPORT_SPILLED: begin
           fill_status[shard] = STATUS_SPILLED;
-          fill_walk_length[shard] = report_walk_length[shard];
+          fill_walk_length[shard] = report_walk_length_q[shard];
         end
         default: fill_status[shard] = STATUS_BAD_OPCODE;
       endcase

@@ -64,6 +64,11 @@ module stash (
   logic [3:0]               placed;
   logic [3:0]               deleted;
   logic [3:0]               failed;
+  logic [3:0]               spill_q;
+  logic [3:0]               final_q;
+  logic [3:0]               placed_q;
+  logic [3:0]               deleted_q;
+  logic [3:0]               failed_q;
   logic [ENTRIES-1:0]       entry_spill;
   logic [ENTRIES-1:0]       free_select;
   logic [ENTRIES-1:0]       eligible;
@@ -80,6 +85,26 @@ module stash (
     assign placed[shard] = (report_status[shard] == REPORT_PLACED) | (report_status[shard] == REPORT_REPLACED);
     assign deleted[shard] = report_valid[shard] & (report_status[shard] == REPORT_DELETED);
     assign failed[shard] = (report_walk_length[shard] == walk_limit);
+  end
+
+  // Register the decoded reports
+  // The flags cross from the strips in a cycle of their own before they fan out
+  // to every entry. The command issue takes its reports a cycle late as well.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spill_q <= '0;
+      final_q <= '0;
+      deleted_q <= '0;
+    end else begin
+      spill_q <= spill;
+      final_q <= final_report;
+      deleted_q <= deleted;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    placed_q <= placed;
+    failed_q <= failed;
   end
 
   // Pick the lowest free entry for a reservation
@@ -185,8 +210,8 @@ module stash (
     assign entry_handle[entry] = handle_q;
     assign older[entry] = older_q;
 
-    assign entry_spill[entry] = spill[shard_q] & (reserved_q | (visible_q & busy_q));
-    assign entry_final = final_report[shard_q];
+    assign entry_spill[entry] = spill_q[shard_q] & (reserved_q | (visible_q & busy_q));
+    assign entry_final = final_q[shard_q];
     assign take_reservation = reserve & free_select[entry];
     assign handle_write = entry_spill[entry] | (command_replace & match_select[entry]);
 
@@ -205,7 +230,10 @@ module stash (
       .gated_clk  (handle_clk)
     );
 
-    // Select the spilling shard with an AND-OR, which maps smaller than an indexed mux
+    // Select the spilling shard with an AND-OR, which maps smaller than an indexed mux.
+    // The key and handle are read from the strip a cycle after the spill report, which is
+    // safe because the strip holds them until the shard's next report, and that report
+    // waits for the marker that this write releases.
     always_comb begin
       spill_key = '0;
       for (int shard = 0; shard < 4; shard++) begin
@@ -253,16 +281,16 @@ module stash (
         // while an entry returned by an abort may go again as soon as its shard is free.
         if (entry_final & visible_q & busy_q) begin
           busy_q <= 1'b0;
-          if (placed[shard_q]) begin
+          if (placed_q[shard_q]) begin
             visible_q <= 1'b0;
             blocked_q <= 1'b0;
           end else begin
-            blocked_q <= failed[shard_q];
+            blocked_q <= failed_q[shard_q];
           end
         end
 
         // Retry blocked entries once the shard has room again
-        if (deleted[shard_q]) begin
+        if (deleted_q[shard_q]) begin
           blocked_q <= 1'b0;
         end
 
@@ -302,7 +330,7 @@ module stash (
     if (!rst_n) begin
       marker_request <= '0;
     end else begin
-      marker_request <= spill;
+      marker_request <= spill_q;
     end
   end
 
