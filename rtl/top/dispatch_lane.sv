@@ -51,6 +51,7 @@ module dispatch_lane
   logic [RETURN_COUNT_WIDTH-1:0] return_credits;
   logic [RETURN_COUNT_WIDTH-1:0] return_credits_next;
   logic                          return_credit_available;
+  logic                          return_pop_q;
   logic                          marker_pending;
   logic                          marker_stale;
   logic                          marker_wanted;
@@ -79,8 +80,10 @@ module dispatch_lane
   assign item_load = dispatch_take || marker_alone;
 
   // Count queue and return credits
+  // A return credit comes back a cycle after its grant, so the grant from the
+  // west column ends at a register here and not at the credit count.
   assign queue_credits_next = queue_credits - QUEUE_COUNT_WIDTH'(item_load) + QUEUE_COUNT_WIDTH'(answer_credit);
-  assign return_credits_next = return_credits - RETURN_COUNT_WIDTH'(dispatch_take) + RETURN_COUNT_WIDTH'(return_pop);
+  assign return_credits_next = return_credits - RETURN_COUNT_WIDTH'(dispatch_take) + RETURN_COUNT_WIDTH'(return_pop_q);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -88,6 +91,7 @@ module dispatch_lane
       queue_credit_available <= 1'b1;
       return_credits <= RETURN_COUNT_WIDTH'(RETURN_DEPTH);
       return_credit_available <= 1'b1;
+      return_pop_q <= 1'b0;
       marker_pending <= 1'b0;
       marker_stale <= 1'b0;
     end else begin
@@ -95,6 +99,7 @@ module dispatch_lane
       queue_credit_available <= (queue_credits_next != '0);
       return_credits <= return_credits_next;
       return_credit_available <= (return_credits_next != '0);
+      return_pop_q <= return_pop;
       marker_pending <= marker_wanted && !marker_sent;
       marker_stale <= dispatch_offer && !dispatch_take && (marker_request || marker_stale);
     end

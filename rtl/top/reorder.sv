@@ -25,9 +25,9 @@ module reorder
   localparam int SLOTS = 2 ** SLOT_WIDTH;
   localparam int RESULT_WIDTH = ID_WIDTH + 1 + HANDLE_WIDTH;
 
-  logic [1:0]              last_grant;
+  logic [SHARD_COUNT-1:0]  last_grant;
+  logic [SHARD_COUNT-1:0]  grant;
   logic                    grant_valid;
-  logic [1:0]              grant_lane;
   logic [TAG_WIDTH-1:0]    grant_tag;
   logic                    grant_hit;
   logic [HANDLE_WIDTH-1:0] grant_handle;
@@ -65,27 +65,35 @@ module reorder
   /* verilator lint_on UNUSEDSIGNAL */
 
   // Grant one return buffer per cycle, round robin
-  always_comb begin
-    grant_valid = 1'b0;
-    grant_lane = last_grant;
-    for (int offset = SHARD_COUNT; offset >= 1; offset--) begin
-      if (return_valid[2'(last_grant + offset)]) begin
-        grant_valid = 1'b1;
-        grant_lane = 2'(last_grant + offset);
+  // The rotation is decoded from the one-hot last grant alone, so each buffer's
+  // valid flag passes a single AND-OR on its way to the grant.
+  for (genvar lane = 0; lane < SHARD_COUNT; lane++) begin : g_grant
+    logic [SHARD_COUNT-1:0] ahead;
+
+    // Find the lanes that come before this one after the last grant
+    always_comb begin
+      for (int other = 0; other < SHARD_COUNT; other++) begin
+        ahead[other] = 1'b0;
+        for (int last = 0; last < SHARD_COUNT; last++) begin
+          if (last_grant[last] && (2'(other - last - 1) < 2'(lane - last - 1))) begin
+            ahead[other] = 1'b1;
+          end
+        end
       end
     end
+
+    assign grant[lane] = return_valid[lane] && !(|(return_valid & ahead));
   end
+
+  assign grant_valid = |return_valid;
+  assign return_pop = grant;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      last_grant <= '0;
+      last_grant <= SHARD_COUNT'(1);
     end else if (grant_valid) begin
-      last_grant <= grant_lane;
+      last_grant <= grant;
     end
-  end
-
-  for (genvar lane = 0; lane < SHARD_COUNT; lane++) begin : g_pop
-    assign return_pop[lane] = grant_valid && (grant_lane == 2'(lane));
   end
 
   // Select the granted answer
