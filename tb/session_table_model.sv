@@ -104,6 +104,7 @@ package session_table_model_pkg;
     bit [143:0] word;
     longint accept_cycle;
     int expected_status;
+    bit exact;
     longint lookups_floor;
     longint hits_floor;
     key_command record;

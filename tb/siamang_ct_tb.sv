@@ -98,6 +98,7 @@ module siamang_ct_tb;
   int lookup_fresh_shard;
   bit lookup_rotate;
   int lookup_turn;
+  int lookup_other_pct;
   bit [15:0] next_request_id;
   bit request_taken;
   lookup_t outstanding[$];
@@ -109,6 +110,8 @@ module siamang_ct_tb;
   int latency_last;
   int outstanding_peak;
   int result_ready_pct;
+  handle_t watched_handle[key_t];
+  longint watched_hit[key_t];
   bit result_held;
   bit [31:0] result_held_data;
   longint result_progress_cycle;
@@ -126,6 +129,7 @@ module siamang_ct_tb;
     bit [143:0] word;
     int expected;
     int sequence_number;
+    bit exact;
   } command_request_t;
 
   command_request_t command_queue[$];
@@ -270,6 +274,12 @@ module siamang_ct_tb;
     hit = result_data[15];
     handle = result_data[14:0];
     if (hit) hits_total++;
+
+    // Note the first hit of a watched key with its new handle
+    if (hit && watched_handle.exists(lookup.key) && handle == watched_handle[lookup.key] && !watched_hit.exists(lookup.key)) begin
+      watched_hit[lookup.key] = cycle;
+    end
+
     latency_last = int'(cycle - lookup.cycle);
     if (latency_last > latency_max) latency_max = latency_last;
     if (result_data[31:16] != lookup.id) begin
@@ -295,6 +305,7 @@ module siamang_ct_tb;
     entry.word = command_data;
     entry.accept_cycle = cycle;
     entry.expected_status = request.expected;
+    entry.exact = request.exact;
     entry.lookups_floor = lookup_ring[(cycle - 4) & 7];
     entry.hits_floor = hit_ring[(cycle - 4) & 7];
     if (entry.opcode() == OPCODE_INSERT) entry.record = model.begin_command(entry.key(), 1, entry.handle(), cycle, oldest_lookup_cycle());
@@ -324,8 +335,14 @@ module siamang_ct_tb;
       OPCODE_INSERT: problem = model.check_insert(entry, response_data, cycle);
       OPCODE_DELETE: problem = model.check_delete(entry, response_data, cycle);
       OPCODE_CONFIGURE: problem = model.check_configure(entry, response_data);
-      OPCODE_COUNTER: problem = model.check_counter(entry, response_data, entry.lookups_floor, lookups_total, entry.hits_floor, hits_total,
-                                                     later_inserts, later_deletes);
+      OPCODE_COUNTER: begin
+        if (entry.exact) begin
+          later_inserts = 0;
+          later_deletes = 0;
+        end
+        problem = model.check_counter(entry, response_data, entry.lookups_floor, lookups_total, entry.hits_floor, hits_total, later_inserts,
+                                      later_deletes);
+      end
       default: problem = model.check_bad_opcode(entry, response_data);
     endcase
     if (problem != "") error($sformatf("response %08h to the %s: %s", response_data, describe_command(entry), problem));
@@ -391,6 +408,7 @@ module siamang_ct_tb;
   function automatic key_t next_lookup_key();
     int pick;
     pick = $urandom_range(99);
+    if (lookup_other_pct > 0 && $urandom_range(99) < lookup_other_pct) return random_key();
     if (lookup_rotate && lookup_pool.size() > 0) begin
       lookup_turn++;
       return lookup_pool[lookup_turn % lookup_pool.size()];
@@ -440,10 +458,11 @@ module siamang_ct_tb;
 
   // Test steps
 
-  function automatic int send(bit [143:0] word, int expected = -1);
+  function automatic int send(bit [143:0] word, int expected = -1, bit exact = 0);
     command_request_t request;
     request.word = word;
     request.expected = expected;
+    request.exact = exact;
     request.sequence_number = next_sequence;
     next_sequence++;
     command_queue.push_back(request);
@@ -564,6 +583,13 @@ module siamang_ct_tb;
     bit [31:0] response;
     foreach (keys[i]) last = send(delete_word(keys[i]), expected);
     if (keys.size() > 0) wait_response(last, response);
+  endtask
+
+  // Delete every key of the groups that is still stored.
+  task automatic delete_groups(key_list_t groups[$]);
+    key_list_t rest;
+    foreach (groups[g]) foreach (groups[g][i]) if (model.is_present(groups[g][i])) rest.push_back(groups[g][i]);
+    delete_keys(rest, STATUS_DELETED);
   endtask
 
   // Insert fresh keys until the table holds target entries.
@@ -699,6 +725,7 @@ module siamang_ct_tb;
     lookup_present_pct = 0;
     lookup_fresh_shard = -1;
     lookup_rotate = 0;
+    lookup_other_pct = 0;
   endfunction
 
   // Runs
@@ -919,6 +946,39 @@ module siamang_ct_tb;
     request_stream = 0;
   endtask
 
+  // Spill one of four resident keys while each of them is looked up in turn, so that the key
+  // in the carry register is looked up in every cycle around the stash write and the marker.
+  task automatic marker_round(int round);
+    key_list_t group;
+    key_list_t rest;
+    int spill;
+    bit [31:0] response;
+    set_walk_limit(1 + round % 3);
+    group = make_group(round % 4, 5);
+    insert_keys(group[0:3], STATUS_INSERTED);
+
+    // Look up the resident keys back to back, with some lookups of other shards mixed in
+    lookup_pool = group[0:3];
+    lookup_rotate = 1;
+    lookup_turn = $urandom_range(0, 3);
+    lookup_pool_pct = 100;
+    lookup_other_pct = round % 5 == 0 ? 0 : $urandom_range(1, 30);
+    request_offer_pct = 100;
+    request_stream = 1;
+    wait_cycles($urandom_range(2, 40));
+
+    // Spill and keep looking up until well after the response
+    spill = send(insert_word(group[4], random_handle()), STATUS_SPILLED);
+    wait_response(spill, response);
+    wait_cycles(40);
+    stop_traffic();
+
+    // Remove the group, stash entry included
+    rest.delete();
+    foreach (group[i]) if (model.is_present(group[i])) rest.push_back(group[i]);
+    delete_keys(rest, STATUS_DELETED);
+  endtask
+
   task automatic run_spill();
     int limits[4];
     limits = '{1, 2, 3, 5};
@@ -938,6 +998,10 @@ module siamang_ct_tb;
       note($sformatf("spill: round %0d, walk limit %0d", round, limits[round % 4]));
       spill_round(round, limits[round % 4], 3);
     end
+    note("spill: every resident key looked up in turn around the spill, other shards mixed in");
+    for (int round = 49; round < 169; round++) marker_round(round);
+    expect_counter(COUNTER_OCCUPANCY, 0);
+    expect_counter(COUNTER_STASH, 0);
     figure("spill_rounds_focus_stashed", focus_covered);
     if (focus_covered == 0) note("spill: the key looked up every cycle was never the one left in the stash");
   endtask
@@ -970,6 +1034,72 @@ module siamang_ct_tb;
     note($sformatf("%0d commands waiting or in flight at the end of the window", command_queue.size() + expected_responses.size()));
     drain_commands();
     rate = command_rate(window_closed + 512);
+  endtask
+
+  // Hold 5 stash entries for one shard, so that its next walk is refused while the stash has room.
+  task automatic shard_stash_limit();
+    key_list_t groups[$];
+    key_list_t group;
+    bit [31:0] response;
+    bit [31:0] rejects;
+    note("stash: at most 5 entries held for one shard");
+    set_walk_limit(0);
+    read_counter(COUNTER_REJECTS, rejects);
+    for (int g = 0; g < 6; g++) begin
+      group = make_group(2, 5);
+      groups.push_back(group);
+      insert_keys(group[0:3], STATUS_INSERTED);
+      run_command(insert_word(group[4], random_handle()), g < 5 ? STATUS_SPILLED : STATUS_REJECTED, response);
+    end
+    expect_counter(COUNTER_STASH, 5);
+    expect_counter(COUNTER_REJECTS, rejects + 1);
+
+    // Spill from another shard into the free entries
+    for (int shard = 0; shard < 4; shard++) begin
+      if (shard == 2) continue;
+      group = make_group(shard, 5);
+      groups.push_back(group);
+      insert_keys(group[0:3], STATUS_INSERTED);
+      run_command(insert_word(group[4], random_handle()), STATUS_SPILLED, response);
+    end
+    expect_counter(COUNTER_STASH, 8);
+
+    // Free one entry of the full shard, so that its rejected insert spills
+    run_command(delete_word(groups[0][4]), STATUS_DELETED, response);
+    run_command(insert_word(groups[5][4], random_handle()), STATUS_SPILLED, response);
+    expect_counter(COUNTER_STASH, 8);
+
+    delete_groups(groups);
+    expect_counter(COUNTER_OCCUPANCY, 0);
+    expect_stash_drains(0, 1000);
+  endtask
+
+  // Unblock a stash entry of shard 3 while commands of the other shards fill the window without a
+  // gap. The entry must be re-inserted before the commands end, because only its own shard's
+  // commands hold it back.
+  task automatic reinsert_beside_commands();
+    key_list_t group;
+    key_list_t others;
+    bit [31:0] response;
+    bit [31:0] reinserts_before;
+    bit [31:0] reinserts_after;
+    note("stash: a re-insert is not held up by commands of other shards");
+    set_walk_limit(0);
+    group = make_group(3, 5);
+    insert_keys(group[0:3], STATUS_INSERTED);
+    run_command(insert_word(group[4], random_handle()), STATUS_SPILLED, response);
+    read_counter(COUNTER_REINSERTS, reinserts_before);
+    for (int i = 0; i < 24; i++) others.push_back(model.craft_in_shard(i % 3));
+    foreach (others[i]) void'(send(insert_word(others[i], random_handle()), STATUS_INSERTED));
+    void'(send(delete_word(group[0]), STATUS_DELETED));
+    foreach (others[i]) void'(send(delete_word(others[i]), STATUS_DELETED));
+    foreach (others[i]) void'(send(insert_word(others[i], random_handle()), STATUS_INSERTED));
+    read_counter(COUNTER_REINSERTS, reinserts_after);
+    if (reinserts_after == reinserts_before) error("the unblocked stash entry of shard 3 was not re-inserted while 48 commands of other shards ran");
+    delete_keys(others, STATUS_DELETED);
+    others = group[1:4];
+    delete_keys(others, STATUS_DELETED);
+    expect_counter(COUNTER_STASH, 0);
   endtask
 
   task automatic run_stash();
@@ -1011,6 +1141,8 @@ module siamang_ct_tb;
     delete_keys(all_keys, STATUS_DELETED);
     expect_counter(COUNTER_OCCUPANCY, 0);
     expect_counter(COUNTER_STASH, 0);
+    shard_stash_limit();
+    reinsert_beside_commands();
 
     note("stash: insert or delete of a key while it is re-inserted from the stash");
     for (int round = 0; round < 16; round++) begin
@@ -1215,6 +1347,7 @@ module siamang_ct_tb;
     end
     drain_lookups();
     for (int address = 2; address <= 10; address++) expect_counter(8'(address), 0);
+    counter_then_bad_opcode();
 
     note("config: seed write directly behind an insert into the empty table");
     for (int variant = 0; variant < 4; variant++) begin
@@ -1272,12 +1405,121 @@ module siamang_ct_tb;
     keys = model.present_keys;
     delete_keys(keys, STATUS_DELETED);
     run_command(configure_word(ADDRESS_SEEDS, 48'hFFFF_FFFF_FFFF), STATUS_CONFIGURED, response);
-    set_walk_limit(63);
+    issue_window_case();
     group = make_group(1, 5);
     insert_keys(group[0:3], STATUS_INSERTED);
     run_command(insert_word(group[4], random_handle()), STATUS_SPILLED, response);
     set_walk_limit(2);
     fill_table(1200, -1);
+  endtask
+
+  // Fill the issue window behind a long walk in shard 0, with three more shard 0 commands ahead of
+  // the commands of idle shards. Lookups of shard 0 keep the walker waiting for the macros, so the
+  // walk outlasts every command that may pass it.
+  task automatic issue_window_case();
+    key_list_t groups[$];
+    key_list_t spilled;
+    key_list_t resident;
+    key_list_t waiting;
+    key_t fresh;
+    key_t late;
+    handle_t handle;
+    int walk;
+    int passed;
+    bit [31:0] response;
+    note("config: commands issue past a busy shard, never past their own shard, a configuration write or a counter read");
+
+    // Prepare a stash entry in shard 1 and full buckets in shards 0 and 2
+    set_walk_limit(0);
+    spilled = make_group(1, 5);
+    insert_keys(spilled[0:3], STATUS_INSERTED);
+    run_command(insert_word(spilled[4], random_handle()), STATUS_SPILLED, response);
+    waiting = make_group(2, 5);
+    insert_keys(waiting[0:3], STATUS_INSERTED);
+    resident = make_group(0, 5);
+    insert_keys(resident[0:3], STATUS_INSERTED);
+    set_walk_limit(20);
+    fresh = model.craft_in_shard(3);
+    late = model.craft_in_shard(3);
+    handle = random_handle();
+    watched_hit.delete();
+    watched_handle.delete();
+    watched_handle[fresh] = 15'(0);
+    watched_handle[spilled[4]] = handle;
+    groups = '{spilled, waiting, resident};
+
+    // Look up shard 0 in almost every cycle, and the keys that pass the walk now and then
+    lookup_pool = resident[0:3];
+    lookup_pool.push_back(resident[0]);
+    lookup_pool.push_back(resident[1]);
+    lookup_pool.push_back(resident[2]);
+    lookup_pool.push_back(resident[3]);
+    lookup_pool.push_back(fresh);
+    lookup_pool.push_back(spilled[4]);
+    lookup_rotate = 1;
+    request_offer_pct = 100;
+    request_stream = 1;
+    wait_cycles(40);
+
+    // Queue the commands back to back
+    walk = send(insert_word(resident[4], random_handle()), STATUS_SPILLED);
+    void'(send(delete_word(resident[4]), STATUS_DELETED));
+    void'(send(insert_word(resident[0], random_handle()), STATUS_REPLACED));
+    void'(send(insert_word(resident[1], random_handle()), STATUS_REPLACED));
+    void'(send(insert_word(fresh, 15'(0)), STATUS_INSERTED));
+    void'(send(insert_word(spilled[4], handle), STATUS_REPLACED));
+    void'(send(counter_word(COUNTER_INSERTS), -1, 1));
+    void'(send(insert_word(late, random_handle()), STATUS_INSERTED));
+    void'(send(counter_word(COUNTER_REPLACES), -1, 1));
+    void'(send(configure_word(ADDRESS_WALK_LIMIT, 48'd2), STATUS_CONFIGURED));
+    void'(send(insert_word(waiting[4], random_handle()), STATUS_SPILLED));
+    void'(send(delete_word(spilled[4]), STATUS_DELETED));
+    void'(send(counter_word(COUNTER_DELETES), -1, 1));
+    drain_commands();
+    request_stream = 0;
+    drain_lookups();
+    stop_traffic();
+
+    // Check that the commands of idle shards ran during the walk
+    passed = 0;
+    foreach (watched_handle[key]) begin
+      if (!watched_hit.exists(key)) begin
+        error($sformatf("key %028h never hit with handle %0d after its command", key, watched_handle[key]));
+      end else if (watched_hit[key] < response_cycles[walk]) begin
+        passed++;
+      end else begin
+        error($sformatf("key %028h first hit with its new handle at cycle %0d, after the walk in shard 0 responded at cycle %0d, so its command did not pass the walk",
+                        key, watched_hit[key], response_cycles[walk]));
+      end
+    end
+    note($sformatf("config: %0d commands of idle shards took effect before the walk of %0d moves responded at cycle %0d", passed,
+                   responses[walk][25:20], response_cycles[walk]));
+    watched_handle.delete();
+
+    // Clean up
+    spilled = '{fresh, late};
+    groups.push_back(spilled);
+    delete_groups(groups);
+    set_walk_limit(63);
+    expect_counter(COUNTER_OCCUPANCY, 0);
+    expect_stash_drains(0, 1000);
+  endtask
+
+  // Offer a bad opcode at each offset behind a counter read, with 0 to 7 commands ahead, so that
+  // its response is stored in the cycle in which the counter read issues. It must still read bad opcode.
+  task automatic counter_then_bad_opcode();
+    bit [31:0] response;
+    int last;
+    note("config: a bad opcode behind a counter read, at every offset");
+    for (int offset = 0; offset < 10; offset++) begin
+      for (int padding = 0; padding < 8; padding++) begin
+        for (int i = 0; i < padding; i++) void'(send({4'd9, 4'd0, 8'd0, 1'b0, 15'd0, random_key()}, STATUS_BAD_OPCODE));
+        void'(send(counter_word(COUNTER_INSERTS), -1, 1));
+        wait_cycles(offset);
+        last = send({4'd0, 4'd0, 8'd0, 1'b0, random_handle(), random_key()}, STATUS_BAD_OPCODE);
+        wait_response(last, response);
+      end
+    end
   endtask
 
   // Random mixed traffic
@@ -1416,6 +1658,7 @@ module siamang_ct_tb;
     lookup_fresh_shard = -1;
     lookup_rotate = 0;
     lookup_turn = 0;
+    lookup_other_pct = 0;
     next_request_id = 0;
     request_taken = 0;
     lookups_total = 0;

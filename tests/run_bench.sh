@@ -5,12 +5,15 @@ set -u -o pipefail
 
 usage() {
   cat <<'EOF'
-usage: tests/run_bench.sh [-G REQUEST_QUEUE_DEPTH=N] [-p PERIOD_NS] [RUN ...]
+usage: tests/run_bench.sh [-G REQUEST_QUEUE_DEPTH=N] [-p PERIOD_NS] [-r DESIGN] [-o WORK] [RUN ...]
 
 Builds the testbench into build/tb/ and runs the named runs, or all of them.
 Runs: workload latency single_shard spill stash reset backpressure config
       random1 random2 random3
 -G sets the shard request queue depth in a copy of the package, for a depth study.
+-r takes the design from DESIGN/rtl and DESIGN/sim instead of the checkout, for
+   example a copy with a deliberate fault.
+-o builds in WORK instead of build/tb/default.
 EOF
 }
 
@@ -19,7 +22,9 @@ cd "$root" || exit 2
 
 depth=""
 period=0.84
-while getopts "G:p:h" option; do
+design=.
+work=""
+while getopts "G:p:r:o:h" option; do
   case $option in
     G)
       case $OPTARG in
@@ -28,6 +33,8 @@ while getopts "G:p:h" option; do
       esac
       ;;
     p) period=$OPTARG ;;
+    r) design=${OPTARG%/} ;;
+    o) work=${OPTARG%/} ;;
     h) usage; exit 0 ;;
     *) usage >&2; exit 2 ;;
   esac
@@ -63,13 +70,19 @@ for run in "${runs[@]}"; do
 done
 
 # Pick the sources, with the depth set in a copy of the package when asked
-work=build/tb/default
+if [ ! -f "$design/rtl/siamang_pkg.sv" ] || [ ! -d "$design/sim" ]; then
+  echo "no design in $design (rtl/siamang_pkg.sv and sim/ are needed)" >&2
+  exit 2
+fi
 bench=tb/siamang_ct_tb.sv
-package=rtl/siamang_pkg.sv
+package=$design/rtl/siamang_pkg.sv
+if [ -z "$work" ]; then
+  work=build/tb/default
+  [ -n "$depth" ] && work=build/tb/depth$depth
+fi
 if [ -n "$depth" ]; then
-  work=build/tb/depth$depth
   mkdir -p "$work"
-  sed "s/^\(\s*localparam int REQUEST_QUEUE_DEPTH = \)[0-9]*;/\1$depth;/" rtl/siamang_pkg.sv > "$work/siamang_pkg.sv"
+  sed "s/^\(\s*localparam int REQUEST_QUEUE_DEPTH = \)[0-9]*;/\1$depth;/" "$design/rtl/siamang_pkg.sv" > "$work/siamang_pkg.sv"
   if ! grep -q "REQUEST_QUEUE_DEPTH = $depth;" "$work/siamang_pkg.sv"; then
     echo "could not set the depth in the package" >&2
     exit 2
@@ -80,12 +93,12 @@ mkdir -p "$work"
 
 # Build
 sources=("$package")
-for file in rtl/*.sv rtl/shard/*.sv rtl/top/*.sv sim/*.sv; do
-  [ "$file" = rtl/siamang_pkg.sv ] || sources+=("$file")
+for file in "$design"/rtl/*.sv "$design"/rtl/shard/*.sv "$design"/rtl/top/*.sv "$design"/sim/*.sv; do
+  [ "$file" = "$design/rtl/siamang_pkg.sv" ] || sources+=("$file")
 done
 sources+=(tb/session_table_model.sv "$bench")
 
-echo "building the bench in $work${depth:+ with REQUEST_QUEUE_DEPTH $depth}"
+echo "building the bench in $work from $design${depth:+ with REQUEST_QUEUE_DEPTH $depth}"
 if ! TMPDIR=/tmp verilator --binary --timing --timescale 1ns/1ps -j 4 \
     -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
     --x-initial unique --x-assign unique -O1 \
