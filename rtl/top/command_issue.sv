@@ -511,7 +511,9 @@ module command_issue #(
     assign reinsert_allowed[shard] = shards_ready & ~busy[shard] & ~shard_wanted[shard];
   end
 
-  assign reinsert_start = candidate_valid & update_free & ~send_pop;
+  // A re-insert waits while a checked command holds a compare result, so the
+  // update register selects its source from that register and not from the issue decision.
+  assign reinsert_start = candidate_valid & update_free & ~match_valid;
 
   // Update register, shared by the four shards
   clock_gate u_update_gate (
@@ -526,7 +528,7 @@ module command_issue #(
       update_opcode_q <= '0;
       update_key_q <= '0;
       update_handle_q <= '0;
-    end else if (send_pop) begin
+    end else if (match_valid) begin
       update_opcode_q <= check_insert ? UPDATE_INSERT : UPDATE_DELETE;
       update_key_q <= compare_key;
       update_handle_q <= check_handle;
