@@ -1102,6 +1102,51 @@ module siamang_ct_tb;
     expect_counter(COUNTER_STASH, 0);
   endtask
 
+  // Hold 5 stash entries for shard 0 and unblock one of them just before four shard 1 commands
+  // fill the issue window behind a long shard 1 walk. The entry must be re-inserted meanwhile,
+  // so that the shard 0 insert queued behind the window finds an entry to reserve.
+  task automatic reinsert_beside_full_window();
+    key_list_t groups[$];
+    key_list_t group;
+    key_list_t walking;
+    key_list_t last;
+    bit [31:0] response;
+    note("stash: a re-insert is not held up by a full window of another shard's commands");
+    set_walk_limit(0);
+    for (int g = 0; g < 5; g++) begin
+      group = make_group(0, 5);
+      groups.push_back(group);
+      insert_keys(group[0:3], STATUS_INSERTED);
+      run_command(insert_word(group[4], random_handle()), STATUS_SPILLED, response);
+    end
+    walking = make_group(1, 5);
+    insert_keys(walking[0:3], STATUS_INSERTED);
+    last = make_group(0, 5);
+    insert_keys(last[0:3], STATUS_INSERTED);
+    groups.push_back(walking);
+    groups.push_back(last);
+    set_walk_limit(20);
+
+    // Keep the shard 1 walker waiting for the macros
+    lookup_pool = walking[0:3];
+    lookup_rotate = 1;
+    request_offer_pct = 100;
+    request_stream = 1;
+    wait_cycles(40);
+
+    void'(send(delete_word(groups[0][0]), STATUS_DELETED));
+    void'(send(insert_word(walking[4], random_handle()), STATUS_SPILLED));
+    for (int i = 0; i < 4; i++) void'(send(insert_word(walking[i], random_handle()), STATUS_REPLACED));
+    void'(send(insert_word(last[4], random_handle()), STATUS_SPILLED));
+    drain_commands();
+    stop_traffic();
+    drain_lookups();
+
+    delete_groups(groups);
+    expect_counter(COUNTER_OCCUPANCY, 0);
+    expect_stash_drains(0, 1000);
+  endtask
+
   task automatic run_stash();
     key_list_t groups[$];
     key_list_t group;
@@ -1143,6 +1188,7 @@ module siamang_ct_tb;
     expect_counter(COUNTER_STASH, 0);
     shard_stash_limit();
     reinsert_beside_commands();
+    reinsert_beside_full_window();
 
     note("stash: insert or delete of a key while it is re-inserted from the stash");
     for (int round = 0; round < 16; round++) begin
