@@ -145,6 +145,7 @@ module command_issue #(
   logic [3:0]            stash_status;
 
   logic            all_idle;
+  logic            shards_ready_q;
   logic [3:0]      shard_wanted;
   logic            update_free;
   logic            update_clk;
@@ -508,7 +509,16 @@ module command_issue #(
     end
 
     // Re-insert when a shard is idle and no command waits for it
-    assign reinsert_allowed[shard] = shards_ready & ~busy[shard] & ~shard_wanted[shard];
+    assign reinsert_allowed[shard] = shards_ready_q & ~busy[shard] & ~shard_wanted[shard];
+  end
+
+  // Register the ready flags of the four strips, which rise once after the clear
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      shards_ready_q <= 1'b0;
+    end else begin
+      shards_ready_q <= shards_ready;
+    end
   end
 
   // A re-insert waits while a checked command holds a compare result, so the
