@@ -96,7 +96,7 @@ an item enters the dispatch register and come back from the head register in
 one registered hop, so a credit returns 4 cycles after it was taken. With 5
 credits at depth 4, a single shard already takes one lookup per cycle.
 Return credits (8) are taken with the queue credit and come back when the
-reorder unit grants the answer, 7 cycles later without contention.
+reorder unit has granted the answer, 8 cycles later without contention.
 The reorder buffer has one write port while up to four shards answer in the
 same cycle, and ``answer_*`` has no ready, so the return credits are what
 keeps every answer. A lookup waits in cycle 3 until its lane has both. The
@@ -137,7 +137,12 @@ The command path therefore sees each shard one cycle later in both
 directions. It clears ``update_valid`` on the delayed ready, and the walker
 leaves idle as it accepts, so a repeated valid is never taken twice. It
 answers each walk request once and clears that mark only when the request
-falls, so the longer loop gives no second grant.
+falls, so the longer loop gives no second grant. In the west column the stash
+and the command issue register the reports and walk requests once more before
+they decode them, so a command responds, and a walk is granted, two cycles
+after the shard raised its report or request. The strip holds a spilled entry
+until the shard's next report, which cannot come before the marker, so the
+stash reads the entry a cycle late without losing it.
 
 Commands and re-inserts
 ~~~~~~~~~~~~~~~~~~~~~~~
