@@ -87,7 +87,7 @@ ci-shard: shard-place-global
 	fi
 
 # Top level, the shards as hardened blocks
-.PHONY: top-inputs top-synth top-floorplan top-place top-timing top-early top-early-input
+.PHONY: top-inputs top-committed top-synth top-floorplan top-place top-timing top-paths top-early top-early-input
 
 TOP_WORK = $(BUILD)/siamang_ct
 TOP_RESULTS = $(TOP_WORK)/results/asap7/siamang_ct/base
@@ -98,14 +98,25 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   WORK_HOME=$(TOP_WORK) NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
+# RTL and constraints come from the checkout, or from TOP_SOURCE when given
+TOP_SOURCE ?= $(ROOT)
 top-inputs:
-	@echo "top: copying flow inputs to $(TOP_WORK)/inputs"
+	@echo "top: copying flow inputs to $(TOP_WORK)/inputs, RTL from $(TOP_SOURCE)"
 	@mkdir -p $(TOP_WORK)/inputs/macros
-	rsync -rc --delete $(ROOT)/rtl $(ROOT)/constraints $(TOP_WORK)/inputs/
+	rsync -rc --delete $(TOP_SOURCE)/rtl $(TOP_SOURCE)/constraints $(TOP_WORK)/inputs/
 	rsync -rc --delete --exclude Makefile $(ROOT)/flow $(TOP_WORK)/inputs/
 	$(call copy_macro_views,fakeregfile_128x64,$(TOP_WORK)/inputs/macros)
 	$(call copy_macro_views,fakeregfile_64x64,$(TOP_WORK)/inputs/macros)
 	$(ROOT)/flow/siamang_ct/prepare_inputs.sh $(TOP_WORK)/inputs $(SHARD_VIEWS)
+
+# Export the committed RTL and constraints, so that a run can leave out
+# edits in progress (make top-committed, then TOP_SOURCE=build/siamang_ct/committed)
+TOP_COMMITTED = $(TOP_WORK)/committed
+top-committed:
+	@echo "top: exporting $$(git -C $(ROOT) rev-parse --short HEAD) to $(TOP_COMMITTED)"
+	rm -rf $(TOP_COMMITTED)
+	mkdir -p $(TOP_COMMITTED)
+	git -C $(ROOT) archive HEAD rtl constraints | tar -x -C $(TOP_COMMITTED)
 
 top-synth: top-inputs
 	$(TOP_ORFS) synth
@@ -121,6 +132,12 @@ top-place: top-inputs
 top-timing: top-place
 	$(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/report_timing.tcl \
 	  RUN_LOG_NAME_STEM=3_timing STAGE_ODB=3_place.odb CORNERS=slow \
+	  SDC_FILE=$(TOP_WORK)/inputs/constraints/siamang_ct_func.sdc
+
+# Worst functional paths split into cell and wire delay, with their class
+top-paths: top-place
+	$(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/siamang_ct/report_paths.tcl \
+	  RUN_LOG_NAME_STEM=3_paths STAGE_ODB=3_place.odb CORNERS=slow \
 	  SDC_FILE=$(TOP_WORK)/inputs/constraints/siamang_ct_func.sdc
 
 # The placed top if it exists, else its netlist

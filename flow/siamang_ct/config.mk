@@ -45,8 +45,11 @@ export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(INPUTS)/flow/siamang_ct/pdn.tcl
 export MAX_ROUTING_LAYER = M7
 
-# Placement
+# Placement. Each shard's strip registers are kept in a region next to its
+# pins, and timing is repaired once the cells are legal.
 export PLACE_DENSITY = 0.50
+export POST_GLOBAL_PLACE_TCL = $(INPUTS)/flow/siamang_ct/strip_regions.tcl
+export POST_DETAIL_PLACE_TCL = $(INPUTS)/flow/siamang_ct/place_repair.tcl
 # Timing-driven placement stops in its rebuffering with RSZ-2008 (wire step
 # options empty) on this netlist, so the top places without it and leaves
 # timing to the repair after placement.
@@ -62,4 +65,8 @@ $(TOP_RESULTS)/clock_period.txt: $(TOP_FUNC_SDC)
 
 # Rerun the floorplan when its settings or hooks change, which ORFS does not track
 $(TOP_RESULTS)/2_1_floorplan.odb: $(INPUTS)/flow/siamang_ct/config.mk $(wildcard $(INPUTS)/flow/common/*.tcl) \
-  $(INPUTS)/flow/siamang_ct/die_size.tcl $(INPUTS)/flow/siamang_ct/scan_replace.tcl
+  $(INPUTS)/flow/siamang_ct/die_size.tcl $(INPUTS)/flow/siamang_ct/floorplan_sizes.tcl \
+  $(INPUTS)/flow/siamang_ct/scan_replace.tcl
+$(TOP_RESULTS)/2_2_floorplan_macro.odb: $(INPUTS)/flow/siamang_ct/macro_placement.tcl
+$(TOP_RESULTS)/3_3_place_gp.odb: $(INPUTS)/flow/siamang_ct/strip_regions.tcl
+$(TOP_RESULTS)/3_5_place_dp.odb: $(INPUTS)/flow/siamang_ct/place_repair.tcl

@@ -11,8 +11,10 @@ set strip_height 28.0
 # Channel between partitions, the requirement's maximum
 set channel 12.0
 
-# Room east of the partitions for the supply ring and edge rows
-set east_margin 4.0
+# Room east of the partitions, no more than their row halo. A wider margin
+# left rows there narrower than a scan flop (1.3 um beside a 1.35 um SDFH),
+# where global placement put cells that the legalizer could not place.
+set east_margin 2.0
 
 # Core inset from the die edge, four rows
 set core_margin 1.08

@@ -1,0 +1,29 @@
+# Timing repair after placement
+
+set_dont_use $::env(DONT_USE_CELLS)
+
+proc report_setup {step} {
+  utl::info FLW 951 [format "place_repair: %s, worst setup slack %.1f ps, total %.1f ps, %d failing endpoints, %d instances" \
+    $step [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [sta::endpoint_violation_count max] [llength [[ord::get_db_block] getInsts]]]
+}
+
+# Repair with the functional constraints. The flow's own SDC leaves
+# scan_enable free, and its paths into the partitions' scan enable pins then
+# hold repair_timing on one endpoint for hundreds of passes. Later stages
+# read the flow SDC again.
+read_sdc $::env(TOP_FUNC_SDC)
+
+# Measure the legal placement
+estimate_parasitics -placement
+report_setup "before repair"
+
+# Repair setup, then legalize the new and resized cells
+repair_timing_helper -setup
+detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+optimize_mirroring
+utl::info FLW 952 "place_repair: placement violations [check_placement -verbose]"
+
+# Measure the repaired placement
+estimate_parasitics -placement
+report_setup "after repair"
