@@ -50,9 +50,11 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.50
 export POST_GLOBAL_PLACE_TCL = $(INPUTS)/flow/siamang_ct/strip_regions.tcl
 export POST_DETAIL_PLACE_TCL = $(INPUTS)/flow/siamang_ct/place_repair.tcl
-# Timing-driven placement stops in its rebuffering with RSZ-2008 (wire step
-# options empty) on this netlist, so the top places without it and leaves
-# timing to the repair after placement.
+# Timing-driven placement no longer stops with RSZ-2008, but the buffers
+# that it keeps split strip registers from their partition pins, so the
+# region hook leaves some of them far from their pins (-157 ps after repair
+# against +0.1 ps without it). The top places without it and leaves timing
+# to the repair after placement.
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 
