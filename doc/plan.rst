@@ -268,7 +268,7 @@ Floorplan
 ================================ ============== ==================================================
 Item                             Size (um)      Derivation
 ================================ ============== ==================================================
-partition                        128 x 96       4:3 at 54% start utilization from the synthesized
+partition                        126 x 94       4:3 at 54% start utilization from the synthesized
                                                 cell area (``flow/shard/die_size.tcl``); 84 um
                                                 macros and an 8 um port strip
 logic column of a macro pair     14             the compare and hit registers of one sub-table;
@@ -277,7 +277,7 @@ channel between partitions       12             the requirement's maximum
 strip                            28             630 nets at the column on M4 and M6
                                                 (20.8 + 15.6 tracks/um) at 60% use
 west column                      120            ingress, stash, reorder, command queue, clocking
-top                              396 x 264      120 + 2 x 130 + 12 + margins; 2 x 98 + 12 + 2 x 28
+top                              386 x 257      120 + 2 x 125.7 + 12 + 2; 2 x 28 + 2 x 94.2 + 12, from the partition's abstract (``flow/siamang_ct/die_size.tcl``)
 ================================ ============== ==================================================
 
 The four macros of a partition stand upright in two facing pairs, one pair
