@@ -38,7 +38,10 @@ module command_queue (
   localparam logic [1:0] KIND_BAD = 2'd3;
 
   logic         accept;
-  logic [127:0] packed_command;
+  logic [3:0]   input_opcode;
+  logic [7:0]   input_address;
+  logic [14:0]  input_handle;
+  logic [111:0] input_key;
   logic         input_valid;
   logic [127:0] input_word;
   logic         input_clk;
@@ -57,19 +60,10 @@ module command_queue (
 
   assign accept = command_valid & command_ready;
 
-  // Pack the command into 128 bits
-  always_comb begin
-    packed_command = {1'b0, KIND_BAD, 5'd0, command_data[135:128], command_data[111:0]};
-    case (command_data[143:140])
-      OP_INSERT: packed_command = {1'b1, command_data[126:112], command_data[111:0]};
-      OP_DELETE: packed_command[126:125] = KIND_DELETE;
-      OP_CONFIG: packed_command[126:125] = KIND_CONFIG;
-      OP_COUNTER: packed_command[126:125] = KIND_COUNTER;
-      default: packed_command[126:125] = KIND_BAD;
-    endcase
-  end
-
-  // Input register, its word is not reset because input_valid guards it
+  // Register the used fields as they arrive
+  // The link leaves little of the cycle to command_data, so the opcode is
+  // decoded after this register and not before it. The fields are not reset
+  // because input_valid guards them.
   clock_gate u_input_gate (
     .clk        (clk),
     .enable     (accept),
@@ -78,7 +72,10 @@ module command_queue (
   );
 
   always_ff @(posedge input_clk) begin
-    input_word <= packed_command;
+    input_opcode <= command_data[143:140];
+    input_address <= command_data[135:128];
+    input_handle <= command_data[126:112];
+    input_key <= command_data[111:0];
   end
 
   always_ff @(posedge clk) begin
@@ -87,6 +84,18 @@ module command_queue (
     end else begin
       input_valid <= accept;
     end
+  end
+
+  // Pack the command into 128 bits
+  always_comb begin
+    input_word = {1'b0, KIND_BAD, 5'd0, input_address, input_key};
+    case (input_opcode)
+      OP_INSERT: input_word = {1'b1, input_handle, input_key};
+      OP_DELETE: input_word[126:125] = KIND_DELETE;
+      OP_CONFIG: input_word[126:125] = KIND_CONFIG;
+      OP_COUNTER: input_word[126:125] = KIND_COUNTER;
+      default: input_word[126:125] = KIND_BAD;
+    endcase
   end
 
   // Prefetch the next word while the macro output is free or taken
