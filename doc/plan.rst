@@ -18,7 +18,7 @@ Blocks
 Unit                  Contents
 ===================== ==========================================================================
 ingress               request register, three seeded CRC-16s, reorder slot allocation, stash compare
-dispatch lane (x4)    credit counters, dispatch register, marker, return buffer of 8 answers
+dispatch lane (x4)    credit counters, dispatch register, marker, return buffer of 10 answers
 reorder               reorder buffer (``fakeregfile_64x64``), done flags, bypass, result register
 command path          command queue (two ``fakeregfile_128x64``), issue, in-order responses
 stash                 8 entries, compares for lookups and commands, re-insert scheduling
@@ -92,17 +92,26 @@ Credits
 
 Each dispatch lane holds two credit counts. Queue credits
 (``REQUEST_QUEUE_DEPTH`` + 1, the queue and the head register) are taken when
-an item enters the dispatch register and come back from the head register in
-one registered hop, so a credit returns 4 cycles after it was taken. With 5
-credits at depth 4, a single shard already takes one lookup per cycle.
-Return credits (8) are taken with the queue credit and come back when the
-reorder unit has granted the answer, 8 cycles later without contention.
-The reorder buffer has one write port while up to four shards answer in the
-same cycle, and ``answer_*`` has no ready, so the return credits are what
-keeps every answer. A lookup waits in cycle 3 until its lane has both. The
-ingress offers the item to its lane, and the lane decides from its own
-credits, so the far strip's credit state is needed only to advance the
-ingress.
+an item or a lone marker enters the dispatch register and come back from the
+head register in one registered hop, so a credit returns 4 cycles after it
+was taken. Return credits (10, one for each place of the lane's return
+buffer) are taken with the queue credit of a lookup and come back a cycle
+after the reorder unit grants the answer, 8 cycles after the take without
+contention. The reorder buffer has one write port while up to four shards
+answer in the same cycle, and ``answer_*`` has no ready, so the return
+credits are what keeps every answer.
+
+A lookup waits in cycle 3 until its lane is ready. The lane registers its
+ready flag from the next credit counts, and the ingress and the lane each
+keep one more register of that flag. Both take the same decision from equal
+registers in the same cycle, so the stall of the ingress never waits for a
+flight from the far strip. Because the flag is a cycle old when it is used,
+it is set only while two or more credits of each kind remain. That costs one
+credit of each kind. The return buffer therefore holds two answers more than
+the 8 that cover the loop (with one more, a single busy shard took 95.7% of
+the cycles in the bench). At depth 4 the 5 queue credits just cover the loop,
+and a single busy shard takes 95.2% of the cycles instead of 97.1%. Four
+shards take one lookup per cycle at depths 4 and 8.
 
 Stash hand-off
 ~~~~~~~~~~~~~~

@@ -61,7 +61,9 @@ module ingress
   logic                         stage3_open;
   logic                         stage3_load;
   logic                         stage3_dispatch;
+  logic [SHARD_COUNT-1:0]       lane_ready_q;
   logic [SHARD_COUNT-1:0]       stage3_lane;
+  logic [1:0]                   stage3_shard;
   logic [KEY_WIDTH-1:0]         stage3_key;
   logic [ID_WIDTH-1:0]          stage3_id;
   logic [INDEX_WIDTH-1:0]       stage3_index0;
@@ -83,10 +85,23 @@ module ingress
   logic [INDEX_WIDTH-1:0]       index0_crc;
   logic [INDEX_WIDTH-1:0]       index1_crc;
 
+  // Register the lane ready flags
+  // Every lane keeps an equal register and takes the offered item on it, so
+  // the stall decision below uses only registers of the west column. The
+  // decision reads the encoded shard and not the one-hot lane flags, because
+  // those are placed out toward the lanes that they drive.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_ready_q <= '0;
+    end else begin
+      lane_ready_q <= lane_ready;
+    end
+  end
+
   // Move requests through the stages
   assign request_ready = request_ready_q;
   assign request_taken = request_valid && request_ready_q;
-  assign stage3_dispatch = ((stage3_lane & lane_ready) != '0);
+  assign stage3_dispatch = stage3_valid && lane_ready_q[stage3_shard];
   assign stage3_open = !stage3_valid || stage3_dispatch;
   assign stage3_load = stage3_open && stage2_valid;
   assign stage2_open = !stage2_valid || stage3_open;
@@ -237,6 +252,7 @@ module ingress
 
   always_ff @(posedge stage3_clk) begin
     stage3_key <= stage2_key;
+    stage3_shard <= stage2_shard;
     stage3_id <= stage2_id;
     stage3_index0 <= stage2_index0;
     stage3_index1 <= stage2_index1;
@@ -253,7 +269,7 @@ module ingress
     end
   end
 
-  // Offer the item to its lane, which takes it when it holds both credits
+  // Offer the item to its lane, which takes it when its lane_ready register is set
   assign dispatch_offer = stage3_lane;
   assign dispatch_key = stage3_key;
   assign dispatch_index0 = stage3_index0;
