@@ -5,7 +5,8 @@ The plan was reviewed against the requirements by working concrete cases
 through it. Each row gives the failing case, its severity, the fix now in the
 plan and the design, and the test or run that covers it. Rows R1 to R12 come
 from the first review and S1 to S5 from a second one. A cover marked "open"
-has not been run yet.
+has not been run yet. Every bench run named here passes on the design as
+committed (run records in ``runs/``).
 
 .. list-table::
    :header-rows: 1
@@ -20,12 +21,12 @@ has not been run yet.
      - A walk spills entry X to the stash while lookup L for X has already searched the stash, and L reads the table after X left the carry register, so L misses.
      - high
      - The carry register keeps X until a marker, sent by the top after the stash write, reaches the shard's read stage. The insert responds after the release.
-     - Pipeline model; bench run ``spill`` (lookups of X in every cycle around the spill).
+     - Pipeline model; bench run ``spill`` (120 rounds that spill one of four resident keys while each is looked up in turn). A marker that rides on an item that compared the stash before the write could not be told apart at the ports (the item compares the carry register in the cycle in which it releases it), so that rule rests on the model and the design.
    * - R2
      - At 85% load about 1% of walks reach the limit and only deletes empty the stash, so it fills and about 30% of inserts are rejected.
      - high
-     - The walker re-inserts the oldest stash entry when its shard has no command. The entry stays visible until it is placed.
-     - Bench run ``workload`` (``insert_rate_pct``, stash occupancy).
+     - The walker re-inserts the oldest stash entry when its shard has no command. The entry stays visible until it is placed. An insert reserves an entry only when it must walk, and at most 5 entries are held for one shard.
+     - Bench run ``workload`` (``insert_rate_pct`` 99 or more on seed 1, 24 of 32 seeds at one commit; stash occupancy).
    * - R3
      - All lookups select one shard, so its walker gets a memory cycle only after waiting and that shard's inserts fall behind.
      - high
@@ -55,7 +56,7 @@ has not been run yet.
      - A queue credit returned over the result path limits one shard to 4 lookups in 6 cycles at depth 4.
      - medium
      - Credits for the queue and the head register, returned in one registered hop.
-     - Bench run ``workload`` at depth 4 and 12 through ``tests/run_bench.sh`` (open).
+     - Bench run ``workload`` at depth 4 and 12 through ``tests/run_bench.sh`` (run size-01: lookup rate 100%).
    * - R9
      - A delete decoded during an earlier walk searches the stash before that walk's spill arrives and answers "not found".
      - medium
@@ -70,7 +71,7 @@ has not been run yet.
      - The queue's read mux in front of the 112-bit carry compare misses cycle 5 by about 92 ps.
      - medium
      - Head register loaded in cycle 4, LVT primary.
-     - Placed timing at SS of the shard.
+     - Placed timing at SS of the shard (runs shard-place-02 and later).
    * - R12
      - The clock from the corner to the farthest partition plus the partition's tree exceeds 595 ps by about 108 ps.
      - medium
@@ -79,7 +80,7 @@ has not been run yet.
    * - S1
      - Lookups fill shard 0's queue, then move to shard 1 while ``result_ready`` is 0. Both shards answer every cycle into a reorder buffer with one write port, ``answer_*`` has no ready, and an answer is overwritten, so the result link stops.
      - high
-     - Each dispatch lane holds return credits for an 8-answer return buffer, taken at dispatch and released at the reorder write.
+     - Each dispatch lane holds return credits for its return buffer, taken at dispatch and released when the reorder unit grants the answer.
      - Bench case in run ``backpressure``.
    * - S2
      - An insert of K arrives while K is being re-inserted from the stash. The command searches the stash, replaces the handle there, and the re-insert then places K with the old handle.
@@ -89,8 +90,8 @@ has not been run yet.
    * - S3
      - In test mode the release of ``rst_n`` is untimed, so the phase counter can start one test clock later on another chip and every group edge moves by 1.25 ns.
      - medium
-     - ``rst_n`` is timed against ``test_clk`` at the synchronizer in shift mode, and the interface states how the counter starts.
-     - Shift-mode timing of ``rst_n``; scan shift simulation (open).
+     - Planned: ``rst_n`` timed against ``test_clk`` at the synchronizer in shift mode. The interface states how the counter starts.
+     - Still open. The locked limits give ``rst_n`` no input budget, and an input delay on it fails the sign-off constraint check, so both modes bound it only by ``set_max_delay``. The release is not yet timed against a ``test_clk`` edge.
    * - S4
      - A seed write directly behind the first insert passes the empty-table check before the insert reports, so the key is stored under the old seeds.
      - high
@@ -99,5 +100,5 @@ has not been run yet.
    * - S5
      - Five keys of one shard share both buckets, so one stash entry can never be placed, and its retries of 126 or more memory cycles each block the shard's commands.
      - medium
-     - A failed re-insert sets its entry aside until a delete completes in its shard, and a waiting command ends a re-insert at its next move.
+     - A re-insert that reaches the walk limit sets its entry aside until a delete completes in its shard, and a command that has waited 32 cycles ends a re-insert at its next move. The issue window lets commands of other shards pass.
      - Message model; bench case in run ``stash``.
