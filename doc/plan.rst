@@ -277,9 +277,9 @@ Floorplan
 ================================ ============== ==================================================
 Item                             Size (um)      Derivation
 ================================ ============== ==================================================
-partition                        126 x 94       4:3 at 54% start utilization from the synthesized
-                                                cell area (``flow/shard/die_size.tcl``); 84 um
-                                                macros and an 8 um port strip
+partition                        115 x 94       54% start utilization from the synthesized cell
+                                                area (``flow/shard/die_size.tcl``), 4:3 at most;
+                                                84 um macros and an 8 um port strip set the height
 logic column of a macro pair     14             the compare and hit registers of one sub-table;
                                                 the walker sits between the two pairs
 channel between partitions       12             the requirement's maximum
@@ -294,7 +294,10 @@ for each sub-table. The left macro of each pair is mirrored so that the pins
 of both face the logic column between them. Every partition port is on the
 south long edge, with the queue, the head register and the answer logic in the
 strip along it. The partition starts at 54% utilization, measured as cell area
-over the core area less the macros and their halos.
+over the core area less the macros and their halos. The macros fix the height
+at 94 um, and at 54% the logic of the specification (about 12,000 cells, half
+the first estimate) needs only 115 um of width, so the outline is 1.22:1
+rather than 4:3. A 4:3 outline at that height would start near 42%.
 
 The partitions sit back to back, 12 um apart in both directions. The south
 row (R0) faces the south strip and the north row (MX) the north strip. Each

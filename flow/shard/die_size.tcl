@@ -1,6 +1,7 @@
 # Shard die size
 
 # A 4:3 outline at 54% start utilization, at least tall enough for the upright macros
+# and never wider than 54% allows
 set utilization 0.54
 set aspect [expr {4.0 / 3.0}]
 set core_margin 1.080
@@ -49,7 +50,11 @@ set qc [expr {$margins * $margins - $needed}]
 set die_height [expr {(-$qb + sqrt($qb * $qb - 4 * $qa * $qc)) / (2 * $qa)}]
 set die_height [expr {max($die_height, $macro_height + $halo_y + $port_strip + $margins)}]
 set die_height [expr {ceil(($die_height - $margins) / $row_grid) * $row_grid + $margins}]
-set die_width [expr {ceil($aspect * $die_height / $die_grid) * $die_grid}]
+
+# Where the macros set the height, keep 54% and give up the aspect
+set utilization_width [expr {$needed / ($die_height - $margins) + $margins}]
+set die_width [expr {min($aspect * $die_height, $utilization_width)}]
+set die_width [expr {ceil($die_width / $die_grid) * $die_grid}]
 
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $core_margin $core_margin \
