@@ -35,12 +35,14 @@ signoff: top
 	signoff run signoff/shard.toml --out build/signoff/shard
 	signoff run signoff/siamang_ct.toml --out build/signoff/siamang_ct
 
-# Layout pictures for runs/, from the placed databases
+# Layout pictures for runs/, from the placed databases, named after the run
+SHARD_RUN ?= shard-place
+TOP_RUN ?= siamang_ct-place
 PICTURE = PICTURE_PIXELS=1500 QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit scripts/layout_picture.tcl
 
 pictures:
 	mkdir -p build/pictures
 	PICTURE_ODB=build/shard/results/asap7/shard/base/3_place.odb PICTURE_PNG=build/pictures/shard.png $(PICTURE)
 	PICTURE_ODB=build/siamang_ct/results/asap7/siamang_ct/base/3_place.odb PICTURE_PNG=build/pictures/siamang_ct.png $(PICTURE)
-	convert build/pictures/shard.png -resize x360 -colors 64 runs/pictures/shard.png
-	convert build/pictures/siamang_ct.png -resize x360 -colors 64 runs/pictures/siamang_ct.png
+	convert build/pictures/shard.png -resize x360 -colors 64 runs/pictures/$(SHARD_RUN).png
+	convert build/pictures/siamang_ct.png -resize x360 -colors 64 runs/pictures/$(TOP_RUN).png

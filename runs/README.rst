@@ -59,7 +59,7 @@ every slack here is an estimate. A dash means the stage was not reached.
      - \-
      - \-
      - \-
-     - insert rate 47.2% to 92.7% (seed 1)
+     - insert rate 47.2% to 100% (seed 1)
    * - `function-01 <function-01.rst>`_
      - df527d7
      - tile RTL
@@ -70,3 +70,43 @@ every slack here is an estimate. A dash means the stage was not reached.
      - \-
      - \-
      - mutants and coverage pass, 5 survivors
+   * - `size-01 <size-01.rst>`_
+     - 68d8b82
+     - shard
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 7,155 / 9,298 / 11,893 cells at depth 4 / 8 / 12
+   * - `shard-place-03 <shard-place-03.rst>`_
+     - 3339712
+     - shard
+     - detailed placement
+     - +21.9
+     - 0.0
+     - +9.8
+     - \-
+     - \-
+     - 15,476 placed cells (3,015 scan ties), 54.0%, 115.0 x 94.2 um
+   * - `top-place-02 <top-place-02.rst>`_
+     - 3339712
+     - siamang_ct
+     - detailed placement, setup repair
+     - -12.9
+     - -17.1
+     - -178.8
+     - 45% of tiles over estimate in global placement
+     - \-
+     - 46,854 placed cells (8,059 scan ties), 363.96 x 256.5 um
+   * - `function-02 <function-02.rst>`_
+     - 057f0c5
+     - tile RTL
+     - bench, coverage, mutants
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - all pass, 4 survivors

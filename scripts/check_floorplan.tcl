@@ -222,9 +222,10 @@ proc check_routing_layers {block config limit} {
   report [expr {[routing_layer_number $block $configured] <= $limit_level}] routing_layers \
     "flow settings route signals up to $configured, limit $limit"
 
-  # Check the pins too, which the router can't move
+  # Check the signal pins too, which the router can't move; supply pins have their own layer
   set high {}
   foreach port [$block getBTerms] {
+    if {[$port getSigType] in {POWER GROUND}} continue
     foreach pin [$port getBPins] {
       foreach box [$pin getBoxes] {
         if {[[$box getTechLayer] getRoutingLevel] > $limit_level} {
