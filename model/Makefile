@@ -1,35 +1,61 @@
 # Protocol models
 
-MODELS := shard_pipeline tile_messages
-BUILD := ../build/model
+BUILD := ../build/model2
 TIME_LIMIT := 300
 THREADS := 4
-RUMUR_FLAGS := --threads $(THREADS) --deadlock-detection stuck --colour off
+RUMUR_FLAGS := --threads $(THREADS) --deadlock-detection stuck --colour off --pack-state off
 CFLAGS := -O2 -mcx16
 
-# Fault variants: model, value of FAULT, expected verdict
-FAULTS := shard_pipeline:1:fail shard_pipeline:2:fail shard_pipeline:3:fail \
-          shard_pipeline:4:pass shard_pipeline:5:fail \
-          tile_messages:1:fail tile_messages:2:fail tile_messages:3:fail
+# Runs: model, constants set (NAME=value joined by commas, or none), expected
+# verdict. The pipeline model checks liveness in a run of its own.
+RUNS := shard_pipeline:none:pass \
+        shard_pipeline:LIVENESS_KEY=3:pass \
+        tile_messages:none:pass
 
-.PHONY: all faults clean
+# Every fault variant runs with LANE_FIX=1, so that the lane counterexample
+# of the delivered models does not hide the broken rule.
+VARIANTS := shard_pipeline:LANE_FIX=1:pass \
+            shard_pipeline:LANE_FIX=1,LIVENESS_KEY=3:pass \
+            shard_pipeline:LANE_FIX=1,FAULT=1:fail \
+            shard_pipeline:LANE_FIX=1,FAULT=2:fail \
+            shard_pipeline:LANE_FIX=1,FAULT=3:fail \
+            shard_pipeline:LANE_FIX=1,FAULT=4:pass \
+            shard_pipeline:LANE_FIX=1,FAULT=5:fail \
+            shard_pipeline:LANE_FIX=1,FAULT=6:fail \
+            tile_messages:LANE_FIX=1:pass \
+            tile_messages:LANE_FIX=1,FAULT=1:fail \
+            tile_messages:LANE_FIX=1,FAULT=2:fail \
+            tile_messages:LANE_FIX=1,FAULT=3:fail \
+            tile_messages:LANE_FIX=1,FAULT=4:fail \
+            tile_messages:LANE_FIX=1,FAULT=5:fail
+
+.PHONY: all faults runs clean
 
 all:
-	@for model in $(MODELS); do \
-	  $(MAKE) --no-print-directory check MODEL=$$model SOURCE=$$model.m EXPECT=pass || exit 1; \
-	done
-	@echo "models: PASS"
+	@$(MAKE) --no-print-directory runs LIST="$(RUNS)" TITLE=models
 
 faults:
+	@$(MAKE) --no-print-directory runs LIST="$(VARIANTS)" TITLE=variants
+
+# Make each run's source, then check it against its expected verdict
+runs:
 	@mkdir -p $(BUILD)
-	@for fault in $(FAULTS); do \
-	  model=$${fault%%:*}; rest=$${fault#*:}; value=$${rest%%:*}; expect=$${rest#*:}; \
-	  sed "s/^  FAULT: 0;/  FAULT: $$value;/" $$model.m > $(BUILD)/$${model}_fault$$value.m; \
-	  grep -q "^  FAULT: $$value;" $(BUILD)/$${model}_fault$$value.m || { echo "$$model: no FAULT constant"; exit 1; }; \
-	  $(MAKE) --no-print-directory check MODEL=$${model}_fault$$value \
-	    SOURCE=$(abspath $(BUILD))/$${model}_fault$$value.m EXPECT=$$expect || exit 1; \
-	done
-	@echo "fault variants: PASS"
+	@status=0; \
+	for run in $(LIST); do \
+	  model=$${run%%:*}; rest=$${run#*:}; settings=$${rest%%:*}; expect=$${rest#*:}; \
+	  if [ "$$settings" = none ]; then name=$$model; \
+	  else name=$${model}_$$(echo $$settings | tr 'A-Z=,' 'a-z__'); fi; \
+	  cp $$model.m $(BUILD)/$$name.m; \
+	  for setting in $$(echo $$settings | tr ',' ' ' | sed 's/none//'); do \
+	    constant=$${setting%%=*}; value=$${setting#*=}; \
+	    sed -i "s/^  $$constant: 0;/  $$constant: $$value;/" $(BUILD)/$$name.m; \
+	    grep -q "^  $$constant: $$value;" $(BUILD)/$$name.m || { echo "$$name: no $$constant constant"; exit 1; }; \
+	  done; \
+	  $(MAKE) --no-print-directory check MODEL=$$name \
+	    SOURCE=$(abspath $(BUILD))/$$name.m EXPECT=$$expect || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "$(TITLE): PASS"; else echo "$(TITLE): FAIL"; fi; \
+	exit $$status
 
 # Build, run and judge one model
 .PHONY: check
@@ -40,8 +66,9 @@ check:
 	@echo "$(MODEL): compiling"
 	@cc $(CFLAGS) -o $(BUILD)/$(MODEL) $(BUILD)/$(MODEL).c -lpthread
 	@echo "$(MODEL): checking, time limit $(TIME_LIMIT) s, log in $(BUILD)/$(MODEL).log"
-	@status=0; \
+	@status=0; start=$$(date +%s); \
 	timeout $(TIME_LIMIT) $(BUILD)/$(MODEL) > $(BUILD)/$(MODEL).log 2>&1 || status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
 	summary=$$(grep -E '^[[:space:]]*[0-9]+ states, [0-9]+ rules fired in' $(BUILD)/$(MODEL).log | tail -1 | sed 's/^[[:space:]]*//'); \
 	failure=$$(grep -E 'Assertion failed|invariant .* failed|liveness property .* violated|^[[:space:]]*deadlock' $(BUILD)/$(MODEL).log | head -1 | sed 's/^[[:space:]]*//'); \
 	uncovered=$$(grep -c 'not hit' $(BUILD)/$(MODEL).log); \
@@ -49,7 +76,7 @@ check:
 	elif [ $$status -eq 0 ] && [ $$uncovered -eq 0 ] && grep -q 'No error found' $(BUILD)/$(MODEL).log && [ -n "$$summary" ]; then verdict=pass; \
 	elif [ $$status -ne 0 ] && [ -n "$$failure" ]; then verdict=fail; \
 	else verdict=error; fi; \
-	echo "$(MODEL): $${summary:-no state count}"; \
+	echo "$(MODEL): $${summary:-no state count}, $$seconds s wall"; \
 	[ -z "$$failure" ] || echo "$(MODEL): $$failure"; \
 	[ $$uncovered -eq 0 ] || echo "$(MODEL): $$uncovered cover properties not hit"; \
 	echo "$(MODEL): verdict $$verdict, expected $(EXPECT)"; \

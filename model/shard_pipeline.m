@@ -5,20 +5,34 @@ const
   SLOT_COUNT: 8;
   STASH_ENTRIES: 1;
   WALK_LIMIT: 2;
-  WAIT_LIMIT: 2;
+  WAIT_LIMIT: 1;
+  ABORT_DELAY: 1;
   QUEUE_DEPTH: 2;
-  CREDITS: QUEUE_DEPTH + 1;
+  QUEUE_CREDITS: QUEUE_DEPTH + 1;
+  RETURN_DEPTH: 2;
   COMMAND_BUDGET: 2;
-  MAX_ORDER: QUEUE_DEPTH + 5;
+  MAX_ORDER: QUEUE_DEPTH + 6;
 
   -- Fault switch, 0 in the delivered model. The Makefile edits it to check
-  -- that a broken rule is caught: 1 marks the item already in the dispatch
-  -- register, 2 releases the carry at the spill report, 3 drops the carry
-  -- compare, 5 makes the carry compare when an item enters the head register
-  -- instead of in its read cycle. Variant 4 marks the item that compares the
-  -- stash in the cycle of the stash write, the earliest legal choice, and
-  -- must pass.
+  -- that a broken rule is caught: 1 puts the marker on the item already in
+  -- the dispatch register, 2 releases the carry at the stash write, 3 drops
+  -- the carry compare, 5 makes the carry compare when an item enters the head
+  -- register instead of in its read cycle, 6 starts a walk without waiting
+  -- for the grant. Variant 4 lets the marker ride on a stale item, which is
+  -- safe because that item compares the carry in the release cycle, and must
+  -- pass.
   FAULT: 0;
+
+  -- Lane marker rule. 0 is the lane as built, which sends a marker alone
+  -- while a stale item is still offered. 1 holds the marker back until that
+  -- item has been taken.
+  LANE_FIX: 0;
+
+  -- Liveness run. 0 starts from every followed key and leaves the liveness
+  -- property out, because its proof takes several minutes over all of them.
+  -- A key number starts from that key only and checks liveness, which does
+  -- not depend on the followed key.
+  LIVENESS_KEY: 0;
 
 type
   key_t: 0..KEY_COUNT;
@@ -26,7 +40,9 @@ type
   stash_index_t: 0..STASH_ENTRIES - 1;
   moves_t: 0..WALK_LIMIT;
   wait_t: 0..WAIT_LIMIT;
-  credit_t: 0..CREDITS;
+  abort_wait_t: 0..ABORT_DELAY;
+  queue_credit_t: 0..QUEUE_CREDITS;
+  return_credit_t: 0..RETURN_DEPTH;
   order_t: 0..MAX_ORDER;
   budget_t: 0..COMMAND_BUDGET;
 
@@ -44,26 +60,22 @@ type
   end;
 
   update_op_t: enum { UPDATE_INSERT, UPDATE_DELETE, UPDATE_REINSERT };
-  phase_t: enum { WALKER_IDLE, WALKER_READ_HOME, WALKER_CHOOSE_HOME,
-                  WALKER_READ_ALTERNATE, WALKER_CHOOSE_ALTERNATE,
-                  WALKER_WRITE, WALKER_WAIT_RELEASE };
-  write_kind_t: enum { WRITE_PLACE, WRITE_REPLACE, WRITE_DELETE, WRITE_MOVE, WRITE_ORIGIN };
+  phase_t: enum { WALKER_IDLE, WALKER_READ, WALKER_CHECK, WALKER_RESERVE,
+                  WALKER_MOVE, WALKER_WRITE, WALKER_SPILL_WAIT };
+  write_kind_t: enum { WRITE_PLACE, WRITE_REPLACE, WRITE_DELETE };
   status_t: enum { REPORT_PLACED, REPORT_REPLACED, REPORT_DELETED, REPORT_NOT_FOUND,
                    REPORT_REJECTED, REPORT_SPILL, REPORT_SPILLED };
+  command_phase_t: enum { COMMAND_WAITING, COMMAND_COMPARE, COMMAND_DECIDE, COMMAND_SENT };
 
   walker_t: record
     phase: phase_t;
     op: update_op_t;
-    key: key_t;
-    may_walk: boolean;
     moves: moves_t;
-    motion: key_t;
-    has_origin: boolean;
-    origin: slot_t;
-    from_slot: slot_t;
-    continuing: boolean;
+    limit_reached: boolean;
+    alternate: 0..1;
+    picked: boolean;
+    pick: 0..3;
     write_slot: slot_t;
-    write_key: key_t;
     write_kind: write_kind_t;
     wait: wait_t;
   end;
@@ -72,49 +84,63 @@ type
     valid: boolean;
     status: status_t;
     key: key_t;
+    moves: moves_t;
   end;
 
   stash_entry_t: record
-    valid: boolean;
-    key: key_t;
+    visible: boolean;
     reserved: boolean;
-    failed: boolean;
+    busy: boolean;
+    blocked: boolean;
+    key: key_t;
   end;
 
   command_t: record
     valid: boolean;
-    started: boolean;
+    phase: command_phase_t;
     op: update_op_t;
     key: key_t;
-    slot: stash_index_t;
-    reserved: boolean;
+    match: boolean;
   end;
 
 var
   -- shard
   table: array [slot_t] of key_t;
-  carry: key_t;
+  carry_key: key_t;
+  carry_valid: boolean;
   walker: walker_t;
   report: report_t;
   answer_credit: boolean;
   request_queue: array [0..QUEUE_DEPTH - 1] of item_t;
   queue_count: 0..QUEUE_DEPTH;
   head: item_t;
-  compare_stage: item_t;
-  answer_stage: item_t;
+  read_stage: item_t;
 
-  -- top
-  request_stage: item_t;
+  -- top lookup path
+  compare_stage: item_t;
+  compare_register: item_t;
   dispatch: item_t;
-  credits: credit_t;
-  stash: array [stash_index_t] of stash_entry_t;
+  queue_credits: queue_credit_t;
+  return_credits: return_credit_t;
+  return_count: 0..RETURN_DEPTH;
+  marker_request: boolean;
   marker_pending: boolean;
+  marker_stale: boolean;
+
+  -- top command path
+  stash: array [stash_index_t] of stash_entry_t;
   command: command_t;
   budget: budget_t;
-  update_outstanding: boolean;
-  reinsert_active: boolean;
-  reinsert_slot: stash_index_t;
-  reinsert_aborted: boolean;
+  update_valid: boolean;
+  update_op: update_op_t;
+  update_key: key_t;
+  busy: boolean;
+  running_command: boolean;
+  abort_wait: abort_wait_t;
+  update_abort: boolean;
+  walk_grant: boolean;
+  walk_refuse: boolean;
+  walk_answered: boolean;
 
   -- reference state
   watched: key_t;
@@ -143,9 +169,9 @@ begin
   return 4 + index1(key) * 2 + choice - 2;
 end;
 
-function alternate_base(key: key_t; slot: slot_t): slot_t;
+function bucket_base(key: key_t; sub_table: 0..1): slot_t;
 begin
-  if slot < 4 then
+  if sub_table = 1 then
     return 4 + index1(key) * 2;
   end;
   return index0(key) * 2;
@@ -167,7 +193,12 @@ end;
 
 function in_stash(key: key_t): boolean;
 begin
-  return exists i: stash_index_t do stash[i].valid & stash[i].key = key end;
+  return exists i: stash_index_t do stash[i].visible & stash[i].key = key end;
+end;
+
+function in_carry(key: key_t): boolean;
+begin
+  return carry_valid & carry_key = key;
 end;
 
 function probe(item: item_t): boolean;
@@ -187,12 +218,19 @@ begin
   undefine walker;
   walker.phase := WALKER_IDLE;
   walker.wait := 0;
+  walker.picked := false;
+  carry_key := 0;
 end;
 
 procedure send_report(status: status_t; key: key_t);
 begin
   report.valid := true;
   report.status := status;
+  if status = REPORT_SPILLED then
+    report.moves := walker.moves;
+  else
+    undefine report.moves;
+  end;
   if status = REPORT_SPILL then
     report.key := key;
   else
@@ -202,7 +240,7 @@ end;
 
 procedure older_answer_left(var item: item_t);
 begin
-  if probe(item) then
+  if item.kind = ITEM_WATCHED then
     assert item.order > 0 "answer order lost";
     item.order := item.order - 1;
   end;
@@ -215,7 +253,21 @@ begin
   end;
 end;
 
-function probes_in_flight(): order_t;
+function probes_ahead(): order_t;
+var count: order_t;
+begin
+  count := 0;
+  if probe(compare_register) then count := count + 1; end;
+  if probe(dispatch) then count := count + 1; end;
+  for i: 0..QUEUE_DEPTH - 1 do
+    if i < queue_count & probe(request_queue[i]) then count := count + 1; end;
+  end;
+  if probe(head) then count := count + 1; end;
+  if probe(read_stage) then count := count + 1; end;
+  return count;
+end;
+
+function probes_in_shard(): order_t;
 var count: order_t;
 begin
   count := 0;
@@ -224,65 +276,78 @@ begin
     if i < queue_count & probe(request_queue[i]) then count := count + 1; end;
   end;
   if probe(head) then count := count + 1; end;
-  if probe(compare_stage) then count := count + 1; end;
-  if probe(answer_stage) then count := count + 1; end;
+  if probe(read_stage) then count := count + 1; end;
   return count;
 end;
 
 function watched_in_flight(): boolean;
 begin
-  return request_stage.kind = ITEM_WATCHED | dispatch.kind = ITEM_WATCHED
+  return compare_stage.kind = ITEM_WATCHED | compare_register.kind = ITEM_WATCHED
+       | dispatch.kind = ITEM_WATCHED
        | (exists i: 0..QUEUE_DEPTH - 1 do i < queue_count & request_queue[i].kind = ITEM_WATCHED end)
-       | head.kind = ITEM_WATCHED | compare_stage.kind = ITEM_WATCHED
-       | answer_stage.kind = ITEM_WATCHED;
+       | head.kind = ITEM_WATCHED | read_stage.kind = ITEM_WATCHED;
 end;
 
--- Walker steps
-
-procedure spill(key: key_t);
+-- The lane takes the offered item when it holds both credits
+function lane_takes(): boolean;
 begin
-  carry := key;
-  send_report(REPORT_SPILL, key);
-  walker.phase := WALKER_WAIT_RELEASE;
-  walker.wait := 0;
+  return compare_register.kind != ITEM_EMPTY & queue_credits > 0 & return_credits > 0;
 end;
 
-procedure continue_walk();
+function compare_stage_moves(): boolean;
 begin
-  if walker.moves = WALK_LIMIT then
-    spill(carry);
-  else
-    walker.motion := carry;
-    walker.phase := WALKER_READ_ALTERNATE;
+  return compare_register.kind = ITEM_EMPTY | lane_takes();
+end;
+
+-- Walker decisions
+
+function match_slot_found(): boolean;
+begin
+  return walker.moves = 0
+       & exists choice: 0..3 do table[home_slot(carry_key, choice)] = carry_key end;
+end;
+
+function free_slot_found(): boolean;
+var base: slot_t;
+begin
+  if walker.moves = 0 then
+    return exists choice: 0..3 do table[home_slot(carry_key, choice)] = 0 end;
   end;
+  base := bucket_base(carry_key, walker.alternate);
+  return table[base] = 0 | table[base + 1] = 0;
 end;
 
-procedure start_write(slot: slot_t; key: key_t; kind: write_kind_t);
+function needs_victim(): boolean;
 begin
-  walker.phase := WALKER_WRITE;
-  walker.write_slot := slot;
-  walker.write_key := key;
-  walker.write_kind := kind;
+  return walker.phase = WALKER_CHECK & !walker.picked
+       & walker.op != UPDATE_DELETE
+       & !match_slot_found() & !free_slot_found();
 end;
 
-procedure walker_read_home();
+procedure walker_check();
 var found: boolean;
-  free: boolean;
   slot: slot_t;
+  spill_now: boolean;
+  base: slot_t;
 begin
   found := false;
-  free := false;
-  for choice: 0..3 do
-    if !found & table[home_slot(walker.key, choice)] = walker.key then
-      found := true;
-      slot := home_slot(walker.key, choice);
+
+  -- match on the first read only
+  if walker.moves = 0 then
+    for choice: 0..3 do
+      if !found & table[home_slot(carry_key, choice)] = carry_key then
+        found := true;
+        slot := home_slot(carry_key, choice);
+      end;
     end;
   end;
 
   -- delete
   if walker.op = UPDATE_DELETE then
     if found then
-      start_write(slot, 0, WRITE_DELETE);
+      walker.phase := WALKER_WRITE;
+      walker.write_slot := slot;
+      walker.write_kind := WRITE_DELETE;
     else
       send_report(REPORT_NOT_FOUND, 0);
       go_idle();
@@ -290,88 +355,105 @@ begin
     return;
   end;
 
-  -- insert or re-insert
   if found then
-    assert walker.op = UPDATE_INSERT "re-insert of a key already in the table";
-    start_write(slot, walker.key, WRITE_REPLACE);
+    walker.phase := WALKER_WRITE;
+    walker.write_slot := slot;
+    walker.write_kind := WRITE_REPLACE;
     return;
   end;
-  for choice: 0..3 do
-    if !free & table[home_slot(walker.key, choice)] = 0 then
-      free := true;
-      slot := home_slot(walker.key, choice);
+
+  -- free way, lowest slot first
+  if walker.moves = 0 then
+    for choice: 0..3 do
+      if !found & table[home_slot(carry_key, choice)] = 0 then
+        found := true;
+        slot := home_slot(carry_key, choice);
+      end;
+    end;
+  else
+    base := bucket_base(carry_key, walker.alternate);
+    for way: 0..1 do
+      if !found & table[base + way] = 0 then
+        found := true;
+        slot := base + way;
+      end;
     end;
   end;
-  if free then
-    start_write(slot, walker.key, WRITE_PLACE);
-  elsif !walker.may_walk then
+  if found then
+    walker.phase := WALKER_WRITE;
+    walker.write_slot := slot;
+    walker.write_kind := WRITE_PLACE;
+    return;
+  end;
+
+  -- walk step with the victim chosen ahead of this cycle
+  assert walker.picked "victim not chosen";
+  if walker.moves = 0 then
+    walker.write_slot := home_slot(carry_key, walker.pick);
+  else
+    walker.write_slot := bucket_base(carry_key, walker.alternate) + walker.pick;
+  end;
+  walker.picked := false;
+  undefine walker.pick;
+  spill_now := walker.limit_reached | (walker.op = UPDATE_REINSERT & update_abort);
+  if walker.op = UPDATE_INSERT & walker.moves = 0 & FAULT != 6 then
+    walker.phase := WALKER_RESERVE;
+  elsif spill_now then
+    send_report(REPORT_SPILL, carry_key);
+    walker.phase := WALKER_SPILL_WAIT;
+  else
+    walker.phase := WALKER_MOVE;
+  end;
+end;
+
+procedure walker_reserve();
+begin
+  if walk_refuse then
     send_report(REPORT_REJECTED, 0);
     go_idle();
-  elsif WALK_LIMIT = 0 then
-    spill(walker.key);
-  else
-    walker.phase := WALKER_CHOOSE_HOME;
+  elsif walk_grant & walker.limit_reached then
+    send_report(REPORT_SPILL, carry_key);
+    walker.phase := WALKER_SPILL_WAIT;
+  elsif walk_grant then
+    walker.phase := WALKER_MOVE;
   end;
 end;
 
-procedure walker_read_alternate();
-var base: slot_t;
-begin
-  base := alternate_base(walker.motion, walker.from_slot);
-  if table[base] = 0 then
-    start_write(base, walker.motion, WRITE_MOVE);
-  elsif table[base + 1] = 0 then
-    start_write(base + 1, walker.motion, WRITE_MOVE);
-  else
-    walker.write_slot := base;
-    walker.phase := WALKER_CHOOSE_ALTERNATE;
-  end;
-end;
-
-procedure walker_write();
-var old: key_t;
+-- The entry in hand goes over the victim, which goes into the carry register at the same edge
+procedure walker_move();
+var victim: key_t;
   slot: slot_t;
 begin
   slot := walker.write_slot;
-  old := table[slot];
-  table[slot] := walker.write_key;
+  victim := table[slot];
+  assert victim != 0 "move over a free slot";
+  table[slot] := carry_key;
+  carry_key := victim;
+  carry_valid := true;
+  undefine walker.write_slot;
+  walker.moves := walker.moves + 1;
+  walker.limit_reached := walker.moves = WALK_LIMIT;
+  walker.alternate := (slot < 4) ? 1 : 0;
+  walker.phase := WALKER_CHECK;
+end;
 
+procedure walker_write();
+begin
+  if walker.write_kind = WRITE_DELETE then
+    table[walker.write_slot] := 0;
+  else
+    table[walker.write_slot] := carry_key;
+  end;
+  carry_valid := false;
   switch walker.write_kind
   case WRITE_PLACE:
     send_report(REPORT_PLACED, 0);
-    go_idle();
   case WRITE_REPLACE:
     send_report(REPORT_REPLACED, 0);
-    go_idle();
   case WRITE_DELETE:
     send_report(REPORT_DELETED, 0);
-    go_idle();
-  case WRITE_MOVE:
-    -- the carry changes in the same cycle as the write
-    carry := old;
-    walker.from_slot := slot;
-    walker.moves := walker.moves + 1;
-    walker.continuing := old != 0;
-    if walker.has_origin then
-      walker.phase := WALKER_WRITE;
-      walker.write_kind := WRITE_ORIGIN;
-      walker.write_key := walker.key;
-      walker.write_slot := walker.origin;
-    elsif walker.continuing then
-      continue_walk();
-    else
-      send_report(REPORT_PLACED, 0);
-      go_idle();
-    end;
-  case WRITE_ORIGIN:
-    walker.has_origin := false;
-    if walker.continuing then
-      continue_walk();
-    else
-      send_report(REPORT_PLACED, 0);
-      go_idle();
-    end;
   end;
+  go_idle();
 end;
 
 -- Initial table: A, B in sub-table 0 bucket 0 and C, D in sub-table 1 bucket 0
@@ -386,7 +468,7 @@ begin
   table[1] := 2;
   table[4] := 3;
   table[5] := 4;
-  carry := 0;
+  carry_valid := false;
   go_idle();
   undefine report;
   report.valid := false;
@@ -396,26 +478,37 @@ begin
   end;
   queue_count := 0;
   clear_item(head);
+  clear_item(read_stage);
   clear_item(compare_stage);
-  clear_item(answer_stage);
-  clear_item(request_stage);
+  clear_item(compare_register);
   clear_item(dispatch);
-  credits := CREDITS;
+  queue_credits := QUEUE_CREDITS;
+  return_credits := RETURN_DEPTH;
+  return_count := 0;
+  marker_request := false;
+  marker_pending := false;
+  marker_stale := false;
   for i: stash_index_t do
     undefine stash[i];
-    stash[i].valid := false;
+    stash[i].visible := false;
     stash[i].reserved := false;
-    stash[i].failed := false;
+    stash[i].busy := false;
+    stash[i].blocked := false;
   end;
-  marker_pending := false;
   undefine command;
   command.valid := false;
   budget := COMMAND_BUDGET;
-  update_outstanding := false;
-  reinsert_active := false;
-  undefine reinsert_slot;
-  reinsert_aborted := false;
-  watched := start_watched;
+  update_valid := false;
+  undefine update_op;
+  undefine update_key;
+  busy := false;
+  running_command := false;
+  abort_wait := 0;
+  update_abort := false;
+  walk_grant := false;
+  walk_refuse := false;
+  walk_answered := false;
+  watched := (LIVENESS_KEY = 0) ? start_watched : LIVENESS_KEY;
   for k: key_t do
     present[k] := k >= 1 & k <= 4;
   end;
@@ -424,76 +517,103 @@ end;
 
 -- Victim choice, the LFSR in the RTL
 
-ruleset choice: 0..3 do
-rule "choose home victim"
-  walker.phase = WALKER_CHOOSE_HOME
+ruleset pick: 0..3 do
+rule "choose victim"
+  needs_victim() & (walker.moves = 0 | pick < 2)
 ==>
 begin
-  walker.origin := home_slot(walker.key, choice);
-  walker.from_slot := walker.origin;
-  walker.has_origin := true;
-  walker.motion := table[walker.origin];
-  walker.phase := WALKER_READ_ALTERNATE;
-end;
-end;
-
-ruleset way: 0..1 do
-rule "choose alternate victim"
-  walker.phase = WALKER_CHOOSE_ALTERNATE
-==>
-begin
-  start_write(walker.write_slot + way, walker.motion, WRITE_MOVE);
+  walker.picked := true;
+  walker.pick := pick;
 end;
 end;
 
 -- One clock cycle
 
-ruleset lookup_input: item_kind_t; command_input: 0..2 * KEY_COUNT do
+ruleset lookup_input: item_kind_t; command_input: 0..2 * KEY_COUNT; pop: boolean do
 rule "cycle"
-  walker.phase != WALKER_CHOOSE_HOME
-  & walker.phase != WALKER_CHOOSE_ALTERNATE
+  !needs_victim()
   & lookup_input != ITEM_MARKER
   & (lookup_input != ITEM_WATCHED | !watched_in_flight())
-  & (lookup_input = ITEM_EMPTY | request_stage.kind = ITEM_EMPTY | credits > 0)
+  & (lookup_input = ITEM_EMPTY | compare_stage.kind = ITEM_EMPTY | compare_stage_moves())
   & (command_input = 0 | (!command.valid & budget > 0))
   & (command_input = 0 | command_input > KEY_COUNT | !present[command_input])
+  & (!pop | return_count > 0)
 ==>
 var seen: report_t;
-  abort: boolean;
   walker_wants: boolean;
   walker_granted: boolean;
   lookup_granted: boolean;
-  head_leaves: boolean;
   release: boolean;
-  moving: item_t;
-  dispatched: item_t;
-  returned: boolean;
-  taken: boolean;
+  take: boolean;
+  offered: boolean;
+  marker_wanted: boolean;
+  marker_carry: boolean;
+  marker_alone: boolean;
+  moved: boolean;
+  loaded: item_t;
+  head_open: boolean;
   key_hit: boolean;
-  written: boolean;
-  marked_now: boolean;
-  old_dispatch_place: 0..2;
-  free_slot: boolean;
+  busy_before: boolean;
+  running_before: boolean;
+  walker_idle: boolean;
+  returned: boolean;
+  wanted: boolean;
+  walk_request: boolean;
+  walk_pending: boolean;
+  walk_allowed: boolean;
+  spilled: boolean;
+  send_now: boolean;
+  entry_found: boolean;
   slot: stash_index_t;
 begin
   seen := report;
   undefine report;
   report.valid := false;
+  busy_before := busy;
+  running_before := running_command;
+  walker_idle := walker.phase = WALKER_IDLE;
   returned := answer_credit;
-  abort := command.valid & !command.started & reinsert_active;
-  if abort then
-    reinsert_aborted := true;
+  wanted := command.valid & command.phase != COMMAND_SENT;
+  walk_request := walker.phase = WALKER_RESERVE;
+
+  -- arbiter
+  walker_wants := walker.phase = WALKER_READ
+                | walker.phase = WALKER_MOVE
+                | walker.phase = WALKER_WRITE;
+  lookup_granted := head.kind != ITEM_EMPTY & !(walker_wants & walker.wait = WAIT_LIMIT);
+  walker_granted := walker_wants & !lookup_granted;
+  if walker_wants & !walker_granted then
+    walker.wait := walker.wait + 1;
+  else
+    walker.wait := 0;
   end;
 
-  -- answer leaves the shard
-  if probe(answer_stage) then
-    assert answer_stage.order = 0 "answer out of order";
-    if answer_stage.kind = ITEM_WATCHED then
-      key_hit := answer_stage.hit | answer_stage.stash_hit;
-      assert !(answer_stage.expect = EXPECT_HIT & !key_hit) "lookup missed a present key";
-      assert !(answer_stage.expect = EXPECT_MISS & key_hit) "lookup hit an absent key";
+  -- lane decisions from this cycle's registers
+  offered := compare_register.kind != ITEM_EMPTY;
+  take := lane_takes();
+  marker_wanted := marker_pending | marker_request;
+  if FAULT = 1 & marker_request & dispatch.kind != ITEM_EMPTY then
+    dispatch.marked := true;
+    marker_wanted := marker_pending;
+  end;
+  if FAULT = 4 then
+    marker_carry := marker_wanted & take;
+  else
+    marker_carry := marker_pending & !marker_stale & take;
+  end;
+  marker_alone := marker_wanted & !take & queue_credits > 0;
+  if LANE_FIX = 1 then
+    marker_alone := marker_alone & !(offered & (marker_request | marker_stale));
+  end;
+
+  -- answer leaves the shard into the return buffer
+  if probe(read_stage) then
+    if read_stage.kind = ITEM_WATCHED then
+      assert read_stage.order = 0 "answer out of order";
+      key_hit := read_stage.hit | read_stage.stash_hit;
+      assert !(read_stage.expect = EXPECT_HIT & !key_hit) "lookup missed a present key";
+      assert !(read_stage.expect = EXPECT_MISS & key_hit) "lookup hit an absent key";
     end;
-    older_answer_left(compare_stage);
     older_answer_left(head);
     for i: 0..QUEUE_DEPTH - 1 do
       if i < queue_count then
@@ -501,70 +621,73 @@ begin
       end;
     end;
     older_answer_left(dispatch);
-    older_answer_left(request_stage);
+    older_answer_left(compare_register);
+    older_answer_left(compare_stage);
+    assert return_count < RETURN_DEPTH "return buffer overflow";
+    return_count := return_count + 1;
   end;
-  answer_stage := compare_stage;
-
-  -- re-insert ends at the next move when a command waits
-  if walker.phase = WALKER_READ_ALTERNATE & abort then
-    if walker.has_origin then
-      spill(walker.key);
-    else
-      spill(carry);
-    end;
+  if pop then
+    return_count := return_count - 1;
   end;
 
-  -- arbiter
-  walker_wants := walker.phase = WALKER_READ_HOME
-                | walker.phase = WALKER_READ_ALTERNATE
-                | walker.phase = WALKER_WRITE;
-  lookup_granted := probe(head) & !(walker_wants & walker.wait = WAIT_LIMIT);
-  walker_granted := walker_wants & !lookup_granted;
-  if walker_wants & !walker_granted then
-    walker.wait := walker.wait + 1;
-  elsif walker_wants then
-    walker.wait := 0;
-  end;
-
-  -- read stage
-  head_leaves := lookup_granted | head.kind = ITEM_MARKER;
-  release := head_leaves & head.marked;
-  clear_item(compare_stage);
-  if lookup_granted then
-    compare_stage := head;
+  -- read stage, carry compared in the cycle the read address is presented
+  release := lookup_granted & head.marked;
+  clear_item(read_stage);
+  if lookup_granted & probe(head) then
+    read_stage := head;
     if head.kind = ITEM_WATCHED then
-      compare_stage.hit := exists choice: 0..3 do table[home_slot(watched, choice)] = watched end;
+      read_stage.hit := exists choice: 0..3 do table[home_slot(watched, choice)] = watched end;
       if FAULT = 5 then
-        compare_stage.hit := compare_stage.hit | head.early_carry_hit;
+        read_stage.hit := read_stage.hit | head.early_carry_hit;
       elsif FAULT != 3 then
-        compare_stage.hit := compare_stage.hit | carry = watched;
+        read_stage.hit := read_stage.hit | in_carry(watched);
       end;
     end;
-    compare_stage.marked := false;
+    read_stage.marked := false;
   end;
   if release then
-    assert walker.phase = WALKER_WAIT_RELEASE "marker without a spill";
-    carry := 0;
+    assert walker.phase = WALKER_SPILL_WAIT "marker without a spill";
+    carry_valid := false;
     send_report(REPORT_SPILLED, 0);
     go_idle();
   end;
-  answer_credit := head_leaves;
+  answer_credit := lookup_granted;
 
-  -- walker memory operation
+  -- walker
   if walker_granted then
     switch walker.phase
-    case WALKER_READ_HOME:
-      walker_read_home();
-    case WALKER_READ_ALTERNATE:
-      walker_read_alternate();
+    case WALKER_READ:
+      walker.phase := WALKER_CHECK;
+    case WALKER_MOVE:
+      walker_move();
     case WALKER_WRITE:
       walker_write();
     end;
+  elsif walker.phase = WALKER_CHECK then
+    walker_check();
+  elsif walker.phase = WALKER_RESERVE then
+    walker_reserve();
+  end;
+
+  -- update accepted by an idle walker
+  if update_valid & walker_idle then
+    assert walker.phase = WALKER_IDLE "update while the walker is busy";
+    walker.phase := WALKER_READ;
+    walker.op := update_op;
+    walker.moves := 0;
+    walker.limit_reached := WALK_LIMIT = 0;
+    walker.picked := false;
+    walker.wait := 0;
+    carry_key := update_key;
+    carry_valid := false;
+    update_valid := false;
+    undefine update_op;
+    undefine update_key;
   end;
 
   -- request queue and head register
-  old_dispatch_place := 0;
-  if head_leaves | head.kind = ITEM_EMPTY then
+  head_open := head.kind = ITEM_EMPTY | lookup_granted;
+  if head_open then
     if queue_count > 0 then
       head := request_queue[0];
       for i: 0..QUEUE_DEPTH - 1 do
@@ -577,12 +700,11 @@ begin
     elsif dispatch.kind != ITEM_EMPTY then
       head := dispatch;
       clear_item(dispatch);
-      old_dispatch_place := 1;
     else
       clear_item(head);
     end;
     if FAULT = 5 & head.kind = ITEM_WATCHED then
-      head.early_carry_hit := carry = watched;
+      head.early_carry_hit := in_carry(watched);
     end;
   end;
   if dispatch.kind != ITEM_EMPTY then
@@ -590,61 +712,89 @@ begin
     request_queue[queue_count] := dispatch;
     queue_count := queue_count + 1;
     clear_item(dispatch);
-    old_dispatch_place := 2;
   end;
 
-  -- stash compare and dispatch
-  taken := false;
-  marked_now := false;
-  if request_stage.kind != ITEM_EMPTY & credits > 0 then
-    dispatch := request_stage;
-    if request_stage.kind = ITEM_WATCHED then
-      dispatch.stash_hit := in_stash(watched);
-    end;
-    clear_item(request_stage);
-    taken := true;
-  elsif marker_pending & credits > 0 then
+  -- dispatch register
+  if take then
+    dispatch := compare_register;
+    dispatch.marked := marker_carry;
+  elsif marker_alone then
     clear_item(dispatch);
     dispatch.kind := ITEM_MARKER;
-    taken := true;
-  end;
-  if taken & marker_pending then
     dispatch.marked := true;
-    marker_pending := false;
   end;
-  credits := credits - (taken ? 1 : 0) + (returned ? 1 : 0);
+  queue_credits := queue_credits - ((take | marker_alone) ? 1 : 0) + (returned ? 1 : 0);
+  return_credits := return_credits - (take ? 1 : 0) + (pop ? 1 : 0);
+  marker_pending := marker_wanted & !(marker_carry | marker_alone);
+  marker_stale := offered & !take & (marker_request | marker_stale);
+
+  -- compare register loads the stash result with the item
+  moved := !offered | take;
+  if moved then
+    loaded := compare_stage;
+    if compare_stage.kind = ITEM_WATCHED then
+      loaded.stash_hit := in_stash(watched);
+    end;
+    compare_register := loaded;
+    clear_item(compare_stage);
+  end;
+
+  -- walk reservation, answered one cycle after the request
+  walk_pending := walk_request & !walk_answered;
+  walk_allowed := exists i: stash_index_t do !stash[i].reserved & !stash[i].visible end;
+  walk_grant := walk_pending & walk_allowed;
+  walk_refuse := walk_pending & !walk_allowed;
+  walk_answered := (walk_answered | walk_pending) & walk_request;
+  if walk_grant then
+    entry_found := false;
+    for i: stash_index_t do
+      if !entry_found & !stash[i].reserved & !stash[i].visible then
+        entry_found := true;
+        stash[i].reserved := true;
+        undefine stash[i].key;
+      end;
+    end;
+  end;
 
   -- report from the shard
-  written := false;
+  spilled := false;
   if seen.valid then
-    switch seen.status
-    case REPORT_SPILL:
-      if reinsert_active then
-        slot := reinsert_slot;
-      else
-        assert command.reserved "spill without a reserved stash entry";
-        slot := command.slot;
-      end;
-      stash[slot].valid := true;
-      stash[slot].key := seen.key;
-      written := true;
-    else
-      update_outstanding := false;
-      if reinsert_active then
-        assert seen.status = REPORT_PLACED | seen.status = REPORT_SPILLED "unexpected re-insert report";
-        if seen.status = REPORT_PLACED then
-          undefine stash[reinsert_slot];
-          stash[reinsert_slot].valid := false;
-          stash[reinsert_slot].reserved := false;
-          stash[reinsert_slot].failed := false;
-        else
-          stash[reinsert_slot].failed := !reinsert_aborted;
+    if seen.status = REPORT_SPILL then
+      entry_found := false;
+      for i: stash_index_t do
+        if stash[i].reserved | (stash[i].visible & stash[i].busy) then
+          assert !entry_found "spill into two stash entries";
+          entry_found := true;
+          stash[i].reserved := false;
+          stash[i].visible := true;
+          stash[i].key := seen.key;
         end;
-        reinsert_active := false;
-        reinsert_aborted := false;
-        undefine reinsert_slot;
+      end;
+      assert entry_found "spill without a reserved stash entry";
+      spilled := true;
+    else
+      assert busy "report without an update";
+      busy := false;
+      for i: stash_index_t do
+        stash[i].reserved := false;
+      end;
+      if !running_command then
+        assert seen.status = REPORT_PLACED | seen.status = REPORT_REPLACED | seen.status = REPORT_SPILLED
+          "unexpected re-insert report";
+        for i: stash_index_t do
+          if stash[i].visible & stash[i].busy then
+            stash[i].busy := false;
+            if seen.status = REPORT_SPILLED then
+              stash[i].blocked := seen.moves = WALK_LIMIT;
+            else
+              undefine stash[i].key;
+              stash[i].visible := false;
+              stash[i].blocked := false;
+            end;
+          end;
+        end;
       else
-        assert command.valid & command.started "report without an update";
+        assert command.valid & command.phase = COMMAND_SENT "report without a command";
         switch seen.status
         case REPORT_PLACED, REPORT_REPLACED, REPORT_SPILLED:
           assert command.op = UPDATE_INSERT "insert report for a delete";
@@ -653,116 +803,105 @@ begin
           assert command.op = UPDATE_DELETE "delete report for an insert";
           present[command.key] := false;
           for i: stash_index_t do
-            stash[i].failed := false;
+            stash[i].blocked := false;
           end;
         case REPORT_NOT_FOUND:
-          assert !present[command.key] "delete missed a present key";
+          assert command.op = UPDATE_DELETE & !present[command.key] "delete missed a present key";
         case REPORT_REJECTED:
-          assert !command.reserved & !present[command.key] "wrong reject";
+          assert command.op = UPDATE_INSERT & !present[command.key] "wrong reject";
         end;
-        if command.reserved then
-          stash[command.slot].reserved := false;
-        end;
+        running_command := false;
         undefine command;
         command.valid := false;
       end;
     end;
   end;
 
-  -- marker placement
-  if written then
-    if FAULT = 1 & old_dispatch_place = 1 then
-      head.marked := true;
-    elsif FAULT = 1 & old_dispatch_place = 2 then
-      request_queue[queue_count - 1].marked := true;
-    elsif FAULT = 4 & taken then
-      dispatch.marked := true;
-    elsif FAULT = 2 then
-      carry := 0;
+  -- stash write and marker request
+  marker_request := false;
+  if spilled then
+    if FAULT = 2 then
+      carry_valid := false;
       send_report(REPORT_SPILLED, 0);
       go_idle();
     else
-      marker_pending := true;
+      marker_request := true;
     end;
   end;
 
-  -- command start and stash check
-  if command.valid & !command.started & !update_outstanding & !seen.valid then
-    if in_stash(command.key) then
+  -- abort a re-insert after a command has waited ABORT_DELAY cycles
+  update_abort := wanted & busy_before & !running_before & abort_wait = ABORT_DELAY;
+  if !wanted | !busy_before | running_before then
+    abort_wait := 0;
+  elsif abort_wait != ABORT_DELAY then
+    abort_wait := abort_wait + 1;
+  end;
+
+  -- command issue: start, stash compare, then answer from the stash or send to the shard
+  send_now := false;
+  if command.valid & command.phase = COMMAND_WAITING & !busy_before then
+    command.phase := COMMAND_COMPARE;
+  elsif command.valid & command.phase = COMMAND_COMPARE then
+    command.match := in_stash(command.key);
+    command.phase := COMMAND_DECIDE;
+  elsif command.valid & command.phase = COMMAND_DECIDE then
+    if command.match then
       for i: stash_index_t do
-        if stash[i].valid & stash[i].key = command.key then
-          if command.op = UPDATE_DELETE then
-            undefine stash[i];
-            stash[i].valid := false;
-            stash[i].reserved := false;
-            stash[i].failed := false;
-          end;
+        if stash[i].visible & stash[i].key = command.key & command.op = UPDATE_DELETE then
+          undefine stash[i];
+          stash[i].visible := false;
+          stash[i].reserved := false;
+          stash[i].busy := false;
+          stash[i].blocked := false;
         end;
       end;
       present[command.key] := command.op = UPDATE_INSERT;
       undefine command;
       command.valid := false;
+    elsif !update_valid then
+      send_now := true;
+      update_valid := true;
+      update_op := command.op;
+      update_key := command.key;
+      busy := true;
+      running_command := true;
+      command.phase := COMMAND_SENT;
+      undefine command.match;
     else
-      command.started := true;
-      command.reserved := false;
-      if command.op = UPDATE_INSERT then
-        free_slot := false;
-        for i: stash_index_t do
-          if !free_slot & !stash[i].valid & !stash[i].reserved then
-            free_slot := true;
-            command.slot := i;
-          end;
-        end;
-        if free_slot then
-          stash[command.slot].reserved := true;
-          command.reserved := true;
-        end;
-      end;
-      assert walker.phase = WALKER_IDLE "update while the walker is busy";
-      walker.phase := WALKER_READ_HOME;
-      walker.op := command.op;
-      walker.key := command.key;
-      walker.may_walk := command.reserved;
-      walker.moves := 0;
-      walker.has_origin := false;
-      walker.wait := 0;
-      update_outstanding := true;
+      command.match := in_stash(command.key);
     end;
+  end;
 
   -- background re-insert of the oldest entry
-  elsif !command.valid & !update_outstanding & !seen.valid & !marker_pending then
+  if !busy_before & !busy & !wanted & !update_valid & !send_now then
+    entry_found := false;
     for i: stash_index_t do
-      if !reinsert_active & stash[i].valid & !stash[i].failed & !stash[i].reserved then
-        reinsert_active := true;
-        reinsert_slot := i;
-        reinsert_aborted := false;
-        assert walker.phase = WALKER_IDLE "re-insert while the walker is busy";
-        walker.phase := WALKER_READ_HOME;
-        walker.op := UPDATE_REINSERT;
-        walker.key := stash[i].key;
-        walker.may_walk := true;
-        walker.moves := 0;
-        walker.has_origin := false;
-        walker.wait := 0;
-        update_outstanding := true;
+      if !entry_found & stash[i].visible & !stash[i].busy & !stash[i].blocked then
+        entry_found := true;
+        stash[i].busy := true;
+        update_valid := true;
+        update_op := UPDATE_REINSERT;
+        update_key := stash[i].key;
+        busy := true;
+        running_command := false;
       end;
     end;
   end;
 
-  -- lookup request accepted
+  -- lookup request enters the stash compare stage
   if lookup_input != ITEM_EMPTY then
-    assert request_stage.kind = ITEM_EMPTY "request stage overrun";
-    request_stage.kind := lookup_input;
-    request_stage.marked := false;
-    request_stage.order := probes_in_flight();
+    assert compare_stage.kind = ITEM_EMPTY "compare stage overrun";
+    compare_stage.kind := lookup_input;
+    compare_stage.marked := false;
     if lookup_input = ITEM_WATCHED then
-      request_stage.stash_hit := false;
+      compare_stage.order := probes_ahead();
+      compare_stage.stash_hit := false;
       if command.valid & command.key = watched then
-        request_stage.expect := EXPECT_EITHER;
+        compare_stage.expect := EXPECT_EITHER;
       elsif present[watched] then
-        request_stage.expect := EXPECT_HIT;
+        compare_stage.expect := EXPECT_HIT;
       else
-        request_stage.expect := EXPECT_MISS;
+        compare_stage.expect := EXPECT_MISS;
       end;
     end;
   end;
@@ -770,8 +909,8 @@ begin
   -- command accepted
   if command_input != 0 then
     command.valid := true;
-    command.started := false;
-    command.reserved := false;
+    command.phase := COMMAND_WAITING;
+    undefine command.match;
     if command_input <= KEY_COUNT then
       command.op := UPDATE_INSERT;
       command.key := command_input;
@@ -781,7 +920,8 @@ begin
     end;
     budget := budget - 1;
     if command.key = watched then
-      command_touches(request_stage);
+      command_touches(compare_stage);
+      command_touches(compare_register);
       command_touches(dispatch);
       for i: 0..QUEUE_DEPTH - 1 do
         if i < queue_count then
@@ -789,8 +929,7 @@ begin
         end;
       end;
       command_touches(head);
-      command_touches(compare_stage);
-      command_touches(answer_stage);
+      command_touches(read_stage);
     end;
   end;
 end;
@@ -805,58 +944,69 @@ invariant "every entry sits in one of its own buckets"
   end;
 
 invariant "carry entry is out of the table"
-  carry = 0 | table_count(carry) = 0;
+  !carry_valid | table_count(carry_key) = 0;
 
-invariant "one copy in the table outside a first move"
-  forall k: 1..KEY_COUNT do
-    table_count(k) <= 1
-    | (table_count(k) = 2 & walker.phase = WALKER_WRITE & walker.has_origin
-       & walker.write_kind = WRITE_ORIGIN & table[walker.origin] = k)
-  end;
+invariant "a key is in the table at most once"
+  forall k: 1..KEY_COUNT do table_count(k) <= 1 end;
 
 invariant "table and stash exclusive outside a re-insert"
   forall k: 1..KEY_COUNT do
     table_count(k) = 0 | !in_stash(k)
-    | (reinsert_active & stash[reinsert_slot].valid & stash[reinsert_slot].key = k)
+    | exists i: stash_index_t do stash[i].visible & stash[i].busy & stash[i].key = k end
   end;
 
-invariant "one stash entry per key"
-  forall i: stash_index_t do forall j: stash_index_t do
-    i = j | !stash[i].valid | !stash[j].valid | stash[i].key != stash[j].key
-  end end;
+invariant "carry and stash overlap only before the release"
+  forall k: 1..KEY_COUNT do
+    !in_carry(k) | !in_stash(k) | walker.phase = WALKER_SPILL_WAIT
+  end;
 
 invariant "present key is held somewhere"
   forall k: 1..KEY_COUNT do
     !present[k] | (command.valid & command.key = k)
-    | table_count(k) > 0 | carry = k | in_stash(k)
+    | table_count(k) > 0 | in_carry(k) | in_stash(k)
   end;
 
 invariant "absent key is held nowhere"
   forall k: 1..KEY_COUNT do
     present[k] | (command.valid & command.key = k)
-    | (table_count(k) = 0 & carry != k & !in_stash(k))
+    | (table_count(k) = 0 & !in_carry(k) & !in_stash(k))
   end;
 
-invariant "credits match the items in flight"
-  credits + (dispatch.kind != ITEM_EMPTY ? 1 : 0) + queue_count
-  + (head.kind != ITEM_EMPTY ? 1 : 0) + (answer_credit ? 1 : 0) = CREDITS;
+invariant "queue credits match the items in flight"
+  queue_credits + (dispatch.kind != ITEM_EMPTY ? 1 : 0) + queue_count
+  + (head.kind != ITEM_EMPTY ? 1 : 0) + (answer_credit ? 1 : 0) = QUEUE_CREDITS;
+
+invariant "return credits match the answers in flight"
+  return_credits + probes_in_shard() + return_count = RETURN_DEPTH;
+
+invariant "reservation only for a waiting walk"
+  forall i: stash_index_t do
+    !stash[i].reserved | walker.phase = WALKER_RESERVE | walker.phase = WALKER_CHECK
+    | walker.phase = WALKER_MOVE | walker.phase = WALKER_WRITE | walker.phase = WALKER_SPILL_WAIT
+    | (report.valid & report.status = REPORT_PLACED)
+  end;
 
 -- Deadlock freedom
 
 liveness "tile drains"
-  request_stage.kind = ITEM_EMPTY & dispatch.kind = ITEM_EMPTY & queue_count = 0
-  & head.kind = ITEM_EMPTY & compare_stage.kind = ITEM_EMPTY
-  & answer_stage.kind = ITEM_EMPTY & walker.phase = WALKER_IDLE
-  & !command.valid & !update_outstanding & !marker_pending & !report.valid;
+  LIVENESS_KEY = 0
+  | compare_stage.kind = ITEM_EMPTY & compare_register.kind = ITEM_EMPTY
+  & dispatch.kind = ITEM_EMPTY & queue_count = 0
+  & head.kind = ITEM_EMPTY & read_stage.kind = ITEM_EMPTY
+  & return_count = 0 & walker.phase = WALKER_IDLE
+  & !command.valid & !busy & !update_valid & !marker_pending & !marker_request & !report.valid;
 
 -- Coverage
 
 cover "spill report" report.valid & report.status = REPORT_SPILL;
-cover "watched key held in the carry register" carry != 0 & carry = watched & probe(head) & head.kind = ITEM_WATCHED;
-cover "carry released by a marked lookup" walker.phase = WALKER_WAIT_RELEASE & head.marked & probe(head);
-cover "carry released by a marker alone" walker.phase = WALKER_WAIT_RELEASE & head.marked & head.kind = ITEM_MARKER;
-cover "re-insert aborted" reinsert_active & reinsert_aborted & walker.phase = WALKER_WAIT_RELEASE;
-cover "re-insert placed" report.valid & report.status = REPORT_PLACED & reinsert_active;
-cover "second move into a free way" walker.phase = WALKER_WRITE & walker.write_kind = WRITE_MOVE & walker.moves = 1
-  & !walker.has_origin & table[walker.write_slot] = 0;
-cover "walker served after waiting" walker.wait = WAIT_LIMIT & probe(head);
+cover "watched key read from the carry register" in_carry(watched) & head.kind = ITEM_WATCHED;
+cover "carry released by a marked lookup" walker.phase = WALKER_SPILL_WAIT & head.marked & probe(head);
+cover "carry released by a marker alone" walker.phase = WALKER_SPILL_WAIT & head.marked & head.kind = ITEM_MARKER;
+cover "marker held back from a stale item" marker_pending & marker_stale & lane_takes();
+cover "stale item waits for a return credit" marker_stale & queue_credits > 0 & return_credits = 0;
+cover "re-insert aborted" busy & !running_command & walker.phase = WALKER_SPILL_WAIT & update_abort;
+cover "re-insert placed" report.valid & report.status = REPORT_PLACED & busy & !running_command;
+cover "re-insert blocked" exists i: stash_index_t do stash[i].blocked end;
+cover "second move into a free way" walker.phase = WALKER_WRITE & walker.write_kind = WRITE_PLACE
+  & walker.moves = 1;
+cover "walker served after waiting" walker.wait = WAIT_LIMIT & head.kind != ITEM_EMPTY;
