@@ -221,7 +221,7 @@ Address   Register    Reset         Data
 other     none                      response configured, no effect
 ========= =========== ============= ==============================================
 
-A configuration write runs only after every earlier command has responded and
+A configuration write runs only after every earlier command has completed and
 every stash re-insert has finished. A seed write is refused (status 7) unless
 the table and the stash are empty at that point. Every later command and
 every request accepted after the response uses the new value. A walk limit of
@@ -276,7 +276,7 @@ result_ready held at 0                          results wait in the reorder buff
 =============================================== ===============================================================
 
 A stash entry whose re-insert reaches the walk limit is not tried again until
-a delete has completed in its shard. A re-insert in progress ends early,
+a delete has removed an entry from the table of its shard. A re-insert in progress ends early,
 returning its entry in motion to the stash, when a command has waited 32
 cycles for its shard. That entry may be tried again as soon as its shard is
 free.
@@ -392,8 +392,8 @@ Status  Name           Meaning
 
 After a spill report the top writes the entry into the reserved stash entry
 and then sends a marker on the lookup path, on the next item for that shard or
-alone. The marker never rides on an item that has already searched the stash
-before the write. When the marked item reaches the read stage the shard
+alone. The marker never rides on, and never goes alone ahead of, an item
+that has already searched the stash before the write. When the marked item reaches the read stage the shard
 releases its carry register and reports spilled.
 
 An insert that finds all four slots occupied raises ``update_walk_request``

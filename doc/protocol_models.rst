@@ -10,9 +10,9 @@ follows the messages between the top and two shards, with every interleaving
 of their steps. Both follow the RTL as built (``walker.sv``,
 ``command_issue.sv``, ``stash.sv``, ``dispatch_lane.sv`` and ``ingress.sv``).
 
-Both models fail as delivered. They find the same hazard in the dispatch
-lane, described under `Counterexamples`_, and they pass once the lane holds
-its marker back as proposed there.
+Both models pass on the dispatch lane as built. With the lane as it was
+before commit 7029ce7 they find the same hazard, described under
+`Counterexamples`_.
 
 Running the models
 ------------------
@@ -43,9 +43,8 @@ To run the variants, run::
 
 Each variant is a copy of a model with one or two constants changed and an
 expected verdict, listed under `Variants`_. ``LANE_FIX`` selects the lane's
-marker rule (0 as built, 1 as proposed). ``FAULT`` breaks one rule. Every
-fault variant runs with ``LANE_FIX`` at 1, so that the lane counterexample
-does not hide the broken rule.
+marker rule: 1 is the lane as built, and 0 is the lane before commit 7029ce7,
+which let a marker go alone ahead of a stale item. ``FAULT`` breaks one rule.
 
 Pipeline model
 --------------
@@ -221,14 +220,15 @@ are wall times and include the liveness check.
 ================================ ========== ============ ======== ========================================
 Run                              States     Rules fired  Time (s) Verdict
 ================================ ========== ============ ======== ========================================
-shard_pipeline                   332,846    964,634      6        fail, lookup missed a present key
-shard_pipeline, liveness run     83,838     237,714      2        fail, lookup missed a present key
-tile_messages                    5,185,893  16,475,796   42       fail, lookup missed a present key
+shard_pipeline                   6,479,245               142      pass
+shard_pipeline, liveness run     1,227,330               89       pass
+tile_messages                    8,111,504               157      pass
 ================================ ========== ============ ======== ========================================
 
-Each failure is the lane counterexample below, found before the liveness
-check started. The runs with ``LANE_FIX`` at 1 under `Variants`_ are the
-passing ones.
+These are the runs with ``LANE_FIX`` at 1 from `Variants`_. With ``LANE_FIX``
+at 0 (the lane before commit 7029ce7) the pipeline model fails after 332,846
+states in 6 s and the message model after 5,185,893 states in 42 s, each with
+a lookup that misses a present key.
 
 Variants
 ~~~~~~~~
@@ -263,7 +263,7 @@ Counterexamples
 ---------------
 
 Marker alone ahead of a stale lookup
-   Both models fail as built. In the pipeline model (19 cycles) the insert of
+   Both models fail with the lane before commit 7029ce7. In the pipeline model (19 cycles) the insert of
    E takes C as its first victim, C's move into sub-table 0 evicts B, and B
    spills at the walk limit. A lookup of B enters the stash compare stage in
    the cycle of the spill report and compares in the cycle of the stash
@@ -280,14 +280,19 @@ Marker alone ahead of a stale lookup
    spills A, and a lookup of A that compared the stash before the write is
    overtaken by the marker.
 
-   The RTL is wrong. ``dispatch_lane.sv`` keeps the marker off a stale item
-   but lets it go alone while that item is still offered. The rule of the
+   This is the lane before commit 7029ce7, which kept the marker off a stale
+   item but let it go alone while that item was still offered. The models
+   were first written from that lane, found this counterexample, and the
+   committed lane (``marker_held`` in ``dispatch_lane.sv``) holds the marker
+   alone back exactly as ``LANE_FIX`` 1 does, so the models now default to it. The rule of the
    Siamang-CT plan (the carry register is kept until every lookup whose stash
    compare ran before the write has presented its read address) is broken.
    The specification states only that the marker never rides on such an
    item, which does not exclude the marker overtaking it, and should be
    tightened as proposed below. With ``LANE_FIX`` at 1 the marker alone is
    also held back while the offered item is stale, and both models pass.
+   The same hazard was found by the testbench's spill run once the reports
+   reached the stash a cycle later, which led to that commit.
 
    Testbench case: look up keys of all four shards in every cycle, so that
    each lane's return buffer fills faster than the reorder buffer's

@@ -12,9 +12,11 @@ RUNS := shard_pipeline:none:pass \
         shard_pipeline:LIVENESS_KEY=3:pass \
         tile_messages:none:pass
 
-# Every fault variant runs with LANE_FIX=1, so that the lane counterexample
-# of the delivered models does not hide the broken rule.
-VARIANTS := shard_pipeline:LANE_FIX=1:pass \
+# LANE_FIX=0 is the dispatch lane before commit 7029ce7, which let a marker go
+# alone ahead of a stale item; every other variant keeps the lane as built.
+VARIANTS := shard_pipeline:LANE_FIX=0:fail \
+            tile_messages:LANE_FIX=0:fail \
+            shard_pipeline:LANE_FIX=1:pass \
             shard_pipeline:LANE_FIX=1,LIVENESS_KEY=3:pass \
             shard_pipeline:LANE_FIX=1,FAULT=1:fail \
             shard_pipeline:LANE_FIX=1,FAULT=2:fail \

@@ -26,7 +26,7 @@ const
   -- Lane marker rule. 0 is the lane as built, which sends a marker alone
   -- while a stale item is still offered. 1 holds the marker back until that
   -- item has been taken.
-  LANE_FIX: 0;
+  LANE_FIX: 1;
 
   -- Liveness run. 0 starts from every followed key and leaves the liveness
   -- property out, because its proof takes several minutes over all of them.

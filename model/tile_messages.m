@@ -24,7 +24,7 @@ const
   -- Lane marker rule. 0 is the lane as built, which may send a marker alone
   -- while a stale item is still offered. 1 holds the marker back until that
   -- item has been taken.
-  LANE_FIX: 0;
+  LANE_FIX: 1;
 
 type
   key_t: 1..KEY_COUNT;
