@@ -65,7 +65,8 @@
       "+test=config",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=peak"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_shard0"

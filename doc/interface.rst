@@ -319,7 +319,8 @@ within the shift budget (40% of the 5 ns shift period), so that the phase
 counter starts on a known edge. The counter holds 0 while the synchronized
 reset is asserted and counts up by one on every root clock edge after it, and
 group g passes the root clock pulse of each cycle in which the counter is g.
-Functional
+While the synchronized reset is asserted every group clock passes every root
+clock pulse, so that a reset in test mode clears all four groups. Functional
 behaviour while ``test_mode`` is 1 is not specified.
 
 Partition ports

@@ -189,7 +189,7 @@ Clocks, reset and test
 the southwest corner into one clock mux, which ``test_mode`` switches. Its
 output is the root clock. A two-bit phase counter on the root clock and four
 group clock gates (ICG cells with their test enable tied to 0, and enable =
-not test_mode or phase = g) make four group clocks. In functional mode every
+not test_mode or reset asserted or phase = g) make four group clocks. In functional mode every
 group clock is the root clock. In shift mode group g is ``test_clk`` divided
 by four, rising on test-clock edge g, so the groups switch 1.25 ns apart.
 

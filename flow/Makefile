@@ -11,7 +11,7 @@ export TMPDIR = /tmp
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 .PHONY: shard-inputs shard-synth shard-floorplan shard-place-global shard-place \
-        shard-timing shard-check shard-abstract ci-shard
+        shard-cts shard-route shard-final shard-timing shard-check shard-abstract ci-shard
 
 # Copy a macro's LEF and Liberty, and one Liberty a corner under its own library name
 define copy_macro_views
@@ -53,6 +53,16 @@ shard-place-global: shard-inputs
 shard-place: shard-inputs
 	$(SHARD_ORFS) place
 
+shard-cts: shard-inputs
+	$(SHARD_ORFS) cts
+
+shard-route: shard-inputs
+	$(SHARD_ORFS) route
+
+# Fill, final report with extraction, and the GDS
+shard-final: shard-inputs
+	$(SHARD_ORFS) finish
+
 # Worst paths at the slow corner after detailed placement
 shard-timing: shard-place
 	for mode in func shift; do \
@@ -87,7 +97,8 @@ ci-shard: shard-place-global
 	fi
 
 # Top level, the shards as hardened blocks
-.PHONY: top-inputs top-committed top-synth top-floorplan top-place top-timing top-paths top-early top-early-input
+.PHONY: top-inputs top-committed top-synth top-floorplan top-place top-cts top-route top-final \
+        top-timing top-paths top-early top-early-input
 
 TOP_WORK = $(BUILD)/siamang_ct
 TOP_RESULTS = $(TOP_WORK)/results/asap7/siamang_ct/base
@@ -127,6 +138,15 @@ top-floorplan: top-inputs
 
 top-place: top-inputs
 	$(TOP_ORFS) place
+
+top-cts: top-inputs
+	$(TOP_ORFS) cts
+
+top-route: top-inputs
+	$(TOP_ORFS) route
+
+top-final: top-inputs
+	$(TOP_ORFS) finish
 
 # Worst functional paths at the slow corner after detailed placement
 top-timing: top-place

@@ -315,6 +315,97 @@ proc check_scan_flops {block} {
     "[llength $wrong_enable] scan flops whose SE is not driven from scan_enable [lrange $wrong_enable 0 4]"
 }
 
+# Output pin that drives a net, or the input port on it
+proc net_driver {net} {
+  foreach port [$net getBTerms] {
+    if {[$port getIoType] eq "INPUT"} {
+      return [list port [$port getName]]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [list pin $iterm]
+    }
+  }
+  return [list none ""]
+}
+
+# Trace each chain back from its scan output to its scan input, through
+# repeaters, the test mode gate and a partition's own chain
+proc check_chains {block chains_per_group groups} {
+  set seen {}
+  set broken {}
+  set lengths {}
+  for {set chain 0} {$chain < $chains_per_group * $groups} {incr chain} {
+    set group [expr {$chain / $chains_per_group}]
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+      lappend broken "scan_out\[$chain\] unconnected"
+      continue
+    }
+    set net [$port getNet]
+    set flops 0
+    set end ""
+    for {set step 0} {$step < 100000} {incr step} {
+      lassign [net_driver $net] kind driver
+      if {$kind eq "port"} {
+        set end $driver
+        break
+      }
+      if {$kind eq "none"} {
+        set end "undriven net [$net getName]"
+        break
+      }
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master]} {
+        if {[dict exists $seen [$inst getName]]} {
+          set end "[$inst getName] in two chains"
+          break
+        }
+        dict set seen [$inst getName] $chain
+        incr flops
+        set net [[$inst findITerm SI] getNet]
+      } elseif {[[$inst getMaster] isBlock]} {
+        if {[$inst getName] ne "u_shard$group"} {
+          set end "chain crosses into [$inst getName]"
+          break
+        }
+        regexp {\[(\d+)\]} [[$driver getMTerm] getName] -> index
+        set net [[$inst findITerm "scan_in\[$index\]"] getNet]
+      } elseif {[regexp {^(BUF|HB|AND2)} $master]} {
+        set next "NULL"
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getName] ne "test_mode"} {
+            set next [$input getNet]
+          }
+        }
+        set net $next
+        if {$net eq "NULL"} {
+          set end "[$inst getName] without a chain input"
+          break
+        }
+      } else {
+        set end "[$inst getName] ($master) in the chain"
+        break
+      }
+    }
+    if {$end ne "scan_in\[$chain\]"} {
+      lappend broken "scan_out\[$chain\] reaches $end"
+    }
+    lappend lengths $flops
+  }
+  set scan_flops 0
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      incr scan_flops
+    }
+  }
+  set missed [expr {$scan_flops - [dict size $seen]}]
+  report [expr {[llength $broken] == 0 && $missed == 0}] scan_chains \
+    "[llength $lengths] chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] scan flops, $missed scan flops in no chain, [llength $broken] broken [lrange $broken 0 3]"
+}
+
 # Macros in place: fixed, inside the core, and in the orientation of the plan
 proc check_table_macros {block} {
   set macros {}
@@ -427,6 +518,7 @@ proc main {arguments} {
       check_routing_layers $block $config M6
       check_scan $block 8 1
       check_scan_flops $block
+      check_chains $block 8 1
     }
     siamang_ct {
       check_pin_edges $block {
@@ -436,6 +528,7 @@ proc main {arguments} {
       check_partition_gaps $block 12.0
       check_routing_layers $block $config M7
       check_scan $block 8 4
+      check_chains $block 8 4
     }
     default {
       error "unknown level $level; $usage"

@@ -63,6 +63,7 @@ fi
 expect_failure rotated_macro macro_orientation "$(mutate rotated_macro)" "$config"
 expect_failure north_pin pin_edges "$(mutate north_pin)" "$config"
 expect_failure loose_scan_enable scan_enable_nets "$(mutate loose_scan_enable)" "$config"
+expect_failure broken_chain scan_chains "$(mutate broken_chain)" "$config"
 expect_failure high_routing_layer routing_layers "$placed" "$(configure high_routing_layer 'export MAX_ROUTING_LAYER = M7')"
 expect_failure wide_halo start_utilization "$placed" "$(configure wide_halo 'export MACRO_ROWS_HALO_X = 6')"
 expect_failure missing_database check_floorplan "$scratch/missing.odb" "$config"

@@ -1628,6 +1628,104 @@ module siamang_ct_tb;
     end
   endtask
 
+  // Keys that walk to the walk limit, one for each shard
+  bit peak_feeding;
+  key_t peak_keys[4];
+  int peak_inserts[$];
+
+  // Insert a shard's walking key, delete it once the walk has responded and repeat. Each insert waits
+  // for the delete's response, which gives the stash time to place its entry in the freed slot, so
+  // the insert finds all four slots occupied again.
+  task automatic walk_loop(int shard);
+    int sequence_number;
+    bit [31:0] response;
+    while (peak_feeding) begin
+      sequence_number = send(insert_word(peak_keys[shard], random_handle()));
+      peak_inserts.push_back(sequence_number);
+      wait_response(sequence_number, response);
+      sequence_number = send(delete_word(peak_keys[shard]));
+      wait_response(sequence_number, response);
+    end
+  endtask
+
+  // Activity for the peak power figure. Four keys share both buckets of an otherwise empty bucket
+  // pair in each shard, so an insert of a fifth walks among them until the walk limit and spills.
+  task automatic run_peak();
+    key_list_t group;
+    longint window_start;
+    longint window_end;
+    longint lookups_start;
+    int window;
+    int limit_walks[4];
+    int walks_total;
+    bit [31:0] response;
+    bit [31:0] spills_before;
+    bit [31:0] spills_after;
+    real acceptance;
+    if (!$value$plusargs("window=%d", window)) window = 4096;
+
+    note("peak: filling the table to 3480 entries (85%)");
+    fill_table(3480, -1);
+
+    note("peak: walk limit 63, four colliding keys on an empty bucket pair of each shard");
+    set_walk_limit(63);
+    for (int s = 0; s < 4; s++) begin
+      group = make_group(s, 5);
+      insert_keys(group[0:3], STATUS_INSERTED);
+      peak_keys[s] = group[4];
+    end
+    read_counter(COUNTER_SPILLS, spills_before);
+
+    note("peak: lookups every cycle, the fifth key of every shard inserted and deleted in turn, 512 cycles of warm-up");
+    lookup_present_pct = 50;
+    request_offer_pct = 100;
+    request_stream = 1;
+    peak_inserts.delete();
+    peak_feeding = 1;
+    fork
+      walk_loop(0);
+      walk_loop(1);
+      walk_loop(2);
+      walk_loop(3);
+    join_none
+    wait_cycles(512);
+
+    note($sformatf("peak: window of %0d cycles at %0d entries", window, model.occupancy()));
+    window_start = cycle;
+    lookups_start = lookups_total;
+    figure("peak_start_ns", $realtime);
+    wait_cycles(window);
+    figure("peak_end_ns", $realtime);
+    window_end = cycle;
+    acceptance = 100.0 * (lookups_total - lookups_start) / (window_end - window_start);
+
+    note("peak: draining");
+    peak_feeding = 0;
+    request_stream = 0;
+    drain_commands();
+    drain_lookups();
+    read_counter(COUNTER_SPILLS, spills_after);
+
+    // Count the insert walks that ended at the walk limit inside the window
+    foreach (limit_walks[s]) limit_walks[s] = 0;
+    foreach (peak_inserts[i]) begin
+      if (!responses.exists(peak_inserts[i])) continue;
+      if (response_cycles[peak_inserts[i]] <= window_start || response_cycles[peak_inserts[i]] > window_end) continue;
+      response = responses[peak_inserts[i]];
+      if (response[31:28] == STATUS_SPILLED && response[25:20] == 63) limit_walks[response[27:26]]++;
+    end
+    walks_total = 0;
+    foreach (limit_walks[s]) begin
+      walks_total += limit_walks[s];
+      note($sformatf("peak: shard %0d, %0d insert walks reached the walk limit in the window, one every %0d cycles", s, limit_walks[s],
+                     limit_walks[s] > 0 ? window / limit_walks[s] : window));
+      if (limit_walks[s] == 0) error($sformatf("no insert walk of shard %0d reached the walk limit in the window", s));
+    end
+    note($sformatf("peak: %0d insert walks reached the walk limit of 63 in the window", walks_total));
+    note($sformatf("peak: spills counter rose by %0d from the start of the traffic to the end of the drain, re-insert walks included", spills_after - spills_before));
+    note($sformatf("peak: lookup acceptance %0.2f%% (%0d lookups in %0d cycles)", acceptance, lookups_total - lookups_start, window_end - window_start));
+  endtask
+
   // Drain, compare every counter with the model and give the verdict.
   task automatic finish_run();
     bit [31:0] reinserts;
@@ -1735,6 +1833,7 @@ module siamang_ct_tb;
     stash_max = 0;
     protected_place = '1;
     window_closed = 0;
+    peak_feeding = 0;
     model = new;
 
     case (test_name)
@@ -1768,6 +1867,7 @@ module siamang_ct_tb;
       "backpressure": run_backpressure();
       "config": run_config();
       "random": run_random();
+      "peak": run_peak();
       default: error($sformatf("unknown run %s", test_name));
     endcase
     finish_run();

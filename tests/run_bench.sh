@@ -9,7 +9,7 @@ usage: tests/run_bench.sh [-G REQUEST_QUEUE_DEPTH=N] [-p PERIOD_NS] [-r DESIGN] 
 
 Builds the testbench into build/tb/ and runs the named runs, or all of them.
 Runs: workload latency single_shard spill stash reset backpressure config
-      random1 random2 random3
+      random1 random2 random3 peak
 -G sets the shard request queue depth in a copy of the package, for a depth study.
 -r takes the design from DESIGN/rtl and DESIGN/sim instead of the checkout, for
    example a copy with a deliberate fault.
@@ -54,8 +54,9 @@ declare -A plusargs=(
   [random1]="+test=random +seed=1"
   [random2]="+test=random +seed=2"
   [random3]="+test=random +seed=3"
+  [peak]="+test=peak"
 )
-order=(workload latency single_shard spill stash reset backpressure config random1 random2 random3)
+order=(workload latency single_shard spill stash reset backpressure config random1 random2 random3 peak)
 
 runs=("$@")
 if [ ${#runs[@]} -eq 0 ]; then

@@ -33,11 +33,21 @@ export MAX_ROUTING_LAYER = M6
 
 # Placement, connecting the supplies of every cell that a step adds
 export PLACE_DENSITY = 0.62
-export POST_GLOBAL_PLACE_TCL = $(INPUTS)/flow/common/global_connect.tcl
+# Stitch the chains by placement, before the ports and long nets are buffered
+export POST_GLOBAL_PLACE_TCL = $(INPUTS)/flow/common/scan_stitch.tcl
 export POST_RESIZE_TCL = $(INPUTS)/flow/common/global_connect.tcl
 export POST_DETAIL_PLACE_TCL = $(INPUTS)/flow/common/global_connect.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# Clock tree, then repair from the constraints read again with the tree built
+export PRE_CTS_TCL = $(INPUTS)/flow/common/pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(INPUTS)/flow/common/post_cts.tcl
+export FLOW_SDC = $(SDC_FILE)
+export REPAIR_SDC = $(SHARD_FUNC_SDC)
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 5
 
 # Rerun synthesis when a setting that it reads changes
 SYNTH_SETTINGS := $(SYNTH_HIERARCHICAL) $(SYNTH_ARGS) $(ADDER_MAP_FILE) $(ASAP7_USE_VT) $(CORNER) $(DONT_USE_CELLS)
@@ -49,4 +59,5 @@ $(SHARD_RESULTS)/clock_period.txt: $(SHARD_FUNC_SDC)
 # Rerun the floorplan when its settings or hooks change, which ORFS does not track
 $(SHARD_RESULTS)/2_1_floorplan.odb: $(INPUTS)/flow/shard/config.mk $(INPUTS)/flow/common/scan_replace.tcl \
   $(INPUTS)/flow/shard/die_size.tcl
-$(SHARD_RESULTS)/3_3_place_gp.odb: $(INPUTS)/flow/common/global_connect.tcl
+$(SHARD_RESULTS)/3_3_place_gp.odb: $(INPUTS)/flow/common/scan_stitch.tcl
+$(SHARD_RESULTS)/4_1_cts.odb: $(INPUTS)/flow/common/pre_cts.tcl $(INPUTS)/flow/common/post_cts.tcl

@@ -48,7 +48,7 @@ export MAX_ROUTING_LAYER = M7
 # Placement. Each shard's strip registers are kept in a region next to its
 # pins, and timing is repaired once the cells are legal.
 export PLACE_DENSITY = 0.50
-export POST_GLOBAL_PLACE_TCL = $(INPUTS)/flow/siamang_ct/strip_regions.tcl
+export POST_GLOBAL_PLACE_TCL = $(INPUTS)/flow/siamang_ct/global_place_hook.tcl
 export POST_DETAIL_PLACE_TCL = $(INPUTS)/flow/siamang_ct/place_repair.tcl
 # Timing-driven placement no longer stops with RSZ-2008, but the buffers
 # that it keeps split strip registers from their partition pins, so the
@@ -57,6 +57,15 @@ export POST_DETAIL_PLACE_TCL = $(INPUTS)/flow/siamang_ct/place_repair.tcl
 # to the repair after placement.
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# Clock tree, then repair from the constraints read again with the tree built
+export PRE_CTS_TCL = $(INPUTS)/flow/common/pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(INPUTS)/flow/common/post_cts.tcl
+export FLOW_SDC = $(SDC_FILE)
+export REPAIR_SDC = $(TOP_FUNC_SDC)
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 5
 
 # Rerun synthesis when a setting that it reads changes
 SYNTH_SETTINGS := $(SYNTH_HIERARCHICAL) $(SYNTH_ARGS) $(ADDER_MAP_FILE) $(ASAP7_USE_VT) $(CORNER) $(DONT_USE_CELLS)
@@ -70,5 +79,10 @@ $(TOP_RESULTS)/2_1_floorplan.odb: $(INPUTS)/flow/siamang_ct/config.mk $(wildcard
   $(INPUTS)/flow/siamang_ct/die_size.tcl $(INPUTS)/flow/siamang_ct/floorplan_sizes.tcl \
   $(INPUTS)/flow/siamang_ct/scan_replace.tcl
 $(TOP_RESULTS)/2_2_floorplan_macro.odb: $(INPUTS)/flow/siamang_ct/macro_placement.tcl
-$(TOP_RESULTS)/3_3_place_gp.odb: $(INPUTS)/flow/siamang_ct/strip_regions.tcl
+$(TOP_RESULTS)/2_1_floorplan.odb: $(INPUTS)/macros/shard.lef
+$(TOP_RESULTS)/3_3_place_gp.odb: $(INPUTS)/flow/siamang_ct/strip_regions.tcl $(INPUTS)/flow/siamang_ct/global_place_hook.tcl \
+  $(INPUTS)/flow/siamang_ct/clock_unit_placement.tcl $(INPUTS)/flow/siamang_ct/scan_enable_tree.tcl \
+  $(INPUTS)/flow/common/scan_stitch.tcl
+$(TOP_RESULTS)/4_1_cts.odb: $(INPUTS)/flow/common/pre_cts.tcl $(INPUTS)/flow/common/post_cts.tcl \
+  $(INPUTS)/macros/shard_slow.lib $(INPUTS)/macros/shard_fast.lib
 $(TOP_RESULTS)/3_5_place_dp.odb: $(INPUTS)/flow/siamang_ct/place_repair.tcl

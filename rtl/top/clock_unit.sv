@@ -39,11 +39,13 @@ module clock_unit (
     end
   end
 
-  // Gate one group clock per phase
+  // Gate one group clock per phase. Every group clock runs while the
+  // synchronized reset is asserted, because in test mode the phase counter
+  // is held at 0 then and groups 1 to 3 would otherwise miss their reset.
   for (genvar group = 0; group < 4; group++) begin : g_group
     logic enable;
 
-    assign enable = !test_mode || (phase == 2'(group));
+    assign enable = !test_mode || !sync_rst_n || (phase == 2'(group));
 
     group_clock_gate u_gate (
       .clk      (root_clk),

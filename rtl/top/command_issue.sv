@@ -186,12 +186,13 @@ module command_issue #(
     end
   endfunction
 
-  localparam logic [1:0][111:0] KEY_TAPS = {key_taps(4'd1), key_taps(4'd0)};
-  localparam logic [1:0][15:0] SEED_TAPS = {seed_taps(4'd1), seed_taps(4'd0)};
+  // Keep the tap tables flat, because Icarus takes no packed array parameter
+  localparam logic [223:0] KEY_TAPS = {key_taps(4'd1), key_taps(4'd0)};
+  localparam logic [31:0] SEED_TAPS = {seed_taps(4'd1), seed_taps(4'd0)};
 
   // Hash the head key on its way into the window
   for (genvar position = 0; position < 2; position++) begin : g_head_shard
-    assign head_shard[position] = (^(head_key & KEY_TAPS[position])) ^ (^(seed_shard & SEED_TAPS[position]));
+    assign head_shard[position] = (^(head_key & KEY_TAPS[position*112 +: 112])) ^ (^(seed_shard & SEED_TAPS[position*16 +: 16]));
   end
 
   // Take the head into the window, or answer a bad opcode at once.

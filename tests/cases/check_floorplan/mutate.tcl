@@ -36,6 +36,20 @@ switch -- $::env(MUTATION) {
       }
     }
   }
+  broken_chain {
+    # Tie the scan input of one flop in the middle of a chain
+    set count 0
+    foreach inst [$block getInsts] {
+      if {[string match SDFH* [[$inst getMaster] getName]] && [incr count] == 100} {
+        set tie [odb::dbInst_create $block [[ord::get_db] findMaster TIELOx1_ASAP7_75t_L] broken_chain_tie]
+        set net [odb::dbNet_create $block broken_chain_net]
+        [$tie findITerm L] connect $net
+        [$inst findITerm SI] disconnect
+        [$inst findITerm SI] connect $net
+        break
+      }
+    }
+  }
   default {
     error "unknown mutation $::env(MUTATION)"
   }

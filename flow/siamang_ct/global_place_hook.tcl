@@ -1,0 +1,13 @@
+# After global placement
+
+# Pull each strip's registers next to their partition's pins
+source [file join [file dirname [info script]] strip_regions.tcl]
+
+# Move the clock unit to the clock pins
+source [file join [file dirname [info script]] clock_unit_placement.tcl]
+
+# Stitch the chains of each shift group by placement
+source [file join [file dirname [info script]] .. common scan_stitch.tcl]
+
+# Give the internal scan enable a balanced tree
+source [file join [file dirname [info script]] scan_enable_tree.tcl]
