@@ -75,9 +75,11 @@ shard-timing: shard-place
 shard-check: shard-place-global
 	$(ROOT)/scripts/check_floorplan.tcl shard $(SHARD_RESULTS)/3_3_place_gp.odb $(SHARD_WORK)/inputs/flow/shard/config.mk
 
-# Abstract for the top, one corner a session so each view keeps its own clock-to-output
-ABSTRACT_SOURCE ?= 3_place
-shard-abstract: shard-place
+# Abstract for the top, one corner a session so each view keeps its own
+# clock-to-output. The routed shard gives it by default; CI takes the placed
+# one (ABSTRACT_SOURCE=3_place) to reach the top's synthesis in its time.
+ABSTRACT_SOURCE ?= 6_final
+shard-abstract: $(if $(filter 6_final,$(ABSTRACT_SOURCE)),shard-final,shard-place)
 	for corner in slow fast typ; do \
 	  $(SHARD_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/write_abstract.tcl \
 	    RUN_LOG_NAME_STEM=abstract_$$corner CORNERS=$$corner ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) || exit 1; \

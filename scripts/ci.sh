@@ -36,7 +36,7 @@ mkdir -p build/ci
 
 step function signoff_partial build/ci/function.log signoff/siamang_ct.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/function
 step shard_flow make -C flow ci-shard
-step top_synth make -C flow shard-abstract top-synth
+step top_synth make -C flow shard-abstract top-synth ABSTRACT_SOURCE=3_place
 step top_early make -C flow top-early
 
 echo "ci: failed steps: ${failures[*]:-none}"

@@ -15,6 +15,14 @@ sdc = ["constraints/shard_func.sdc"]
 name = "shift"
 sdc = ["constraints/shard_shift.sdc"]
 
+# Peak functional workload: lookups every cycle, walks to the walk limit.
+# Table macros at their full-rate estimate of 3 mW each.
+[power]
+workload = "test=peak"
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"
+macro_mw.fakeram_256x128 = 3.0
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]
