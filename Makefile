@@ -1,6 +1,6 @@
 # Siamang-CT
 
-.PHONY: all ci model bench function shard top early signoff pictures
+.PHONY: all ci model bench function shard top early signoff handoff pictures
 
 all: top
 
@@ -30,10 +30,26 @@ top: shard
 early: top
 	$(MAKE) -C flow shard-early top-early
 
-# Every check of both levels
-signoff: top
-	signoff run signoff/shard.toml --out build/signoff/shard
-	signoff run signoff/siamang_ct.toml --out build/signoff/siamang_ct
+# Every level from a clean checkout to GDS, then the command and the
+# project's own checks
+signoff:
+	$(MAKE) -C flow shard-final shard-abstract top-final
+	scripts/signoff_all.sh
+
+# Hand-off views of both levels
+HANDOFF = build/handoff
+handoff:
+	mkdir -p $(HANDOFF)
+	for level in shard siamang_ct; do \
+	  results=build/$$level/results/asap7/$$level/base; \
+	  cp $$results/6_final.gds $(HANDOFF)/$$level.gds; \
+	  cp $$results/6_final.v $(HANDOFF)/$$level.v; \
+	  cp $$results/6_final.spef $(HANDOFF)/$$level.spef; \
+	done
+	cp build/shard/results/asap7/shard/base/shard.lef build/shard/results/asap7/shard/base/shard_*.lib $(HANDOFF)/
+	cp constraints/*.sdc $(HANDOFF)/
+	scripts/chain_order.tcl -top build/siamang_ct/results/asap7/siamang_ct/base/scan_chains.txt \
+	  -shard build/shard/results/asap7/shard/base/scan_chains.txt -out $(HANDOFF)
 
 # Layout pictures for runs/, from the placed databases, named after the run
 SHARD_RUN ?= shard-place

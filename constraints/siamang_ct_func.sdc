@@ -65,3 +65,8 @@ set_link_budget $outside {response_*} 420
 # 0 from the second root clock edge after it.
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
+
+# Scan inputs reach the partitions' scan input pins, whose timing views check
+# them against clk whatever the scan enable is. They carry no data in this
+# mode, so they get the shift budget's share of a clk period.
+set_link_budget $outside {scan_in*} 336

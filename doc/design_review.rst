@@ -36,22 +36,22 @@ committed (run records in ``runs/``).
      - Reset clears only flops, so the first lookups read uninitialised macros, and the platform's table macro model ORs writes.
      - high
      - Each shard clears its four macros after reset (256 cycles), every ready stays 0 meanwhile, and the project models all three macros with a plain write.
-     - Bench run ``reset``; four-state reset simulation (open).
+     - Bench run ``reset``; four-state reset simulation (``scripts/four_state_sim.sh``, passes in both modes on the RTL).
    * - R5
      - ``scan_enable`` timed against one of four staggered shift clocks fails by about 1 ns at some group.
      - high
      - ``scan_enable`` is registered on group 0's clock and ANDed with ``test_mode``, which gives 1.25 to 5 ns to each group.
-     - Shift-mode timing and the scan shift simulation (open).
+     - Scan shift simulation on the stitched netlists (passes, capture frame shows groups 1 to 3 one frame before group 0); shift-mode timing of the routed shard in shard-route-01. The top's shift timing is still open.
    * - R6
      - Group clock gates with their test enable on ``scan_enable`` pass every pulse in shift, so all groups shift together.
      - high
      - The group gates are their own wrapper with the test enable tied to 0.
-     - Scan shift simulation, one pulse in four per group (open).
+     - Scan shift simulation, one pulse in four per group on its own edge (passes).
    * - R7
      - Partition rows 44 um apart leave a 44 um channel against the 12 um limit.
      - high
      - Partitions back to back 12 um apart, each row facing its own strip.
-     - Floorplan check in CI; top global routing overflow (open).
+     - Floorplan check in CI; top global routing (open, see top-route-01).
    * - R8
      - A queue credit returned over the result path limits one shard to 4 lookups in 6 cycles at depth 4.
      - medium
@@ -66,7 +66,7 @@ committed (run records in ``runs/``).
      - With ``test_mode`` at 1 from power-up the phase ring has no defined state.
      - medium
      - A two-bit counter with a one-hot decode, cleared by the synchronized reset.
-     - Four-state simulation in test mode; scan shift simulation (open).
+     - Four-state simulation in test mode and the scan shift simulation (both pass). The four-state run found that groups 1 to 3 got no clock while reset was asserted in test mode, so every group gate now opens during reset.
    * - R11
      - The queue's read mux in front of the 112-bit carry compare misses cycle 5 by about 92 ps.
      - medium
@@ -76,7 +76,7 @@ committed (run records in ``runs/``).
      - The clock from the corner to the farthest partition plus the partition's tree exceeds 595 ps by about 108 ps.
      - medium
      - LVT clock cells, SLVT spine repeaters, x12 or x16 on M6 and M7, 370 ps to the partition pin and 200 ps inside.
-     - Insertion and skew script on the first clock tree (open).
+     - Clock reports of the first trees: 237 to 312 ps inside the partition (shard-cts-01), 473 ps to the partition pins and up to 1,035 ps at the top's registers (top-route-01). Not met, open.
    * - S1
      - Lookups fill shard 0's queue, then move to shard 1 while ``result_ready`` is 0. Both shards answer every cycle into a reorder buffer with one write port, ``answer_*`` has no ready, and an answer is overwritten, so the result link stops.
      - high

@@ -283,8 +283,8 @@ module scan_shift_tb;
                $time, RESET_CYCLES, longest, shift_frames, capture_at);
       previous_state = probe;
 
-      // Step through the rising edges after the release. The phase counter holds 0 until the synchronizer's
-      // second stage rises, so group 0 also takes release edges 1 and 2, and frame 0 begins on edge 3.
+      // Step through the rising edges after the release. Every group gate stays open until the synchronizer's
+      // second stage rises, so all four groups take release edges 1 and 2, and frame 0 begins on edge 3.
       for (int edge_number = 1; edge_number <= last_edge; edge_number++) begin
         int   group;
         int   frame;
@@ -293,7 +293,7 @@ module scan_shift_tb;
 
         group = edge_number <= 3 ? 0 : (edge_number - 3) % 4;
         frame = edge_number < 3 ? -1 : (edge_number - 3) / 4;
-        expected_clock = GROUP_COUNT'(1) << group;
+        expected_clock = frame < 0 ? '1 : GROUP_COUNT'(1) << group;
 
         // Drop scan_enable for group 0's sample in the capture frame only. Groups 1 to 3 then capture in that
         // frame and group 0 in the next, because the register's output reaches group 0 a frame later.
@@ -317,7 +317,7 @@ module scan_shift_tb;
         end
         @(negedge test_clk);
         if (group_clock !== '0 || {rises[3] == 1, rises[2] == 1, rises[1] == 1, rises[0] == 1} !== expected_clock
-            || rises[0] + rises[1] + rises[2] + rises[3] != 1) begin
+            || rises[0] + rises[1] + rises[2] + rises[3] != $countones(expected_clock)) begin
           if (clock_errors < DETAIL_LIMIT) begin
             $display("ERROR edge %0d (frame %0d): group clocks rose %0d %0d %0d %0d times and are %b while test_clk is low, expected one rise of group %0d",
                      edge_number, frame, rises[0], rises[1], rises[2], rises[3], group_clock, group);
@@ -328,7 +328,7 @@ module scan_shift_tb;
         // Check the pulse against the flops
         edges_checked++;
         current_state = probe;
-        check_pulse(group, frame, capture);
+        if (frame >= 0) check_pulse(group, frame, capture);
         previous_state = current_state;
 
         if (edge_number % 1000 == 0) begin
@@ -359,7 +359,7 @@ module scan_shift_tb;
                group, pulses[group], captures[group], capture_frame[group], expected_frame, captured_flops[group]);
       if (captures[group] != 1 || capture_frame[group] != expected_frame) mode_errors++;
     end
-    $display("clocks: %0d test clock edges checked, group 0 on release edges 1 and 2, then group (edge - 3) mod 4 alone, %0d errors",
+    $display("clocks: %0d test clock edges checked, all groups on release edges 1 and 2, then group (edge - 3) mod 4 alone, %0d errors",
              edges_checked, clock_errors);
     $display("flops of another group moved %0d times, mode errors %0d, table errors %0d", hold_errors, mode_errors,
              table_errors);
