@@ -110,3 +110,43 @@ every slack here is an estimate. A dash means the stage was not reached.
      - \-
      - \-
      - all pass, 4 survivors
+   * - `shard-cts-01 <shard-cts-01.rst>`_
+     - f39e3b6
+     - shard
+     - clock tree, repair
+     - -132.0
+     - -11,231
+     - +9.6
+     - \-
+     - \-
+     - 18,618 instances, 3,446 hold buffers
+   * - `function-03 <function-03.rst>`_
+     - f39e3b6
+     - tile RTL
+     - bench, coverage, mutants
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - all pass, 12 runs with peak, 4 survivors
+   * - `shard-route-01 <shard-route-01.rst>`_
+     - f39e3b6, 81c92f9
+     - shard
+     - GDS, signoff run (FAIL, 23 checks pass)
+     - -82.6
+     - -600
+     - -14.3
+     - 0
+     - 0
+     - 19,336 instances, 2,537.6 um2 cell area
+   * - `top-route-01 <top-route-01.rst>`_
+     - f39e3b6
+     - siamang_ct
+     - clock tree, global routing not converged
+     - -191.5 (before repair)
+     - -17,876
+     - -41.8
+     - not converged
+     - \-
+     - 58,909 instances, 10,213 hold buffers
