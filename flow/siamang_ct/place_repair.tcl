@@ -27,3 +27,6 @@ utl::info FLW 952 "place_repair: placement violations [check_placement -verbose]
 # Measure the repaired placement
 estimate_parasitics -placement
 report_setup "after repair"
+
+# Connect the supplies of the repair's buffers and of those from resizing
+global_connect
