@@ -150,3 +150,13 @@ every slack here is an estimate. A dash means the stage was not reached.
      - not converged
      - \-
      - 58,909 instances, 10,213 hold buffers
+   * - `grid-01 <grid-01.rst>`_
+     - 81c92f9
+     - siamang_ct
+     - IR drop on the placed top
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 2.92% at the partition pins, 1.18% with a 6.25 um M8/M9 pitch
