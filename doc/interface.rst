@@ -311,6 +311,12 @@ edge. Group g clocks shard g and a quarter of the top's registers. Chain
 ``8g+i`` runs from ``scan_in[8g+i]`` through the top's group g segment and
 chain i of shard g to ``scan_out[8g+i]``.
 
+The chains are stitched by placement, so their order changes with the
+layout. ``make handoff`` writes it for each shift group
+(``build/handoff/scan_chains_group<g>.txt``) with every flop's name in shift
+order, the chain's length and whether its data comes out inverted, since
+every scan flop passes its scan input to an inverting output.
+
 ``scan_enable`` is sampled by a register on group 0's clock. Its output,
 ANDed with ``test_mode``, is the scan enable of every scan flop and clock gate
 and deselects the macros. Groups 1 to 3 see the change one group clock frame
