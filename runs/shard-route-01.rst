@@ -30,3 +30,7 @@ of its own as the top has, and the grid needs more M5 and M6 straps near the
 north edge where the drop peaks. The survivors are in the arbiter's walker
 priority, the request queue's write pointer and the walker's re-insert
 opcode.
+
+A second complete run with ``--record`` wrote the 28 figures to
+``runs/signoff.csv`` and gave the same results; with the misses listed in
+signoff/pending it ends ``SIGNOFF OPEN``.
