@@ -32,5 +32,7 @@ priority, the request queue's write pointer and the walker's re-insert
 opcode.
 
 A second complete run with ``--record`` wrote the 28 figures to
-``runs/signoff.csv`` and gave the same results; with the misses listed in
-signoff/pending it ends ``SIGNOFF OPEN``.
+``runs/signoff.csv`` and gave the same results. It reported mutants, ir,
+slack and electrical as open (listed in signoff/pending) and failed only on
+the pending row of the record itself, which was then removed. No run has
+been made since that removal.

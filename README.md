@@ -49,8 +49,8 @@ with a peak power run), the whole RTL at full size, the sign-off
 configuration of both levels, scan chains stitched by placement, the
 partition routed and streamed with a complete `signoff run` (23 checks pass,
 among them drc, lvs, equiv, crossings, clocks and gatesim; every other miss
-stands in `signoff/pending`, so a run now ends SIGNOFF OPEN, and its figures
-are recorded in `runs/signoff.csv`), the four-state
+stands in `signoff/pending`, and its figures are recorded in
+`runs/signoff.csv`), the four-state
 reset simulation in both modes, and the scan shift simulation through all 32
 chains of the routed partition and the top after its tree.
 
