@@ -32,7 +32,7 @@ so every slack is an estimate. The design is not signed off.
 | top setup, func, SS, after the tree | 0 ps | -191.5 ps before repair | top-route-01 |
 | clock insertion, `clk` | at most 595 ps | partition 237 to 312 ps alone; top 473 ps to the partition pins, up to 1,035 ps at its own registers | shard-cts-01, top-route-01 |
 | clock skew | at most 100 ps | 75 ps in the partition, 317 ps at the top (tree before repair) | shard-cts-01, top-route-01 |
-| hold buffers | under 10% of cell area | 3,459 hold buffers in the partition; all 5,522 repair buffers take 17% of cell area, the hold-buffer script has not run on it | shard-route-01 |
+| hold buffers | under 10% of cell area | 11.86% in the partition (4,130 hold buffers, 301.1 of 2,537.6 um2, `scripts/hold_buffers.tcl`) | shard-route-01 |
 | partition start utilization | 54% | 54.0% | shard-place-03 |
 | partition outline | about 4:3 | 115.0 x 94.2 um (1.22:1) | shard-place-03 |
 | top outline | about 3:2 | 363.96 x 256.5 um (1.42:1) | top-place-02 |
@@ -69,9 +69,16 @@ Open (each miss of a complete run stands in `signoff/pending`):
   `signoff run`, no flat timing and no IR figure of its routed layout. The
   project's IR script on the placed top gave 2.89% (VDD) and 3.88% (VSS)
   against 1.6%, so the top's M8 and M9 mesh needs rework.
-- The project's measurement scripts (insertion and skew flat, flat timing,
-  SLVT share, hold buffers, utilization and channels) and the shift-mode IR
-  script exist but have not run on routed databases of both levels.
+- The project's measurement scripts (`scripts/measure.sh`: insertion and
+  skew flat, flat timing, SLVT share, hold buffers, utilization and
+  channels) and the shift-mode IR script have run only on the placed top and
+  the routed partition, each failing once on its bad inputs
+  (`tests/cases/measure/run_bad.sh`, `tests/cases/ir/run_bad.sh`). On those:
+  start utilization 53.99%, channels 11.88 to 11.99 um, SLVT 10.3% of the
+  partition's cells and 11.1% of the tile's, hold buffers 11.86% of the
+  partition's cell area. Flat timing and flat insertion need the routed top.
+  The shift constraints' group clock patterns are read with `?` widened to
+  `*` by those scripts, because standalone sta keeps the netlist's escapes.
 - The insert rate holds on the bench's seed but not on every seed (lowest
   96.88% of 32).
 - The partition holds about half of the planned 23,000 cells even at queue
