@@ -160,3 +160,13 @@ every slack here is an estimate. A dash means the stage was not reached.
      - \-
      - \-
      - 2.92% at the partition pins, 1.18% with a 6.25 um M8/M9 pitch
+   * - `ir-01 <ir-01.rst>`_
+     - f39e3b6
+     - shard
+     - IR drop, func and shift
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 1.73% func, 0.33% shift (limit 0.8%)

@@ -28,6 +28,7 @@ so every slack is an estimate. The design is not signed off.
 | partition setup, func, SS, routed | 0 ps | -82.6 ps (24 endpoints) | shard-route-01 |
 | partition hold, FF, routed | 0 ps | -14.3 ps (1 endpoint) in func and shift | shard-route-01 |
 | partition IR drop at peak power | at most 0.8% | 1.73% VDD, 1.41% VSS (31.1 mW) | shard-route-01 |
+| partition IR drop in shift | at most 0.8% | 0.33% VDD, 0.32% VSS (3.81 mW) | ir-01 |
 | partition DRC, LVS | clean | drc and lvs pass, 0 router violations | shard-route-01 |
 | top setup, func, SS, after the tree | 0 ps | -191.5 ps before repair | top-route-01 |
 | clock insertion, `clk` | at most 595 ps | partition 237 to 312 ps alone; top 473 ps to the partition pins, up to 1,035 ps at its own registers | shard-cts-01, top-route-01 |
