@@ -170,3 +170,13 @@ every slack here is an estimate. A dash means the stage was not reached.
      - \-
      - \-
      - 1.73% func, 0.33% shift (limit 0.8%)
+   * - `scan-01 <scan-01.rst>`_
+     - 9b036eb
+     - tile netlists
+     - scan shift simulation
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 32 of 32 chains, 532 to 718 flops

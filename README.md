@@ -38,7 +38,7 @@ so every slack is an estimate. The design is not signed off.
 | partition outline | about 4:3 | 115.0 x 94.2 um (1.22:1) | shard-place-03 |
 | top outline | about 3:2 | 363.96 x 256.5 um (1.42:1) | top-place-02 |
 | channels between partitions | at most 12 um | 12 um | top-place-02 |
-| scan chains | 8 a group, none across groups | 32 chains, 532 to 718 flops, flushed in simulation | function-03, shard-route-01 |
+| scan chains | 8 a group, none across groups | 32 chains, 532 to 718 flops, flushed in simulation | scan-01 |
 | coverage, mutants (top) | signoff bars | pass, 4 survivors listed | function-03 |
 | mutants (partition) | 85% | 83.3% (25 of 30) | shard-route-01 |
 
