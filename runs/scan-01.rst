@@ -11,8 +11,10 @@ time. The bench holds reset in test mode, drives ``test_clk`` at 1.25 ns,
 shifts random data into all 32 scan inputs, drops ``scan_enable`` for one
 capture frame, and shifts again::
 
-   rst_n released at 5625000 ps after 4 test clocks, longest chain 718, 782 shifts per group before the capture frame 782
-   capture: groups 1 to 3 captured in frame 782 and group 0 in frame 783
+   scan shift: rst_n released at 10000 ps after 8 test clocks, longest chain 718, 782 shifts per group before the capture frame 782
+   frame 782: group 1 captured, 2619 flops did not follow the shift
+   frame 783: group 0 captured, 2377 flops did not follow the shift
+   chain 31 group 3 length  718 inversions  718 output     true port bits   65 before and   66 after capture, 0 wrong, flop shifts 1123670, 0 wrong: PASS
    clocks: 6266 test clock edges checked, all groups on release edges 1 and 2, then group (edge - 3) mod 4 alone, 0 errors
    32 of 32 chains passed
    SCAN_SHIFT PASS
