@@ -149,7 +149,15 @@ foreach group [lsort -integer [dict keys $groups]] {
       }
       set last_net [link_chain $block $flops $start_net]
       if {$end_iterm eq ""} {
-        $out_port connect $last_net
+        # Drive the port from a buffer of its own, beside the last flop
+        set last_flop [lindex $flops end]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_$chain"]
+        $buffer setLocation {*}[$last_flop getLocation]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $last_net
+        set port_net [odb::dbNet_create $block "scan_out_net_$chain"]
+        [$buffer findITerm Y] connect $port_net
+        $out_port connect $port_net
       } else {
         $end_iterm connect $last_net
       }
