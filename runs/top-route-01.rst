@@ -42,7 +42,7 @@ under the flow's constraints (-639.5 ps) is the scan enable tree timed at
 the 840 ps clock with test mode free; in shift it has 1.25 to 5 ns.
 
 Global routing had not converged when the work was landed: after the repair
-it had run for about an hour and a half, 16 of its 30 extra iterations against overflow, with
+it had run for about two and a half hours, 28 of its 30 extra iterations against overflow, with
 the tree's non-default rules dropped on the clock nets to reduce congestion
 (GRT-0273). The 10,213 hold buffers added about a fifth to the instance
 count. The top therefore has no detailed route, GDS or sign-off run yet.
