@@ -82,6 +82,12 @@ export SETUP_SLACK_MARGIN = 5
 # shift-only endpoints.
 export SKIP_INCREMENTAL_REPAIR = 1
 
+# Detailed routing. Stop after 20 iterations so that a routed database is
+# always written: top-route-02 stood at 36 violations from its eleventh to
+# its fifteenth iteration (15 to 34 minutes each), and a run that does not
+# converge by the twentieth needs a cause found, not more iterations.
+export DETAILED_ROUTE_END_ITERATION = 20
+
 # Final report
 export PRE_FINAL_REPORT_TCL = $(INPUTS)/flow/siamang_ct/pre_final_report.tcl
 

@@ -34,9 +34,16 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Join the partitions' M6 supply pins to the M7 straps from above
+# Join the partitions' M6 supply pins to the M7 straps from above. The
+# halo of 1 um below and above each partition keeps the core grid's M5 and
+# M6 straps off its pin edge: with none, an M6 strap ran 0.21 um above the
+# north partitions' pin edge and the M5 straps came down to it, and 35 M5
+# wires into partition pins beside those strap ends kept a spacing
+# violation through five stubborn-tile iterations of detailed routing
+# (top-route-02). The first rows start 2 um from the partition, so every
+# rail still meets its straps.
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells shard \
-  -orient {R0 MX} -halo {0.0 0.0 0.0 0.0}
+  -orient {R0 MX} -halo {0.0 1.0 0.0 1.0}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # Join the M5 straps to the register files' M4 supply pins where they cross
