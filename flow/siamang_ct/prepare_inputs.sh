@@ -20,13 +20,14 @@ update() {
 # Take the shard's abstract from its own run, each corner's view under a
 # library name of its own, and the slow view for synthesis
 echo "prepare_inputs: shard abstract from $shard_views"
-for view in shard.lef shard_slow.lib shard_fast.lib; do
+for view in shard.lef shard_slow.lib shard_fast.lib 6_final.gds; do
   if [ ! -s "$shard_views/$view" ]; then
     echo "prepare_inputs: missing $shard_views/$view" >&2
     exit 1
   fi
 done
 rsync -c "$shard_views/shard.lef" "$inputs/macros/"
+rsync -c "$shard_views/6_final.gds" "$inputs/macros/shard.gds"
 for corner in slow fast typ; do
   view="$shard_views/shard_$corner.lib"
   if [ "$corner" = typ ] && [ ! -s "$view" ]; then
