@@ -53,12 +53,14 @@ handoff:
 
 # Layout pictures for runs/, from the placed databases, named after the run
 SHARD_RUN ?= shard-place
+# Draw the routed level when it exists, else the placed one
+picture_stage = $(or $(wildcard $(1)/6_final.odb),$(1)/3_place.odb)
 TOP_RUN ?= siamang_ct-place
 PICTURE = PICTURE_PIXELS=1500 QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit scripts/layout_picture.tcl
 
 pictures:
 	mkdir -p build/pictures
-	PICTURE_ODB=build/shard/results/asap7/shard/base/3_place.odb PICTURE_PNG=build/pictures/shard.png $(PICTURE)
-	PICTURE_ODB=build/siamang_ct/results/asap7/siamang_ct/base/3_place.odb PICTURE_PNG=build/pictures/siamang_ct.png $(PICTURE)
+	PICTURE_ODB=$(call picture_stage,build/shard/results/asap7/shard/base) PICTURE_PNG=build/pictures/shard.png $(PICTURE)
+	PICTURE_ODB=$(call picture_stage,build/siamang_ct/results/asap7/siamang_ct/base) PICTURE_PNG=build/pictures/siamang_ct.png $(PICTURE)
 	convert build/pictures/shard.png -resize x360 -colors 64 runs/pictures/$(SHARD_RUN).png
 	convert build/pictures/siamang_ct.png -resize x360 -colors 64 runs/pictures/$(TOP_RUN).png

@@ -230,3 +230,13 @@ every slack here is an estimate. A dash means the stage was not reached.
      - 0
      - 36 (router, iteration 15)
      - 59,481 instances, 10,681 hold buffers
+   * - `top-route-03 <top-route-03.rst>`_
+     - 9339185
+     - siamang_ct
+     - detailed routing clean (iteration 14), GDS, complete sign-off run (19 pass, 10 fail)
+     - -738.7 (sign-off, func SS)
+     - -115,500 (sign-off, func SS)
+     - -75.4 (func SS), -128.7 (shift SS)
+     - 0
+     - 0 (router); drc passes
+     - 51,033 placed cells, 9,019 hold buffers (8.67%)

@@ -27,3 +27,32 @@ shard,setup_slack_ns,-0.049232
 shard,synth_cells,11889
 shard,timed_endpoints,12626
 shard,wire_length_um,165242
+siamang_ct,bench_cycles,23569
+siamang_ct,bench_flowing_command_rate_pct,100
+siamang_ct,bench_insert_rate_pct,100
+siamang_ct,bench_lookup_latency_cycles,11
+siamang_ct,bench_lookup_rate_pct,100
+siamang_ct,bench_outstanding_peak,64
+siamang_ct,bench_peak_end_ns,19494.7
+siamang_ct,bench_peak_start_ns,16054.1
+siamang_ct,bench_reset_ready_cycles,261
+siamang_ct,bench_single_shard_command_rate_pct,19.92
+siamang_ct,bench_single_shard_insert_rate_pct,20.31
+siamang_ct,bench_single_shard_lookup_rate_pct,97.17
+siamang_ct,bench_spill_rounds_focus_stashed,4
+siamang_ct,bench_stash_occupancy_max,4
+siamang_ct,bench_stuck_stash_command_rate_pct,100
+siamang_ct,bench_workload_command_rate_pct,100
+siamang_ct,cell_area_um2,7587.14
+siamang_ct,core_area_um2,92020.2
+siamang_ct,die_area_um2,93355.7
+siamang_ct,excepted_endpoints,8
+siamang_ct,exceptions,7
+siamang_ct,hold_slack_ns,-0.12873
+siamang_ct,max_delays_ns,2.09
+siamang_ct,period_ns,0.84
+siamang_ct,power_mw,169.217
+siamang_ct,setup_slack_ns,-1.48689
+siamang_ct,synth_cells,34000
+siamang_ct,timed_endpoints,42802
+siamang_ct,wire_length_um,956395

@@ -67,16 +67,16 @@ cp "$shard_results/2_floorplan.odb" "$work/inputs/shard_floorplan.odb"
 for level in siamang_ct shard; do
   if [ $level = siamang_ct ]; then out=$top_out; else out=$shard_out; fi
   if [ -n "$out" ]; then
-    for file in layout/final.v parasitics/slow.spef parasitics/fast.spef; do
+    # Sign-off names its SPEF by corner (SS, FF)
+    for file in layout/final.v parasitics/SS.spef parasitics/FF.spef; do
       if [ ! -s "$out/$file" ]; then
         echo "measure: FAIL, no $out/$file"
         exit 1
       fi
     done
     cp "$out/layout/final.v" "$work/inputs/$level.v"
-    for corner in slow fast; do
-      cp "$out/parasitics/$corner.spef" "$work/inputs/${level}_$corner.spef"
-    done
+    cp "$out/parasitics/SS.spef" "$work/inputs/${level}_slow.spef"
+    cp "$out/parasitics/FF.spef" "$work/inputs/${level}_fast.spef"
     echo "measure: $level netlist and SPEF from $out"
     continue
   fi

@@ -18,9 +18,17 @@ read_sdc $::env(TOP_FUNC_SDC)
 estimate_parasitics -placement
 report_setup "before repair"
 
+# Keep the clock gates and the clock mux out of the repair. Gate cloning
+# copied the group 3 clock gate twice in top-route-03, and after the tree
+# both copies had no clock and no loads (undriven CLK pins at sign-off).
+set clock_path_cells [concat [get_cells -quiet -filter "ref_name =~ ICG*" *] \
+  [get_cells -quiet {u_clock_unit.u_clock_mux.*}]]
+set_dont_touch $clock_path_cells
+
 # Repair setup, move the new buffers out of the partition area, then
 # legalize the new and resized cells
 repair_timing_helper -setup
+unset_dont_touch $clock_path_cells
 source $::env(CLEAR_CHANNELS_TCL)
 clear_channels
 detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]

@@ -8,14 +8,15 @@ per cycle at 1.190 GHz in ASAP7. The specification is in `doc/`: the plan
 (`doc/plan.rst`), the interface (`doc/interface.rst`), the review table
 (`doc/design_review.rst`) and the protocol models (`doc/protocol_models.rst`).
 
-![Top level after global routing, channels clear of cells (run top-route-02)](runs/pictures/siamang_ct-route-02.png)
+![Top level routed, channels clear of cells (run top-route-03)](runs/pictures/siamang_ct-route-03.png)
 
 ## Targets and results
 
 RTL figures come from commit f39e3b6, which is frozen (`runs/rtl-freeze.rst`).
 Layout figures of the partition come from shard-route-02 (flow and sign-off
-configuration cb74f5c) and of the top from top-route-02 (179a8e1, laid out
-against the partition views of shard-route-01). Records are in `runs/`.
+configuration cb74f5c) and of the top from top-route-03 (layout 9339185,
+GDS and sign-off configuration e5cef31, against the views of
+shard-route-02). Records are in `runs/`.
 Timing rests on typical-only macro views with a 10% derate, so every slack
 is an estimate. The design is not signed off.
 
@@ -32,19 +33,22 @@ is an estimate. The design is not signed off.
 | partition IR drop at peak power | at most 0.8% | 0.38% VDD, 0.39% VSS (31.0 mW) | shard-route-02 |
 | partition IR drop in shift | at most 0.8% | 0.24% VDD, 0.23% VSS (project script) | shard-route-02 |
 | partition DRC, LVS | clean | drc and lvs pass, 0 router violations | shard-route-02 |
-| top setup, func, SS | 0 ps | -957.0 ps at global route (return merge), 1,410 endpoints at some corner | top-route-02 |
-| top hold | 0 ps | -360.9 ps at global route (reorder buffer), 871 endpoints | top-route-02 |
-| top IR drop at peak power | at most 1.6% | 1.39% VDD, 1.23% VSS after global routing (project script, 108.6 mW) | top-route-02 |
-| top IR drop in shift | at most 1.6% | 0.60% VDD, 0.69% VSS after global routing (project script) | top-route-02 |
-| clock insertion, `clk` | at most 595 ps | partition 237 to 312 ps alone; top registers 587 to 1,205 ps (642 to 969 ps in the trial top-cts-02) | shard-cts-01, top-route-02, top-cts-02 |
-| clock skew | at most 100 ps | 75 ps in the partition; 618 ps at the top (326 ps in top-cts-02) | shard-cts-01, top-route-02, top-cts-02 |
-| hold buffers | under 10% of cell area | 11.92% in the partition (4,159 hold buffers); 10.13% at the top after the tree (10,681) | shard-route-02, top-route-02 |
+| top setup, func, SS, routed | 0 ps | -738.7 ps (return merge), 1,210 endpoints; shift -1.081 ns from scan_in ports | top-route-03 |
+| top hold, routed | 0 ps | -75.4 ps func SS (partition outputs into the return buffers), -128.7 ps in shift | top-route-03 |
+| flat timing of the tile, func, SS | 0 ps | setup -738.7 ps, hold -100.3 ps | top-route-03 |
+| top IR drop at peak power | at most 1.6% | 2.64% VDD, 2.67% VSS at the reorder buffer's register file (sign-off, 169.2 mW); 1.41% / 1.35% by the project script | top-route-03 |
+| top IR drop in shift | at most 1.6% | 0.67% VDD, 0.59% VSS (project script) | top-route-03 |
+| top DRC, LVS | clean | drc and lvs pass, 0 router violations | top-route-03 |
+| clock insertion, `clk` | at most 595 ps | 1,076.3 ps flat at SS, 734.5 ps at FF | top-route-03 |
+| clock skew | at most 100 ps | 313.7 ps flat at SS, 231.5 ps at FF | top-route-03 |
+| hold buffers | under 10% of cell area | 11.92% in the partition (4,159 hold buffers); 8.67% at the top (9,019) | shard-route-02, top-route-03 |
+| SLVT share | at most 25% of cells | 9.7% of the tile's cells | top-route-03 |
 | partition start utilization | 54% | 54.0% | shard-place-03 |
 | partition outline | about 4:3 | 115.0 x 94.2 um (1.22:1) | shard-place-03 |
 | top outline | about 3:2 | 363.96 x 256.5 um (1.42:1) | top-place-02 |
 | channels between partitions | at most 12 um | 12 um | top-place-02 |
-| scan chains | 8 a group, none across groups | 32 chains, 532 to 718 flops, flushed in simulation | scan-01 |
-| coverage, mutants (top) | signoff bars | pass, 28 of 30 (control 18 of 20) | function-04 |
+| scan chains | 8 a group, none across groups | 32 chains, up to 718 flops, flushed in simulation on the routed netlists | top-route-03 |
+| coverage, mutants (top) | signoff bars | pass, 28 of 30 (control 18 of 20) | function-04, top-route-03 |
 | mutants (partition) | 85% | 86.7% (26 of 30, control 16 of 20) | shard-route-02 |
 
 ## What is closed and what is open
@@ -58,48 +62,53 @@ the scan shift simulation through all 32 chains, and the partition routed
 and streamed with a complete `signoff run` in both modes (shard-route-02: 24
 checks pass, among them drc, lvs, equiv, rtl, crossings, clocks, gatesim,
 mutants and ir; figures recorded in `runs/signoff.csv`).
-The top now routes globally with no overflow (top-route-02), and its IR
-drop after global routing is within 1.6% in both modes.
+Both levels are routed, streamed and through a complete `signoff run` in
+both modes. The top (top-route-03) routes with no violation, and 19 checks
+pass on it, among them drc, lvs, routing, gatesim, bench, coverage, mutants
+and power. On its netlists the scan shift simulation flushes all 32 chains,
+the chain order hand-off is written, the four-state simulation passes in
+both modes, and the project's measurements have run (flat timing, flat
+insertion and skew, SLVT share, hold buffers, utilization and channels).
 
 Open (each miss of a complete run stands in `signoff/pending`):
-- The top is not through detailed routing. Its router had 43 violations
-  left after ten iterations and 36 from the eleventh to the fifteenth, and
-  was in its sixteenth when the work was landed (top-route-02). The top therefore
-  has no GDS, no `signoff run`, no flat timing and no flat insertion figure.
-  The scan shift simulation and the chain hand-off ran on the top after its
-  tree and on shard-route-01 in an earlier pass (scan-01), not on
-  shard-route-02 or the present top. The top was laid out against the views
-  of shard-route-01; the next top run takes those of shard-route-02. At global route it misses setup by 957 ps (the
-  return merge) and hold by 361 ps (the reorder buffer, from a clock spread
-  by moving the tree's buffers, which the flow no longer does).
+- The top's `signoff run` (top-route-03) fails 10 checks. Setup misses by
+  738.7 ps at SS in the return merge from the lanes' return buffers to the
+  reorder buffer's answer registers, and by up to 1.08 ns in shift from the
+  scan inputs. Hold misses by 75.4 ps where partition outputs enter the
+  lanes' return buffers, and by 128.7 ps at the registered scan enable.
+  IR drop is 2.64% at the reorder buffer's register file against 1.6%.
+  Port skew, clock slew on strip 0's configuration registers, data slew
+  (worst at the group 3 clock gate enables) and two output capacitances
+  fail too. Gate cloning in the placement repair left two copies of the
+  group 3 clock gate with no clock and no loads (structure, constrained);
+  the flow now keeps clock gates out of that repair, which has not run yet.
+  equiv and rtl see the partitions' scan inputs fed from the top's chain
+  segments rather than from the ports, as stitching intends, and levels
+  fails because the partition's own run fails.
+- The reserved command bits and the reset crossing in shift mode are now
+  listed in the configuration. A run with `--only structure,crossings`
+  passed crossings; the complete run predates that change.
 - The partition misses setup by 49.2 ps (the walker's clock gate enables and
   victim select), 28 pins are over the 320 ps slew limit and one output over
   its capacitance limit on nets that repair left long, and its hold buffers
   are 11.92% of its cell area against under 10%.
-- Clock trees: the stock tree gives the partition 237 to 312 ps against its
-  200 ps share, and at the top the tree builder pads the top's registers to
-  the partitions' internal latency. The spine that the plan budgets (R12) is
-  not built. Clock gate enables lose the depth of their trees and fail
-  setup at both levels.
-- The top's return merge into the reorder buffer misses setup by about
-  560 ps once the channels between the partitions carry no logic
-  (top-route-02); it needs the merge placed next to the column or an RTL
-  change, which the freeze record lists.
+- Clock trees: flat across the levels, `clk` reaches its registers after
+  up to 1,076.3 ps at SS with 313.7 ps of skew, against 595 ps and 100 ps.
+  The tree builder pads the top's registers to the partitions' internal
+  latency, and the spine that the plan budgets (R12) is not built.
+- The top's return merge needs the merge logic placed next to the column
+  or an RTL change, which the freeze record lists.
 - The partition's request queue never holds more than 2 of its 12 entries
   when driven from the top (function-04), so faults in entries 3 to 11 are
   invisible to the bench, and 4 partition mutants survive for that reason or
   because they cannot be seen at the ports.
-- The project's measurement scripts (`scripts/measure.sh`: flat insertion
-  and skew, flat timing, SLVT share, hold buffers, utilization and channels)
-  have run only on the placed top and a routed partition, each failing once
-  on its bad inputs. On those: start utilization 53.99%, channels 11.88 to
-  11.99 um, SLVT 10.3% of the partition's cells and 11.1% of the tile's.
 - The insert rate holds on the bench's seed but not on every seed (lowest
   96.88% of 32).
 - The partition holds about half of the planned 23,000 cells even at queue
   depth 12, so at 54% start utilization it is 1.22:1 rather than 4:3.
 - In test mode the release of `rst_n` is not yet timed against `test_clk`
   (review item S3), because the locked limits give `rst_n` no input budget.
+  The crossing is listed structurally (reset scheme, two-flop synchronizer).
 - Top shift groups hold 1,253 to 2,724 flops, so chains run from 532 to 718
   flops; the split of the top's units into quarters is not balanced yet.
 
