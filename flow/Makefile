@@ -100,6 +100,38 @@ ci-shard: shard-place-global
 	  echo "ci-shard: NOT RUN signoff early, because signoff/shard.toml is missing"; \
 	fi
 
+# ECO on the routed shard as the variant eco, then its final report, GDS and views
+.PHONY: shard-eco shard-eco-abstract
+
+SHARD_ECO_RESULTS = $(SHARD_WORK)/results/asap7/shard/eco
+SHARD_ECO_ORFS = $(SHARD_ORFS) FLOW_VARIANT=eco
+SHARD_ECO_INPUTS = $(addprefix $(SHARD_RESULTS)/6_final.,odb spef sdc) $(ROOT)/flow/shard/eco.tcl \
+  $(SHARD_WORK)/inputs/constraints/shard_func.sdc $(SHARD_WORK)/inputs/flow/shard/flow.sdc
+SHARD_ECO_STAMP = $(SHARD_ECO_RESULTS)/eco_inputs.sha256
+
+# Rerun the ECO when the content of an input changes, not only its date
+ifneq ($(filter shard-eco%,$(MAKECMDGOALS)),)
+$(shell mkdir -p $(SHARD_ECO_RESULTS); sha256sum $(SHARD_ECO_INPUTS) | cmp -s - $(SHARD_ECO_STAMP) || \
+  sha256sum $(SHARD_ECO_INPUTS) > $(SHARD_ECO_STAMP))
+endif
+
+$(SHARD_ECO_RESULTS)/6_1_fill.odb: $(SHARD_ECO_STAMP)
+	$(SHARD_ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/shard/eco.tcl RUN_LOG_NAME_STEM=6_1_eco \
+	  CORNERS='slow fast typ' ECO_SOURCE=$(SHARD_RESULTS)/6_final
+
+$(SHARD_ECO_RESULTS)/6_final.gds: $(SHARD_ECO_RESULTS)/6_1_fill.odb
+	$(SHARD_ECO_ORFS) do-6_report
+	cp $(SHARD_ECO_RESULTS)/6_1_fill.sdc $(SHARD_ECO_RESULTS)/6_final.sdc
+	$(SHARD_ECO_ORFS) do-gds
+
+shard-eco: $(SHARD_ECO_RESULTS)/6_final.gds
+
+shard-eco-abstract: shard-eco
+	for corner in slow fast typ; do \
+	  $(SHARD_ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/write_abstract.tcl \
+	    RUN_LOG_NAME_STEM=abstract_$$corner CORNERS=$$corner ABSTRACT_SOURCE=6_final || exit 1; \
+	done
+
 # Top level, the shards as hardened blocks
 .PHONY: top-inputs top-committed top-synth top-floorplan top-place top-cts top-route top-final \
         top-timing top-paths top-early top-early-input
@@ -149,8 +181,11 @@ top-cts: top-inputs
 top-route: top-inputs
 	$(TOP_ORFS) route
 
+# The final report's metrics would time paths from an input that selects the
+# clock ahead of the group gates' reference pins, which does not end. The
+# partition's layout goes into the top's GDS.
 top-final: top-inputs
-	$(TOP_ORFS) finish
+	$(TOP_ORFS) SKIP_REPORT_METRICS=1 ADDITIONAL_GDS=$(TOP_WORK)/inputs/macros/shard.gds finish
 
 # Worst functional paths at the slow corner after detailed placement
 top-timing: top-place

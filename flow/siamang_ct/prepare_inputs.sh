@@ -20,14 +20,22 @@ update() {
 # Take the shard's abstract from its own run, each corner's view under a
 # library name of its own, and the slow view for synthesis
 echo "prepare_inputs: shard abstract from $shard_views"
-for view in shard.lef shard_slow.lib shard_fast.lib 6_final.gds; do
+for view in shard.lef shard_slow.lib shard_fast.lib; do
   if [ ! -s "$shard_views/$view" ]; then
     echo "prepare_inputs: missing $shard_views/$view" >&2
     exit 1
   fi
 done
 rsync -c "$shard_views/shard.lef" "$inputs/macros/"
-rsync -c "$shard_views/6_final.gds" "$inputs/macros/shard.gds"
+
+# Take the routed shard's layout for the top's GDS. A placed shard (as in CI)
+# has none, and only the GDS merge needs it.
+if [ -s "$shard_views/6_final.gds" ]; then
+  rsync -c "$shard_views/6_final.gds" "$inputs/macros/shard.gds"
+else
+  echo "prepare_inputs: no $shard_views/6_final.gds, so the top's GDS merge cannot run"
+  rm -f "$inputs/macros/shard.gds"
+fi
 for corner in slow fast typ; do
   view="$shard_views/shard_$corner.lib"
   if [ "$corner" = typ ] && [ ! -s "$view" ]; then
