@@ -71,3 +71,13 @@ behind an INVx1 with three loads, and a BUFx10 from placement with 98 loads
 another run. The setup misses are the walker's clock gate enables and
 victim select, as before. The top of top-route-02 was laid out against the
 views of shard-route-01, not these.
+
+Second run against the present pending list
+-------------------------------------------
+
+The same layout was run again with ``signoff run signoff/shard.toml -j 6
+--record`` (configuration of commit f3f16ba), after the top's run. It ended
+``SIGNOFF OPEN``: 25 checks passed, ir among them, and only slack and
+electrical failed, each item on a row of ``signoff/pending``::
+
+   SIGNOFF OPEN shard (not signed off): 25 passed; open: slack, electrical

@@ -87,6 +87,10 @@ four-state reset simulation            pass in both modes
 flat insertion and skew, clk, SS       1,076.3 ps and 313.7 ps (limits 595 and 100)
 flat insertion and skew, clk, FF       734.5 ps and 231.5 ps
 flat timing, func, SS                  setup -738.7 ps (1,166 ends), hold -100.3 ps (770 ends)
+flat timing, func, FF                  setup -380.3 ps (78 ends), hold -67.0 ps (1,140 ends)
+flat timing, shift, SS                 setup -1,458.1 ps (4,035 ends), hold -159.3 ps (762 ends)
+flat timing, shift, FF                 setup -1,281.6 ps (21 ends), hold -95.7 ps (1,087 ends)
+flat insertion and skew, shift, SS     shift clocks 1,011.2 to 1,213.0 ps, skew up to 274.5 ps (limits 714 and 100)
 hold buffers                           top 8.67%, partition 11.92% (under 10%)
 SLVT share                             tile 9.7% (top 10.9%, partition 8.7%)
 channels                               11.88 to 11.99 um (at most 12)

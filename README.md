@@ -40,6 +40,7 @@ is an estimate. The design is not signed off.
 | top IR drop in shift | at most 1.6% | 0.67% VDD, 0.59% VSS (project script) | top-route-03 |
 | top DRC, LVS | clean | drc and lvs pass, 0 router violations | top-route-03 |
 | clock insertion, `clk` | at most 595 ps | 1,076.3 ps flat at SS, 734.5 ps at FF | top-route-03 |
+| clock insertion, shift clocks | at most 714 ps | 1,011.2 to 1,213.0 ps flat at SS, skew up to 274.5 ps | top-route-03 |
 | clock skew | at most 100 ps | 313.7 ps flat at SS, 231.5 ps at FF | top-route-03 |
 | hold buffers | under 10% of cell area | 11.92% in the partition (4,159 hold buffers); 8.67% at the top (9,019) | shard-route-02, top-route-03 |
 | SLVT share | at most 25% of cells | 9.7% of the tile's cells | top-route-03 |
@@ -59,9 +60,10 @@ with a peak power run), the whole RTL at full size, frozen at f39e3b6 with
 coverage and mutants in CI, the sign-off configuration of both levels, scan
 chains stitched by placement, the four-state reset simulation in both modes,
 the scan shift simulation through all 32 chains, and the partition routed
-and streamed with a complete `signoff run` in both modes (shard-route-02: 24
-checks pass, among them drc, lvs, equiv, rtl, crossings, clocks, gatesim,
-mutants and ir; figures recorded in `runs/signoff.csv`).
+and streamed with a complete `signoff run` in both modes (shard-route-02:
+`SIGNOFF OPEN`, 25 checks pass, among them drc, lvs, equiv, rtl, crossings,
+clocks, gatesim, mutants and ir, and slack and electrical are open on their
+pending rows; figures recorded in `runs/signoff.csv`).
 Both levels are routed, streamed and through a complete `signoff run` in
 both modes. The top (top-route-03) routes with no violation, and 19 checks
 pass on it, among them drc, lvs, routing, gatesim, bench, coverage, mutants
