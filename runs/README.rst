@@ -240,3 +240,13 @@ every slack here is an estimate. A dash means the stage was not reached.
      - 0
      - 0 (router); drc passes
      - 51,033 placed cells, 9,019 hold buffers (8.67%)
+   * - `shard-eco-01 <shard-eco-01.rst>`_
+     - 49a1beb
+     - shard
+     - routed ECO (trial), sign-off slack, electrical and clocks only
+     - -25.9
+     - -25.9
+     - +4.7
+     - \-
+     - 0 (router)
+     - 13 buffers, 18 resized, 241 threshold swaps

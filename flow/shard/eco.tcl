@@ -1,0 +1,302 @@
+# Shard routed ECO
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+# Print setup and hold at each corner, hold also with the scan enable free
+proc report_state {step} {
+  set line "eco: $step,"
+  foreach corner $::env(CORNERS) {
+    set scene [sta::find_scene $corner]
+    append line [format " %s setup %.1f hold %.1f," $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+  }
+  read_sdc $::env(SDC_FILE)
+  set ::flow_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  read_sdc $::env(REPAIR_SDC)
+  append line [format " flow constraints hold %.1f, %d slew and %d capacitance violations" \
+    $::flow_hold [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  puts $line
+}
+
+# Drop the threshold voltage suffix, which changes no pin or outline
+proc footprint {master} {
+  regsub {_ASAP7_75t_(R|L|SL)$} $master {}
+}
+
+# Load the routed shard and open it for edits
+set source $::env(ECO_SOURCE)
+read_db $source.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FASTROUTE_TCL)
+set_dont_use $::env(DONT_USE_CELLS)
+remove_fillers
+global_route -start_incremental
+
+# Keep the clock nets and the cells that drive them
+set block [ord::get_db_block]
+set kept {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  lappend kept $net
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend kept [$iterm getInst]
+    }
+  }
+}
+set kept [lmap object [lsort -unique $kept] {
+  if {[$object isDoNotTouch]} continue
+  $object setDoNotTouch 1
+  set object
+}]
+puts "eco: [llength $kept] clock nets and drivers kept"
+
+# Record each cell and the pins of each net
+set cells {}
+foreach inst [$block getInsts] {
+  dict set cells [$inst getName] [[$inst getMaster] getName]
+}
+set net_pins {}
+foreach net [$block getNets] {
+  dict set net_pins [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+}
+
+# Time with the extracted parasitics at each corner. Estimate them from
+# placement first, so that the resizer estimates each net that an edit
+# creates, which it would otherwise time with no wire at all.
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $source.spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(REPAIR_SDC)
+report_state "as routed"
+
+# Repair slew and capacitance
+repair_design -slew_margin 5 -cap_margin 5 -verbose
+report_state "after repair_design"
+
+# Size up the drivers of the slew violations left over. With parasitics from
+# SPEF, repair_design judges slew from wire load models and misses loads that
+# sit behind a resistive wire.
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set violators [sta::redirect_string_end]
+set drivers {}
+foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\)} $violators] {
+  set net [get_nets -of_objects [get_pins $pin]]
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  dict set drivers [get_full_name $driver] [list [get_cells -of_objects $driver] $net]
+}
+dict for {driver objects} $drivers {
+  lassign $objects inst net
+  set master [get_property $inst ref_name]
+  if {![regexp {^(.+x)(\d+)(_ASAP7_75t_\w+)$} $master -> stem size vt]} continue
+  set larger {}
+  foreach cell [get_lib_cells -quiet */${stem}*$vt] {
+    set name [get_name $cell]
+    if {[regexp "^${stem}(\\d+)$vt\$" $name -> other] && $other > $size} {
+      lappend larger [list $other $name]
+    }
+  }
+  foreach candidate [lsort -integer -index 0 $larger] {
+    replace_cell $inst [lindex $candidate 1]
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -net $net
+    if {![string match *VIOLATED* [sta::redirect_string_end]]} break
+  }
+  puts "eco: $driver sized from $master to [get_property $inst ref_name] for slew"
+}
+report_state "after sizing for slew"
+
+# Size cells on the failing setup paths, and allow the other moves only if that
+# falls short. Pin swaps are skipped because a swapped pin has no node in the
+# SPEF, so its wire would be timed as zero.
+set setup_margin 10
+set slack [sta::worst_slack_cmd max]
+foreach {moves options} {sizing {-skip_buffering -skip_gate_cloning -skip_buffer_removal} all {}} {
+  for {set pass 1} {$pass <= 6} {incr pass} {
+    if {$moves eq "all" && $slack >= 0} break
+    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap {*}$options -verbose
+    set previous $slack
+    set slack [sta::worst_slack_cmd max]
+    report_state "after repair_timing with $moves moves, pass $pass"
+    if {$slack - $previous < 0.5e-12} break
+  }
+}
+
+# Repair hold only if an edit broke it, with the scan enable free for the shift paths
+if {$::flow_hold < 0} {
+  read_sdc $::env(SDC_FILE)
+  repair_timing -hold -hold_margin 5 -verbose
+  read_sdc $::env(REPAIR_SDC)
+  report_state "after hold repair"
+}
+
+# Release the clock network
+foreach object $kept {
+  $object setDoNotTouch 0
+}
+
+# Sort the cells into new, resized and threshold swaps
+set moved_cells {}
+set resized 0
+set inserted 0
+set swapped 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {![dict exists $cells $name]} {
+    lappend moved_cells $inst
+    incr inserted
+  } elseif {[footprint [dict get $cells $name]] ne [footprint $master]} {
+    lappend moved_cells $inst
+    incr resized
+  } elseif {[dict get $cells $name] ne $master} {
+    incr swapped
+  }
+}
+set removed [expr {[dict size $cells] - ([llength [$block getInsts]] - $inserted)}]
+puts "eco: $resized cells resized, $swapped threshold swaps, $inserted cells inserted, $removed removed"
+
+# Legalize the new and resized cells around the others, which stay locked
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $moved_cells} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Destroy the wires of each net whose pins changed or moved
+set dirty {}
+foreach inst $moved_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set dirty [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set pins [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+  if {![dict exists $net_pins $name] || [dict get $net_pins $name] ne $pins} {
+    dict set dirty $name $net
+  }
+}
+dict for {name net} $dirty {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: wires of [dict size $dirty] nets destroyed"
+
+# Route the changed nets globally
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# Route the open nets. A pin that a moved cell now blocks stops the router
+# with DRT-1231 even on a net that was not edited, so destroy that net's
+# wires as well and route again.
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_1_eco_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/maze.log -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+  -verbose 1]
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$route_args} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} break
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+  if {$attempt > 3 || $pins eq ""} {
+    error $message
+  }
+  foreach {match pin} $pins {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} {
+      error "eco: pin $pin not found"
+    }
+    set net [$iterm getNet]
+    puts "eco: no access to $pin, destroying the wires of [$net getName]"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+set report [open $::env(REPORTS_DIR)/6_1_eco_drc.rpt]
+set violations [regexp -all {violation type:} [read $report]]
+close $report
+puts "eco: detailed routing ended with $violations violations after $attempt attempts"
+
+# Fill the rows again and connect the supplies of new cells
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+# Extract the routed wires and time them at each corner
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(OBJECTS_DIR)/6_1_eco.spef
+write_spef $spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+report_state "routed and extracted"
+
+# Swap the cells of the failing setup paths to the fastest threshold voltage.
+# A swap keeps every pin and the outline, so the extracted wires stay exact.
+# Keep a swap only where setup improves and hold stays met.
+set swaps 0
+for {set round 1} {$round <= 10 && [sta::worst_slack_cmd max] < 0} {incr round} {
+  set candidates {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
+      if {[[[sta::sta_to_db_pin $pin] getNet] getSigType] eq "CLOCK"} continue
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {[regexp {^(.+)_ASAP7_75t_(R|L)$} [[$inst getMaster] getName] -> stem]
+          && ![regexp {^(SDF|DFF|ICG)} $stem]} {
+        dict set candidates $inst $stem
+      }
+    }
+  }
+  set kept_swaps 0
+  dict for {inst stem} $candidates {
+    set master [$inst getMaster]
+    set target [[ord::get_db] findMaster ${stem}_ASAP7_75t_SL]
+    set usable [expr {$target ne "NULL"}]
+    foreach pattern $::env(DONT_USE_CELLS) {
+      if {[string match $pattern ${stem}_ASAP7_75t_SL]} {
+        set usable 0
+      }
+    }
+    if {!$usable} continue
+    set wns [sta::worst_slack_cmd max]
+    set tns [sta::total_negative_slack_cmd max]
+    set hold [sta::worst_slack_cmd min]
+    $inst swapMaster $target
+    if {[sta::worst_slack_cmd max] < $wns || [sta::total_negative_slack_cmd max] <= $tns
+        || [sta::worst_slack_cmd min] < min($hold, 0)} {
+      $inst swapMaster $master
+    } else {
+      incr kept_swaps
+    }
+  }
+  incr swaps $kept_swaps
+  report_state "after threshold swaps, round $round"
+  if {$kept_swaps == 0} break
+}
+puts "eco: $swaps threshold swaps after routing"
+
+# Write the stage with the routed constraints
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $source.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
