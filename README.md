@@ -93,7 +93,11 @@ Open (each miss of a complete run stands in `signoff/pending`):
 - The partition misses setup by 49.2 ps (the walker's clock gate enables and
   victim select), 28 pins are over the 320 ps slew limit and one output over
   its capacitance limit on nets that repair left long, and its hold buffers
-  are 11.92% of its cell area against under 10%.
+  are 11.92% of its cell area against under 10%. A scripted ECO on the
+  routed partition (`make -C flow shard-eco`, trial shard-eco-01) clears
+  slew and capacitance and leaves setup at -25.9 ps on one endpoint; it is
+  not yet adopted, because the top was built against shard-route-02, and
+  its drc, lvs and the rest of a complete run have not run.
 - Clock trees: flat across the levels, `clk` reaches its registers after
   up to 1,076.3 ps at SS with 313.7 ps of skew, against 595 ps and 100 ps.
   The tree builder pads the top's registers to the partitions' internal
@@ -130,6 +134,7 @@ signed off.
 | `make model` | the Murphi protocol models (needs the `rumur` package) |
 | `make shard`, `make top` | partition and top through placement, with timing reports |
 | `make -C flow shard-final`, `top-final` | a level through routing, fill and GDS |
+| `make -C flow shard-eco` | the partition's routed ECO as the flow variant `eco`, then its views (`shard-eco-abstract`) |
 | `make pictures` | layout pictures for `runs/` |
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff run` of each level and the project's scripts (`scripts/signoff_all.sh`) |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF, SDC and the chain order per shift group in `build/handoff/` |
