@@ -321,7 +321,9 @@ origin), and routes signals up to M7. The M8 and M9 straps come in pairs
 every 6.25 um, so that each bump pad covers straps of both nets, and an M7
 pair stands over each partition's middle. Inside a partition, extra M5 pairs
 cover the logic columns between the macros, where a regular pair can fall
-in a macro's halo.
+in a macro's halo. The top's M5 and M6 straps stop 1 um short of each
+partition's pin edges, so that wires into the partition pins can be spaced
+from the strap ends.
 
 The limit is 3% static drop per rail at 1.25 times peak power, so the drop at
 the workload's own power may be 3% / 1.25 = 2.4%. It is shared as 1.6% for
