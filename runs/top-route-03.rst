@@ -65,6 +65,8 @@ TT) and macros among them. Ten failed::
    FAIL  constrained  endpoints/shift: the same two clones' ENA
    FAIL  crossings    unlisted/shift: rst_n into the reset synchronizer on test_clk
    FAIL  equiv, rtl   33 of 1848 partition inputs differ (the partitions' scan_in pins)
+   ERROR rtl          registers: 33 of 7844 next states undecided (command issue unit's
+                      next_shard and shard_q)
    FAIL  levels       build/signoff/shard/report.json says FAIL
 
 The two clones of group 3's clock gate come from gate cloning in the
@@ -74,6 +76,22 @@ e5cef31, not yet run). The reserved command bits and the reset crossing in
 shift mode were then listed in the configuration with their reasons, and
 ``signoff run --only structure,crossings`` (own folder) passed crossings
 and left only the undriven clones in structure.
+
+Runs against the pending list
+-----------------------------
+
+With those two entries and the misses above listed in ``signoff/pending``,
+a second complete run on the same layout (``-j 8``, while a CI rehearsal ran
+beside it) passed 20 checks, crossings now among them, and left every
+failure open on its row except rtl, whose 33 undecided registers were not
+listed::
+
+   SIGNOFF FAIL siamang_ct (not signed off): 20 passed; failed: rtl; open: equiv,
+   structure, ir, slack, clocks, electrical, constrained, levels
+
+The registers stayed undecided in a run of rtl alone, so they were listed
+too. Equivalence of the routed netlist with the synthesised one proves all
+7,838 registers; the undecided points are only those of the RTL proof.
 
 Project scripts on the routed netlists
 --------------------------------------

@@ -85,8 +85,10 @@ Open (each miss of a complete run stands in `signoff/pending`):
   group 3 clock gate with no clock and no loads (structure, constrained);
   the flow now keeps clock gates out of that repair, which has not run yet.
   equiv and rtl see the partitions' scan inputs fed from the top's chain
-  segments rather than from the ports, as stitching intends, and levels
-  fails because the partition's own run fails.
+  segments rather than from the ports, as stitching intends, the RTL proof
+  leaves 33 registers of the command issue unit undecided (equivalence
+  with the synthesised netlist proves every register), and levels stays
+  open while the partition's own run is open.
 - The reserved command bits and the reset crossing in shift mode are now
   listed in the configuration. A run with `--only structure,crossings`
   passed crossings; the complete run predates that change.
