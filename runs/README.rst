@@ -233,7 +233,7 @@ every slack here is an estimate. A dash means the stage was not reached.
    * - `top-route-03 <top-route-03.rst>`_
      - 9339185
      - siamang_ct
-     - detailed routing clean (iteration 14), GDS, complete sign-off run (19 pass, 10 fail)
+     - detailed routing clean (iteration 14), GDS, complete sign-off runs (last: SIGNOFF OPEN, 20 pass)
      - -738.7 (sign-off, func SS)
      - -115,500 (sign-off, func SS)
      - -75.4 (func SS), -128.7 (shift SS)

@@ -65,15 +65,17 @@ and streamed with a complete `signoff run` in both modes (shard-route-02:
 clocks, gatesim, mutants and ir, and slack and electrical are open on their
 pending rows; figures recorded in `runs/signoff.csv`).
 Both levels are routed, streamed and through a complete `signoff run` in
-both modes. The top (top-route-03) routes with no violation, and 19 checks
-pass on it, among them drc, lvs, routing, gatesim, bench, coverage, mutants
-and power. On its netlists the scan shift simulation flushes all 32 chains,
+both modes, each ending `SIGNOFF OPEN` (every miss on a pending row, so
+neither is signed off). The top (top-route-03) routes with no violation,
+and 20 checks pass on it, among them drc, lvs, routing, crossings, gatesim,
+bench, coverage, mutants and power. On its netlists the scan shift simulation flushes all 32 chains,
 the chain order hand-off is written, the four-state simulation passes in
 both modes, and the project's measurements have run (flat timing, flat
 insertion and skew, SLVT share, hold buffers, utilization and channels).
 
 Open (each miss of a complete run stands in `signoff/pending`):
-- The top's `signoff run` (top-route-03) fails 10 checks. Setup misses by
+- The top's `signoff run` (top-route-03) ends `SIGNOFF OPEN`: 20 checks
+  pass and nine are open on their pending rows. Setup misses by
   738.7 ps at SS in the return merge from the lanes' return buffers to the
   reorder buffer's answer registers, and by up to 1.08 ns in shift from the
   scan inputs. Hold misses by 75.4 ps where partition outputs enter the
