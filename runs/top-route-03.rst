@@ -92,6 +92,7 @@ listed::
 The registers stayed undecided in a run of rtl alone, so they were listed
 too. Equivalence of the routed netlist with the synthesised one proves all
 7,838 registers; the undecided points are only those of the RTL proof.
+
 A third complete run (``-j 12``, configuration and pending list of commit
 628fcba) then ended open, with every failure on a row::
 

@@ -14,9 +14,10 @@ per cycle at 1.190 GHz in ASAP7. The specification is in `doc/`: the plan
 
 RTL figures come from commit f39e3b6, which is frozen (`runs/rtl-freeze.rst`).
 Layout figures of the partition come from shard-route-02 (flow and sign-off
-configuration cb74f5c) and of the top from top-route-03 (layout 9339185,
-GDS and sign-off configuration e5cef31, against the views of
-shard-route-02). Records are in `runs/`.
+configuration cb74f5c, last run against the pending list of f3f16ba) and
+of the top from top-route-03 (layout 9339185, GDS e5cef31, last sign-off
+run with the configuration and pending list of 628fcba, against the views
+of shard-route-02). Records are in `runs/`.
 Timing rests on typical-only macro views with a 10% derate, so every slack
 is an estimate. The design is not signed off.
 
