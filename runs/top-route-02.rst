@@ -93,7 +93,7 @@ analysis (108.6 mW in func, 29.1 mW in shift)::
 
 against 2.92% and 2.83% at the partition pins of the placed top with the
 old mesh (grid-01). The maps are ``pictures/ir-top-func.png`` and
-``pictures/ir-top-shift.png``.
+``pictures/ir-top-shift.png`` (since replaced by those of top-route-03).
 
 Detailed routing
 ----------------

@@ -128,6 +128,13 @@ at the top) and finds 2.64% at the register file, so the register file's
 supply connection is the next thing to read. Flat hold inside the tile is
 25 ps worse than the top alone sees (-100.3 against -75.4 ps).
 
+The maps ``pictures/ir-top-func.png`` (sign-off's analysis) and
+``pictures/ir-top-shift.png`` (project script) now show this run, in place
+of top-route-02's. Outside one point the functional map stays under about
+9 mV; the worst point is where the reorder buffer's register file draws
+its power, which suggests its supply pins are joined too thinly to the
+grid (not yet read in detail).
+
 Not done in this run: the return merge setup (about -740 ps) and the
 partition-to-lane hold misses were not repaired, and the tree still pads
 the top's registers to the partitions' latency.
