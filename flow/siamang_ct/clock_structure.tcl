@@ -72,7 +72,9 @@ foreach partition $partitions {
 # along the channel, and one beyond the partition's pin edge, which the
 # branch reaches over the partition. Every branch has the same number of
 # channel repeaters, and the nearer ones are padded to the farthest below.
-set branch_cell BUFx16f_ASAP7_75t_L
+# The branches are SLVT like the trunk: with LVT they took 157 to 162 ps, and
+# flat clk insertion was 6.4 ps over its target (top-place-04).
+set branch_cell BUFx16f_ASAP7_75t_SL
 set tap_cell BUFx12f_ASAP7_75t_L
 set tile 60.0
 set branch_step [ord::microns_to_dbu $::env(CLOCK_BRANCH_STEP)]

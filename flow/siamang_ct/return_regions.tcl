@@ -2,9 +2,11 @@
 
 set block [ord::get_db_block]
 
-# Region sizing
-set region_utilization 0.50
-set region_width 18.0
+# Region sizing. At 18 um and 50% the global route's last overflow sat at
+# the fence (x 80 to 100 um) until its tenth extra iteration (top-place-04),
+# so the fence is wider and less dense.
+set region_utilization 0.45
+set region_width 22.0
 set macro_gap 2.0
 
 set site [[lindex [$block getRows] 0] getSite]

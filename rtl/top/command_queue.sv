@@ -64,10 +64,13 @@ module command_queue (
   // Register the used fields as they arrive
   // The link leaves little of the cycle to command_data, so the opcode is
   // decoded after this register and not before it. The fields are not reset
-  // because input_valid guards them.
+  // because input_valid guards them. They load on every cycle with the
+  // registered ready, valid or not: a gate enabled by command_valid took the
+  // port's whole budget and the clock gate's setup (-75.2 ps at SS after the
+  // tree, top-place-04), while the ready is a register beside the gate.
   clock_gate u_input_gate (
     .clk        (clk),
-    .enable     (accept),
+    .enable     (command_ready),
     .test_enable(scan_enable),
     .gated_clk  (input_clk)
   );
