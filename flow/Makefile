@@ -213,3 +213,29 @@ top-early:
 	fi
 	cd $(ROOT) && signoff run signoff/siamang_ct.toml --early $$($(MAKE) -s -C $(ROOT)/flow top-early-input) \
 	  --out build/signoff/siamang_ct.early
+
+# ECO on the routed top as the variant eco, then its final report and GDS
+.PHONY: top-eco
+
+TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/siamang_ct/eco
+TOP_ECO_ORFS = $(TOP_ORFS) FLOW_VARIANT=eco
+TOP_ECO_INPUTS = $(addprefix $(TOP_RESULTS)/6_final.,odb spef sdc) $(ROOT)/flow/siamang_ct/eco.tcl \
+  $(TOP_WORK)/inputs/constraints/siamang_ct_func.sdc $(TOP_WORK)/inputs/constraints/siamang_ct_shift.sdc
+TOP_ECO_STAMP = $(TOP_ECO_RESULTS)/eco_inputs.sha256
+
+# Rerun the ECO when the content of an input changes, not only its date
+ifneq ($(filter top-eco,$(MAKECMDGOALS)),)
+$(shell mkdir -p $(TOP_ECO_RESULTS); sha256sum $(TOP_ECO_INPUTS) | cmp -s - $(TOP_ECO_STAMP) || \
+  sha256sum $(TOP_ECO_INPUTS) > $(TOP_ECO_STAMP))
+endif
+
+$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_ECO_STAMP)
+	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/siamang_ct/eco.tcl RUN_LOG_NAME_STEM=6_1_eco \
+	  CORNERS='slow fast typ' ECO_SOURCE=$(TOP_RESULTS)/6_final
+
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_1_fill.odb
+	$(TOP_ECO_ORFS) SKIP_REPORT_METRICS=1 do-6_report
+	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
+	$(TOP_ECO_ORFS) ADDITIONAL_GDS=$(TOP_WORK)/inputs/macros/shard.gds do-gds
+
+top-eco: $(TOP_ECO_RESULTS)/6_final.gds
