@@ -2,6 +2,8 @@
 
 BUILD := ../build/model
 TIME_LIMIT := 300
+# The pipeline model's liveness proof took 818 s at 4 threads
+LIVENESS_TIME_LIMIT := 1800
 THREADS := 4
 RUMUR_FLAGS := --threads $(THREADS) --deadlock-detection stuck --colour off --pack-state off
 CFLAGS := -O2 -mcx16
@@ -66,7 +68,9 @@ runs:
 	    sed -i "s/^  $$constant: [0-9]*;/  $$constant: $$value;/" $(BUILD)/$$name.m; \
 	    grep -q "^  $$constant: $$value;" $(BUILD)/$$name.m || { echo "$$name: no $$constant constant"; exit 1; }; \
 	  done; \
-	  $(MAKE) --no-print-directory check MODEL=$$name \
+	  limit=$(TIME_LIMIT); \
+	  case ",$$settings," in *,LIVENESS_RUN=1,*) limit=$(LIVENESS_TIME_LIMIT);; esac; \
+	  $(MAKE) --no-print-directory check MODEL=$$name TIME_LIMIT=$$limit \
 	    SOURCE=$(abspath $(BUILD))/$$name.m EXPECT=$$expect || status=1; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "$(TITLE): PASS"; else echo "$(TITLE): FAIL"; fi; \

@@ -126,8 +126,12 @@ proc clock_tap_trees {nets} {
       set iterm
     }]
     if {[llength $buffers]} {
+      # Skip the builder's dummy loads, whose outputs drive nothing
       foreach iterm $buffers {
-        lappend queue [[[$iterm getInst] findITerm Y] getNet]
+        set output [[[$iterm getInst] findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend queue $output
+        }
       }
     } elseif {[llength $loads] && [string match clkbuf_* [[[$net getFirstOutput] getInst] getName]]} {
       [[$net getFirstOutput] getInst] setLocation {*}[clock_centre $loads]

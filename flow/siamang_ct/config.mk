@@ -86,7 +86,7 @@ $(TOP_RESULTS)/1_1_yosys_canonicalize.rtlil: $(SYNTH_STAMP)
 $(TOP_RESULTS)/clock_period.txt: $(TOP_FUNC_SDC)
 
 # Rerun the floorplan when its settings or hooks change, which ORFS does not track
-$(TOP_RESULTS)/2_1_floorplan.odb: $(INPUTS)/flow/siamang_ct/config.mk $(wildcard $(INPUTS)/flow/common/*.tcl) \
+$(TOP_RESULTS)/2_1_floorplan.odb: $(INPUTS)/flow/siamang_ct/config.mk $(INPUTS)/flow/common/scan_replace.tcl \
   $(INPUTS)/flow/siamang_ct/die_size.tcl $(INPUTS)/flow/siamang_ct/floorplan_sizes.tcl \
   $(INPUTS)/flow/siamang_ct/scan_replace.tcl
 $(TOP_RESULTS)/2_2_floorplan_macro.odb: $(INPUTS)/flow/siamang_ct/macro_placement.tcl

@@ -1,0 +1,615 @@
+# Shard routed clock ECO: threshold-voltage swaps on the clock tree
+#
+# Sign-off's clocks check (port_skew) wants each register on a port path to
+# have its clock arrival within 5% of the period of the mean arrival, at every
+# corner. As /opt/signoff/sdc.tcl measures it, a register's arrival is the
+# middle of its early and late latency, and the mean is taken over every
+# register clock pin (macros aside), not only over the port registers.
+#
+# This stage moves the late and early port registers toward the mean by
+# swapping clock buffers and clock gates between the _SL, _L and _R flavors of
+# the same cell. A swap keeps the outline and every pin, so no wire changes
+# and the routed parasitics stay exact. It works greedily: it takes the port
+# register furthest outside the window, swaps the cells on its own clock path
+# first, nearest the register first, and, where that path has nothing left,
+# swaps whole gated trees the other way to move the mean. A swap is kept only
+# if the skew falls, the clock-pin slew at the typical corner stays within its
+# limit, and no corner's setup or hold gets worse than it was at the start
+# (worst slack below the lower of the start and a floor, more failing
+# endpoints or more negative slack in total). The shift constraints are
+# checked at the end, and swaps are undone, latest first, until they are no
+# worse either. OBJECTS_DIR (else RESULTS_DIR) gets the Liberty copies.
+#
+# Environment (the names ORFS gives, so that it runs as a RUN_SCRIPT):
+#   ECO_SOURCE         prefix of the routed database: reads .odb and .sdc, and
+#                      .spef when there is one (else extracts with RCX_RULES)
+#   CORNERS, SLOW_LIB_FILES, FAST_LIB_FILES, TYP_LIB_FILES   as read_liberty.tcl
+#   REPAIR_SDC         functional constraints, timed in every trial
+#   REPAIR_SHIFT_SDC   optional shift constraints, checked at the end
+#   RESULTS_DIR        writes 6_1_fill.odb and 6_1_fill.sdc (a copy of ECO_SOURCE.sdc)
+#   REPORTS_DIR        optional: writes clock_eco_swaps.tsv
+#   CLOCK_ECO_WINDOW_PCT   window, in percent of the period (5)
+#   CLOCK_ECO_MARGIN_PS    aim this far inside the window (2)
+#   CLOCK_ECO_MAX_SLEW_PS  clock-pin slew limit at the slew corner (60)
+#   CLOCK_ECO_SLEW_CORNER  corner of the slew limit (typ)
+#   CLOCK_ECO_MAX_TRIALS   trial swaps at most (400)
+#   CLOCK_ECO_MEAN_MOVES   1 to allow swaps that only move the mean (1)
+#   CLOCK_ECO_SETUP_FLOOR_PS, CLOCK_ECO_HOLD_FLOOR_PS   a swap may not take a
+#                      corner's worst slack below the lower of its start and
+#                      this floor (0 and 0)
+#   CLOCK_ECO_ICG_UNCONDITIONAL  1 to read the clock gates as sign-off does (1)
+
+proc log {message} {
+  puts "clock_eco: $message"
+  flush stdout
+}
+
+proc env_or {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set start_time [clock seconds]
+set window_pct [env_or CLOCK_ECO_WINDOW_PCT 5]
+set margin [expr {[env_or CLOCK_ECO_MARGIN_PS 2] * 1e-12}]
+set max_slew [env_or CLOCK_ECO_MAX_SLEW_PS 60]
+set slew_corner [env_or CLOCK_ECO_SLEW_CORNER typ]
+set max_trials [env_or CLOCK_ECO_MAX_TRIALS 400]
+set mean_moves [env_or CLOCK_ECO_MEAN_MOVES 1]
+set setup_floor [expr {[env_or CLOCK_ECO_SETUP_FLOOR_PS 0] * 1e-12}]
+set hold_floor [expr {[env_or CLOCK_ECO_HOLD_FLOOR_PS 0] * 1e-12}]
+
+# Corners as read_liberty.tcl defines them, with sign-off's names in the log
+suppress_message STA 1212
+suppress_message STA 1111
+set corners $::env(CORNERS)
+define_corners {*}$corners
+
+# Sign-off reads the clock gates without the condition on their clock arc,
+# which OpenSTA would evaluate against the mode's constants: with the scan
+# enable held at 1, it passes no edge and the gated registers go untimed.
+# Read run-time copies without it, so that both modes are timed as there.
+set lib_copies [file join [env_or OBJECTS_DIR $::env(RESULTS_DIR)] clock_eco_libs]
+proc liberty_view {lib} {
+  if {![env_or CLOCK_ECO_ICG_UNCONDITIONAL 1] || [string match *.gz $lib]} {
+    return $lib
+  }
+  set in [open $lib]
+  set text [read $in]
+  close $in
+  set condition {when : "(ENA) + (!ENA * SE)";}
+  if {[string first $condition $text] < 0} {
+    return $lib
+  }
+  file mkdir $::lib_copies
+  set copy [file join $::lib_copies [file tail $lib]]
+  set out [open $copy w]
+  puts -nonewline $out [string map [list $condition ""] $text]
+  close $out
+  return $copy
+}
+set copied 0
+foreach corner $corners {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    set view [liberty_view $lib]
+    if {$view ne $lib} {
+      incr copied
+    }
+    read_liberty -corner $corner $view
+  }
+}
+if {$copied} {
+  log "$copied Liberty files read from copies in $lib_copies, without the condition on the clock gates' clock arc"
+}
+set label_of [dict create slow SS typ TT fast FF]
+proc label {corner} {
+  if {[dict exists $::label_of $corner]} {
+    return [dict get $::label_of $corner]
+  }
+  return $corner
+}
+if {$slew_corner ni $corners} {
+  error "clock_eco: slew corner $slew_corner is not one of $corners"
+}
+
+# Load the routed shard, and its parasitics at each corner
+set source $::env(ECO_SOURCE)
+read_db $source.odb
+set block [ord::get_db_block]
+if {[file exists $source.spef]} {
+  set spef $source.spef
+} else {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/clock_eco.spef
+  write_spef $spef
+  log "no $source.spef, extracted $spef"
+}
+foreach corner $corners {
+  read_spef -corner $corner $spef
+}
+
+# The constraints' port budgets count from the mean arrival once the tree is built
+set ::clock_tree_built 1
+# Switching modes clears the timer, which also drops the parasitics, and the
+# port budget helper's record of delays with a reference pin.
+proc load_mode {sdc} {
+  if {[info exists ::loaded_sdc]} {
+    sta::clear_sta
+    if {[info exists ::clock_arrival::referenced]} {
+      set ::clock_arrival::referenced {}
+    }
+    foreach corner $::corners {
+      read_spef -corner $corner $::spef
+    }
+  }
+  read_sdc $sdc
+  set ::loaded_sdc $sdc
+}
+load_mode $::env(REPAIR_SDC)
+set clock [lindex [all_clocks] 0]
+set clock_name [get_name $clock]
+set period [get_property $clock period]
+set limit [expr {$window_pct / 100.0 * [sta::time_ui_sta $period]}]
+set target [expr {$limit - $margin}]
+log [format "clock %s, period %.1f ps, window %.1f ps, aiming at %.1f ps" \
+  $clock_name $period [expr {$limit * 1e12}] [expr {$target * 1e12}]]
+
+# The registers on port paths, as sign-off finds them: the capturing
+# registers of paths from the inputs, and the start points of paths to the
+# outputs.
+proc port_registers {} {
+  set found {}
+  set inputs [all_inputs -no_clocks]
+  if {[llength $inputs]} {
+    foreach end [find_timing_paths -path_delay max -from $inputs -group_path_count 10000000] {
+      if {![$end is_path_delay] && ([$end is_check] || [$end is_latch_check])} {
+        dict set found [get_full_name [[$end target_clk_path] pin]] 1
+      }
+    }
+  }
+  set outputs {}
+  foreach end [find_timing_paths -path_delay max -to [all_outputs] -group_path_count 10000000] {
+    if {[$end is_output_delay] && ![sta::is_clock [$end pin]]} {
+      lappend outputs [$end pin]
+    }
+  }
+  if {[llength $outputs]} {
+    foreach pin [get_fanin -to $outputs -flat -startpoints_only] {
+      dict set found [get_full_name $pin] 1
+    }
+  }
+  return $found
+}
+
+# Each register's arrival at each corner, in seconds: {pin {corner seconds}}
+proc arrivals {} {
+  set all [::clock_arrival::latencies [::clock_arrival::macros]]
+  if {![dict exists $all $::clock_name]} {
+    error "clock_eco: $::clock_name reaches no register with a propagated clock"
+  }
+  set found {}
+  dict for {pin times} [dict get $all $::clock_name] {
+    set name [get_full_name $pin]
+    dict set found $name $times
+    set ::pin_of($name) $pin
+  }
+  return $found
+}
+
+# Skew of the port registers against the mean of all registers, at each
+# corner: sets ::dev(corner,pin) and returns {corner {skew pin mean over}}
+proc measure {} {
+  set times [arrivals]
+  set result {}
+  foreach corner $::corners {
+    set sum 0.0
+    dict for {pin values} $times {
+      set sum [expr {$sum + [dict get $values $corner]}]
+    }
+    set mean [expr {$sum / [dict size $times]}]
+    set skew 0.0
+    set worst ""
+    set over 0
+    foreach pin $::ports {
+      set dev [expr {[dict get $times $pin $corner] - $mean}]
+      set ::dev($corner,$pin) $dev
+      if {abs($dev) > $skew} {
+        set skew [expr {abs($dev)}]
+        set worst $pin
+      }
+      if {abs($dev) > $::limit} {
+        incr over
+      }
+    }
+    dict set result $corner [list $skew $worst $mean $over]
+  }
+  return $result
+}
+
+# Excess over the aim, summed over corners, with a small share of the
+# summed excess of every register so that progress below the worst counts
+proc objective {result} {
+  set total 0.0
+  set spread 0.0
+  foreach corner $::corners {
+    set skew [lindex [dict get $result $corner] 0]
+    set total [expr {$total + max(0.0, $skew - $::target)}]
+    foreach pin $::ports {
+      set spread [expr {$spread + max(0.0, abs($::dev($corner,$pin)) - $::target)}]
+    }
+  }
+  expr {$total + 0.001 * $spread}
+}
+
+proc skew_line {result} {
+  set words {}
+  foreach corner $::corners {
+    lassign [dict get $result $corner] skew pin mean over
+    lappend words [format "%s %.1f ps (%s, mean %.1f, %d over)" [label $corner] \
+      [expr {$skew * 1e12}] $pin [expr {$mean * 1e12}] $over]
+  }
+  join $words ", "
+}
+
+# Worst clock-pin slew of the registers at the slew corner, in ps
+proc clock_slew {} {
+  set scene [list [sta::find_scene $::slew_corner]]
+  set worst 0.0
+  set at ""
+  foreach pin $::sinks {
+    set vertex [lindex [$::pin_of($pin) vertices] 0]
+    foreach edge {rise fall} {
+      set slew [string trim [$vertex slew_scenes_string $edge $scene max 0 4]]
+      if {$slew > $worst} {
+        set worst $slew
+        set at $pin
+      }
+    }
+  }
+  list $worst $at
+}
+
+# Setup and hold at each corner of the loaded mode, and the counts that a
+# swap must not raise
+proc timing_state {} {
+  set state {}
+  foreach corner $::corners {
+    set scene [sta::find_scene $corner]
+    foreach side {max min} {
+      dict set state wns,$corner,$side [sta::worst_slack_scene $scene $side]
+      dict set state tns,$corner,$side [sta::total_negative_slack_scene_cmd $scene $side]
+    }
+  }
+  foreach side {max min} {
+    dict set state failing,$side [sta::endpoint_violation_count $side]
+  }
+  dict set state slew_violations [sta::max_slew_violation_count]
+  dict set state cap_violations [sta::max_capacitance_violation_count]
+  return $state
+}
+
+proc timing_line {state} {
+  set words {}
+  foreach corner $::corners {
+    lappend words [format "%s setup %.1f hold %.1f" [label $corner] \
+      [expr {[dict get $state wns,$corner,max] * 1e12}] [expr {[dict get $state wns,$corner,min] * 1e12}]]
+  }
+  format "%s ps; failing endpoints setup %d hold %d, %d slew and %d capacitance violations" \
+    [join $words ", "] [dict get $state failing,max] [dict get $state failing,min] \
+    [dict get $state slew_violations] [dict get $state cap_violations]
+}
+
+# Why a state is worse than the reference one, or empty
+proc timing_worse {state reference} {
+  foreach corner $::corners {
+    foreach side {max min} word {setup hold} floor [list $::setup_floor $::hold_floor] {
+      set now [dict get $state wns,$corner,$side]
+      set was [dict get $reference wns,$corner,$side]
+      if {$now < min($was, $floor) - 0.1e-12} {
+        return [format "%s %s %.1f ps, was %.1f" [label $corner] $word [expr {$now * 1e12}] [expr {$was * 1e12}]]
+      }
+      set now [dict get $state tns,$corner,$side]
+      set was [dict get $reference tns,$corner,$side]
+      if {$now < $was - 0.5e-12} {
+        return [format "%s %s total negative slack %.1f ps, was %.1f" [label $corner] $word \
+          [expr {$now * 1e12}] [expr {$was * 1e12}]]
+      }
+    }
+  }
+  foreach key {failing,max failing,min slew_violations cap_violations} {
+    if {[dict get $state $key] > [dict get $reference $key]} {
+      return "$key [dict get $state $key], was [dict get $reference $key]"
+    }
+  }
+  return ""
+}
+
+# The clock tree: each register's clock path, leaf first, and the registers
+# below each cell
+set ports_found [port_registers]
+set times [arrivals]
+set sinks [dict keys $times]
+set ports [lmap pin $sinks {
+  if {![dict exists $ports_found $pin]} continue
+  set pin
+}]
+array set below {}
+array set path {}
+foreach pin $sinks {
+  set iterm [sta::sta_to_db_pin $pin_of($pin)]
+  set chain {}
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} break
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    lappend chain $inst
+    lappend below($inst) $pin
+    set iterm [$inst findITerm A]
+    if {$iterm eq "NULL"} {
+      set iterm [$inst findITerm CLK]
+    }
+    if {$iterm eq "NULL"} break
+  }
+  set path($pin) $chain
+}
+log "[llength $sinks] registers on $clock_name, [llength $ports] of them on port paths, [array size below] clock cells"
+
+# The flavors of a cell, slowest first, that share its outline and pins
+set speeds {R L SL}
+proc flavor {inst} {
+  if {[regexp {^(.+)_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> stem vt]} {
+    return [list $stem $vt]
+  }
+  return {}
+}
+proc neighbor {inst direction} {
+  set found [flavor $inst]
+  if {![llength $found]} {
+    return NULL
+  }
+  lassign $found stem vt
+  set index [expr {[lsearch $::speeds $vt] + ($direction eq "faster" ? 1 : -1)}]
+  if {$index < 0 || $index >= [llength $::speeds]} {
+    return NULL
+  }
+  set master [[ord::get_db] findMaster ${stem}_ASAP7_75t_[lindex $::speeds $index]]
+  set old [$inst getMaster]
+  if {$master eq "NULL" || [$master getWidth] != [$old getWidth] || [$master getHeight] != [$old getHeight]
+      || [lsort [lmap m [$master getMTerms] {$m getName}]] ne [lsort [lmap m [$old getMTerms] {$m getName}]]} {
+    return NULL
+  }
+  if {[llength [get_lib_cells -quiet */[$master getName]]] == 0} {
+    return NULL
+  }
+  return $master
+}
+
+# Cells that feed every register move nothing against the mean
+set movable {}
+foreach inst [array names below] {
+  if {[llength $below($inst)] < [llength $sinks] && [llength [flavor $inst]]} {
+    dict set movable $inst 1
+  }
+}
+set ports_below {}
+foreach inst [dict keys $movable] {
+  dict set ports_below $inst [lmap pin $below($inst) {
+    if {![dict exists $ports_found $pin]} continue
+    set pin
+  }]
+}
+
+# The largest deviation of the port registers below a cell, signed by direction
+proc extreme_below {inst sign} {
+  set worst -1.0
+  foreach pin [dict get $::ports_below $inst] {
+    foreach corner $::corners {
+      set worst [expr {max($worst, $sign * $::dev($corner,$pin))}]
+    }
+  }
+  return $worst
+}
+
+# Where the run starts
+set result [measure]
+set score [objective $result]
+set start_timing [timing_state]
+lassign [clock_slew] slew slew_pin
+log "as routed: [skew_line $result]"
+log [format "as routed: clock-pin slew at %s %.1f ps (%s)" [label $slew_corner] $slew $slew_pin]
+log "as routed, [file tail $::loaded_sdc]: [timing_line $start_timing]"
+set start_result $result
+
+# Swap greedily until every corner is inside the aim
+set swaps {}
+set rejected {}
+set trials 0
+set round 0
+while {$trials < $max_trials} {
+  # The port register furthest outside the aim, at its worst corner
+  set worst 0.0
+  set worst_pin ""
+  foreach corner $corners {
+    foreach pin $ports {
+      if {abs($dev($corner,$pin)) > $worst} {
+        set worst [expr {abs($dev($corner,$pin))}]
+        set worst_pin $pin
+        set worst_corner $corner
+      }
+    }
+  }
+  if {$worst <= $target} {
+    log "every corner is inside the aim"
+    break
+  }
+  set late [expr {$dev($worst_corner,$worst_pin) > 0}]
+  set direction [expr {$late ? "faster" : "slower"}]
+  set other [expr {$late ? "slower" : "faster"}]
+
+  # Its own clock path, nearest the register first, then, to move the mean,
+  # whole trees whose port registers lie well on the other side, largest first
+  set candidates {}
+  foreach inst $path($worst_pin) {
+    if {[dict exists $movable $inst]} {
+      lappend candidates $inst $direction
+    }
+  }
+  if {$mean_moves} {
+    set sign [expr {$late ? 1.0 : -1.0}]
+    set others {}
+    foreach inst [dict keys $movable] {
+      if {$inst in $path($worst_pin)} continue
+      if {[extreme_below $inst $sign] <= $target / 2} {
+        lappend others [list [llength $below($inst)] $inst]
+      }
+    }
+    foreach entry [lsort -integer -decreasing -index 0 $others] {
+      lappend candidates [lindex $entry 1] $other
+    }
+  }
+
+  incr round
+  set accepted 0
+  foreach {inst way} $candidates {
+    if {[dict exists $rejected $inst,$way]} continue
+    set master [neighbor $inst $way]
+    if {$master eq "NULL"} continue
+    if {$trials >= $max_trials} break
+    incr trials
+    set old [$inst getMaster]
+    $inst swapMaster $master
+    set trial [measure]
+    set trial_score [objective $trial]
+    set why ""
+    if {$trial_score >= $score - 0.01e-12} {
+      set why [format "skew score %.2f, was %.2f" [expr {$trial_score * 1e12}] [expr {$score * 1e12}]]
+    } else {
+      lassign [clock_slew] trial_slew trial_slew_pin
+      if {$trial_slew > $max_slew} {
+        set why [format "clock-pin slew %.1f ps at %s" $trial_slew $trial_slew_pin]
+      } else {
+        set why [timing_worse [timing_state] $start_timing]
+      }
+    }
+    if {$why ne ""} {
+      $inst swapMaster $old
+      dict set rejected $inst,$way [string match "skew score*" $why]
+      continue
+    }
+    set result $trial
+    set score $trial_score
+    set slew $trial_slew
+    lappend swaps [list $inst [$old getName] [$master getName]]
+    log [format "swap %d: %s %s to %s (%d registers, %d on ports), %s" [llength $swaps] [$inst getName] \
+      [$old getName] [$master getName] [llength $below($inst)] [llength [dict get $ports_below $inst]] [skew_line $result]]
+    set accepted 1
+    # A swap that did not lower the skew then may lower it now
+    set rejected [dict filter $rejected value 0]
+    break
+  }
+  if {!$accepted} {
+    # Measure again, since the last trial left its own figures behind
+    set result [measure]
+    log [format "no swap helps %s (%+.1f ps at %s) any more" $worst_pin \
+      [expr {$dev($worst_corner,$worst_pin) * 1e12}] [label $worst_corner]]
+    break
+  }
+}
+set result [measure]
+log "after [llength $swaps] swaps in $trials trials: [skew_line $result]"
+
+# Read the constraints again, so that the port budgets count from the new
+# mean, and check both modes against the start. Undo the latest swaps
+# while either mode is worse.
+proc check_modes {} {
+  set problems {}
+  foreach {mode sdc} $::modes {
+    load_mode $sdc
+    set state [timing_state]
+    set why [timing_worse $state [dict get $::mode_start $mode]]
+    log "check, $mode: [timing_line $state][expr {$why eq "" ? "" : ", worse: $why"}]"
+    if {$why ne ""} {
+      lappend problems "$mode $why"
+    }
+  }
+  return $problems
+}
+set modes [list func $::env(REPAIR_SDC)]
+if {[env_or REPAIR_SHIFT_SDC ""] ne ""} {
+  lappend modes shift $::env(REPAIR_SHIFT_SDC)
+}
+
+# The start of each mode, with the swaps undone for the moment
+foreach swap [lreverse $swaps] {
+  lassign $swap inst from to
+  $inst swapMaster [[ord::get_db] findMaster $from]
+}
+set mode_start {}
+foreach {mode sdc} $modes {
+  load_mode $sdc
+  dict set mode_start $mode [timing_state]
+  log "as routed, $mode: [timing_line [dict get $mode_start $mode]]"
+}
+foreach swap $swaps {
+  lassign $swap inst from to
+  $inst swapMaster [[ord::get_db] findMaster $to]
+}
+while {[llength [set problems [check_modes]]] && [llength $swaps]} {
+  set swaps [lassign [lreverse $swaps] last]
+  set swaps [lreverse $swaps]
+  lassign $last inst from to
+  $inst swapMaster [[ord::get_db] findMaster $from]
+  log "undo [$inst getName] to $from: [join $problems {; }]"
+}
+load_mode $::env(REPAIR_SDC)
+set result [measure]
+lassign [clock_slew] slew slew_pin
+
+# Sum up
+set added 0
+set count [dict create]
+foreach swap $swaps {
+  lassign $swap inst from to
+  dict incr count "[lindex [flavor $inst] 1] from [regsub {.*_ASAP7_75t_} $from {}]"
+  if {[string match *_SL $to]} {
+    incr added
+  }
+  if {[string match *_SL $from]} {
+    incr added -1
+  }
+}
+log "final: [skew_line $result]"
+log [format "final: clock-pin slew at %s %.1f ps (%s), limit %.1f" [label $slew_corner] $slew $slew_pin $max_slew]
+log "final: [llength $swaps] swaps ([join [lmap {key value} $count {set _ "$value to $key"}] {, }]), $added SLVT cells added"
+set inside 1
+foreach corner $corners {
+  if {[lindex [dict get $result $corner] 0] > $limit} {
+    set inside 0
+  }
+}
+if {$inside} {
+  log [format "final: every corner within the %.1f ps window" [expr {$limit * 1e12}]]
+} else {
+  log [format "final: NOT within the %.1f ps window at every corner; threshold swaps alone fall short" [expr {$limit * 1e12}]]
+}
+
+# Record the swaps, and write the stage with the routed constraints
+if {[env_or REPORTS_DIR ""] ne ""} {
+  file mkdir $::env(REPORTS_DIR)
+  set out [open $::env(REPORTS_DIR)/clock_eco_swaps.tsv w]
+  puts $out "instance\tfrom\tto\tregisters\tport_registers"
+  foreach swap $swaps {
+    lassign $swap inst from to
+    puts $out "[$inst getName]\t$from\t$to\t[llength $below($inst)]\t[llength [dict get $ports_below $inst]]"
+  }
+  close $out
+}
+file mkdir $::env(RESULTS_DIR)
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $source.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+log "wrote $::env(RESULTS_DIR)/6_1_fill.odb in [expr {[clock seconds] - $start_time}] s"
