@@ -132,6 +132,39 @@ shard-eco-abstract: shard-eco
 	    RUN_LOG_NAME_STEM=abstract_$$corner CORNERS=$$corner ABSTRACT_SOURCE=6_final || exit 1; \
 	done
 
+# Clock ECO after the data ECO, as the variant clock_eco: threshold swaps on
+# the clock tree for the port register skew, then its final report, GDS and
+# views
+.PHONY: shard-clock-eco shard-clock-eco-abstract
+
+SHARD_CLOCK_ECO_RESULTS = $(SHARD_WORK)/results/asap7/shard/clock_eco
+SHARD_CLOCK_ECO_ORFS = $(SHARD_ORFS) FLOW_VARIANT=clock_eco
+SHARD_CLOCK_ECO_INPUTS = $(addprefix $(SHARD_ECO_RESULTS)/6_final.,odb spef sdc) $(ROOT)/flow/shard/clock_eco.tcl \
+  $(SHARD_WORK)/inputs/constraints/shard_func.sdc $(SHARD_WORK)/inputs/constraints/shard_shift.sdc
+SHARD_CLOCK_ECO_STAMP = $(SHARD_CLOCK_ECO_RESULTS)/clock_eco_inputs.sha256
+
+ifneq ($(filter shard-clock-eco%,$(MAKECMDGOALS)),)
+$(shell mkdir -p $(SHARD_CLOCK_ECO_RESULTS); sha256sum $(SHARD_CLOCK_ECO_INPUTS) 2>/dev/null | cmp -s - $(SHARD_CLOCK_ECO_STAMP) || \
+  sha256sum $(SHARD_CLOCK_ECO_INPUTS) > $(SHARD_CLOCK_ECO_STAMP) 2>/dev/null)
+endif
+
+$(SHARD_CLOCK_ECO_RESULTS)/6_1_fill.odb: $(SHARD_ECO_RESULTS)/6_final.gds $(SHARD_CLOCK_ECO_STAMP)
+	$(SHARD_CLOCK_ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/shard/clock_eco.tcl RUN_LOG_NAME_STEM=6_1_clock_eco \
+	  CORNERS='slow fast typ' ECO_SOURCE=$(SHARD_ECO_RESULTS)/6_final
+
+$(SHARD_CLOCK_ECO_RESULTS)/6_final.gds: $(SHARD_CLOCK_ECO_RESULTS)/6_1_fill.odb
+	$(SHARD_CLOCK_ECO_ORFS) do-6_report
+	cp $(SHARD_CLOCK_ECO_RESULTS)/6_1_fill.sdc $(SHARD_CLOCK_ECO_RESULTS)/6_final.sdc
+	$(SHARD_CLOCK_ECO_ORFS) do-gds
+
+shard-clock-eco: $(SHARD_CLOCK_ECO_RESULTS)/6_final.gds
+
+shard-clock-eco-abstract: shard-clock-eco
+	for corner in slow fast typ; do \
+	  $(SHARD_CLOCK_ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/write_abstract.tcl \
+	    RUN_LOG_NAME_STEM=abstract_$$corner CORNERS=$$corner ABSTRACT_SOURCE=6_final || exit 1; \
+	done
+
 # Top level, the shards as hardened blocks
 .PHONY: top-inputs top-committed top-synth top-floorplan top-place top-cts top-route top-grt top-final \
         top-timing top-paths top-early top-early-input

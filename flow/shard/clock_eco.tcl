@@ -1,43 +1,11 @@
-# Shard routed clock ECO: threshold-voltage swaps on the clock tree
-#
-# Sign-off's clocks check (port_skew) wants each register on a port path to
-# have its clock arrival within 5% of the period of the mean arrival, at every
-# corner. As /opt/signoff/sdc.tcl measures it, a register's arrival is the
-# middle of its early and late latency, and the mean is taken over every
-# register clock pin (macros aside), not only over the port registers.
-#
-# This stage moves the late and early port registers toward the mean by
-# swapping clock buffers and clock gates between the _SL, _L and _R flavors of
-# the same cell. A swap keeps the outline and every pin, so no wire changes
-# and the routed parasitics stay exact. It works greedily: it takes the port
-# register furthest outside the window, swaps the cells on its own clock path
-# first, nearest the register first, and, where that path has nothing left,
-# swaps whole gated trees the other way to move the mean. A swap is kept only
-# if the skew falls, the clock-pin slew at the typical corner stays within its
-# limit, and no corner's setup or hold gets worse than it was at the start
-# (worst slack below the lower of the start and a floor, more failing
-# endpoints or more negative slack in total). The shift constraints are
-# checked at the end, and swaps are undone, latest first, until they are no
-# worse either. OBJECTS_DIR (else RESULTS_DIR) gets the Liberty copies.
-#
-# Environment (the names ORFS gives, so that it runs as a RUN_SCRIPT):
-#   ECO_SOURCE         prefix of the routed database: reads .odb and .sdc, and
-#                      .spef when there is one (else extracts with RCX_RULES)
-#   CORNERS, SLOW_LIB_FILES, FAST_LIB_FILES, TYP_LIB_FILES   as read_liberty.tcl
-#   REPAIR_SDC         functional constraints, timed in every trial
-#   REPAIR_SHIFT_SDC   optional shift constraints, checked at the end
-#   RESULTS_DIR        writes 6_1_fill.odb and 6_1_fill.sdc (a copy of ECO_SOURCE.sdc)
-#   REPORTS_DIR        optional: writes clock_eco_swaps.tsv
-#   CLOCK_ECO_WINDOW_PCT   window, in percent of the period (5)
-#   CLOCK_ECO_MARGIN_PS    aim this far inside the window (2)
-#   CLOCK_ECO_MAX_SLEW_PS  clock-pin slew limit at the slew corner (60)
-#   CLOCK_ECO_SLEW_CORNER  corner of the slew limit (typ)
-#   CLOCK_ECO_MAX_TRIALS   trial swaps at most (400)
-#   CLOCK_ECO_MEAN_MOVES   1 to allow swaps that only move the mean (1)
-#   CLOCK_ECO_SETUP_FLOOR_PS, CLOCK_ECO_HOLD_FLOOR_PS   a swap may not take a
-#                      corner's worst slack below the lower of its start and
-#                      this floor (0 and 0)
-#   CLOCK_ECO_ICG_UNCONDITIONAL  1 to read the clock gates as sign-off does (1)
+# Shard clock ECO
+
+# The port skew check takes a register's arrival as the middle of its early
+# and late latency, and the mean over every register clock pin, not only the
+# port registers. Threshold-voltage swaps of clock buffers and gates move the
+# late port registers toward the mean, or slow whole trees to move the mean.
+# A swap keeps every pin and the outline, so no wire changes. Settings, with
+# their defaults, are read below as CLOCK_ECO_* variables.
 
 proc log {message} {
   puts "clock_eco: $message"
@@ -60,6 +28,7 @@ set max_trials [env_or CLOCK_ECO_MAX_TRIALS 400]
 set mean_moves [env_or CLOCK_ECO_MEAN_MOVES 1]
 set setup_floor [expr {[env_or CLOCK_ECO_SETUP_FLOOR_PS 0] * 1e-12}]
 set hold_floor [expr {[env_or CLOCK_ECO_HOLD_FLOOR_PS 0] * 1e-12}]
+set tns_tolerance [expr {[env_or CLOCK_ECO_TNS_TOLERANCE_PCT 0.5] / 100.0}]
 
 # Corners as read_liberty.tcl defines them, with sign-off's names in the log
 suppress_message STA 1212
@@ -311,9 +280,11 @@ proc timing_worse {state reference} {
       if {$now < min($was, $floor) - 0.1e-12} {
         return [format "%s %s %.1f ps, was %.1f" [label $corner] $word [expr {$now * 1e12}] [expr {$was * 1e12}]]
       }
+      # Reading the constraints again moves the port budgets to the register
+      # now nearest the mean, which shifts every port path a little
       set now [dict get $state tns,$corner,$side]
       set was [dict get $reference tns,$corner,$side]
-      if {$now < $was - 0.5e-12} {
+      if {$now < $was - max(0.5e-12, $::tns_tolerance * abs($was))} {
         return [format "%s %s total negative slack %.1f ps, was %.1f" [label $corner] $word \
           [expr {$now * 1e12}] [expr {$was * 1e12}]]
       }
@@ -404,6 +375,11 @@ foreach inst [dict keys $movable] {
   }]
 }
 
+# Order candidates by instance name, not by handle, so that runs repeat
+proc by_name {a b} {
+  string compare [$a getName] [$b getName]
+}
+
 # The largest deviation of the port registers below a cell, signed by direction
 proc extreme_below {inst sign} {
   set worst -1.0
@@ -468,7 +444,7 @@ while {$trials < $max_trials} {
         lappend others [list [llength $below($inst)] $inst]
       }
     }
-    foreach entry [lsort -integer -decreasing -index 0 $others] {
+    foreach entry [lsort -integer -decreasing -index 0 [lsort -index 1 -command by_name $others]] {
       lappend candidates [lindex $entry 1] $other
     }
   }
