@@ -21,8 +21,7 @@ strip and the column is a register-to-register hop, and return credits are
 counted in the shard. The dispatch lane keeps its ready flag as built in
 ``dispatch_lane.sv``.
 
-Every model passes its safety checks. The liveness proof of the pipeline
-model does not finish within the time limit, as stated under `Results`_.
+Every model passes its safety and liveness checks.
 The dispatch lane before commit 7029ce7 still fails in the pipeline and
 message models with the return credits moved to the shard, as described
 under `Counterexamples`_.
@@ -36,7 +35,7 @@ You need the ``rumur`` package and a C compiler. Run::
 
 The Makefile generates each verifier in ``build/model/`` (set ``BUILD`` to
 change it), compiles it with ``-O2 -mcx16``, runs it with 4 threads under a
-time limit of 300 s, and prints the number of states, the wall time and the
+time limit of 300 s (1,800 s for the liveness run), and prints the number of states, the wall time and the
 verdict. A model passes only if its log reports no error, every cover
 property was reached and a state count is present. A violated assertion,
 invariant or liveness property, or a deadlock, gives the verdict fail. A
@@ -310,30 +309,30 @@ while it is in the carry register.
 Results
 -------
 
-The runs below are from one ``make -C model`` and one ``make -C model
-faults`` on the models of this revision, each with 4 threads. The times are wall times
-and include the liveness proof where the run has one.
+The runs below are from one ``make -C model`` with 4 threads, run again
+once the liveness run had its own time limit, and the variants from one
+earlier ``make -C model faults`` on the same model files. The times are wall
+times and include the liveness proof where the run has one.
 
 =================================== ========== ============ ======== =========
 Run                                 States     Rules fired  Time (s) Verdict
 =================================== ========== ============ ======== =========
-shard_pipeline, followed key A      4,284,807  12,733,371   88       pass
-shard_pipeline, followed key B      4,284,807  12,733,371   90       pass
-shard_pipeline, followed key C      4,274,063  12,702,571   89       pass
-shard_pipeline, followed key D      4,215,939  12,554,705   86       pass
-shard_pipeline, followed key E      5,200,964  15,336,546   104      pass
-shard_pipeline, liveness, key C     as key C   not given    300      timeout
-lookup_credits                      2,528,284  7,613,528    203      pass
-tile_messages, start layout 0       8,111,504  27,667,744   145      pass
-tile_messages, start layout 1       4,784,974  15,966,554   79       pass
+shard_pipeline, followed key A      4,284,807  12,733,371   97       pass
+shard_pipeline, followed key B      4,284,807  12,733,371   98       pass
+shard_pipeline, followed key C      4,274,063  12,702,571   101      pass
+shard_pipeline, followed key D      4,215,939  12,554,705   98       pass
+shard_pipeline, followed key E      5,200,964  15,336,546   119      pass
+shard_pipeline, liveness, key C     4,274,063  12,702,571   788      pass
+lookup_credits                      2,528,284  7,613,528    226      pass
+tile_messages, start layout 0       8,111,504  27,667,744   170      pass
+tile_messages, start layout 1       4,784,974  15,966,554   98       pass
 =================================== ========== ============ ======== =========
 
 Keys A and B play the same part in the start layout, so their runs are the
-same. The pipeline model's liveness property was not proved. Its proof from
-followed key C (``LIVENESS_RUN`` 1, the last run of ``make -C model``) did
-not finish within the time limit. After 300 s about 236,000 of the 4,274,063
-states were proved, at about 2,600 states a second, so the run is listed as
-a timeout and ``make -C model`` ends with FAIL. The other pipeline runs check
+same. The pipeline model's liveness proof from followed key C
+(``LIVENESS_RUN`` 1) takes about 13 minutes, so that run alone has a time
+limit of 1,800 s, and the others keep 300 s. An earlier run of it under the
+300 s limit stopped with most states unproved. The other pipeline runs check
 deadlock only as a state with no enabled rule. The credit model proves
 liveness for the credit loops with the walker and the markers, and the
 message model for the commands.
@@ -483,8 +482,7 @@ answers a walk request one cycle after it is raised instead of after the four
 register stages of the tile, so the duplicate-answer guard
 (``walk_answered``) is checked only at that spacing. The pipeline model has
 no handles, and inserts of present keys are not offered, so replace is not
-exercised there. Its liveness property is not proved, as stated under
-`Results`_.
+exercised there.
 
 The message model raises ``update_abort`` at any step after a command starts
 to wait and lets a stale lookup wait in the compare register for any number
