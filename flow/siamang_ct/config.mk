@@ -63,17 +63,8 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # Clock tree and the repair after it
 include $(INPUTS)/flow/siamang_ct/clock.mk
 
-# Global routing. The repair after the tree used the functional
-# constraints; the flow's own SDC leaves the scan enable free at the 840 ps
-# clock, and repair at global route would then work on thousands of
-# shift-only endpoints.
-export SKIP_INCREMENTAL_REPAIR = 1
-
-# Detailed routing. Stop after 20 iterations so that a routed database is
-# always written: top-route-02 stood at 36 violations from its eleventh to
-# its fifteenth iteration (15 to 34 minutes each), and a run that does not
-# converge by the twentieth needs a cause found, not more iterations.
-export DETAILED_ROUTE_END_ITERATION = 20
+# Global and detailed routing
+include $(INPUTS)/flow/siamang_ct/route.mk
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(INPUTS)/flow/siamang_ct/pre_final_report.tcl
