@@ -204,6 +204,17 @@ puts "eco: wires of [dict size $dirty] nets destroyed"
 # Route the changed nets globally
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
+# Route every signal net again along its guides. Routing only the changed
+# nets stopped on a pin that a moved cell blocked (DRT-1231), and the retry
+# ended with 662 violations after 20 iterations (shard-eco-02).
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr rerouted
+}
+puts "eco: wires of $rerouted more nets destroyed, every signal net is routed again"
+
 # Route the open nets. A pin that a moved cell now blocks stops the router
 # with DRT-1231 even on a net that was not edited, so destroy that net's
 # wires as well and route again.
