@@ -110,7 +110,7 @@ SHARD_ECO_INPUTS = $(addprefix $(SHARD_RESULTS)/6_final.,odb spef sdc) $(ROOT)/f
 SHARD_ECO_STAMP = $(SHARD_ECO_RESULTS)/eco_inputs.sha256
 
 # Rerun the ECO when the content of an input changes, not only its date
-ifneq ($(filter shard-eco%,$(MAKECMDGOALS)),)
+ifneq ($(filter shard-eco% shard-clock-eco%,$(MAKECMDGOALS)),)
 $(shell mkdir -p $(SHARD_ECO_RESULTS); sha256sum $(SHARD_ECO_INPUTS) | cmp -s - $(SHARD_ECO_STAMP) || \
   sha256sum $(SHARD_ECO_INPUTS) > $(SHARD_ECO_STAMP))
 endif

@@ -466,12 +466,18 @@ module walker
     end
   end
 
+  // Load the spill entry from the carry in every CHECK and RESERVE cycle, the
+  // states that can report a spill. Its clock gate stands ahead of its
+  // registers, and an enable taken from the compare result missed setup by
+  // 118.2 ps after routing (shard-route-03). The top reads the entry only
+  // with a spill report, and the walker leaves those states for SPILL_WAIT
+  // after one, so the entry holds until the marker releases it.
   gated_register #(
     .WIDTH(ITEM_WIDTH)
   ) u_report_entry (
     .clk        (clk),
     .scan_enable(scan_enable),
-    .enable     (report_now && (report_status_next == REPORT_SPILL)),
+    .enable     ((state == CHECK) || (state == RESERVE)),
     .d          ({carry_handle, carry_key}),
     .q          ({report_handle, report_key})
   );
