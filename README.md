@@ -94,7 +94,6 @@ Open (each stands in `signoff/pending` with its figure and cause):
   1.326 for the partition, inside the goal.
 - The request queue fills to 9 of its 12 entries under a one-shard flood,
   because four queue credits are always in flight; the bound probe fails.
-- `make model` fails: the pipeline model's liveness run times out.
 - The insert rate holds on the bench's seed but not on 8 of 32 seeds.
 - The RTL proof of the top (33 undecided command issue registers) and the
   partition scan inputs that differ from the RTL are open until the next
@@ -113,7 +112,7 @@ signed off.
 | `make ci` | the test command that CI runs (`.ci/run`): lock, design, testbench, coverage and mutants; the partition through global placement with its checks and `signoff run --early`; the top synthesized and held to its constraints with `signoff run --early` |
 | `make bench` | the testbench through `signoff` |
 | `tests/run_bench.sh [RUN ...]` | the testbench in Verilator directly, `-G REQUEST_QUEUE_DEPTH=N` for a depth study |
-| `make model` | the Murphi protocol models (needs the `rumur` package) |
+| `make model` | the Murphi protocol models (needs the `rumur` package), about 30 minutes |
 | `make shard`, `make top` | partition and top through placement, with timing reports |
 | `make -C flow shard-final`, `top-final` | a level through routing, fill and GDS |
 | `make -C flow shard-eco` | the partition's routed ECO as the flow variant `eco`, then its views (`shard-eco-abstract`) |
