@@ -10,7 +10,7 @@ behind the 112-bit compare (-118.2 ps after routing, shard-route-03); it now
 loads from the carry in every CHECK and RESERVE cycle, the only states that
 report a spill, and holds through SPILL_WAIT.
 
-Top at 13052ae (command queue) and again with the walker change,
+Top at 13052ae, with the command queue change,
 ``signoff run signoff/siamang_ct.toml --only lock,design,bench,mutants -j 4``::
 
    PASS  bench        16 of 16 items passed, 96 s
@@ -20,7 +20,8 @@ Top at 13052ae (command queue) and again with the walker change,
 
 The survivors are the two of function-06: bit 1 of the re-insert counter's
 high half stuck at 0 and ``entry_live[2]`` stuck at 1 in the command issue
-unit. The top's bench with the walker change also passed (16 of 16).
+unit. The top's bench at ccb116b, with the walker change as well, passed
+16 of 16 (``make bench``); its mutants were not run again.
 
 Partition at ccb116b,
 ``signoff run signoff/shard.toml --only lock,design,bench,mutants -j 4``::
