@@ -152,10 +152,13 @@ $(SHARD_CLOCK_ECO_RESULTS)/6_1_fill.odb: $(SHARD_ECO_RESULTS)/6_final.gds $(SHAR
 	$(SHARD_CLOCK_ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/shard/clock_eco.tcl RUN_LOG_NAME_STEM=6_1_clock_eco \
 	  CORNERS='slow fast typ' ECO_SOURCE=$(SHARD_ECO_RESULTS)/6_final
 
+# The final partition's folder also gets the earlier stages' results that
+# sign-off, the hand-off and the measurements read
 $(SHARD_CLOCK_ECO_RESULTS)/6_final.gds: $(SHARD_CLOCK_ECO_RESULTS)/6_1_fill.odb
 	$(SHARD_CLOCK_ECO_ORFS) do-6_report
 	cp $(SHARD_CLOCK_ECO_RESULTS)/6_1_fill.sdc $(SHARD_CLOCK_ECO_RESULTS)/6_final.sdc
 	$(SHARD_CLOCK_ECO_ORFS) do-gds
+	cp $(addprefix $(SHARD_RESULTS)/,1_2_yosys.v 2_floorplan.odb scan_chains.txt) $(SHARD_CLOCK_ECO_RESULTS)/
 
 shard-clock-eco: $(SHARD_CLOCK_ECO_RESULTS)/6_final.gds
 

@@ -3,7 +3,7 @@
 
 set root [file dirname [file dirname [file normalize [info script]]]]
 set top_file $root/build/siamang_ct/results/asap7/siamang_ct/base/scan_chains.txt
-set shard_file $root/build/shard/results/asap7/shard/base/scan_chains.txt
+set shard_file $root/build/shard/results/asap7/shard/clock_eco/scan_chains.txt
 set out_dir $root/build/handoff
 set groups 4
 set chains_per_group 8

@@ -8,7 +8,7 @@ cd "$root"
 platform=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}
 
 out=build/handoff
-shard_results=build/shard/results/asap7/shard/base
+shard_results=build/shard/results/asap7/shard/clock_eco
 top_results=build/siamang_ct/results/asap7/siamang_ct/base
 shard_signoff=build/signoff/shard
 top_signoff=build/signoff/siamang_ct
@@ -80,7 +80,7 @@ for level in $levels; do
   done
   need "$ir/${level/siamang_ct/top}-shift/report.txt" "$level shift IR report from scripts/ir_drop.tcl"
 done
-need "$shard_results/shard.lef" "partition abstract from make -C flow shard-abstract"
+need "$shard_results/shard.lef" "partition abstract from make -C flow shard-clock-eco-abstract"
 need "$platform/lib/NLDM/fakeram_256x128.lib" "table macro Liberty"
 if [ ${#missing[@]} -gt 0 ]; then
   for item in "${missing[@]}"; do
@@ -114,7 +114,7 @@ for file in "$shard_results/6_final.gds" "$shard_results/shard.lef"; do
   fi
 done
 if [ "$shard_results/shard.lef" -ot "$shard_results/6_final.odb" ]; then
-  fail "$shard_results/shard.lef is older than the routed partition, write it again with make -C flow shard-abstract"
+  fail "$shard_results/shard.lef is older than the routed partition, write it again with make -C flow shard-clock-eco-abstract"
 fi
 echo "handoff: the top's sign-off run read this partition's GDS and LEF"
 

@@ -87,7 +87,7 @@ if {$option(-liberty) eq ""} {
   if {$level eq "top"} {
     lappend option(-liberty) $root/build/siamang_ct/inputs/macros/fakeregfile_128x64_typ.lib
     lappend option(-liberty) $root/build/siamang_ct/inputs/macros/fakeregfile_64x64_typ.lib
-    lappend option(-liberty) $root/build/shard/results/asap7/shard/base/shard_typ.lib
+    lappend option(-liberty) $root/build/shard/results/asap7/shard/clock_eco/shard_typ.lib
   } else {
     lappend option(-liberty) $root/build/shard/inputs/macros/fakeram_256x128_typ.lib
   }

@@ -4,8 +4,8 @@ design = "designs/shard.json"
 
 [files]
 synth = "build/shard/results/asap7/shard/base/1_2_yosys.v"
-odb = "build/shard/results/asap7/shard/base/6_final.odb"
-gds = "build/shard/results/asap7/shard/base/6_final.gds"
+odb = "build/shard/results/asap7/shard/clock_eco/6_final.odb"
+gds = "build/shard/results/asap7/shard/clock_eco/6_final.gds"
 
 [[mode]]
 name = "func"
