@@ -204,30 +204,23 @@ puts "eco: wires of [dict size $dirty] nets destroyed"
 # Route the changed nets globally
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# Route every signal net again along its guides. Routing only the changed
-# nets stopped on a pin that a moved cell blocked (DRT-1231), and the retry
-# ended with 662 violations after 20 iterations (shard-eco-02).
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-  odb::dbWire_destroy [$net getWire]
-  incr rerouted
-}
-puts "eco: wires of $rerouted more nets destroyed, every signal net is routed again"
-
 # Route the open nets. A pin that a moved cell now blocks stops the router
 # with DRT-1231 even on a net that was not edited, so destroy that net's
 # wires as well and route again.
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_1_eco_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/maze.log -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
   -verbose 1]
-for {set attempt 1} {1} {incr attempt} {
+set routed 0
+for {set attempt 1} {$attempt <= 3} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {detailed_route {*}$route_args} message]
   set log [utl::teeStringEnd]
-  if {!$failed} break
+  if {!$failed} {
+    set routed 1
+    break
+  }
   set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-  if {$attempt > 3 || $pins eq ""} {
+  if {$pins eq ""} {
     error $message
   }
   foreach {match pin} $pins {
@@ -242,10 +235,35 @@ for {set attempt 1} {1} {incr attempt} {
     }
   }
 }
-set report [open $::env(REPORTS_DIR)/6_1_eco_drc.rpt]
-set violations [regexp -all {violation type:} [read $report]]
-close $report
-puts "eco: detailed routing ended with $violations violations after $attempt attempts"
+proc drc_count {} {
+  set report [open $::env(REPORTS_DIR)/6_1_eco_drc.rpt]
+  set count [regexp -all {violation type:} [read $report]]
+  close $report
+  return $count
+}
+if {$routed} {
+  set violations [drc_count]
+  puts "eco: detailed routing ended with $violations violations after $attempt attempts"
+} else {
+  set violations -1
+  puts "eco: detailed routing of the changed nets stopped three times on blocked pins"
+}
+
+# Route every signal net again along its guides if the changed nets alone
+# did not route clean. After a retry that destroyed a blocked pin's scan
+# enable net, 662 violations were left (shard-eco-02).
+if {$violations != 0} {
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+  puts "eco: wires of $rerouted nets destroyed, every signal net is routed again"
+  detailed_route {*}$route_args
+  set violations [drc_count]
+  puts "eco: detailed routing of every net ended with $violations violations"
+}
 
 # Fill the rows again and connect the supplies of new cells
 filler_placement $::env(FILL_CELLS)
