@@ -169,7 +169,13 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# Keep a site free on each side of the moved cells. Abutting a locked flop,
+# they took the access to its scan enable pin twice (DRT-1231 in
+# shard-eco-02 and shard-route-04).
+set moved_sta [lmap inst $moved_cells {get_cells [$inst getName]}]
+set_placement_padding -instances $moved_sta -left 1 -right 1
 detailed_placement
+set_placement_padding -instances $moved_sta -left 0 -right 0
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
