@@ -137,9 +137,12 @@ shard-eco-abstract: shard-eco
 # views
 .PHONY: shard-clock-eco shard-clock-eco-abstract
 
+# SHARD_CLOCK_ECO_SOURCE=base takes the routed partition without the data ECO
+SHARD_CLOCK_ECO_SOURCE ?= eco
+SHARD_CLOCK_ECO_FROM = $(SHARD_WORK)/results/asap7/shard/$(SHARD_CLOCK_ECO_SOURCE)
 SHARD_CLOCK_ECO_RESULTS = $(SHARD_WORK)/results/asap7/shard/clock_eco
 SHARD_CLOCK_ECO_ORFS = $(SHARD_ORFS) FLOW_VARIANT=clock_eco
-SHARD_CLOCK_ECO_INPUTS = $(addprefix $(SHARD_ECO_RESULTS)/6_final.,odb spef sdc) $(ROOT)/flow/shard/clock_eco.tcl \
+SHARD_CLOCK_ECO_INPUTS = $(addprefix $(SHARD_CLOCK_ECO_FROM)/6_final.,odb spef sdc) $(ROOT)/flow/shard/clock_eco.tcl \
   $(SHARD_WORK)/inputs/constraints/shard_func.sdc $(SHARD_WORK)/inputs/constraints/shard_shift.sdc
 SHARD_CLOCK_ECO_STAMP = $(SHARD_CLOCK_ECO_RESULTS)/clock_eco_inputs.sha256
 
@@ -148,9 +151,9 @@ $(shell mkdir -p $(SHARD_CLOCK_ECO_RESULTS); sha256sum $(SHARD_CLOCK_ECO_INPUTS)
   sha256sum $(SHARD_CLOCK_ECO_INPUTS) > $(SHARD_CLOCK_ECO_STAMP) 2>/dev/null)
 endif
 
-$(SHARD_CLOCK_ECO_RESULTS)/6_1_fill.odb: $(SHARD_ECO_RESULTS)/6_final.gds $(SHARD_CLOCK_ECO_STAMP)
+$(SHARD_CLOCK_ECO_RESULTS)/6_1_fill.odb: $(SHARD_CLOCK_ECO_FROM)/6_final.gds $(SHARD_CLOCK_ECO_STAMP)
 	$(SHARD_CLOCK_ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/shard/clock_eco.tcl RUN_LOG_NAME_STEM=6_1_clock_eco \
-	  CORNERS='slow fast typ' ECO_SOURCE=$(SHARD_ECO_RESULTS)/6_final
+	  CORNERS='slow fast typ' ECO_SOURCE=$(SHARD_CLOCK_ECO_FROM)/6_final
 
 # The final partition's folder also gets the earlier stages' results that
 # sign-off, the hand-off and the measurements read
