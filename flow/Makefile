@@ -151,9 +151,12 @@ $(shell mkdir -p $(SHARD_CLOCK_ECO_RESULTS); sha256sum $(SHARD_CLOCK_ECO_INPUTS)
   sha256sum $(SHARD_CLOCK_ECO_INPUTS) > $(SHARD_CLOCK_ECO_STAMP) 2>/dev/null)
 endif
 
+# A swap may take a failing hold slack down to -5 ps. On shard-route-04 the
+# two swaps that closed the port skew took FF hold from -1.2 to -2.2 ps,
+# which fails either way until the data ECO repairs it.
 $(SHARD_CLOCK_ECO_RESULTS)/6_1_fill.odb: $(SHARD_CLOCK_ECO_FROM)/6_final.gds $(SHARD_CLOCK_ECO_STAMP)
 	$(SHARD_CLOCK_ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/shard/clock_eco.tcl RUN_LOG_NAME_STEM=6_1_clock_eco \
-	  CORNERS='slow fast typ' ECO_SOURCE=$(SHARD_CLOCK_ECO_FROM)/6_final
+	  CORNERS='slow fast typ' ECO_SOURCE=$(SHARD_CLOCK_ECO_FROM)/6_final CLOCK_ECO_HOLD_FLOOR_PS=-5
 
 # The final partition's folder also gets the earlier stages' results that
 # sign-off, the hand-off and the measurements read
