@@ -20,8 +20,10 @@ export SYNTH_HIERARCHICAL = 0
 export SDC_FILE = $(INPUTS)/flow/shard/flow.sdc
 export SHARD_FUNC_SDC = $(INPUTS)/constraints/shard_func.sdc
 
-# Floorplan, 4:3 at 54% start utilization, the macros against the north edge
+# Floorplan, 4:3 at 54% start utilization, the macros against the north edge.
+# The outline is held at the one that the top is built around.
 export PRE_FLOORPLAN_TCL = $(INPUTS)/flow/shard/die_size.tcl
+export SHARD_OUTLINE = 119.934 90.45
 export FOOTPRINT_TCL = $(INPUTS)/flow/shard/pin_placement.tcl
 export POST_FLOORPLAN_TCL = $(INPUTS)/flow/common/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(INPUTS)/flow/shard/macro_placement.tcl

@@ -59,6 +59,16 @@ set utilization_width [expr {$needed / ($die_height - $margins) + $margins}]
 set die_width [expr {min($aspect * $die_height, $utilization_width)}]
 set die_width [expr {ceil($die_width / $die_grid) * $die_grid}]
 
+# Hold the outline that the top is built around once it is given, so that a
+# change in cell area moves no partition pin. The RTL of ccb116b gave a 54%
+# outline 0.27 um wider and 0.27 um lower than the one the top had been
+# placed around (shard-route-04).
+if {[env_var_exists_and_non_empty SHARD_OUTLINE]} {
+  utl::info FLW 843 [format "die_size: 54%% gives %.3f x %.3f um, the outline is held at %s um" \
+    $die_width $die_height $::env(SHARD_OUTLINE)]
+  lassign $::env(SHARD_OUTLINE) die_width die_height
+}
+
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $core_margin $core_margin \
   [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
