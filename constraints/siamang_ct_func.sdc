@@ -69,9 +69,9 @@ set_false_path -hold -from [get_ports rst_n]
 # Scan inputs reach the partitions' scan input pins, whose timing views check
 # them against clk whatever the scan enable is. They carry no data in this
 # mode: the scan enable is 0, so no flop takes its scan input, and the
-# integration notes ask for them to be held. They are timed with no outside
-# delay, the whole clk period for the wire from the south edge to the north
-# partitions (about 520 um). The 336 ps budget of shift, given here as well
-# before, left -200.6 ps at u_shard3 after the tree (top-place-04), where the
-# wire crosses a partition with no room for repeaters.
-set_link_budget $outside {scan_in*} 0
+# integration notes ask for them to be held. They get 10% of the period
+# outside, which leaves most of it to the wire from the south edge to the
+# north partitions (about 520 um). The 336 ps budget of shift, given here as
+# well before, left -200.6 ps at u_shard3 after the tree (top-place-04),
+# where the wire crosses a partition with no room for repeaters.
+set_link_budget $outside {scan_in*} 84

@@ -103,7 +103,7 @@ Ports               Functional mode                    Scan shift
 ``result_*``        380 ps, ``clk``                    380 ps, ``shift_clk2``
 ``command_*``       460 ps, ``clk``                    460 ps, ``shift_clk3``
 ``response_*``      420 ps, ``clk``                    420 ps, ``shift_clk3``
-``scan_in``         held, 0 ps, ``clk``                2.0 ns (40% of 5 ns), the chain's group clock
+``scan_in``         held, 84 ps, ``clk``               2.0 ns (40% of 5 ns), the chain's group clock
 ``scan_out``        constant 0                         2.0 ns, the chain's group clock
 ``scan_enable``     held at 0                          2.0 ns, ``shift_clk0``
 ``rst_n``           asynchronous, at most 0.84 ns      500 ps (40% of 1.25 ns), ``test_clk``
@@ -113,8 +113,9 @@ Ports               Functional mode                    Scan shift
 In functional mode ``rst_n`` has no hold requirement, and its assertion
 must reach the synchronizer within one ``clk`` period. The scan inputs
 carry no data in functional mode, because the scan enable is 0. You should
-hold them, for example at 0. They are timed with no outside delay, so that
-the wires to the north partitions (about 520 um) have the whole period.
+hold them, for example at 0. They are timed with 10% of the period outside
+the block, so that the wires to the north partitions (about 520 um) have
+most of it.
 
 Reset
 -----
