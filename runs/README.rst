@@ -300,3 +300,43 @@ every slack here is an estimate. A dash means the stage was not reached.
      - \-
      - \-
      - 45,748 instances placed; clk 601.4 ps / 88.4 ps flat at SS after the tree
+   * - `function-07 <function-07.rst>`_
+     - 13052ae, ccb116b
+     - tile RTL
+     - bench, mutants
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - top 29 of 30 and 19 of 20; partition 27 of 30 and 15 of 20
+   * - `top-place-05 <top-place-05.rst>`_
+     - b63cfcd
+     - siamang_ct
+     - global route, resistance-aware (detailed route started, not finished)
+     - -89.5 (global route)
+     - -1,337.2
+     - -20.5 (global route, SS)
+     - 0
+     - \-
+     - 50,241 instances after the tree; func -808.1 ps with the stock layer assignment
+   * - `shard-eco-02 <shard-eco-02.rst>`_
+     - d198a90
+     - shard
+     - routed ECO on shard-route-03 (routing did not converge); clock ECO trial
+     - -53.8
+     - \-
+     - +3.8 (FF)
+     - \-
+     - 662 (router)
+     - port skew 38.8 ps after 62 threshold swaps (clock ECO alone)
+   * - `shard-route-04 <shard-route-04.rst>`_
+     - ccb116b, 109157b
+     - shard
+     - GDS, signoff run (FAIL, 24 checks pass)
+     - -53.5
+     - -1,041
+     - -3.4 (FF)
+     - 0
+     - 0
+     - outline 120.204 x 90.180 um (not the top's); data ECO not routed
