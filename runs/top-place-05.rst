@@ -56,3 +56,5 @@ a return buffer entry gate enable (-46.3 ps) and the command issue unit's
 update gate enable (-28.3 ps). Its last overflow sat in the return fence
 (x 93 um) until the 28th iteration, as in top-place-04, so the wider fence
 did not help there. Detailed routing started from this database (top-route-04).
+
+Picture after the tree: ``pictures/top-place-05.png``.

@@ -8,7 +8,7 @@ per cycle at 1.190 GHz in ASAP7. The specification is in `doc/`: the plan
 (`doc/plan.rst`), the interface (`doc/interface.rst`), the review table
 (`doc/design_review.rst`) and the protocol models (`doc/protocol_models.rst`).
 
-![Top level routed, channels clear of cells (run top-route-03)](runs/pictures/siamang_ct-route-03.png)
+![The new top after its clock tree: partitions, strips, the west column and the return fence beside the reorder buffer's register file (run top-place-05)](runs/pictures/top-place-05.png)
 
 ## Targets and results
 
