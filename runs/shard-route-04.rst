@@ -97,5 +97,12 @@ came out 120.204 x 90.180 um, against the 119.934 x 90.450 um that the top
 is placed around (top-place-05 and its detailed route), so this layout does
 not fit the top. The partition's outline is now held at 119.934 x 90.450 um
 (``SHARD_OUTLINE``, commit 98e9248), where the start utilization is 53.9%.
-A rebuild with it (``build/next``) reached global routing in this session,
-with +6.0 ps setup and +9.9 ps hold at FF after its tree; it was not routed.
+A rebuild with it (``build/next``) read +6.0 ps setup and +9.9 ps hold at
+FF after its tree, but its global route ended with 6 overflows after 30
+extra iterations (GRT-0116), so it was not routed.
+
+The flop that loses its scan enable access in the ECO,
+``u_walker.u_report_entry.q[95]``, stands in the second row above the
+south pin edge (108.6, 2.4 um), among the port input buffers and the other
+spill entry flops. A database of the ECO just before its routing was
+written for that look (``build/lead/eco_preroute.odb``, not kept).
