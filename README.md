@@ -84,7 +84,8 @@ Open (each stands in `signoff/pending` with its figure and cause):
   north strips on M2 and M3 and read -808.1 ps. Every routed top figure
   predates the return path change (top-route-03).
 - The partition must be rebuilt with the held outline, through its data
-  ECO. On shard-route-04 the ECO repaired setup, hold and slew before
+  ECO. A first rebuild's global route ended with 6 overflows after 30
+  extra iterations (shard-route-04). On shard-route-04 the ECO repaired setup, hold and slew before
   routing (+10.1 ps, +5.3 ps, no slew pin over), but its incremental route
   stopped on a locked flop's scan enable pin (DRT-1231) with and without
   padding around the moved cells; its fallback routes every net (about an
