@@ -83,6 +83,11 @@ pins over 320 ps slew, SS       15 (341 ps)             35 (453 ps)
 port register skew, SS          65.6 ps                 52.3 ps
 ==============================  ======================  ======================
 
+``scripts/hold_buffers.tcl`` on this layout::
+
+   shard  build/shard/results/asap7/shard/clock_eco/6_final.odb           16285     2538.0     2930      288.3  11.36%
+   FAIL hold_buffers_shard: 11.36% of the standard-cell area, limit under 10%
+
 The data ECO's repair before routing (+10.1 ps setup, +5.3 ps hold, no slew
 pin over) shows what a routed ECO would give; its routing is the open step.
 The record check failed because setup, hold and wire length moved more than

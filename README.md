@@ -45,7 +45,7 @@ with a 10% derate, so every slack is an estimate.
 | partition port register skew | 42 ps | 52.3 ps at SS (38.8 ps on shard-route-03 after 62 threshold swaps) | shard-route-04, shard-eco-02 |
 | partition IR drop, func | at most 0.8% | pass (ir check) | shard-route-04 |
 | partition DRC, LVS, equivalence, RTL proof, gate-level | clean | pass, 0 router violations | shard-route-04 |
-| hold buffers | under 10% of cell area | partition 10.89% (2,827, most HB4xp67 on scan hops); top 8.67% | shard-route-03, top-route-03 |
+| hold buffers | under 10% of cell area | partition 11.36% (2,930, 2,560 of them HB4xp67; 10.89% on shard-route-03); top 8.67% | shard-route-04, top-route-03 |
 | top setup, func, SS | 0 ps | global route: -89.5 ps, 59 endpoints (stash match select, stage 3 stash handle); routed (old RTL): -738.7 ps | top-place-05, top-route-03 |
 | top setup, shift, SS | 0 ps | global route: +100.9 ps | top-place-05 |
 | top hold | 0 ps | global route: -20.5 ps func, -9.9 ps shift at SS; routed (old RTL): -75.4 ps func, -128.7 ps shift | top-place-05, top-route-03 |
@@ -91,8 +91,8 @@ Open (each stands in `signoff/pending` with its figure and cause):
   padding around the moved cells; its fallback routes every net (about an
   hour). The port register skew misses by 10.3 ps at SS: the clock ECO's
   swaps that close it cost 1 ps of an already failing hold and were undone.
-- The partition's hold buffers are 10.89% of its area (shard-route-03),
-  nearly all one delay cell per scan hop.
+- The partition's hold buffers are 11.36% of its area (shard-route-04,
+  10.89% on shard-route-03), nearly all one delay cell per scan hop.
 - The locked aspect goals divide `width_um` by `height_um`, figures that
   `signoff` does not measure; its `die_width_um` and `die_height_um` give
   1.326 for the held outline, inside the goal.
