@@ -104,7 +104,11 @@ not fit the top. The partition's outline is now held at 119.934 x 90.450 um
 (``SHARD_OUTLINE``, commit 98e9248), where the start utilization is 53.9%.
 A rebuild with it (``build/next``) read +6.0 ps setup and +9.9 ps hold at
 FF after its tree, but its global route ended with 6 overflows after 30
-extra iterations (GRT-0116), so it was not routed.
+extra iterations (GRT-0116), so it was not routed. The last three sat at
+x 77 to 84 um, y 1.7 to 5.7 um, on nets of the walker's carry register
+(``carry_key``, ``carry_next`` and its gated clock), which the spill
+entry's flops, port registers of the south edge, now read in every CHECK
+cycle.
 
 The flop that loses its scan enable access in the ECO,
 ``u_walker.u_report_entry.q[95]``, stands in the second row above the
