@@ -108,7 +108,9 @@ extra iterations (GRT-0116), so it was not routed. The last three sat at
 x 77 to 84 um, y 1.7 to 5.7 um, on nets of the walker's carry register
 (``carry_key``, ``carry_next`` and its gated clock), which the spill
 entry's flops, port registers of the south edge, now read in every CHECK
-cycle.
+cycle. A placement density of 0.58 in place of 0.62 changed nothing: the
+placer found the target below what the free area allows (GPL-0302) and
+gave the same placement and tree figures, so the setting was not kept.
 
 The flop that loses its scan enable access in the ECO,
 ``u_walker.u_report_entry.q[95]``, stands in the second row above the
