@@ -64,13 +64,13 @@ Detailed routing
 started at 12:49 and had not finished when this record was written. Its
 violations after each iteration, against top-route-03's::
 
-   iteration        0        1        2       3       4
-   top-route-04  36,168   15,674   14,543   5,822   4,381
-   top-route-03  28,439    7,383    6,745   1,079     511
+   iteration        0        1        2       3       4       5
+   top-route-04  36,168   15,674   14,543   5,822   4,381   3,655
+   top-route-03  28,439    7,383    6,745   1,079     511     338
 
-The iterations took 31, 44, 31, 30 and 20 minutes. It converges about one
-iteration behind top-route-03, which needed 15 iterations and 2 h 49 min in
-all. The run ends with the session, so its routed database is not
+The iterations took 31, 44, 31, 30, 20 and 20 minutes. It converges far more
+slowly than top-route-03, which needed 15 iterations and 2 h 49 min in all,
+so it would probably not have ended clean within its 20 iterations. The run ends with the session, so its routed database is not
 available; where its violations sit was not looked at.
 
 Picture after the tree: ``pictures/top-place-05.png``.
