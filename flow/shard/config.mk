@@ -33,6 +33,7 @@ export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(INPUTS)/flow/shard/pdn.tcl
 export MAX_ROUTING_LAYER = M6
 export FASTROUTE_TCL = $(INPUTS)/flow/shard/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(INPUTS)/flow/shard/global_route_hook.tcl
 
 # Placement, connecting the supplies of every cell that a step adds
 export PLACE_DENSITY = 0.62
@@ -61,3 +62,4 @@ $(SHARD_RESULTS)/3_3_place_gp.odb: $(INPUTS)/flow/common/scan_stitch.tcl \
   $(INPUTS)/flow/shard/global_place_hook.tcl $(INPUTS)/flow/shard/scan_enable_tree.tcl
 $(SHARD_RESULTS)/4_1_cts.odb: $(INPUTS)/flow/shard/clock.mk $(INPUTS)/flow/common/pre_cts.tcl $(INPUTS)/flow/common/post_cts.tcl \
   $(INPUTS)/constraints/shard_func.sdc $(INPUTS)/constraints/shard_shift.sdc
+$(SHARD_RESULTS)/5_1_grt.odb: $(INPUTS)/flow/shard/global_route_hook.tcl
