@@ -179,11 +179,15 @@ foreach mode $::modes {
 # Repair hold, functional mode first, then the scan paths in shift. Chains
 # between gated branches and the wide input registers need more than the
 # default cap of a fifth of the instances. The platform bars the HB delay
-# cells with every *xp* cell, but HB4xp67 gives about 1.7 times the delay of
-# a BUFx2 for its area at FF, so hold repair may use them: the partition's
-# hold buffers were 11.9% of its cell area, nearly all on scan hops
-# (shard-route-02).
-set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+# cells with every *xp* cell, but they give more delay for their area than
+# a BUFx2 at FF, so hold repair may use those that HOLD_DELAY_CELLS names.
+# The repair takes the one with the most delay per area (HB4xp67, 40 ps),
+# where a partition's scan hops between clock trees need about 12 ps each.
+set delay_cell_names {HB1xp67 HB2xp67 HB3xp67 HB4xp67}
+if {[env_var_exists_and_non_empty HOLD_DELAY_CELLS]} {
+  set delay_cell_names $::env(HOLD_DELAY_CELLS)
+}
+set delay_cells [get_lib_cells [lmap name $delay_cell_names {string cat */ $name _ASAP7_75t_*}]]
 unset_dont_use $delay_cells
 foreach mode [lreverse $::modes] {
   if {$mode eq "shift"} {
