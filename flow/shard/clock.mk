@@ -19,8 +19,9 @@ export REPAIR_SHIFT_SDC = $(INPUTS)/constraints/shard_shift.sdc
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 5
 
-# Repair hold with HB2xp67 alone. With HB1xp67 to HB4xp67 the repair took
-# HB4xp67 (40 ps at FF) for scan hops between clock trees that lack about
-# 12 ps, and the hold cells were 11.36% of the cell area (shard-route-04);
-# a replay of the repair after the tree with HB2xp67 alone gave 9.4%.
-export HOLD_DELAY_CELLS = HB2xp67
+
+# Hold repair keeps HB1xp67 to HB4xp67 and takes HB4xp67. With HB2xp67
+# alone (HOLD_DELAY_CELLS) the hold cells came to 2,837 in place of 2,561,
+# about 9.4% of the cell area against 11.36%, but the global route's repair
+# and legalization then left -211.8 ps on the walker's carry register paths
+# against -44.7 ps (shard-route-05).
