@@ -111,6 +111,54 @@ dict for {driver objects} $drivers {
 }
 report_state "after sizing for slew"
 
+# Split each net that still breaks the slew limit and has many loads into
+# groups of at most 16 loads, halving along the longer side, with a buffer
+# at the middle of each group. The walker's compare broadcast (96 loads on a
+# BUFx24) reached 384 ps at its far loads with routed wires in
+# shard-route-05, where neither repair_design nor sizing could help.
+proc load_groups {loads} {
+  if {[llength $loads] <= 16} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [load_groups [lrange $sorted 0 [expr {$half - 1}]]] [load_groups [lrange $sorted $half end]]]
+}
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set violators [sta::redirect_string_end]
+set split_nets {}
+foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\)} $violators] {
+  set net [get_nets -of_objects [get_pins $pin]]
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  if {[llength $loads] >= 24} {
+    dict set split_nets [get_full_name $net] $loads
+  }
+}
+set split 0
+dict for {name loads} $split_nets {
+  set placed {}
+  foreach load $loads {
+    lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
+    lappend placed [list $load [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  }
+  set groups [load_groups $placed]
+  foreach group $groups {
+    set pins [lmap load $group {lindex $load 0}]
+    set x [expr {[::tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+    set y [expr {[::tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+    incr split
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_SL -net $name -load_pins $pins -location [list $x $y] \
+      -buffer_name eco_split_$split -net_name eco_split_net_$split
+  }
+  puts "eco: $name split into [llength $groups] groups of loads"
+}
+report_state "after splitting [dict size $split_nets] nets"
+
 # Size cells on the failing setup paths, and allow the other moves only if that
 # falls short. Pin swaps are skipped because a swapped pin has no node in the
 # SPEF, so its wire would be timed as zero.
