@@ -105,7 +105,7 @@ ci-shard: shard-place-global
 
 SHARD_ECO_RESULTS = $(SHARD_WORK)/results/asap7/shard/eco
 SHARD_ECO_ORFS = $(SHARD_ORFS) FLOW_VARIANT=eco
-SHARD_ECO_INPUTS = $(addprefix $(SHARD_RESULTS)/6_final.,odb spef sdc) $(ROOT)/flow/shard/eco.tcl \
+SHARD_ECO_INPUTS = $(addprefix $(SHARD_RESULTS)/6_final.,odb spef sdc) $(ROOT)/flow/shard/eco.tcl $(ROOT)/flow/shard/apply_swaps.tcl \
   $(SHARD_WORK)/inputs/constraints/shard_func.sdc $(SHARD_WORK)/inputs/flow/shard/flow.sdc
 SHARD_ECO_STAMP = $(SHARD_ECO_RESULTS)/eco_inputs.sha256
 
@@ -118,6 +118,7 @@ endif
 $(SHARD_ECO_RESULTS)/6_1_fill.odb: $(SHARD_ECO_STAMP)
 	$(SHARD_ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/shard/eco.tcl RUN_LOG_NAME_STEM=6_1_eco \
 	  CORNERS='slow fast typ' ECO_SOURCE=$(SHARD_RESULTS)/6_final
+	$(SHARD_ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/shard/apply_swaps.tcl RUN_LOG_NAME_STEM=6_1_swaps
 
 $(SHARD_ECO_RESULTS)/6_final.gds: $(SHARD_ECO_RESULTS)/6_1_fill.odb
 	$(SHARD_ECO_ORFS) do-6_report

@@ -324,6 +324,13 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
+# Write the routed stage before extraction, which drops the router's
+# min-area patches from the database (7,648 M2 and 612 M3 min-area misses in
+# sign-off's routing check of shard-route-05's first ECO). The threshold
+# swaps below go into it afterwards from eco_swaps.tsv.
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $source.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+
 # Extract the routed wires and time them at each corner
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -338,6 +345,7 @@ report_state "routed and extracted"
 # A swap keeps every pin and the outline, so the extracted wires stay exact.
 # Keep a swap only where setup improves and hold stays met.
 set swaps 0
+set swap_list {}
 for {set round 1} {$round <= 10 && [sta::worst_slack_cmd max] < 0} {incr round} {
   set candidates {}
   foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
@@ -372,6 +380,7 @@ for {set round 1} {$round <= 10 && [sta::worst_slack_cmd max] < 0} {incr round} 
       $inst swapMaster $master
     } else {
       incr kept_swaps
+      dict set swap_list [$inst getName] [$target getName]
     }
   }
   incr swaps $kept_swaps
@@ -380,6 +389,9 @@ for {set round 1} {$round <= 10 && [sta::worst_slack_cmd max] < 0} {incr round} 
 }
 puts "eco: $swaps threshold swaps after routing"
 
-# Write the stage with the routed constraints
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $source.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+# Record the swaps for flow/shard/apply_swaps.tcl
+set out [open $::env(RESULTS_DIR)/eco_swaps.tsv w]
+dict for {name master} $swap_list {
+  puts $out "$name\t$master"
+}
+close $out

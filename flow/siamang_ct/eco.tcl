@@ -268,13 +268,14 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
+# Write the stage with the routed constraints before extraction, which drops
+# the router's min-area patches from the database
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $source.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+
 # Extract the routed wires and time both modes
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set ::spef $::env(OBJECTS_DIR)/6_1_eco.spef
 write_spef $::spef
 report_both "routed and extracted" func
-
-# Write the stage with the routed constraints
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $source.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
