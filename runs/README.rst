@@ -340,3 +340,23 @@ every slack here is an estimate. A dash means the stage was not reached.
      - 0
      - 0
      - outline 120.204 x 90.180 um (not the top's); data ECO not routed
+   * - `shard-route-05 <shard-route-05.rst>`_
+     - ccb116b, 4137227
+     - shard
+     - data and clock ECO, GDS, signoff run
+     - -7.7
+     - -29.7
+     - +1.8
+     - 0
+     - 0
+     - held outline; 7 setup endpoints and port skew 44.0 ps open; hold cells 11.31%
+   * - `top-route-05 <top-route-05.rst>`_
+     - 13052ae, b63cfcd
+     - siamang_ct
+     - detailed route, stopped after 8 passes
+     - \-
+     - \-
+     - \-
+     - 0
+     - 2,989 (router)
+     - 87% of the violations in one 25 um square at the column's junction

@@ -15,16 +15,18 @@ per cycle at 1.190 GHz in ASAP7. The specification is in `doc/`: the plan
 The design is not signed off: no level has reached `SIGNOFF PASS`.
 
 RTL figures come from function-06 and function-07 (commits cbfc575,
-13052ae and ccb116b). The partition was last routed and signed off as
-shard-route-04 (RTL of ccb116b, configuration of 109157b); that layout's
-outline came out 0.27 um off the one that the top is placed around, so it
-is not adopted, and the flow now holds the outline. The new top (RTL of
-13052ae, partition views of shard-route-03) was placed, taken through its
-tree and globally routed (top-place-05, flow of b63cfcd); its detailed
-route had not finished when this commit was made, so every routed top
-figure below still comes from top-route-03 (RTL before the return path
-change). Records are in `runs/`. Timing rests on typical-only macro views
-with a 10% derate, so every slack is an estimate.
+13052ae and ccb116b). The partition figures come from shard-route-05 (RTL
+of ccb116b, flow and configuration of 4137227): the held outline that the
+top is placed around, routed, through the data and clock ECO stages, and
+signed off with every check but setup (-7.7 ps) and port register skew
+(44.0 ps) passing or on the pending list. The new top (RTL of 13052ae) was
+placed, taken through its tree and globally routed (top-place-05), but its
+detailed route did not converge (top-route-05: 2,989 violations after eight
+passes, 87% of them in one 25 um square where the column meets the
+horizontal channel), so every routed top figure below still comes from
+top-route-03 (RTL before the return path change). Records are in `runs/`.
+Timing rests on typical-only macro views with a 10% derate, so every slack
+is an estimate.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -32,21 +34,22 @@ with a 10% derate, so every slack is an estimate.
 | insert rate at 85% load | at least 99% | 100% on the bench's seed; 8 of 32 seeds below 99% at e25c813 | function-06, bench-workload |
 | lookup latency without contention | at most 14 cycles | 12 | function-07 |
 | mutants (top) | 85%, control 70% | 29 of 30, 19 of 20 | function-07 |
-| mutants (partition) | 85%, control 70% | 27 of 30, 15 of 20 | function-07, shard-route-04 |
+| mutants (partition) | 85%, control 70% | 27 of 30, 15 of 20; mutants check passes | function-07, shard-route-05 |
 | protocol models | every property proved | all pass, the pipeline model's liveness in 788 s | `make model` at ba39ad3 |
 | request queue reaches every entry | 12 of 12 | 9 of 12 (bound probe fails) | function-06 |
 | top flops per group | within 5% | 1,876 to 1,932 (1.48% from the mean) | synthesis at 575ed52 |
 | partition outline | 4:3 at 54%, at most 11,050 um2 | held at 119.9 x 90.5 um (1.326:1), 10,848 um2, 53.9% at the start | CI floorplan check at 98e9248 |
 | top outline | 3:2, at most 96,000 um2 | 374.2 x 255.4 um (1.465:1), 95,583 um2 | top-place-04 |
 | channels between partitions | at most 12 um | 11.97 and 11.88 um | top-place-04 |
-| partition setup, func, SS, routed | 0 ps | -53.5 ps (41 endpoints); +10.1 ps after the data ECO's repair, before its routing | shard-route-04 |
-| partition hold, routed | 0 ps | -3.4 ps at FF (3 endpoints); +5.3 ps after the ECO's repair | shard-route-04 |
-| partition slew | 320 ps | 35 pins at up to 453 ps at SS; none after the ECO's repair | shard-route-04 |
-| partition port register skew | 42 ps | 52.3 ps at SS (38.8 ps on shard-route-03 after 62 threshold swaps) | shard-route-04, shard-eco-02 |
-| partition IR drop, func | at most 0.8% | pass (ir check) | shard-route-04 |
-| partition DRC, LVS, equivalence, RTL proof, gate-level | clean | pass, 0 router violations | shard-route-04 |
-| hold buffers | under 10% of cell area | partition 11.36% (2,930, 2,560 of them HB4xp67; 10.89% on shard-route-03); top 8.67% | shard-route-04, top-route-03 |
-| top setup, func, SS | 0 ps | global route: -89.5 ps, 59 endpoints (stash match select, stage 3 stash handle); routed (old RTL): -738.7 ps | top-place-05, top-route-03 |
+| partition setup, func, SS, routed | 0 ps | -7.7 ps (7 endpoints, the walker's compare broadcast); -92.6 ps as routed, before the data ECO | shard-route-05 |
+| partition hold, routed | 0 ps | +1.8 ps (pass) | shard-route-05 |
+| partition slew | 320 ps | pass (91 pins over as routed, none after the ECO) | shard-route-05 |
+| partition port register skew | 42 ps | 44.0 ps at SS (9 registers of the carry register) | shard-route-05 |
+| partition IR drop, func | at most 0.8% | pass (ir check) | shard-route-05 |
+| partition DRC, LVS, equivalence, RTL proof, gate-level | clean | pass, 0 router violations | shard-route-05 |
+| top RTL proof and equivalence | every register proved | pass on top-place-05's netlist (partition-first chains); 26 compare points rest on 20,000 random cycles | top-route-05 |
+| hold buffers | under 10% of cell area | partition 11.31% (2,903, 2,616 of them HB4xp67); top 8.67% | shard-route-05, top-route-03 |
+| top setup, func, SS | 0 ps | global route: -89.5 ps, 59 endpoints (stash match select, stage 3 stash handle); not routed (detailed route did not converge); routed (old RTL): -738.7 ps | top-place-05, top-route-05, top-route-03 |
 | top setup, shift, SS | 0 ps | global route: +100.9 ps | top-place-05 |
 | top hold | 0 ps | global route: -20.5 ps func, -9.9 ps shift at SS; routed (old RTL): -75.4 ps func, -128.7 ps shift | top-place-05, top-route-03 |
 | clock insertion, `clk` | at most 595 ps | partition pins at 305.1 to 316.1 ps and local trees at 537.5 to 562.9 ps after the tree (flow's estimate); 601.4 ps flat at SS on the tree before | top-place-05, top-place-04 |
@@ -66,42 +69,41 @@ property proved, the self-checking testbench with its chained cases, the
 bound probes for the queue and the test-mode reset (`scripts/probe_sim.sh`),
 the RTL with the return path in the column and 12-cycle latency, the
 command queue's input gate and the walker's spill entry enabled from
-registers, the top's flops in quarters within 1.5%, both outlines (the
-partition's now held), the designed clock structure with SLVT trunk and
-branches, repair after the tree in both modes, partition-first scan
-stitching, register file straps, `rst_n` timed against `test_clk` in shift,
-resistance-aware global routing of the top, the partition's data and clock
-ECO stages (`make -C flow shard-clock-eco-abstract`), the top's ECO stage
-(`make -C flow top-eco`, its repair and routing part not yet run), the
-hand-off script (`make handoff`) and the integration notes
-(`doc/integration.rst`).
+registers, the top's flops in quarters within 1.5%, both outlines, the
+designed clock structure with SLVT trunk and branches, repair after the
+tree in both modes, partition-first scan stitching (the top's RTL proof and
+equivalence now pass on its netlist), register file straps, `rst_n` timed
+against `test_clk` in shift, resistance-aware global routing of the top,
+the partition in the held outline through both ECO stages with routing,
+drc, lvs, hold, slew, IR, gate-level simulation and mutants passing
+(shard-route-05), the top's ECO stage (`make -C flow top-eco`, not yet run
+on a routed top), the hand-off script (`make handoff`) and the integration
+notes (`doc/integration.rst`).
 
 Open (each stands in `signoff/pending` with its figure and cause):
-- The new top has not finished detailed routing or been signed off. Its
-  global route converges with no overflow and misses setup by 89.5 ps on
-  59 column logic paths and hold by 20.5 ps (top-place-05); the first
-  global route, with the stock layer assignment, put the update bus to the
-  north strips on M2 and M3 and read -808.1 ps. Every routed top figure
-  predates the return path change (top-route-03).
-- The partition must be rebuilt with the held outline, through its data
-  ECO. A first rebuild's global route ended with 6 overflows after 30
-  extra iterations (shard-route-04). On shard-route-04 the ECO repaired setup, hold and slew before
-  routing (+10.1 ps, +5.3 ps, no slew pin over), but its incremental route
-  stopped on a locked flop's scan enable pin (DRT-1231) with and without
-  padding around the moved cells; its fallback routes every net (about an
-  hour). The port register skew misses by 10.3 ps at SS: the clock ECO's
-  swaps that close it cost 1 ps of an already failing hold and were undone.
-- The partition's hold buffers are 11.36% of its area (shard-route-04,
-  10.89% on shard-route-03), nearly all one delay cell per scan hop.
+- The new top has no routed database. Its detailed route converges far
+  more slowly than top-route-03's because 87% of what is left sits in one
+  square (x 75 to 100 um, y 75 to 100 um) where the return fence's south
+  end meets the horizontal channel, at 90 to 100% cell area after the
+  tree (top-route-05). That junction must be thinned at placement before
+  the top is routed again; a trial that moved the fence's non-members out
+  of its box did not thin it. Every routed top figure predates the return
+  path change (top-route-03), and the top must also be rebuilt against
+  shard-route-05's views (their implant obstructions differ).
+- The partition misses setup by 7.7 ps (7 endpoints of the walker's compare
+  broadcast) and port register skew by 2.0 ps at SS (the carry register's
+  gated tree), after its ECO stages (shard-route-05).
+- The partition's hold buffers are 11.31% of its area, nearly all one
+  HB4xp67 per scan hop between clock trees. HB2xp67 alone would give about
+  9.4%, but that run's global route left -211.8 ps on the carry register
+  paths, so it was not kept (shard-route-05).
 - The locked aspect goals divide `width_um` by `height_um`, figures that
   `signoff` does not measure; its `die_width_um` and `die_height_um` give
   1.326 for the held outline, inside the goal.
 - The request queue fills to 9 of its 12 entries under a one-shard flood,
   because four queue credits are always in flight; the bound probe fails.
 - The insert rate holds on the bench's seed but not on 8 of 32 seeds.
-- The RTL proof of the top (33 undecided command issue registers) and the
-  partition scan inputs that differ from the RTL are open until a routed
-  top with partition-first chains is signed off.
+- Release 1.0 waits for a signed-off top.
 
 ## Use
 
