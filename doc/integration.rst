@@ -261,10 +261,10 @@ Open items
 
 These misses of the last complete sign-off runs stand in ``signoff/pending``.
 
-- The partition misses setup by 49.2 ps at SS in the walker's clock gate
-  enables and victim select. Twenty-eight of its pins are over the 320 ps
-  slew limit and one output over its capacitance limit, on nets that repair
-  left long (shard-route-02).
+- The partition misses setup by 7.7 ps at SS on 7 endpoints behind the
+  walker's compare broadcast, and 9 of its port registers are up to 44.0 ps
+  from the mean clock arrival against 42 ps (shard-route-05). Its hold, slew
+  and capacitance pass.
 - The top misses setup by 738.7 ps at SS where the return buffers feed the
   reorder buffer (top-route-03). In shift mode it misses by up to 1.08 ns
   from the scan inputs to the lanes' first chain flops, and by 1.49 ns at 8
@@ -281,17 +281,21 @@ These misses of the last complete sign-off runs stand in ``signoff/pending``.
 - Placement repair left two clones of the group 3 clock gate with no clock
   and no loads, which leaves a pin undriven and an enable unconstrained. The
   repair now keeps clock gates out, and no layout has been made with it yet.
-- Equivalence and the RTL proof see the partitions' scan inputs fed from
-  the top's chain segments instead of the ports, and the RTL proof leaves 33
-  registers of the command issue unit undecided.
+- With the chains stitched through the partitions first, equivalence and
+  the RTL proof pass on the new top's placed netlist; 26 compare points of
+  the command issue unit rest on 20,000 random cycles rather than a proof
+  (top-route-05).
 - The top's check of its levels stays open while the partition's own run is
   open.
-- The partition's hold buffers take 11.92% of its cell area against less than
-  10%.
+- The partition's hold buffers take 11.31% of its cell area against less than
+  10% (shard-route-05).
 - Clock insertion and skew, and flat timing across the levels, miss as the
   tables above show (flat setup -738.7 ps and hold -100.3 ps at SS in
   functional mode, top-route-03).
 
 The changed design answers several of these (return path, clock trunk and
-branches, scan chain order, register file straps), but none of it has been
-through a run yet.
+branches, scan chain order, register file straps). The partition has been
+rebuilt, routed and signed off with it (shard-route-05). The top has been
+placed and globally routed (top-place-05), but its detailed route has not
+converged (top-route-05), so the top's figures above are still those of
+top-route-03.
