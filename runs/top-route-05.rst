@@ -59,6 +59,20 @@ are the column's and command path's own logic at the junction, not only the
 fence's leftovers. That trial's figures after legalization were +2.7 ps
 func setup at SS with placement parasitics.
 
+Two more trials on the same copy tried to let the global placer spread
+those cells with the regions in force. ``global_placement -incremental``
+after the hook did nothing ("Identified all instances as placed. Skipping
+incremental mode"); with the non-members in the box unplaced first, it read
+the regions' target density as negative and diverged::
+
+   [WARNING GPL-0302] Target density -0.4579 is too low for the available free area.
+   [ERROR GPL-0305] RePlAce diverged during gradient descent calculation, ...
+
+as the strip regions had before (GPL-0307), so the placer cannot place
+around these regions and the cells must be moved by script. The copy with
+shard-route-05's views and no fix read 73 to 99% in that square after
+detailed placement, as top-place-05 did.
+
 What was not done
 -----------------
 
