@@ -135,22 +135,51 @@ odb::dbBox_create $region [ord::microns_to_dbu $left] [ord::microns_to_dbu $bott
   [ord::microns_to_dbu $right] [ord::microns_to_dbu $top]
 set group [odb::dbGroup_create $region return_buffers]
 
-# Move each unit's cells into its band, from south to north, and spread
-# them over the band's rows for the legalizer
+# Move each unit's cells into its band, from south to north. Each band's
+# rows are filled by cell area in the cells' placed order (south to north,
+# then west to east), because an even count a row had stacked the large
+# registers in the band's lowest rows at 145%.
 set band_bottom $bottom
 foreach {prefix members area} $bands {
   set band_height [expr {$height * $area / $total_area}]
-  set count [llength $members]
-  set columns [expr {max(1, int(floor($region_width / 1.0)))}]
-  set index 0
+  set band_rows [expr {max(1, int(floor($band_height / $site_height)))}]
+  set row_area [expr {$area / $band_rows}]
+
+  # Assign rows in placed order
+  set placed {}
   foreach inst $members {
-    $group addInst $inst
-    set x [expr {$left + ($index % $columns) * ($right - $left - 1.0) / $columns}]
-    set y [expr {$band_bottom + (($index / $columns) % max(1, int($band_height / $site_height))) * $site_height}]
-    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu [expr {min($y, $top - $site_height)}]]
-    incr index
+    lassign [$inst getLocation] x y
+    lappend placed [list $inst $x $y]
   }
-  utl::info FLW 953 [format "return_regions: %s %d cells, %.1f um2, y %.3f to %.3f" $prefix $count $area $band_bottom [expr {$band_bottom + $band_height}]]
+  set rows_of {}
+  set sum 0.0
+  foreach item [lsort -integer -index 2 $placed] {
+    lassign $item inst x y
+    set master [$inst getMaster]
+    set cell_area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    set row [expr {min($band_rows - 1, int(($sum + $cell_area / 2.0) / $row_area))}]
+    dict lappend rows_of $row [list $inst $x $cell_area]
+    set sum [expr {$sum + $cell_area}]
+  }
+
+  # Spread each row's cells west to east by area
+  dict for {row items} $rows_of {
+    set row_sum 0.0
+    foreach item $items {
+      set row_sum [expr {$row_sum + [lindex $item 2]}]
+    }
+    set y [expr {min($band_bottom + $row * $site_height, $top - $site_height)}]
+    set row_used 0.0
+    foreach item [lsort -integer -index 1 $items] {
+      lassign $item inst x cell_area
+      $group addInst $inst
+      set x [expr {$left + ($right - $left - 1.0) * $row_used / $row_sum}]
+      $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+      set row_used [expr {$row_used + $cell_area}]
+    }
+  }
+  utl::info FLW 953 [format "return_regions: %s %d cells, %.1f um2, y %.3f to %.3f, %d rows" $prefix [llength $members] $area \
+    $band_bottom [expr {$band_bottom + $band_height}] $band_rows]
   set band_bottom [expr {$band_bottom + $band_height}]
 }
 utl::info FLW 954 [format "return_regions: x %.3f to %.3f, y %.3f to %.3f (%d rows, %.0f%% used)" \
