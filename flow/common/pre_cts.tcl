@@ -337,6 +337,11 @@ proc clock_latest {plan} {
   tcl::mathfunc::max {*}[lmap {name prefix measure target} $plan {{*}$measure}]
 }
 
+# Return the latest of the middles that a plan measures, moved by an offset
+proc clock_latest_offset {plan offset} {
+  expr {[clock_latest $plan] + $offset}
+}
+
 # Drive the partition's clock gates from one root buffer in their middle,
 # so that every gated tree starts one stage from the port. Ungated registers
 # and macros get taps and trees of their own, and every tree is padded to
@@ -382,9 +387,18 @@ if {[env_var_exists_and_non_empty CLOCK_GATE_ROOT]} {
   foreach {name prefix measure target} [clock_split_plan clock_partition {}] {
     lappend measures $name $prefix [list clock_last [lindex $measure 1]] {}
   }
+  # Aim a tree named in CLOCK_TREE_OFFSETS (gate or tap instance, then ps)
+  # that far from the latest of all. A tree whose registers are spread wide
+  # arrives later once routed than the placement estimate shows, and an
+  # offset makes up for that where the pads would otherwise overshoot.
+  set offsets [expr {[env_var_exists_and_non_empty CLOCK_TREE_OFFSETS] ? $::env(CLOCK_TREE_OFFSETS) : {}}]
   set plan {}
   foreach {name prefix measure target} $measures {
-    lappend plan $name $prefix $measure [list clock_latest $measures]
+    set offset [expr {[dict exists $offsets $name] ? [dict get $offsets $name] : 0}]
+    lappend plan $name $prefix $measure [list clock_latest_offset $measures $offset]
+    if {$offset != 0} {
+      utl::info FLW 1115 "clock structure: $prefix ($name) aimed $offset ps from the latest of all"
+    }
   }
   foreach {prefix now goal count} [clock_balance $plan] {
     utl::info FLW 1108 [format "clock structure: %s latest register at %.1f ps after %d pads, latest of all %.1f ps" \

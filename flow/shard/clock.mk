@@ -19,9 +19,15 @@ export REPAIR_SHIFT_SDC = $(INPUTS)/constraints/shard_shift.sdc
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 5
 
+# Hold repair after the tree takes HB2xp67 alone (24 ps at FF), since a scan
+# hop between two clock trees lacks about 12 ps and HB4xp67 (40 ps), which
+# the repair prefers for its delay per area, wastes most of its delay.
+export HOLD_DELAY_CELLS = HB2xp67
 
-# Hold repair keeps HB1xp67 to HB4xp67 and takes HB4xp67. With HB2xp67
-# alone (HOLD_DELAY_CELLS) the hold cells came to 2,837 in place of 2,561,
-# about 9.4% of the cell area against 11.36%, but the global route's repair
-# and legalization then left -211.8 ps on the walker's carry register paths
-# against -44.7 ps (shard-route-05).
+# Aim the walker's carry register tree 20 ps before the latest of all trees,
+# which leaves it one pad in place of two. After global routing its tree
+# reads about 44 ps later at FF than the tree stage estimates (root wire
+# 25.6 to 56.5 ps, leaf wire 42.9 to 53.7 ps). With two pads, the global
+# route's repair found 567 hold misses on the register's inputs, added
+# 912 BUFx2 around it, and legalization then left -211.8 ps on its outputs.
+export CLOCK_TREE_OFFSETS = u_walker.u_carry.u_clock_gate.u_icg -20
