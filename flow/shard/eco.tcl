@@ -139,6 +139,22 @@ foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d
     dict set split_nets [get_full_name $net] $loads
   }
 }
+
+# Split such nets on the failing setup paths too, though within the slew
+# limit. The second stage of the compare broadcast (74 loads on a BUFx10)
+# took 110 ps of wire to its far loads in shard-route-06.
+foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
+    set net [get_nets -of_objects $pin]
+    if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    if {[llength $loads] >= 24} {
+      dict set split_nets [get_full_name $net] $loads
+    }
+  }
+}
 set split 0
 dict for {name loads} $split_nets {
   set placed {}
@@ -175,13 +191,54 @@ foreach {moves options} {sizing {-skip_buffering -skip_gate_cloning -skip_buffer
   }
 }
 
-# Repair hold only if an edit broke it, with the scan enable free for the shift paths
+# Repair hold only if an edit broke it, with the scan enable free for the
+# shift paths. Use the tree stage's delay cells, which give more delay than a
+# BUFx2 for the same area.
 if {$::flow_hold < 0} {
   read_sdc $::env(SDC_FILE)
+  set delay_cells {}
+  if {[info exists ::env(HOLD_DELAY_CELLS)]} {
+    set delay_cells [get_lib_cells -quiet [lmap name $::env(HOLD_DELAY_CELLS) {string cat */ $name _ASAP7_75t_*}]]
+  }
+  if {[llength $delay_cells]} {
+    unset_dont_use $delay_cells
+  }
   repair_timing -hold -hold_margin 5 -verbose
+  if {[llength $delay_cells]} {
+    set_dont_use $delay_cells
+  }
   read_sdc $::env(REPAIR_SDC)
   report_state "after hold repair"
 }
+
+# Buffer each flop output that feeds an edited cell over a wide span. The
+# scan flops have one size, and such a net, rerouted around the new cells,
+# came to 32 fF and 546 ps in place of 15 fF (carry register bit 52 in
+# shard-route-06).
+set flop_buffers 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells $name] && [dict get $cells $name] eq [[$inst getMaster] getName]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^(SDF|DFF)} [[[$driver getInst] getMaster] getName]]} continue
+    set box [$net getTermBBox]
+    if {[ord::dbu_to_microns [expr {[$box dx] + [$box dy]}]] <= 40.0} continue
+    set loads [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
+    lassign [$driver getAvgXY] found x y
+    incr flop_buffers
+    if {[catch {insert_buffer -buffer_cell BUFx6f_ASAP7_75t_SL -net [$net getName] -load_pins $loads \
+          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+          -buffer_name eco_flop_$flop_buffers -net_name eco_flop_net_$flop_buffers} message]} {
+      puts "eco: [$net getName] left unbuffered: $message"
+      incr flop_buffers -1
+    }
+  }
+}
+report_state "after buffering $flop_buffers flop outputs"
 
 # Release the clock network
 foreach object $kept {
