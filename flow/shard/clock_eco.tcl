@@ -542,6 +542,83 @@ while {[llength [set problems [check_modes]]] && [llength $swaps]} {
   $inst swapMaster [[ord::get_db] findMaster $from]
   log "undo [$inst getName] to $from: [join $problems {; }]"
 }
+
+# Speed up the launching tree of the worst setup path, then slow its
+# capturing tree, one flavor step at a time. Only the cells below the two
+# trees' common part are tried, and a swap stands only if setup improves,
+# hold stays above its floor and every corner stays inside the port skew
+# aim.
+load_mode $::env(REPAIR_SDC)
+set setup_trials 0
+set setup_rejected {}
+set setup_swaps 0
+while {$setup_trials < $max_trials} {
+  set end [lindex [find_timing_paths -path_delay max -group_path_count 1] 0]
+  if {$end eq "" || [get_property $end slack] >= 0} break
+  regsub {/[^/]+$} [get_full_name [get_property $end startpoint]] /CLK launch
+  set capture [get_full_name [[$end target_clk_path] pin]]
+  if {![info exists path($launch)] || ![info exists path($capture)]} break
+  set before_wns [sta::worst_slack_cmd max]
+  set before_tns [sta::total_negative_slack_cmd max]
+  set before_hold [sta::worst_slack_cmd min]
+  set candidates {}
+  foreach inst $path($launch) {
+    if {$inst ni $path($capture)} {
+      lappend candidates $inst faster
+    }
+  }
+  foreach inst $path($capture) {
+    if {$inst ni $path($launch)} {
+      lappend candidates $inst slower
+    }
+  }
+  set accepted 0
+  foreach {inst way} $candidates {
+    if {![dict exists $movable $inst] || [dict exists $setup_rejected $inst,$way]} continue
+    set master [neighbor $inst $way]
+    if {$master eq "NULL"} continue
+    incr setup_trials
+    set old [$inst getMaster]
+    $inst swapMaster $master
+    set why ""
+    if {[sta::worst_slack_cmd max] < $before_wns + 0.1e-12} {
+      set why [format "setup %.1f ps" [expr {[sta::worst_slack_cmd max] * 1e12}]]
+    } elseif {[sta::total_negative_slack_cmd max] < $before_tns} {
+      set why [format "setup total negative slack %.1f ps, was %.1f" [expr {[sta::total_negative_slack_cmd max] * 1e12}] [expr {$before_tns * 1e12}]]
+    } elseif {[sta::worst_slack_cmd min] < min($before_hold, $hold_floor)} {
+      set why [format "hold %.1f ps" [expr {[sta::worst_slack_cmd min] * 1e12}]]
+    } else {
+      set trial [measure]
+      foreach corner $corners {
+        if {[lindex [dict get $trial $corner] 0] > $target} {
+          set why [format "port skew %.1f ps at %s" [expr {[lindex [dict get $trial $corner] 0] * 1e12}] [label $corner]]
+        }
+      }
+    }
+    if {$why ne ""} {
+      $inst swapMaster $old
+      dict set setup_rejected $inst,$way 1
+      log "setup trial: [$inst getName] to [$master getName] rejected for $why"
+      continue
+    }
+    lappend swaps [list $inst [$old getName] [$master getName]]
+    incr setup_swaps
+    log [format "setup swap %d: %s %s to %s (%d registers), setup %.1f ps, was %.1f" $setup_swaps [$inst getName] \
+      [$old getName] [$master getName] [llength $below($inst)] [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {$before_wns * 1e12}]]
+    set accepted 1
+    break
+  }
+  if {!$accepted} break
+}
+while {$setup_swaps > 0 && [llength [set problems [check_modes]]]} {
+  set swaps [lassign [lreverse $swaps] last]
+  set swaps [lreverse $swaps]
+  lassign $last inst from to
+  $inst swapMaster [[ord::get_db] findMaster $from]
+  incr setup_swaps -1
+  log "undo [$inst getName] to $from: [join $problems {; }]"
+}
+log "$setup_swaps setup swaps in $setup_trials trials"
 load_mode $::env(REPAIR_SDC)
 set result [measure]
 lassign [clock_slew] slew slew_pin
