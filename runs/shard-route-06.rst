@@ -183,7 +183,7 @@ pins over 320 ps slew, SS       0                       0
 port register skew, SS          44.0 ps                 33.9 ps
 hold cells                      2,903 (2,616 HB4xp67)   3,366 (2,957 HB2xp67)
 hold cell share                 11.31%                  9.80%
-sign-off verdict                OPEN, 26 pass           FAIL, 26 pass
+sign-off verdict                OPEN, 26 pass           OPEN, 26 pass
 ==============================  ======================  ======================
 
 Open and unchecked
@@ -194,10 +194,11 @@ unsplit second stage of its broadcast (``place6360``) is the next step.
 Splitting it needs the data ECO to choose the nets on the failing paths
 again after each split, which was not tried.
 
-The pending row ``shard:clocks:port_skew/*`` must be removed before the
-clocks check can pass. ``signoff/pending`` and the README were left as they
-were, and the run was made without ``--record``, so ``runs/signoff.csv``
-still holds shard-route-05's figures.
+With the pending row ``shard:clocks:port_skew/*`` removed, sign-off was run
+again with ``--record`` (``build/signoff/shard``), and ``runs/signoff.csv``
+holds its figures::
+
+   SIGNOFF OPEN shard (not signed off): 26 passed; open: slack, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 The hold cell share is 9.80%, and the trials above spread by 0.4 points
 between placements that differ only in legalization. A change upstream of
