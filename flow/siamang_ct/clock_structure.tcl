@@ -129,11 +129,13 @@ foreach group {0 1 2 3} gate $gates {
     [llength $column_loads] [llength $strip_loads]]
 }
 
-# Route the trunk and the branches at double width and spacing
-set rule [$block findNonDefaultRule clock_double]
+# Route the trunk and the branches at double spacing. Double width broke
+# the rectangle-only rule of M4 and M5, which the detailed router could not
+# repair (top-route-06).
+set rule [$block findNonDefaultRule clock_spaced]
 if {$rule eq "NULL"} {
-  create_ndr -name clock_double -spacing {*2} -width {*2}
-  set rule [$block findNonDefaultRule clock_double]
+  create_ndr -name clock_spaced -spacing {*2}
+  set rule [$block findNonDefaultRule clock_spaced]
 }
 foreach net $structure_nets {
   $net setNonDefaultRule $rule

@@ -202,8 +202,29 @@ foreach inst $locked {
 }
 check_placement -verbose
 
+# Route the clock structure at double spacing and single width. Its wide
+# wires broke the rectangle-only rule of M4 and M5, which the detailed
+# router could not repair (177 of the 179 violations left in top-route-06).
+set spaced [$block findNonDefaultRule clock_spaced]
+if {$spaced eq "NULL"} {
+  create_ndr -name clock_spaced -spacing {*2}
+  set spaced [$block findNonDefaultRule clock_spaced]
+}
+set respaced {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [$rule getName] eq "clock_double"} {
+    $net setNonDefaultRule $spaced
+    lappend respaced $net
+  }
+}
+puts "eco: [llength $respaced] clock structure nets moved to single width"
+
 # Destroy the wires of each net whose pins changed or moved
 set dirty {}
+foreach net $respaced {
+  dict set dirty [$net getName] $net
+}
 foreach inst $moved_cells {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
