@@ -140,23 +140,27 @@ foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d
   }
 }
 
-# Split such nets on the failing setup paths too, though within the slew
-# limit. The second stage of the compare broadcast (74 loads on a BUFx10)
-# took 110 ps of wire to its far loads in shard-route-06.
-foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
-  foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
-    set net [get_nets -of_objects $pin]
-    if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
-    set loads [get_pins -of_objects $net -filter "direction == input"]
-    if {[llength $loads] >= 24} {
-      dict set split_nets [get_full_name $net] $loads
+# Find the nets of 24 loads or more on the failing setup paths
+proc failing_path_nets {} {
+  set nets {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
+      set net [get_nets -of_objects $pin]
+      if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
+      set loads [get_pins -of_objects $net -filter "direction == input"]
+      if {[llength $loads] >= 24} {
+        dict set nets [get_full_name $net] $loads
+      }
     }
   }
+  return $nets
 }
-set split 0
-dict for {name loads} $split_nets {
+
+# Split a net into its groups of loads
+set split_buffers 0
+proc split_net {name loads} {
   set placed {}
   foreach load $loads {
     lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
@@ -167,13 +171,29 @@ dict for {name loads} $split_nets {
     set pins [lmap load $group {lindex $load 0}]
     set x [expr {[::tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
     set y [expr {[::tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
-    incr split
+    incr ::split_buffers
     insert_buffer -buffer_cell BUFx6f_ASAP7_75t_SL -net $name -load_pins $pins -location [list $x $y] \
-      -buffer_name eco_split_$split -net_name eco_split_net_$split
+      -buffer_name eco_split_$::split_buffers -net_name eco_split_net_$::split_buffers
   }
   puts "eco: $name split into [llength $groups] groups of loads"
 }
-report_state "after splitting [dict size $split_nets] nets"
+
+# Split such nets on the failing setup paths too, though within the slew
+# limit, and look for them again after each round of splits. Each endpoint
+# shows only its worst path, so the second stage of the compare broadcast
+# (place6360, 74 loads on a BUFx10) stayed hidden behind the first until
+# that was split, and then set the worst slack after routing in
+# shard-route-06 (61 ps of wire to its far loads).
+set split_nets [dict merge $split_nets [failing_path_nets]]
+set done {}
+for {set round 1} {$round <= 3 && [dict size $split_nets]} {incr round} {
+  dict for {name loads} $split_nets {
+    split_net $name $loads
+    dict set done $name 1
+  }
+  report_state "after splitting [dict size $split_nets] nets, round $round"
+  set split_nets [dict filter [failing_path_nets] script {name loads} {expr {![dict exists $done $name]}}]
+}
 
 # Size cells on the failing setup paths, and allow the other moves only if that
 # falls short. Pin swaps are skipped because a swapped pin has no node in the
