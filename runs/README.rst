@@ -360,3 +360,43 @@ every slack here is an estimate. A dash means the stage was not reached.
      - 0
      - 2,989 (router)
      - 87% of the violations in one 25 um square at the column's junction
+   * - `top-place-06 <top-place-06.rst>`_
+     - 3922f5b, 54e33ee
+     - siamang_ct
+     - global route
+     - -36.8 (after the tree)
+     - not recorded
+     - -28.6 (FF, after the tree)
+     - 0
+     - \-
+     - junction square 38 to 53% after detailed placement; 11 extra global route iterations
+   * - `shard-route-06 <shard-route-06.rst>`_
+     - ccb116b, c9a0211
+     - shard
+     - data and clock ECO, GDS, signoff run
+     - -3.5
+     - -12.4
+     - +3.3
+     - 0
+     - 0
+     - HB2xp67 hold cells, 9.80%; port skew 33.9 ps
+   * - `shard-eco-03 <shard-eco-03.rst>`_
+     - ccb116b, c7d3257
+     - shard
+     - data and clock ECO, GDS, signoff run
+     - +2.6
+     - 0.0
+     - +2.4
+     - 0
+     - 0
+     - every timing item met; only the locked aspect goal open
+   * - `top-route-06 <top-route-06.rst>`_
+     - 3922f5b, 54e33ee
+     - siamang_ct
+     - detailed route, 20 passes; signoff run in part
+     - -134.6
+     - -10,750
+     - -59.8 (FF)
+     - 0
+     - 145 (router)
+     - 144 rectangle-only violations on the clock structure's double-width nets

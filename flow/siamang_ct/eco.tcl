@@ -114,8 +114,10 @@ puts "eco: [llength $kept] clock nets and cells kept"
 
 # Record each cell and the pins of each net
 set cells {}
+set locations {}
 foreach inst [$block getInsts] {
   dict set cells [$inst getName] [[$inst getMaster] getName]
+  dict set locations [$inst getName] [$inst getLocation]
 }
 set net_pins {}
 foreach net [$block getNets] {
@@ -132,13 +134,16 @@ report_both "as routed" func
 repair_design -slew_margin 5 -cap_margin 5 -verbose
 report_state "after repair_design"
 
-# Repair setup in func, then the scan paths in shift
-repair_setup
+# Repair setup in func, then the scan paths in shift, by sizing alone. With
+# buffering allowed, the incremental global route stopped on a new net with
+# GRT-0703 (no segment reaches the pin position) in top-route-06.
+set sizing_only {-skip_buffering -skip_gate_cloning -skip_buffer_removal}
+repair_setup {*}$sizing_only
 load_mode shift
 report_state "after the functional setup repair"
 if {[sta::worst_slack_cmd max] < 0} {
   exclude_functional_pins setup
-  repair_setup
+  repair_setup {*}$sizing_only
 }
 
 # Repair hold in func, then the scan paths in shift, with the delay cells
@@ -189,6 +194,15 @@ puts "eco: $resized cells resized, $swapped threshold swaps, $inserted cells ins
 # which stay locked
 source $::env(CLEAR_CHANNELS_TCL)
 clear_channels 1
+
+# Legalize the cells that the channel clearing moved as well, because it
+# sets them off the site grid (12 repeaters in top-route-06)
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $locations $name] && [dict get $locations $name] ne [$inst getLocation] && $inst ni $moved_cells} {
+    lappend moved_cells $inst
+  }
+}
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $moved_cells} {
