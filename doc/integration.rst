@@ -259,43 +259,33 @@ Known limits
 Open items
 ----------
 
-These misses of the last complete sign-off runs stand in ``signoff/pending``.
+These misses stand in ``signoff/pending``.
 
-- The partition misses setup by 7.7 ps at SS on 7 endpoints behind the
-  walker's compare broadcast, and 9 of its port registers are up to 44.0 ps
-  from the mean clock arrival against 42 ps (shard-route-05). Its hold, slew
-  and capacitance pass.
-- The top misses setup by 738.7 ps at SS where the return buffers feed the
-  reorder buffer (top-route-03). In shift mode it misses by up to 1.08 ns
-  from the scan inputs to the lanes' first chain flops, and by 1.49 ns at 8
-  of its 100 outputs, where partition scan outputs pass through the top.
-- The top misses hold by 75.4 ps where partition outputs enter the return
-  buffers, and by 128.7 ps in shift at the scan enable register.
-- The top's port registers are up to 85.5 ps from the mean clock arrival
-  against 42 ps, and 91 clock pins of strip 0's configuration registers have
-  a slew of up to 316 ps at TT against 60 ps.
-- On the top, 945 pins are over the slew limit, worst at the group 3 clock
-  gate enables (1.718 ns at SS), and two outputs load 86.7 fF and 57.8 fF in
-  shift mode against 46.1 fF.
-- The top's static drop is 2.64% (VDD) and 2.67% (VSS) against 1.6%.
-- Placement repair left two clones of the group 3 clock gate with no clock
-  and no loads, which leaves a pin undriven and an enable unconstrained. The
-  repair now keeps clock gates out, and no layout has been made with it yet.
-- With the chains stitched through the partitions first, equivalence and
-  the RTL proof pass on the new top's placed netlist; 26 compare points of
-  the command issue unit rest on 20,000 random cycles rather than a proof
-  (top-route-05).
+- The partition passes every check of its own sign-off but the locked
+  aspect goal, whose figure names ``signoff`` does not measure. Its setup
+  slack is +2.6 ps at SS, its hold +2.4 ps at FF and its port registers
+  are within 35.6 ps of the mean clock arrival, so its margins are thin
+  (shard-eco-03).
+- The routed top misses setup by 134.6 ps at SS on 366 endpoints, worst
+  from the stash's key compare into the ingress stage 3 handle, and hold by
+  59.8 ps at FF in both modes (top-route-06, as routed, before its ECO).
+- On the routed top, 969 pins are over the slew limit, worst at long-wire
+  repeaters of the strip 0 update key (834.9 ps at SS).
+- The routed top has 145 router violations, 144 of them rectangle-only on
+  the double-width nets of the clock trunk and branches. The clock
+  structure now routes at double spacing and single width, and the top's
+  ECO moves a routed top to that rule.
+- The top's static drop was 2.64% (VDD) and 2.67% (VSS) against 1.6% on the
+  old grid (top-route-03), and has not been analysed on the routed new top.
+- Clock insertion and skew, and flat timing across the levels, have not
+  been measured on the routed new top; the last flat figures are those of
+  top-route-03 (flat setup -738.7 ps and hold -100.3 ps at SS).
 - The top's check of its levels stays open while the partition's own run is
   open.
-- The partition's hold buffers take 11.31% of its cell area against less than
-  10% (shard-route-05).
-- Clock insertion and skew, and flat timing across the levels, miss as the
-  tables above show (flat setup -738.7 ps and hold -100.3 ps at SS in
-  functional mode, top-route-03).
 
-The changed design answers several of these (return path, clock trunk and
-branches, scan chain order, register file straps). The partition has been
-rebuilt, routed and signed off with it (shard-route-05). The top has been
-placed and globally routed (top-place-05), but its detailed route has not
-converged (top-route-05), so the top's figures above are still those of
-top-route-03.
+The top's port register skew (36.4 ps at SS) and clock-pin slew (54.1 ps
+at TT) now pass, as do its shift setup, output loads and structure
+(top-route-06). The top was routed against the partition views of
+shard-route-05, whose abstract differs from the final partition's only in
+the obstruction's top edge; ``make signoff`` rebuilds the top against the
+final partition.

@@ -8,23 +8,24 @@ per cycle at 1.190 GHz in ASAP7. The specification is in `doc/`: the plan
 (`doc/plan.rst`), the interface (`doc/interface.rst`), the review table
 (`doc/design_review.rst`) and the protocol models (`doc/protocol_models.rst`).
 
-![The new top after its clock tree: partitions, strips, the west column and the return fence beside the reorder buffer's register file (run top-place-05)](runs/pictures/top-place-05.png)
+![The routed top: partitions, strips, the west column and the return fence beside the reorder buffer's register file (run top-route-06)](runs/pictures/top-route-06.png)
 
 ## Targets and results
 
 The design is not signed off: no level has reached `SIGNOFF PASS`.
 
 RTL figures come from function-06 and function-07 (commits cbfc575,
-13052ae and ccb116b). The partition figures come from shard-route-05 (RTL
-of ccb116b, flow and configuration of 4137227): the held outline that the
-top is placed around, routed, through the data and clock ECO stages, and
-signed off with every check but setup (-7.7 ps) and port register skew
-(44.0 ps) passing or on the pending list. The new top (RTL of 13052ae) was
-placed, taken through its tree and globally routed (top-place-05), but its
-detailed route did not converge (top-route-05: 2,989 violations after eight
-passes, 87% of them in one 25 um square where the column meets the
-horizontal channel), so every routed top figure below still comes from
-top-route-03 (RTL before the return path change). Records are in `runs/`.
+13052ae and ccb116b). The partition figures come from shard-eco-03 (RTL of
+ccb116b, flow of c7d3257): the held outline, routed with HB2xp67 hold
+cells, through the data and clock ECO stages, and signed off with every
+check passing but the locked aspect goal, whose figure names `signoff`
+does not measure (`SIGNOFF OPEN`). The top figures come from top-route-06
+(RTL of 3922f5b, flow of 54e33ee): the first routed top with the return path
+in the column, judged by `signoff --only` for slack, clocks, electrical,
+structure, constrained, routing and placement with shard-route-06's views. It is routed but not
+clean (145 router violations, 144 of them on the clock structure's
+double-width nets) and its ECO stage has not yet completed. Records are in
+`runs/`, and `runs/signoff.csv` holds the partition's recorded figures.
 Timing rests on typical-only macro views with a 10% derate, so every slack
 is an estimate.
 
@@ -34,32 +35,34 @@ is an estimate.
 | insert rate at 85% load | at least 99% | 100% on the bench's seed; 8 of 32 seeds below 99% at e25c813 | function-06, bench-workload |
 | lookup latency without contention | at most 14 cycles | 12 | function-07 |
 | mutants (top) | 85%, control 70% | 29 of 30, 19 of 20 | function-07 |
-| mutants (partition) | 85%, control 70% | 27 of 30, 15 of 20; mutants check passes | function-07, shard-route-05 |
+| mutants (partition) | 85%, control 70% | 27 of 30, 15 of 20; mutants check passes | function-07, shard-eco-03 |
 | protocol models | every property proved | all pass, the pipeline model's liveness in 788 s | `make model` at ba39ad3 |
 | request queue reaches every entry | 12 of 12 | 9 of 12 (bound probe fails) | function-06 |
 | top flops per group | within 5% | 1,876 to 1,932 (1.48% from the mean) | synthesis at 575ed52 |
 | partition outline | 4:3 at 54%, at most 11,050 um2 | held at 119.9 x 90.5 um (1.326:1), 10,848 um2, 53.9% at the start | CI floorplan check at 98e9248 |
 | top outline | 3:2, at most 96,000 um2 | 374.2 x 255.4 um (1.465:1), 95,583 um2 | top-place-04 |
 | channels between partitions | at most 12 um | 11.97 and 11.88 um | top-place-04 |
-| partition setup, func, SS, routed | 0 ps | -7.7 ps (7 endpoints, the walker's compare broadcast); -92.6 ps as routed, before the data ECO | shard-route-05 |
-| partition hold, routed | 0 ps | +1.8 ps (pass) | shard-route-05 |
-| partition slew | 320 ps | pass (91 pins over as routed, none after the ECO) | shard-route-05 |
-| partition port register skew | 42 ps | 44.0 ps at SS (9 registers of the carry register) | shard-route-05 |
-| partition IR drop, func | at most 0.8% | pass (ir check) | shard-route-05 |
-| partition DRC, LVS, equivalence, RTL proof, gate-level | clean | pass, 0 router violations | shard-route-05 |
+| partition setup, func, SS, routed | 0 ps | +2.6 ps after the ECO stages; -79.2 ps as routed | shard-eco-03, shard-route-06 |
+| partition hold, routed | 0 ps | +2.4 ps at FF (pass) | shard-eco-03 |
+| partition slew | 320 ps | pass, worst 315.6 ps at SS | shard-eco-03 |
+| partition port register skew | 42 ps | 35.6 ps at SS, 36.4 ps at FF (pass) | shard-eco-03 |
+| partition IR drop, func | at most 0.8% | pass (ir check) | shard-eco-03 |
+| partition DRC, LVS, equivalence, RTL proof, gate-level | clean | pass, 0 router violations | shard-eco-03 |
 | top RTL proof and equivalence | every register proved | pass on top-place-05's netlist (partition-first chains); 26 compare points rest on 20,000 random cycles | top-route-05 |
-| hold buffers | under 10% of cell area | partition 11.31% (2,903, 2,616 of them HB4xp67); top 8.67% | shard-route-05, top-route-03 |
-| top setup, func, SS | 0 ps | global route: -89.5 ps, 59 endpoints (stash match select, stage 3 stash handle); not routed (detailed route did not converge); routed (old RTL): -738.7 ps | top-place-05, top-route-05, top-route-03 |
-| top setup, shift, SS | 0 ps | global route: +100.9 ps | top-place-05 |
-| top hold | 0 ps | global route: -20.5 ps func, -9.9 ps shift at SS; routed (old RTL): -75.4 ps func, -128.7 ps shift | top-place-05, top-route-03 |
+| hold buffers | under 10% of cell area | partition 9.80% (3,366, 2,957 of them HB2xp67); top 4.85% as routed, before its ECO | shard-eco-03, top-route-06 |
+| top setup, func, SS | 0 ps | routed: -134.6 ps, 366 endpoints (stash key compare into the ingress stage 3 handle); -13.9 ps after the ECO's sizing, before its hold repair | top-route-06 |
+| top setup, shift, SS | 0 ps | routed: pass, output setup too | top-route-06 |
+| top port register skew, clock-pin slew | 42 ps at each corner, 60 ps at TT | 36.4 ps at SS, 54.1 ps (pass) | top-route-06 |
+| top slew | 320 ps | routed: 969 pins over at SS (worst 834.9 ps), 88 after the ECO's repair_design | top-route-06 |
+| top hold | 0 ps | routed: -59.8 ps at FF in func (142 endpoints) and shift (89), -44.7 ps at SS | top-route-06 |
 | clock insertion, `clk` | at most 595 ps | partition pins at 305.1 to 316.1 ps and local trees at 537.5 to 562.9 ps after the tree (flow's estimate); 601.4 ps flat at SS on the tree before | top-place-05, top-place-04 |
 | clock skew | at most 100 ps | 88.4 ps at SS after the tree of top-place-04 (313.7 ps routed before the designed clock) | top-place-04, top-route-03 |
 | clock insertion, shift clocks | at most 714 ps, skew 100 ps | 593.2 to 600.4 ps, skew up to 86.9 ps at SS after the tree | top-place-04 |
 | top IR drop at peak power | at most 1.6% | 2.64% VDD, 2.67% VSS at the reorder register file (old grid, routed); the new straps took the project script's figure there from 0.52% to 0.34% on one placement | top-route-03, floorplan trial |
 | top IR drop in shift | at most 1.6% | 0.67% VDD, 0.59% VSS (project script, old grid) | top-route-03 |
-| top DRC, LVS | clean | drc and lvs pass (old RTL) | top-route-03 |
+| top DRC, LVS | clean | router: 145 violations (144 rectangle-only on the double-width clock structure nets); drc and lvs not run on this top | top-route-06 |
 | SLVT share | at most 25% of cells | 9.7% (old RTL) | top-route-03 |
-| scan chains | 8 a group, none across groups, partition first | stitched partition first in the flow; not yet on a routed top | top-place-05 |
+| scan chains | 8 a group, none across groups, partition first | stitched partition first; shift setup and hold pass on the routed top only after the ECO's shift repair (not completed) | top-route-06 |
 
 ## What is closed and what is open
 
@@ -67,36 +70,33 @@ Closed: the specification, the review table (R13 to R17 and D1 to D5), the
 reference model, the protocol models with every safety and liveness
 property proved, the self-checking testbench with its chained cases, the
 bound probes for the queue and the test-mode reset (`scripts/probe_sim.sh`),
-the RTL with the return path in the column and 12-cycle latency, the
-command queue's input gate and the walker's spill entry enabled from
-registers, the top's flops in quarters within 1.5%, both outlines, the
-designed clock structure with SLVT trunk and branches, repair after the
-tree in both modes, partition-first scan stitching (the top's RTL proof and
-equivalence now pass on its netlist), register file straps, `rst_n` timed
-against `test_clk` in shift, resistance-aware global routing of the top,
-the partition in the held outline through both ECO stages with routing,
-drc, lvs, hold, slew, IR, gate-level simulation and mutants passing
-(shard-route-05), the top's ECO stage (`make -C flow top-eco`, not yet run
-on a routed top), the hand-off script (`make handoff`) and the integration
-notes (`doc/integration.rst`).
+the RTL with the return path in the column and 12-cycle latency, the top's
+flops in quarters within 1.5%, both outlines, the designed clock structure,
+repair after the tree in both modes, partition-first scan stitching (the
+top's RTL proof and equivalence pass on its netlist), register file straps,
+`rst_n` timed against `test_clk` in shift, resistance-aware global routing
+of the top, the column junction thinned at placement (top-place-06), the
+partition signed off but for the locked aspect goal's figure names, with
+setup, hold, port skew, slew, IR, routing, drc, lvs, gate-level simulation
+and mutants passing and its hold cells at 9.80% (shard-eco-03), the
+hand-off script (`make handoff`) and the integration notes
+(`doc/integration.rst`).
 
 Open (each stands in `signoff/pending` with its figure and cause):
-- The new top has no routed database. Its detailed route converges far
-  more slowly than top-route-03's because 87% of what is left sits in one
-  square (x 75 to 100 um, y 75 to 100 um) where the return fence's south
-  end meets the horizontal channel, at 90 to 100% cell area after the
-  tree (top-route-05). That junction must be thinned at placement before
-  the top is routed again; a trial that moved the fence's non-members out
-  of its box did not thin it. Every routed top figure predates the return
-  path change (top-route-03), and the top must also be rebuilt against
-  shard-route-05's views (their implant obstructions differ).
-- The partition misses setup by 7.7 ps (7 endpoints of the walker's compare
-  broadcast) and port register skew by 2.0 ps at SS (the carry register's
-  gated tree), after its ECO stages (shard-route-05).
-- The partition's hold buffers are 11.31% of its area, nearly all one
-  HB4xp67 per scan hop between clock trees. HB2xp67 alone would give about
-  9.4%, but that run's global route left -211.8 ps on the carry register
-  paths, so it was not kept (shard-route-05).
+- The top is routed (top-route-06) but not clean. The router left 145
+  violations, 144 of them rectangle-only on the clock structure's
+  double-width nets, which now route at double spacing and single width.
+  As routed, func setup misses by 134.6 ps on 366 endpoints, hold by
+  59.8 ps at FF, and 969 pins break the slew limit. The top's ECO stage
+  (`make -C flow top-eco`) moves the structure nets to the spaced rule and
+  repairs slew, setup by sizing, and hold; its second run reached -13.9 ps
+  of func setup before hold repair and stopped in legalization, which is
+  fixed but not yet rerun to the end. Its clocks, constrained and structure
+  checks pass; its IR drop, drc, lvs and function checks have not been
+  judged on this database.
+- The partition's views that the top was routed against are shard-route-05's
+  (the abstract differs from shard-eco-03's only in the obstruction's top
+  edge); `make signoff` rebuilds the top against the final partition.
 - The locked aspect goals divide `width_um` by `height_um`, figures that
   `signoff` does not measure; its `die_width_um` and `die_height_um` give
   1.326 for the held outline, inside the goal.
