@@ -128,7 +128,7 @@ hold, worst (FF)                      +3.3 ps                 +2.4 ps
 worst slew, func SS (limit 320 ps)    300.9 ps                315.6 ps
 port register skew, SS / FF           33.9 / 34.7 ps          35.6 / 36.4 ps
 hold cells, share                     3,366, 9.80%            3,366, 9.80%
-sign-off verdict                      OPEN, 26 pass           FAIL, 27 pass
+sign-off verdict                      OPEN, 26 pass           OPEN, 27 pass
 ====================================  ======================  ======================
 
 The worst setup path at SS now runs from ``victim_select[0]`` into
@@ -138,10 +138,11 @@ bit 113.
 Open and unchecked
 ------------------
 
-The pending row ``shard:slack:setup/func/SS`` must be removed before the
-slack check can pass. ``signoff/pending`` and the README were left as they
-were, and the run was made without ``--record``, so ``runs/signoff.csv``
-still holds shard-route-06's figures.
+With the pending row ``shard:slack:setup/func/SS`` removed, sign-off was
+run again with ``--record`` (``build/signoff/shard``), and
+``runs/signoff.csv`` holds its figures::
+
+   SIGNOFF OPEN shard (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 The margins are thin. Setup at SS is +2.6 ps, hold at FF +2.4 ps, and the
 worst data slew at SS is 315.6 ps against 320 ps (``place6256/A``, not on
@@ -149,5 +150,6 @@ a split net). The split of ``net6358`` did not change the slack when it was
 made, and its effect after routing was not measured apart from the others.
 
 The reroute changed the layout, so the views in ``clock_eco`` (LEF and the
-three Liberty files) are new. Neither the top nor its sign-off has been run
-against them, and the top's flow was not touched.
+three Liberty files) are new. The top (top-route-06) was routed against
+shard-route-05's views and judged in part with shard-route-06's, not with
+these.
