@@ -84,7 +84,13 @@ channel clearing had left 12 repeaters off the site grid. Its figures::
 
 The functional hold repair at FF cost 85 ps of setup at SS and left 121
 hold misses. The ECO now also legalizes the cells that the channel
-clearing moves; its third run had not finished when this record was
-written.
+clearing moves. Its third run passed legalization, moved the 25 clock
+structure nets to single width and destroyed the wires of 1,509 nets, and
+its detailed route then read 21,282 violations at 80% of its first pass
+(33 GB, 25 minutes in). It was stopped there with the session, so it left
+no database and no figures after routing. Rerouting that many nets in the
+dense column rows is close to a new detailed route, so the hold repair's
+cell count and the clock nets' reroute should be judged on their own
+before the next run.
 
 Picture of the routed top: ``pictures/top-route-06.png``.

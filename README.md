@@ -90,8 +90,9 @@ Open (each stands in `signoff/pending` with its figure and cause):
   59.8 ps at FF, and 969 pins break the slew limit. The top's ECO stage
   (`make -C flow top-eco`) moves the structure nets to the spaced rule and
   repairs slew, setup by sizing, and hold; its second run reached -13.9 ps
-  of func setup before hold repair and stopped in legalization, which is
-  fixed but not yet rerun to the end. Its clocks, constrained and structure
+  of func setup before hold repair and stopped in legalization (fixed),
+  and its third run was stopped in its detailed route at 21,282
+  violations after rerouting 1,509 nets, so the top has no ECO database. Its clocks, constrained and structure
   checks pass; its IR drop, drc, lvs and function checks have not been
   judged on this database.
 - The partition's views that the top was routed against are shard-route-05's
