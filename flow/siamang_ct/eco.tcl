@@ -130,8 +130,9 @@ set ::mode_sdc [dict create func $::env(REPAIR_SDC) shift $::env(REPAIR_SHIFT_SD
 set ::modes {func shift}
 report_both "as routed" func
 
-# Repair slew and capacitance in the functional mode
-repair_design -slew_margin 5 -cap_margin 5 -verbose
+# Repair slew and capacitance in the functional mode. The margin allows for
+# the new nets, which are timed from placement until they are routed.
+repair_design -slew_margin 15 -cap_margin 5 -verbose
 report_state "after repair_design"
 
 # Repair setup in func, then the scan paths in shift, by sizing alone. With
@@ -162,6 +163,20 @@ if {[sta::worst_slack_cmd min] < 0} {
   report_state "after hold repair"
 }
 set_dont_use $delay_cells
+
+# The hold repair cost top-route-06's ECO 85 ps of functional setup at SS
+# and left 384 slew violations: its buffers stand at their drivers and drive
+# the loads' wires. Repair their slew, then recover setup by sizing again,
+# in func and then in shift.
+load_mode func
+repair_design -slew_margin 15 -cap_margin 5 -verbose
+report_state "after the second repair_design"
+repair_setup {*}$sizing_only
+load_mode shift
+if {[sta::worst_slack_cmd max] < 0} {
+  exclude_functional_pins setup
+  repair_setup {*}$sizing_only
+}
 report_both "after repair" func
 
 # Release the clock network
