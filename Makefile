@@ -31,13 +31,14 @@ early: top
 	$(MAKE) -C flow shard-early top-early
 
 # Every level from a clean checkout to GDS, the partition through its data
-# and clock ECOs and the top against its views, then the command and the
-# project's own checks
+# and clock ECOs and the top against its views through its ECO, then the
+# command and the project's own checks
 SHARD_FINAL = $(CURDIR)/build/shard/results/asap7/shard/clock_eco
 signoff:
 	$(MAKE) -C flow shard-final
 	$(MAKE) -C flow shard-clock-eco-abstract
 	$(MAKE) -C flow top-final SHARD_VIEWS=$(SHARD_FINAL)
+	$(MAKE) -C flow top-eco
 	scripts/signoff_all.sh
 
 # Hand-off views of both levels, from the routed databases and their
@@ -58,6 +59,6 @@ PICTURE = PICTURE_PIXELS=1500 QT_QPA_PLATFORM=offscreen openroad -no_init -no_sp
 pictures:
 	mkdir -p build/pictures
 	PICTURE_ODB=$(call picture_stage,build/shard/results/asap7/shard/clock_eco) PICTURE_PNG=build/pictures/shard.png $(PICTURE)
-	PICTURE_ODB=$(call picture_stage,build/siamang_ct/results/asap7/siamang_ct/base) PICTURE_PNG=build/pictures/siamang_ct.png $(PICTURE)
+	PICTURE_ODB=$(call picture_stage,build/siamang_ct/results/asap7/siamang_ct/eco) PICTURE_PNG=build/pictures/siamang_ct.png $(PICTURE)
 	convert build/pictures/shard.png -resize x360 -colors 64 runs/pictures/$(SHARD_RUN).png
 	convert build/pictures/siamang_ct.png -resize x360 -colors 64 runs/pictures/$(TOP_RUN).png

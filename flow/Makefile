@@ -280,5 +280,6 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_1_fill.odb
 	$(TOP_ECO_ORFS) SKIP_REPORT_METRICS=1 do-6_report
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 	$(TOP_ECO_ORFS) ADDITIONAL_GDS=$(TOP_WORK)/inputs/macros/shard.gds do-gds
+	cp $(addprefix $(TOP_RESULTS)/,1_2_yosys.v 2_floorplan.odb scan_chains.txt) $(TOP_ECO_RESULTS)/
 
 top-eco: $(TOP_ECO_RESULTS)/6_final.gds

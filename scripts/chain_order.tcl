@@ -2,7 +2,7 @@
 # Scan chain hand-off
 
 set root [file dirname [file dirname [file normalize [info script]]]]
-set top_file $root/build/siamang_ct/results/asap7/siamang_ct/base/scan_chains.txt
+set top_file $root/build/siamang_ct/results/asap7/siamang_ct/eco/scan_chains.txt
 set shard_file $root/build/shard/results/asap7/shard/clock_eco/scan_chains.txt
 set out_dir $root/build/handoff
 set groups 4

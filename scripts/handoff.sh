@@ -9,7 +9,7 @@ platform=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}
 
 out=build/handoff
 shard_results=build/shard/results/asap7/shard/clock_eco
-top_results=build/siamang_ct/results/asap7/siamang_ct/base
+top_results=build/siamang_ct/results/asap7/siamang_ct/eco
 shard_signoff=build/signoff/shard
 top_signoff=build/signoff/siamang_ct
 ir=build/ir

@@ -23,7 +23,7 @@ if [ $# -ne 0 ] && [ $# -ne 2 ] && [ $# -ne 4 ]; then
   echo "$usage" >&2
   exit 2
 fi
-top_results=$(realpath -m "${1:-$root/build/siamang_ct/results/asap7/siamang_ct/base}")
+top_results=$(realpath -m "${1:-$root/build/siamang_ct/results/asap7/siamang_ct/eco}")
 shard_results=$(realpath -m "${2:-$root/build/shard/results/asap7/shard/clock_eco}")
 top_out=${3:+$(realpath -m "$3")}
 shard_out=${4:+$(realpath -m "$4")}

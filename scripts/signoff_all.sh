@@ -3,7 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-top_results=build/siamang_ct/results/asap7/siamang_ct/base
+top_results=build/siamang_ct/results/asap7/siamang_ct/eco
 shard_results=build/shard/results/asap7/shard/clock_eco
 passed=0
 failed=0
