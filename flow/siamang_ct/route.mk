@@ -13,6 +13,9 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
   -resistance_aware -critical_nets_percentage 10
 
+# Report the register clock arrivals on the global routes
+export POST_GLOBAL_ROUTE_TCL = $(INPUTS)/flow/siamang_ct/global_route_hook.tcl
+
 # Detailed routing. Stop after 20 iterations so that a routed database is
 # always written: top-route-02 stood at 36 violations from its eleventh to
 # its fifteenth iteration (15 to 34 minutes each), and a run that does not
@@ -20,4 +23,5 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 export DETAILED_ROUTE_END_ITERATION = 20
 
 # Rerun global routing when these settings change
-$(TOP_RESULTS)/5_1_grt.odb: $(INPUTS)/flow/siamang_ct/route.mk
+$(TOP_RESULTS)/5_1_grt.odb: $(INPUTS)/flow/siamang_ct/route.mk $(INPUTS)/flow/siamang_ct/global_route_hook.tcl \
+  $(INPUTS)/flow/siamang_ct/clock_arrivals.tcl
