@@ -7,7 +7,14 @@
 # so it builds nothing. It needs -wire_unit, because a second call in one
 # session fails its characterization without it (CTS-0065).
 export CLOCK_STRUCTURE_TCL = $(INPUTS)/flow/siamang_ct/clock_structure.tcl
-export CLOCK_BRANCH_STEP = 95
+
+# Repeater spacing on the branches and on the feeds' ways to their taps, in
+# um. A branch stage costs about 20 ps of insertion at SS, which every
+# register and partition pays, so the branches stay at five stages.
+export CLOCK_BRANCH_STEP = 75
+export CLOCK_REPEATER_STEP = 40
+export CLOCK_BALANCE_CORNERS = slow fast
+
 export CLOCK_TAP_TREE_ARGS = -sink_clustering_enable -sink_clustering_size 10 -sink_clustering_max_diameter 30 \
   -distance_between_buffers 50 -root_buf BUFx24_ASAP7_75t_L \
   -buf_list {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
