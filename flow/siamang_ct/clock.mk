@@ -13,7 +13,7 @@ export CLOCK_STRUCTURE_TCL = $(INPUTS)/flow/siamang_ct/clock_structure.tcl
 # register and partition pays, so the branches stay at five stages.
 export CLOCK_BRANCH_STEP = 75
 export CLOCK_REPEATER_STEP = 40
-export CLOCK_BALANCE_CORNERS = slow fast
+export CLOCK_BALANCE_CORNERS = slow
 
 export CLOCK_TAP_TREE_ARGS = -sink_clustering_enable -sink_clustering_size 10 -sink_clustering_max_diameter 30 \
   -distance_between_buffers 50 -root_buf BUFx24_ASAP7_75t_L \

@@ -309,9 +309,11 @@ foreach net $structure_nets {
 }
 
 # Balance on the mean of the arrivals at the corners that
-# CLOCK_BALANCE_CORNERS names. Pads and the LVT trees speed up more from SS
-# to FF than the SLVT branches and what wire is left, so taps balanced at
-# SS alone spread at FF, where the hold checks are.
+# CLOCK_BALANCE_CORNERS names. The LVT pads speed up more from SS to FF than
+# the SLVT branches and the wire, so the taps balanced at SS alone are 1.5
+# to 50 ps early at FF. The mean of SS and FF gained only 3.5 ps of register
+# spread at FF on the global routes and cost 14 ps at SS (top-cts-03): the
+# estimate still misses single taps by up to 28 ps, as much as it corrects.
 set ::balance_corners $::env(CLOCK_BALANCE_CORNERS)
 proc clock_arrival_at {pin corner} {
   set latest ""
