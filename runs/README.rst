@@ -400,3 +400,13 @@ every slack here is an estimate. A dash means the stage was not reached.
      - 0
      - 145 (router)
      - 144 rectangle-only violations on the clock structure's double-width nets
+   * - `top-cts-03 <top-cts-03.rst>`_
+     - 3922f5b, 8c6f0b5
+     - siamang_ct
+     - global route
+     - -51.5
+     - not recorded
+     - -35.8 (FF)
+     - 0
+     - \-
+     - repeated clock feeds; register clock spread 42.7 ps at FF and 54.3 ps at SS on the global routes (169.7 and 157.5 ps routed in top-route-06)
