@@ -251,21 +251,32 @@ flops (a spread of 1.48%, ``scripts/group_flops.sh`` at commit 575ed52).
 Clock structure
 ~~~~~~~~~~~~~~~
 
-The clock is a designed structure, placed and routed by the project's own
-script, and the tree builder builds only the local trees under it. The mux
-stays at the corner beside the clock pins. One trunk carries the root clock
-up the column's east side to where the horizontal channel between the
-partition rows meets the column, about 244 um of route from the port. The
-phase counter and the four group gates stand there. Each gate drives its own
-branch, east along the channel and over the partitions on M7, then along its
-strip to its partition's clock pin in the middle of the port edge (about
-288 um to ``u_shard3``, the others padded to match). From there local trees
-reach the quarter's registers in the column and the strips, balanced by the
-tree builder to the partition's pin latency plus the partition's own
-insertion. The branches are matched in length and load, so the four groups
-arrive together in functional mode and each shift clock sees the same
-insertion in shift mode. In the first routed top the tree builder alone gave
+The clock is a designed structure, placed by the project's own script, and
+the tree builder builds only the local trees under it. The mux stays at the
+corner beside the clock pins. One trunk carries the root clock up the
+column's east side to where the horizontal channel between the partition
+rows meets the column, about 244 um of route from the port. The phase
+counter and the four group gates stand there. Each gate drives its own
+branch down or up the column's east side and along its strip to its
+partition's clock pin in the middle of the port edge, in five BUFx16f SLVT
+stages 75 um apart, the nearer branches padded to match the farthest.
+Every structure wire stays over rows where cells can stand, because a wire
+that crosses a partition can only use M7 there and routes much slower than
+the tree step's estimate.
+
+Below each gate a column feed and a strip feed stand beside the branch, and
+every register goes to the one with the shorter open path. Each feed reaches
+its clock gates and its register taps (one tap per 60 um tile) through
+BUFx12f repeaters every 40 um along paths that keep off the partitions, and
+taps that share a stretch share its repeaters. The tree builder then builds
+a tree under each tap, and the script pads every gate and tap so that the
+middle of its tree meets the partition pin's latency plus the partition's
+own insertion at SS. In the first routed top the tree builder alone gave
 1,076.3 ps of flat insertion and 313.7 ps of skew at SS (top-route-03).
+Feeds that drove their taps over one unbuffered net of up to 434 um spread
+the routed register arrivals over 169.7 ps at FF and 157.5 ps at SS
+(top-route-06). With the repeaters the spread on the global routes is
+42.7 ps at FF and 54.3 ps at SS (top-cts-03).
 
 Clock budget
 ~~~~~~~~~~~~
@@ -286,8 +297,9 @@ margin                                          16
 total, 566 ps nominal and 594 ps derated        566
 =============================================== =========
 
-The trunk and branches use LVT clock cells, SLVT repeaters of x12 or x16 on
-M6 and M7 with a double-width rule, and no detour. No column register is
+The trunk and branches use SLVT repeaters of x16 on M6 and M7 with a
+double-spacing rule (a double-width rule broke the rectangle-only rule of M4
+and M5 in top-route-06), and no detour. No column register is
 more than about 490 um of route from the port, so the column's local trees
 are padded rather than stretched. Below the gates each group's path is its
 own for about 290 ps, and the derate on that part takes about 30 ps of the
@@ -430,7 +442,7 @@ report valid, status, walk length, key and handle, per shard    2 x 137
 configuration (two seeds, walk limit), shared                   38
 resets and scan enable                                          4
 scan chains into each partition and on to the top's segment     2 x 16
-two group clock branches at double width and spacing            6
+two group clock branches at double spacing                      6
 total (tracks)                                                  783
 =============================================================== ========
 
