@@ -148,38 +148,19 @@ if {[sta::worst_slack_cmd max] < 0} {
   repair_setup {*}$sizing_only
 }
 
-# Repair hold in func, then the scan paths in shift, with the delay cells
-# that the platform bars with every *xp* cell
+# Repair hold last, in func and then on the scan paths in shift, with the
+# delay cells that the platform bars with every *xp* cell. In top-route-06's
+# ECO, repair_timing -hold fixed the slow corner alone, left the fast one at
+# -41.4 ps and cost 85 ps of setup at SS.
+source [file join [file dirname [info script]] hold_delay_cells.tcl]
 set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 unset_dont_use $delay_cells
 load_mode func
-if {[sta::worst_slack_cmd min] < 0} {
-  repair_timing -hold -hold_margin 5 -verbose
-  report_state "after hold repair"
-}
+repair_hold_by_delay_cells HB2xp67_ASAP7_75t_L 3 5 60 hold_delay_eco
 load_mode shift
-if {[sta::worst_slack_cmd min] < 0} {
-  exclude_functional_pins hold
-  repair_timing -hold -hold_margin 5 -verbose
-  report_state "after hold repair"
-}
+exclude_functional_pins hold
+repair_hold_by_delay_cells HB2xp67_ASAP7_75t_L 3 5 60 hold_delay_eco
 set_dont_use $delay_cells
-
-# The hold repair cost top-route-06's ECO 85 ps of functional setup at SS
-# and left 384 slew violations: its buffers stand at their drivers and drive
-# the loads' wires. Repair their slew, then recover setup by sizing again,
-# in func and then in shift.
-load_mode func
-if {[catch {repair_design -slew_margin 5 -cap_margin 5 -verbose} message]} {
-  puts "eco: the second repair_design stopped early: $message"
-}
-report_state "after the second repair_design"
-repair_setup {*}$sizing_only
-load_mode shift
-if {[sta::worst_slack_cmd max] < 0} {
-  exclude_functional_pins setup
-  repair_setup {*}$sizing_only
-}
 report_both "after repair" func
 
 # Release the clock network

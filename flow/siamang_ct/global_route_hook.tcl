@@ -4,6 +4,7 @@
 # mode here, because a database read back has no global routes to estimate
 # from. The functional constraints are the flow's with test_mode and
 # scan_enable held at 0, so hold them for the report and free them again.
+source [file join [file dirname [info script]] global_route_repair.tcl]
 source [file join [file dirname [info script]] clock_arrivals.tcl]
 if {![namespace exists ::clock_arrival]} {
   source /opt/signoff/sdc.tcl

@@ -1,0 +1,50 @@
+# Hold repair by delay cells
+
+# Put a delay cell in front of each load that misses hold, with a margin,
+# at any corner where setup at the pin has room for it. On a routed top,
+# repair_timing -hold stopped with the fast corner 41 ps short while the
+# slow corner held (top-route-06's ECO). Each round reads every failing
+# endpoint before it edits, because an edit leaves the found paths stale.
+# The margin and the room are in the Liberty's time unit (ps on this kit).
+proc repair_hold_by_delay_cells {cell rounds margin room prefix} {
+  set block [ord::get_db_block]
+  set inserted 0
+  set number 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set failing [dict create]
+    foreach corner $::env(CORNERS) {
+      foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 100000 \
+                      -endpoint_path_count 1 -slack_max $margin] {
+        set name [get_full_name [get_property $path endpoint]]
+        set slack [get_property $path slack]
+        if {![dict exists $failing $name] || $slack < [dict get $failing $name]} {
+          dict set failing $name $slack
+        }
+      }
+    }
+    set count 0
+    set skipped 0
+    dict for {name slack} $failing {
+      set pin [get_pins -quiet $name]
+      if {$pin eq "" || [get_property $pin slack_max] < $room} {
+        incr skipped
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      if {[[$iterm getInst] isDoNotTouch]} {
+        incr skipped
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      while {[$block findInst ${prefix}_[incr number]] ne "NULL"} {}
+      insert_buffer -buffer_cell $cell -load_pins $pin \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name ${prefix}_$number -net_name ${prefix}_net_$number
+      incr inserted
+      incr count
+    }
+    report_state "after delay cell round $round, $count inserted, $skipped kept or without setup room"
+    if {$count == 0} break
+  }
+  return $inserted
+}
