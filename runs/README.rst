@@ -410,3 +410,13 @@ every slack here is an estimate. A dash means the stage was not reached.
      - 0
      - \-
      - repeated clock feeds; register clock spread 42.7 ps at FF and 54.3 ps at SS on the global routes (169.7 and 157.5 ps routed in top-route-06)
+   * - `top-grt-01 <top-grt-01.rst>`_
+     - 3922f5b, e62082a
+     - siamang_ct
+     - global route with repair in both modes
+     - -28.5
+     - not recorded
+     - +0.2 (FF)
+     - 0
+     - \-
+     - 189 hold delay cells; shift setup +57.0 ps, hold +0.2 ps; 3 slew violations
