@@ -94,3 +94,30 @@ cell count and the clock nets' reroute should be judged on their own
 before the next run.
 
 Picture of the routed top: ``pictures/top-route-06.png``.
+
+The fourth run (flow of 8907c9f, partition views of shard-eco-03) repaired
+slew again after hold repair and recovered setup by sizing. A slew margin
+of 15% had stopped repair_design with RSZ-3006 on a kept unit clock gate's
+enable, so it stayed at 5%::
+
+   eco: after hold repair, func, slow setup -99.4 hold 1.3, fast setup 152.3 hold -41.4, ... failing setup 65 hold 121, 385 slew
+   eco: after setup repair, pass 1, func, slow setup -4.6 hold 1.3, fast setup 152.3 hold -41.4, ... failing setup 2 hold 130, 329 slew
+   eco: after repair, func, slow setup -41.9 hold 1.3, fast setup 152.3 hold -42.2, ... failing setup 21 hold 142, 384 slew
+   eco: 205 cells resized, 226 threshold swaps, 612 cells inserted, 0 removed
+   eco: wires of 1642 nets destroyed
+
+(the last measure reads the routed SPEF again, whose old parasitics stand
+for the split nets, so it differs from the repair's own). The hold repair
+fixed the slow corner and left the fast corner at -41.4 ps, which is the
+cause that top-cts-03 and top-grt-01 address: the routed clock spread of
+this top differs between the corners, and repair_timing -hold does not
+repair the fast corner here. The detailed route ran like a new one::
+
+   pass        0      1      2      3      4      5      6      7    8    9   10   11   12   13   14
+   violations  29,604 6,072 4,966 2,074 1,472 1,312 1,153 1,061 906  708  433  340  280  279  236
+
+Its passes from the twelfth on took about 18 minutes each, and the run was
+stopped in its fifteenth pass, 3 h 40 min in at a peak of about 37 GB, at
+the session's end, so there is again no ECO database. The top is rebuilt
+with the repeated clock feeds and the repair at global route instead, which
+needs one detailed route.
