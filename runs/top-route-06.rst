@@ -117,7 +117,7 @@ repair the fast corner here. The detailed route ran like a new one::
    violations  29,604 6,072 4,966 2,074 1,472 1,312 1,153 1,061 906  708  433  340  280  279  236
 
 Its passes from the twelfth on took about 18 minutes each, and the run was
-stopped in its fifteenth pass, 3 h 40 min in at a peak of about 37 GB, at
+stopped in its fifteenth pass, 3 h 38 min in, with over 37 GB in use, at
 the session's end, so there is again no ECO database. The top is rebuilt
 with the repeated clock feeds and the repair at global route instead, which
 needs one detailed route.
