@@ -73,14 +73,20 @@ only ``test_clk`` at the pin.
 Insertion delay is measured flat from the clock port to every register and
 macro clock pin, at SS with the 5% late derate.
 
-========================== ========== ====================================== ==============
-Figure                     Limit      top-route-03 (tree builder only)       Designed tree
-========================== ========== ====================================== ==============
-``clk`` insertion          595 ps     1,076.3 ps at SS, 734.5 ps at FF       open
-``clk`` skew               100 ps     313.7 ps at SS, 231.5 ps at FF         open
+========================== ========== ====================================== =========================================
+Figure                     Limit      top-route-03 (tree builder only)       Designed tree, repeated feeds
+========================== ========== ====================================== =========================================
+``clk`` insertion          595 ps     1,076.3 ps at SS, 734.5 ps at FF       top registers 519.7 to 574.0 ps at SS
+``clk`` skew               100 ps     313.7 ps at SS, 231.5 ps at FF         top registers within 54.3 ps at SS
 shift clock insertion      714 ps     1,011.2 to 1,213.0 ps at SS            open
 shift clock skew           100 ps     up to 274.5 ps at SS                   open
-========================== ========== ====================================== ==============
+========================== ========== ====================================== =========================================
+
+The right-hand column is measured on the global routes of top-cts-03,
+nominal and without the partitions' own trees, whose clock pins stand at
+321.9 to 330.5 ps at SS. With the 5% derate the latest top register is
+about 603 ps, so ``clk`` insertion is open, and the flat figures across the
+levels and the shift clocks have not been measured on this structure.
 
 The port budgets below count from the mean clock arrival at the registers
 behind the ports, so balance your clock to that mean. Sign-off holds those
@@ -266,17 +272,15 @@ These misses stand in ``signoff/pending``.
   slack is +2.6 ps at SS, its hold +2.4 ps at FF and its port registers
   are within 35.6 ps of the mean clock arrival, so its margins are thin
   (shard-eco-03).
-- The routed top misses setup by 134.6 ps at SS on 366 endpoints, worst
-  from the stash's key compare into the ingress stage 3 handle, and hold by
-  59.8 ps at FF in both modes (top-route-06, as routed, before its ECO).
-- On the routed top, 969 pins are over the slew limit, worst at long-wire
-  repeaters of the strip 0 update key (834.9 ps at SS).
-- The routed top has 145 router violations, 144 of them rectangle-only on
-  the double-width nets of the clock trunk and branches. The clock
-  structure now routes at double spacing and single width, and the top's
-  ECO moves a routed top to that rule.
+- The routed top (top-route-06) misses setup by 134.6 ps at SS on 366
+  endpoints and hold by 59.8 ps at FF in both modes, has 969 pins over the
+  slew limit and 145 router violations, and its ECO never completed. The
+  top has been rebuilt through global routing with repeated clock feeds and
+  repair in both modes there (top-cts-03, top-grt-01), where it misses
+  setup by 28.5 ps on 2 endpoints, meets hold at both corners in both modes
+  and has 3 slew violations. It has not been routed yet.
 - The top's static drop was 2.64% (VDD) and 2.67% (VSS) against 1.6% on the
-  old grid (top-route-03), and has not been analysed on the routed new top.
+  old grid (top-route-03), and has not been analysed on a routed top since.
 - Clock insertion and skew, and flat timing across the levels, have not
   been measured on the routed new top; the last flat figures are those of
   top-route-03 (flat setup -738.7 ps and hold -100.3 ps at SS).
@@ -287,5 +291,5 @@ The top's port register skew (36.4 ps at SS) and clock-pin slew (54.1 ps
 at TT) now pass, as do its shift setup, output loads and structure
 (top-route-06). The top was routed against the partition views of
 shard-route-05, whose abstract differs from the final partition's only in
-the obstruction's top edge; ``make signoff`` rebuilds the top against the
-final partition.
+the obstruction's top edge. The rebuilt top (top-cts-03) uses the final
+partition's views.

@@ -19,13 +19,18 @@ RTL figures come from function-06 and function-07 (commits cbfc575,
 ccb116b, flow of c7d3257): the held outline, routed with HB2xp67 hold
 cells, through the data and clock ECO stages, and signed off with every
 check passing but the locked aspect goal, whose figure names `signoff`
-does not measure (`SIGNOFF OPEN`). The top figures come from top-route-06
-(RTL of 3922f5b, flow of 54e33ee): the first routed top with the return path
-in the column, judged by `signoff --only` for slack, clocks, electrical,
-structure, constrained, routing and placement with shard-route-06's views. It is routed but not
-clean (145 router violations, 144 of them on the clock structure's
-double-width nets) and its ECO stage has not yet completed. Records are in
-`runs/`, and `runs/signoff.csv` holds the partition's recorded figures.
+does not measure (`SIGNOFF OPEN`). The routed top figures come from
+top-route-06 (RTL of 3922f5b, flow of 54e33ee): the first routed top with
+the return path in the column, judged by `signoff --only` for slack,
+clocks, electrical, structure, constrained, routing and placement with
+shard-route-06's views. It is routed but not clean (145 router
+violations, 144 of them on the clock structure's double-width nets), and
+its ECO stage has never completed (the fourth run was stopped in its
+detailed route). The top has since been rebuilt through global routing
+with the final partition views, repeated clock feeds (top-cts-03, flow of
+8c6f0b5) and repair in both modes at global route (top-grt-01, whose
+record gives the settings that ran). Those figures use global-route
+parasitics, and that top has not been routed. Records are in `runs/`, and `runs/signoff.csv` holds the partition's recorded figures.
 Timing rests on typical-only macro views with a 10% derate, so every slack
 is an estimate.
 
@@ -50,17 +55,17 @@ is an estimate.
 | partition DRC, LVS, equivalence, RTL proof, gate-level | clean | pass, 0 router violations | shard-eco-03 |
 | top RTL proof and equivalence | every register proved | pass on top-place-05's netlist (partition-first chains); 26 compare points rest on 20,000 random cycles | top-route-05 |
 | hold buffers | under 10% of cell area | partition 9.80% (3,366, 2,957 of them HB2xp67); top 4.85% as routed, before its ECO | shard-eco-03, top-route-06 |
-| top setup, func, SS | 0 ps | routed: -134.6 ps, 366 endpoints (stash key compare into the ingress stage 3 handle); -13.9 ps after the ECO's sizing, before its hold repair | top-route-06 |
+| top setup, func, SS | 0 ps | routed: -134.6 ps, 366 endpoints (stash key compare into the ingress stage 3 handle); on the rebuilt tree, -28.5 ps on 2 endpoints after repair at global route (global-route parasitics, not routed) | top-route-06, top-grt-01 |
 | top setup, shift, SS | 0 ps | routed: pass, output setup too | top-route-06 |
 | top port register skew, clock-pin slew | 42 ps at each corner, 60 ps at TT | 36.4 ps at SS, 54.1 ps (pass) | top-route-06 |
-| top slew | 320 ps | routed: 969 pins over at SS (worst 834.9 ps), 88 after the ECO's repair_design | top-route-06 |
-| top hold | 0 ps | routed: -59.8 ps at FF in func (142 endpoints) and shift (89), -44.7 ps at SS | top-route-06 |
-| clock insertion, `clk` | at most 595 ps | partition pins at 305.1 to 316.1 ps and local trees at 537.5 to 562.9 ps after the tree (flow's estimate); 601.4 ps flat at SS on the tree before | top-place-05, top-place-04 |
-| clock skew | at most 100 ps | 88.4 ps at SS after the tree of top-place-04 (313.7 ps routed before the designed clock) | top-place-04, top-route-03 |
+| top slew | 320 ps | routed: 969 pins over at SS (worst 834.9 ps); 3 after repair at global route on the rebuilt tree | top-route-06, top-grt-01 |
+| top hold | 0 ps | routed: -59.8 ps at FF in func (142 endpoints) and shift (89), -44.7 ps at SS; on the rebuilt tree after repair at global route, +0.2 ps at FF and +3.5 ps at SS in func, +0.2 ps at FF in shift (not routed) | top-route-06, top-grt-01 |
+| clock insertion, `clk` | at most 595 ps | top registers at 519.7 to 574.0 ps and partition pins at 321.9 to 330.5 ps at SS on the global routes, nominal; the latest top register is about 603 ps with the 5% derate, over the limit, and the flat figure with the partitions' own insertion was not measured | top-cts-03 |
+| clock skew | at most 100 ps | top registers within 54.3 ps at SS and 42.7 ps at FF on the global routes with repeated feeds (157.5 and 169.7 ps routed in top-route-06); flat skew with the partitions not measured | top-cts-03, top-route-06 |
 | clock insertion, shift clocks | at most 714 ps, skew 100 ps | 593.2 to 600.4 ps, skew up to 86.9 ps at SS after the tree | top-place-04 |
 | top IR drop at peak power | at most 1.6% | 2.64% VDD, 2.67% VSS at the reorder register file (old grid, routed); the new straps took the project script's figure there from 0.52% to 0.34% on one placement | top-route-03, floorplan trial |
 | top IR drop in shift | at most 1.6% | 0.67% VDD, 0.59% VSS (project script, old grid) | top-route-03 |
-| top DRC, LVS | clean | router: 145 violations (144 rectangle-only on the double-width clock structure nets); drc and lvs not run on this top | top-route-06 |
+| top DRC, LVS | clean | router: 145 violations (144 rectangle-only on the double-width clock structure nets, which now route at double spacing and single width); drc and lvs not run on this top | top-route-06 |
 | SLVT share | at most 25% of cells | 9.7% (old RTL) | top-route-03 |
 | scan chains | 8 a group, none across groups, partition first | stitched partition first; shift setup and hold pass on the routed top only after the ECO's shift repair (not completed) | top-route-06 |
 
@@ -71,8 +76,9 @@ reference model, the protocol models with every safety and liveness
 property proved, the self-checking testbench with its chained cases, the
 bound probes for the queue and the test-mode reset (`scripts/probe_sim.sh`),
 the RTL with the return path in the column and 12-cycle latency, the top's
-flops in quarters within 1.5%, both outlines, the designed clock structure,
-repair after the tree in both modes, partition-first scan stitching (the
+flops in quarters within 1.5%, both outlines, the designed clock structure
+with its feeds repeated over open rows (top-cts-03), repair in both modes
+after the tree and at global route (top-grt-01), partition-first scan stitching (the
 top's RTL proof and equivalence pass on its netlist), register file straps,
 `rst_n` timed against `test_clk` in shift, resistance-aware global routing
 of the top, the column junction thinned at placement (top-place-06), the
@@ -83,28 +89,33 @@ hand-off script (`make handoff`) and the integration notes
 (`doc/integration.rst`).
 
 Open (each stands in `signoff/pending` with its figure and cause):
-- The top is routed (top-route-06) but not clean. The router left 145
-  violations, 144 of them rectangle-only on the clock structure's
-  double-width nets, which now route at double spacing and single width.
-  As routed, func setup misses by 134.6 ps on 366 endpoints, hold by
-  59.8 ps at FF, and 969 pins break the slew limit. The top's ECO stage
-  (`make -C flow top-eco`) moves the structure nets to the spaced rule and
-  repairs slew, setup by sizing, and hold; its second run reached -13.9 ps
-  of func setup before hold repair and stopped in legalization (fixed),
-  and its third run was stopped in its detailed route at 21,282
-  violations after rerouting 1,509 nets, so the top has no ECO database. Its clocks, constrained and structure
-  checks pass; its IR drop, drc, lvs and function checks have not been
-  judged on this database.
-- The partition's views that the top was routed against are shard-route-05's
-  (the abstract differs from shard-eco-03's only in the obstruction's top
-  edge); `make signoff` rebuilds the top against the final partition.
+- The top is not routed clean and has no sign-off run of its own. The
+  routed top-route-06 left 145 router violations, func setup -134.6 ps,
+  hold -59.8 ps at FF and 969 slew pins, and its ECO never completed: each
+  ECO reroutes like a new detailed route (about 3.5 hours), and in the
+  fourth run repair_timing -hold left the fast corner at -41.4 ps. The
+  cause of the hold misses was the clock: feeds drove their taps over
+  unbuffered nets of up to 434 um across the partitions, so the routed
+  register arrivals spread over 157.5 ps at SS and 169.7 ps at FF where the
+  tree step had estimated 45 ps.
+- The rebuilt top (top-cts-03, top-grt-01) routes every clock structure
+  wire over open rows with repeaters every 40 um, which holds the register
+  spread to 54.3 ps at SS and 42.7 ps at FF on the global routes, and
+  repairs both modes at global route with delay cells for hold. On the
+  global routes it misses func setup by 28.5 ps on 2 endpoints and meets
+  hold at both corners in both modes. It has not been routed, so drc, lvs,
+  IR drop, power and the function checks have not been judged on it.
+  `make signoff` builds it, routes it, runs its ECO stage (a second
+  detailed route) and signs both levels off.
+- `clk` insertion: the latest top register stands at 574.0 ps at SS on the
+  global routes, about 603 ps with the derate, over the 595 ps limit.
 - The locked aspect goals divide `width_um` by `height_um`, figures that
   `signoff` does not measure; its `die_width_um` and `die_height_um` give
   1.326 for the held outline, inside the goal.
 - The request queue fills to 9 of its 12 entries under a one-shard flood,
   because four queue credits are always in flight; the bound probe fails.
 - The insert rate holds on the bench's seed but not on 8 of 32 seeds.
-- Release 1.0 waits for a signed-off top.
+- Release 1.0 waits for a routed top and one clean `make signoff`.
 
 ## Use
 
@@ -126,9 +137,9 @@ signed off.
 | `make -C flow shard-clock-eco-abstract` | the data ECO, then the clock ECO (threshold swaps for the port register skew) as the variant `clock_eco`, its GDS and views; `SHARD_CLOCK_ECO_SOURCE=base` skips the data ECO |
 | `make -C flow top-eco` | the top's routed ECO as the flow variant `eco`, its final report and GDS |
 | `make pictures` | layout pictures for `runs/` |
-| `make signoff` | both levels from a clean checkout to GDS (the partition through its ECO stages, the top against its views), then `signoff run` of each level and the project's scripts (`scripts/signoff_all.sh`) |
+| `make signoff` | both levels from a clean checkout to GDS (the partition through its ECO stages, the top against its views through its ECO stage), then `signoff run` of each level and the project's scripts (`scripts/signoff_all.sh`) |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF (one session a corner), netlists, SPEF, SDC, the chain order per shift group and the IR maps of both levels in `build/handoff/`, with a manifest |
-| `make -C flow top-grt` | the top through global routing, to judge congestion before detailed routing |
+| `make -C flow top-grt` | the top through global routing and its repair in both modes, to judge congestion, timing and the clock arrivals (`5_1_grt_clock_arrivals.rpt`) before detailed routing |
 | `scripts/probe_sim.sh` | the bench with checkers bound into the RTL: full request queue, test-mode reset and scan enable (run by `make signoff`) |
 | `scripts/group_flops.sh` | flops per group clock from synthesis, spread within 5% |
 | `scripts/clock_breakdown.tcl` | the clock's insertion split into port, mux, trunk, gate, branch, partition pin and inside, per mode and corner |
