@@ -70,3 +70,5 @@ where the commands read ps, so both were in effect zero: hold was repaired
 to 0 ps and a delay cell went wherever setup was positive. They are now 5
 and 60 ps. Detailed routing of this database was not started, and the
 routed slack is not known.
+
+Picture of the placed cells after the repair: ``pictures/top-grt-01.png``.
