@@ -314,7 +314,9 @@ Reset case                                     Bench runs
 ============================================== ===================================================================
 reset in mid-traffic                           ``reset`` (six rounds of lookups, updates and back-pressure, reset
                                                50 to 700 cycles in), ``random`` with seeds 1 to 3 (one reset in a
-                                               random segment of mixed traffic)
+                                               random segment of mixed traffic), ``reset_entry`` (16 resets
+                                               asserted at points spread over a ``clk`` cycle while both links
+                                               offer transfers)
 access in the first cycle after reset          ``reset``, ``random`` (a lookup and an insert offered from the
                                                release on, the lookup checked to transfer in the first cycle in
                                                which ``request_ready`` is 1)
@@ -325,8 +327,9 @@ random start state                             every run, in sign-off's gate-lev
                                                starts and from all ones, with the first reset at 4 cycles
 release on each test clock phase               ``reset_phase`` (checks every group clock during reset and the
                                                first group 0 edge)
-minimum length, test mode                      not covered by the bench (``reset_phase`` holds ``rst_n`` for 8 to
-                                               11 test clocks), only by the four-state simulation at 4 test clocks
+minimum length, test mode                      ``reset_phase_minimum`` (eight test-mode resets of 4 test clock
+                                               edges, asserted 0 and 500 ps after an edge of each group, then a
+                                               shift sequence), and the four-state simulation at 4 test clocks
 reset in mid-traffic, in test mode             does not apply, because functional behaviour in test mode is not
                                                specified
 ============================================== ===================================================================
