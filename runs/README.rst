@@ -420,3 +420,13 @@ every slack here is an estimate. A dash means the stage was not reached.
      - 0
      - \-
      - 189 hold delay cells; shift setup +57.0 ps, hold +0.2 ps; 3 slew violations
+   * - `top-grt-02 <top-grt-02.rst>`_
+     - 3922f5b, b7f002e
+     - siamang_ct
+     - global route with repair in both modes
+     - -13.7
+     - not recorded
+     - -3.3 (FF)
+     - 0
+     - \-
+     - 209 hold delay cells; 11 hold endpoints at FF without setup room; shift setup +62.0 ps, hold +5.1 ps; 9 slew violations
