@@ -276,9 +276,10 @@ These misses stand in ``signoff/pending``.
   endpoints and hold by 59.8 ps at FF in both modes, has 969 pins over the
   slew limit and 145 router violations, and its ECO never completed. The
   top has been rebuilt through global routing with repeated clock feeds and
-  repair in both modes there (top-cts-03, top-grt-01), where it misses
-  setup by 28.5 ps on 2 endpoints, meets hold at both corners in both modes
-  and has 3 slew violations. It has not been routed yet.
+  repair in both modes there (top-cts-03, top-grt-02), where it misses
+  setup by 13.7 ps on 1 endpoint and hold by 3.3 ps at FF on 11 endpoints,
+  meets both in shift and has 9 slew violations. It has not been routed
+  yet.
 - The top's static drop was 2.64% (VDD) and 2.67% (VSS) against 1.6% on the
   old grid (top-route-03), and has not been analysed on a routed top since.
 - Clock insertion and skew, and flat timing across the levels, have not

@@ -28,8 +28,8 @@ violations, 144 of them on the clock structure's double-width nets), and
 its ECO stage has never completed (the fourth run was stopped in its
 detailed route). The top has since been rebuilt through global routing
 with the final partition views, repeated clock feeds (top-cts-03, flow of
-8c6f0b5) and repair in both modes at global route (top-grt-01, whose
-record gives the settings that ran). Those figures use global-route
+8c6f0b5) and repair in both modes at global route (top-grt-01, and
+top-grt-02 with the flow of b7f002e). Those figures use global-route
 parasitics, and that top has not been routed. Records are in `runs/`, and `runs/signoff.csv` holds the partition's recorded figures.
 Timing rests on typical-only macro views with a 10% derate, so every slack
 is an estimate.
@@ -55,11 +55,11 @@ is an estimate.
 | partition DRC, LVS, equivalence, RTL proof, gate-level | clean | pass, 0 router violations | shard-eco-03 |
 | top RTL proof and equivalence | every register proved | pass on top-place-05's netlist (partition-first chains); 26 compare points rest on 20,000 random cycles | top-route-05 |
 | hold buffers | under 10% of cell area | partition 9.80% (3,366, 2,957 of them HB2xp67); top 4.85% as routed, before its ECO | shard-eco-03, top-route-06 |
-| top setup, func, SS | 0 ps | routed: -134.6 ps, 366 endpoints (stash key compare into the ingress stage 3 handle); on the rebuilt tree, -28.5 ps on 2 endpoints after repair at global route (global-route parasitics, not routed) | top-route-06, top-grt-01 |
+| top setup, func, SS | 0 ps | routed: -134.6 ps, 366 endpoints (stash key compare into the ingress stage 3 handle); on the rebuilt tree, -13.7 ps on 1 endpoint after repair at global route (global-route parasitics, not routed) | top-route-06, top-grt-02 |
 | top setup, shift, SS | 0 ps | routed: pass, output setup too | top-route-06 |
 | top port register skew, clock-pin slew | 42 ps at each corner, 60 ps at TT | 36.4 ps at SS, 54.1 ps (pass) | top-route-06 |
-| top slew | 320 ps | routed: 969 pins over at SS (worst 834.9 ps); 3 after repair at global route on the rebuilt tree | top-route-06, top-grt-01 |
-| top hold | 0 ps | routed: -59.8 ps at FF in func (142 endpoints) and shift (89), -44.7 ps at SS; on the rebuilt tree after repair at global route, +0.2 ps at FF and +3.5 ps at SS in func, +0.2 ps at FF in shift (not routed) | top-route-06, top-grt-01 |
+| top slew | 320 ps | routed: 969 pins over at SS (worst 834.9 ps); 9 after repair at global route on the rebuilt tree | top-route-06, top-grt-02 |
+| top hold | 0 ps | routed: -59.8 ps at FF in func (142 endpoints) and shift (89), -44.7 ps at SS; on the rebuilt tree after repair at global route, -3.3 ps at FF on 11 endpoints that lack the setup room for a delay cell and +12.2 ps at SS in func, +5.1 ps at FF in shift (not routed) | top-route-06, top-grt-02 |
 | clock insertion, `clk` | at most 595 ps | top registers at 519.7 to 574.0 ps and partition pins at 321.9 to 330.5 ps at SS on the global routes, nominal; the latest top register is about 603 ps with the 5% derate, over the limit, and the flat figure with the partitions' own insertion was not measured | top-cts-03 |
 | clock skew | at most 100 ps | top registers within 54.3 ps at SS and 42.7 ps at FF on the global routes with repeated feeds (157.5 and 169.7 ps routed in top-route-06); flat skew with the partitions not measured | top-cts-03, top-route-06 |
 | clock insertion, shift clocks | at most 714 ps, skew 100 ps | 593.2 to 600.4 ps, skew up to 86.9 ps at SS after the tree | top-place-04 |
@@ -78,7 +78,7 @@ bound probes for the queue and the test-mode reset (`scripts/probe_sim.sh`),
 the RTL with the return path in the column and 12-cycle latency, the top's
 flops in quarters within 1.5%, both outlines, the designed clock structure
 with its feeds repeated over open rows (top-cts-03), repair in both modes
-after the tree and at global route (top-grt-01), partition-first scan stitching (the
+after the tree and at global route (top-grt-02), partition-first scan stitching (the
 top's RTL proof and equivalence pass on its netlist), register file straps,
 `rst_n` timed against `test_clk` in shift, resistance-aware global routing
 of the top, the column junction thinned at placement (top-place-06), the
@@ -102,8 +102,9 @@ Open (each stands in `signoff/pending` with its figure and cause):
   wire over open rows with repeaters every 40 um, which holds the register
   spread to 54.3 ps at SS and 42.7 ps at FF on the global routes, and
   repairs both modes at global route with delay cells for hold. On the
-  global routes it misses func setup by 28.5 ps on 2 endpoints and meets
-  hold at both corners in both modes. It has not been routed, so drc, lvs,
+  global routes it misses func setup by 13.7 ps on 1 endpoint and hold by
+  3.3 ps at FF on 11 endpoints that lack the setup room for a delay cell,
+  and shift meets both (top-grt-02). It has not been routed, so drc, lvs,
   IR drop, power and the function checks have not been judged on it.
   `make signoff` builds it, routes it, runs its ECO stage (a second
   detailed route) and signs both levels off.
