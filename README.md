@@ -98,7 +98,7 @@ Open (each stands in `signoff/pending` with its figure and cause):
   unbuffered nets of up to 434 um across the partitions, so the routed
   register arrivals spread over 157.5 ps at SS and 169.7 ps at FF where the
   tree step had estimated 45 ps.
-- The rebuilt top (top-cts-03, top-grt-01) routes every clock structure
+- The rebuilt top (top-cts-03, top-grt-02) routes every clock structure
   wire over open rows with repeaters every 40 um, which holds the register
   spread to 54.3 ps at SS and 42.7 ps at FF on the global routes, and
   repairs both modes at global route with delay cells for hold. On the
