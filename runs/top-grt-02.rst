@@ -32,6 +32,9 @@ went in front of them. After each second round of delay cells the
 incremental timing read about -1,250 ps of setup, which the reload after
 legalization did not confirm; it was not traced.
 
-This database is the one to route. Detailed routing was not started, so
-the routed slack, the router's violations and every sign-off check are
-still open. The build cache keeps it for the next run of ``make signoff``.
+This database is the one to route. Its detailed route was started at 8
+threads and stopped after its first pass, at the end of the session,
+which read 29,921 violations (top-route-06 read 29,348 there). The routed
+slack, the router's final violations and every sign-off check are still
+open. The build cache keeps this database for the next run of
+``make signoff``.
