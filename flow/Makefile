@@ -263,6 +263,7 @@ top-early:
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/siamang_ct/eco
 TOP_ECO_ORFS = $(TOP_ORFS) FLOW_VARIANT=eco
 TOP_ECO_INPUTS = $(addprefix $(TOP_RESULTS)/6_final.,odb spef sdc) $(ROOT)/flow/siamang_ct/eco.tcl $(ROOT)/flow/siamang_ct/hold_delay_cells.tcl \
+  $(ROOT)/flow/siamang_ct/decongest.tcl $(TOP_REPORTS)/5_route_drc.rpt \
   $(TOP_WORK)/inputs/constraints/siamang_ct_func.sdc $(TOP_WORK)/inputs/constraints/siamang_ct_shift.sdc
 TOP_ECO_STAMP = $(TOP_ECO_RESULTS)/eco_inputs.sha256
 
@@ -274,7 +275,7 @@ endif
 
 $(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_ECO_STAMP)
 	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/siamang_ct/eco.tcl RUN_LOG_NAME_STEM=6_1_eco \
-	  CORNERS='slow fast typ' ECO_SOURCE=$(TOP_RESULTS)/6_final
+	  CORNERS='slow fast typ' ECO_SOURCE=$(TOP_RESULTS)/6_final ECO_DRC_REPORT=$(TOP_REPORTS)/5_route_drc.rpt
 
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_1_fill.odb
 	$(TOP_ECO_ORFS) SKIP_REPORT_METRICS=1 do-6_report

@@ -440,3 +440,13 @@ every slack here is an estimate. A dash means the stage was not reached.
      - 0
      - 43 (router), all in one patch
      - 464 slew pins at SS; shift setup -3.6 ps; func IR VSS 1.601%, shift 0.99% VDD and 0.76% VSS; ECO not run
+   * - `top-eco-07 <top-eco-07.rst>`_
+     - 3922f5b, this record's commit
+     - siamang_ct
+     - ECO repair; detailed route stopped at half of its first pass
+     - -58.9 (estimate)
+     - not recorded
+     - +1.6 (FF, estimate)
+     - \-
+     - 13,102 at half of the first pass
+     - 364 cells inserted, 1,391 nets to route; the router keeps unchanged wires (380 violations at 20% of a pass with no edit)

@@ -211,6 +211,16 @@ foreach inst [$block getInsts] {
     lappend moved_cells $inst
   }
 }
+
+# Move the logic cells on the nets of the routed top's last violations, so
+# that the router meets new pin positions there
+source [file join [file dirname [info script]] decongest.tcl]
+set padded [decongest_patch [read_violations $::env(ECO_DRC_REPORT)] 3.0]
+foreach inst $padded {
+  if {$inst ni $moved_cells} {
+    lappend moved_cells $inst
+  }
+}
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $moved_cells} {
@@ -222,6 +232,7 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+decongest_unpad $padded
 check_placement -verbose
 
 # Route the clock structure at double spacing and single width. Its wide
@@ -271,8 +282,22 @@ dict for {name net} $dirty {
 }
 puts "eco: wires of [dict size $dirty] nets destroyed"
 
-# Route the changed nets globally
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+# Route the changed nets globally. Without -allow_congestion the
+# incremental global route also takes every net through a congested gcell,
+# and a net that it reroutes loses its wires. That is the likely cause of
+# the full detailed reroute in top-route-06's ECO (29,604 violations at the
+# first pass, as many as a new route).
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+set unrouted 0
+set signal 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  incr signal
+  if {[$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+puts "eco: $unrouted of $signal signal nets without wires before detailed routing"
 
 # Route the open nets. A pin that a moved cell now blocks stops the router
 # with DRT-1231 even on a net that was not edited, so destroy that net's
