@@ -289,7 +289,8 @@ These misses stand in ``signoff/pending``.
   endpoints in functional mode and by 3.6 ps on 2 in shift, hold by 7.4 ps
   at FF on 9 endpoints in both modes, and has 464 pins over the slew limit.
   Its 43 router violations and the 6 shorts that lvs finds lie in one patch
-  at x 100 to 120 um, y 90 to 110 um. Its ECO stage has not run.
+  at x 100 to 120 um, y 90 to 110 um. Its ECO stage was stopped in
+  detailed routing (top-eco-07), so no repaired database exists.
 - The top's functional drop at peak power is 2.05% (VDD) and 1.84% (VSS)
   against its 1.6% share (sign-off's ir check, top-route-07).
 - Clock insertion and skew, and flat timing across the levels, are given

@@ -24,7 +24,7 @@ top-route-07 (RTL of 3922f5b, flow of b7f002e): the top rebuilt against
 the final partition views with the designed clock structure and its
 repeated feeds (top-cts-03) and repair in both modes at global route
 (top-grt-02), routed and judged by a full `signoff` run and the project's
-scripts. Its ECO stage has not run on it. Records are in `runs/`, and
+scripts. Its ECO stage was stopped in detailed routing (top-eco-07). Records are in `runs/`, and
 `runs/signoff.csv` holds the partition's recorded figures.
 Timing rests on typical-only macro views with a 10% derate, so every slack
 is an estimate.
@@ -95,10 +95,13 @@ Open (each stands in `signoff/pending` with its figure and cause):
   violations and the 6 shorts that lvs finds all lie in one patch of about
   20 by 20 um on the column's east side, where the stash's spill keys and
   the ingress stage 3 handle meet in rows that are too dense, and the
-  worst setup paths run through it. The ECO stage, which repairs slew,
-  setup and hold on the routed database, has not run on it: in
-  top-route-06 it rerouted like a new detailed route (about 3.5 hours).
-  The patch needs a fix at placement.
+  worst setup paths run through it. The ECO stage ran on it (top-eco-07)
+  and estimated func setup at -58.9 ps with hold and most slew repaired,
+  but its detailed route of the 1,391 edited nets began like a new route
+  (13,102 violations at half of the first pass) and was stopped, so there
+  is no ECO database. The router keeps the wires of unchanged nets, so the
+  cost comes from the edits in the dense column rows. The patch and the
+  routed timing need a fix at placement.
 - The functional IR drop of the top at peak power is 2.05% on VDD (at a
   clock repeater in strip 0) and 1.84% on VSS (at the reorder buffer's
   register file) against 1.6%, by sign-off's ir check (top-route-07). Shift
