@@ -91,7 +91,7 @@ add_pdn_connect -grid register_files -layers {M4 M5}
 add_pdn_connect -grid register_files -layers {M5 M6}
 
 # Give each register file three M7 pairs of its own, joined to the M6
-# straps below and the M8 mesh above. The core's M7 pairs fell about 4 um
+# straps below and the M8 mesh above. The core's M7 pairs fell 4 to 6 um
 # beside each register file's middle, so its 7.5 mW (sign-off's power at
 # the peak workload) ran that far along the M6 straps, and the reorder
 # buffer's register file dropped 1.84% on VSS (top-route-07). The core's
