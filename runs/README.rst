@@ -440,3 +440,13 @@ every slack here is an estimate. A dash means the stage was not reached.
      - 0
      - 43 (router), all in one patch
      - 464 slew pins at SS; shift setup -3.6 ps; func IR VSS 1.601%, shift 0.99% VDD and 0.76% VSS; ECO not run
+   * - `ir-02 <ir-02.rst>`_
+     - ace64f9
+     - siamang_ct
+     - IR drop, grid rebuilt on top-route-07's layout
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - func (sign-off) 1.28% VDD, 1.30% VSS, was 2.05% and 1.84%; shift 0.62% VDD, 0.70% VSS (project script), was 0.99% and 0.76%

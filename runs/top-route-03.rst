@@ -130,7 +130,7 @@ supply connection is the next thing to read. Flat hold inside the tile is
 
 The maps ``pictures/ir-top-func.png`` (sign-off's analysis) and
 ``pictures/ir-top-shift.png`` (project script) now show this run, in place
-of top-route-02's. Outside one point the functional map stays under about
+of top-route-02's (since replaced by those of ir-02). Outside one point the functional map stays under about
 9 mV; the worst point is where the reorder buffer's register file draws
 its power, which suggests its supply pins are joined too thinly to the
 grid (not yet read in detail).
