@@ -51,7 +51,7 @@ M8, M9      none                             supply mesh, pairs every 6.25 um
 =========== ================================ ================================
 
 No layer is free over the block. The top routes signals up to M7, and M8
-and M9 hold a dense supply mesh (1.6 um straps) under the bumps, so the
+and M9 hold a dense supply mesh (2 um straps) under the bumps, so the
 block's LEF obstructs M1 to M9 over its whole outline. Route your own signals
 around the block.
 
@@ -199,21 +199,25 @@ power, so 2.4% at the workload's own power, shared as 1.6% for the top and
 0.8% for a partition. The drops add, because a partition's cells sit behind
 the top's grid.
 
-========== ======= ============================= ============================= ====================
-Level      Share   Functional (VDD, VSS)         Shift (VDD, VSS)              Run
-========== ======= ============================= ============================= ====================
-partition  0.8%    0.55%, 0.57%                  0.23%, 0.24%                  shard-eco-03
-top        1.6%    2.05%, 1.84% (fails)          0.99%, 0.76%                  top-route-07
-========== ======= ============================= ============================= ====================
+=================== ======= ========================== ========================== ================================
+Level               Share   Functional (VDD, VSS)      Shift (VDD, VSS)           Run
+=================== ======= ========================== ========================== ================================
+partition           0.8%    0.55%, 0.57%               0.23%, 0.24%               shard-eco-03
+top, as routed      1.6%    2.05%, 1.84% (fails)       0.99%, 0.76%               top-route-07
+top, present grid   1.6%    1.28%, 1.30%               0.62%, 0.70%              ir-02, on top-route-07's layout
+=================== ======= ========================== ========================== ================================
 
-On the old grid the top's functional drop peaked at the reorder buffer's
-register file (2.64% and 2.67%, top-route-03). With the register files fed
-from their own straps it peaks in the column's logic, and VSS misses the
-share. The top's functional figures are sign-off's own analysis at peak
-power (170.5 mW), with VDD at a clock repeater in strip 0 and VSS at the
-reorder buffer's register file. The other figures come from
-``scripts/ir_drop.tcl`` at 0.7 V on the partition of shard-eco-03 and the
-routed top of top-route-07.
+On the grid of the routed top the functional drop peaks at a clock
+repeater between the command queue's register files (VDD) and at the
+reorder buffer's register file (VSS). The present grid adds M7 straps over
+each register file, moves the M5 straps so that those rows are fed from
+both ends and widens the M8 and M9 straps. Rebuilt on the routed top's
+layout, it peaks at the partitions' pins (VDD) and in the rows south of
+the reorder buffer's register file (VSS). It has not been routed yet. The
+top's functional figures are sign-off's own analysis at peak power
+(170.5 mW). The other figures come from
+``scripts/ir_drop.tcl`` at 0.7 V on the partition of shard-eco-03, the
+routed top of top-route-07 and that layout with the present grid (ir-02).
 
 Views
 -----
@@ -291,7 +295,9 @@ These misses stand in ``signoff/pending``.
   Its 43 router violations and the 6 shorts that lvs finds lie in one patch
   at x 100 to 120 um, y 90 to 110 um. Its ECO stage has not run.
 - The top's functional drop at peak power is 2.05% (VDD) and 1.84% (VSS)
-  against its 1.6% share (sign-off's ir check, top-route-07).
+  against its 1.6% share as routed (sign-off's ir check, top-route-07).
+  The present grid, rebuilt on that layout, reads 1.28% and 1.30% (ir-02)
+  and waits for the next routed top.
 - Clock insertion and skew, and flat timing across the levels, are given
   above where measured; the flat timing of the routed new top is in
   ``signoff/pending`` until it passes.

@@ -475,9 +475,9 @@ Partitions have M1 and M2 rails and M5 and M6 straps with their supply pins
 on M6, and route signals up to M6. M5 straps cross each macro's M4 supply
 pins. The top adds M7 straps and an M8 and M9 mesh fed from VDD and VSS bumps
 that alternate on a 50 um grid (a checkerboard, first bump 25 um from the
-origin), and routes signals up to M7. The M8 and M9 straps come in pairs
-every 6.25 um, so that each bump pad covers straps of both nets, and an M7
-pair stands over each partition's middle. Inside a partition, extra M5 pairs
+origin), and routes signals up to M7. The M8 and M9 straps are 2 um wide
+and come in pairs every 6.25 um, so that each bump pad covers straps of
+both nets, and an M7 pair stands over each partition's middle. Inside a partition, extra M5 pairs
 cover the logic columns between the macros, where a regular pair can fall
 in a macro's halo. The top's M5 and M6 straps stop 1 um short of each
 partition's pin edges, so that wires into the partition pins can be spaced
@@ -488,7 +488,16 @@ the macro at a 2.16 um pitch, joined to its M4 supply pins and to the M6
 straps above. With only the core's 5.4 um pitch one pair crossed the reorder
 buffer's register file near one end, its pins were fed from there, and the
 top's drop reached 2.64% (VDD) and 2.67% (VSS) at that macro against 1.6%
-(top-route-03). The grid with these straps has not been analysed yet.
+(top-route-03). Three M7 pairs over each register file, joined to the M6
+straps and the M8 mesh, take its current up without a run along M6 to the
+core's M7 pairs. Sign-off's power puts 7.5 mW on each register file at the
+peak workload, and that run had left the reorder buffer's at 1.84% on VSS
+(top-route-07, ir-02).
+
+The rows between the command queue's two register files end 2 um from
+each, and their rails reach the grid only through the M5 straps that fall
+inside them. The core's M5 offset is therefore set so that a pair ends
+0.2 um inside the rows' east end.
 
 The limit is 3% static drop per rail at 1.25 times peak power, so the drop at
 the workload's own power may be 3% / 1.25 = 2.4%. It is shared as 1.6% for

@@ -59,8 +59,8 @@ is an estimate.
 | clock insertion, `clk` | at most 595 ps | 619.5 ps flat at SS with the derate, at the command issue unit's entry 0 check register | top-route-07 |
 | clock skew | at most 100 ps | 87.1 ps flat at SS across both levels (313.7 ps in top-route-03) | top-route-07 |
 | clock insertion, shift clocks | at most 714 ps, skew 100 ps | 598.8 to 618.7 ps, skew 64.4 to 87.1 ps flat at SS (pass) | top-route-07 |
-| top IR drop at peak power | at most 1.6% | 2.05% VDD at a clock repeater in strip 0, 1.84% VSS at the reorder register file (sign-off's ir check at 170.5 mW; 2.64% and 2.67% in top-route-03) | top-route-07 |
-| top IR drop in shift | at most 1.6% | 0.99% VDD, 0.76% VSS (project script) | top-route-07 |
+| top IR drop at peak power | at most 1.6% | routed: 2.05% VDD at a clock repeater in strip 0, 1.84% VSS at the reorder register file (sign-off's ir check at 170.5 mW); present grid rebuilt on that layout: 1.28% VDD, 1.30% VSS, not yet routed | top-route-07, ir-02 |
+| top IR drop in shift | at most 1.6% | 0.99% VDD, 0.76% VSS (project script); present grid on that layout: 0.62% VDD, 0.70% VSS | top-route-07, ir-02 |
 | top DRC, LVS | clean | router: 43 violations, all in one patch at x 100 to 120 um, y 90 to 110 um; lvs: the router's 6 shorts; drc: 2 M5.S.2 markers at the same patch | top-route-07 |
 | SLVT share | at most 25% of cells | 10.0% of the tile (11,317 of 112,818 cells) | top-route-07 |
 | scan chains | 8 a group, none across groups, partition first | stitched partition first; scan shift simulation passes on all 32 chains (615 to 619 flops in groups 2 and 3), four-state simulation passes | top-route-07 |
@@ -102,7 +102,9 @@ Open (each stands in `signoff/pending` with its figure and cause):
 - The functional IR drop of the top at peak power is 2.05% on VDD (at a
   clock repeater in strip 0) and 1.84% on VSS (at the reorder buffer's
   register file) against 1.6%, by sign-off's ir check (top-route-07). Shift
-  passes at 0.99%.
+  passes at 0.99%. The present grid, with M7 straps over the register
+  files, rebuilt on that layout reads 1.28% and 1.30% (ir-02); the next
+  routed top will show whether it holds.
 - `clk` insertion is 619.5 ps flat at SS with the derate, 24.5 ps over
   the 595 ps limit, though flat skew now passes at 87.1 ps (top-route-07).
   Flat setup at SS is -115.0 ps on 89 endpoints, as at the top alone.
