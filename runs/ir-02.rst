@@ -14,11 +14,9 @@ the new grid.
 
 Sign-off's own check is ``signoff run --only power,ir`` with a copy of
 ``signoff/siamang_ct.toml`` whose ``files.odb`` names the rebuilt copy.
-It reads the layout stage, which it exports from that database. Its
-database was built from a scratch copy of the change, and a sorted dump
-of its 151,345 supply shapes and pins matches the database rebuilt from
-the committed ``pdn.tcl``. The "before" figures are sign-off's run on
-top-route-07 itself.
+It reads the layout stage, which it exports from that database, here the
+copy rebuilt with the committed ``pdn.tcl`` (151,345 supply shapes and
+pins). The "before" figures are sign-off's run on top-route-07 itself.
 
 The project script, ``scripts/ir_drop.tcl``, was scaled to the peak
 workload with the block power that sign-off applies (``-block_power
@@ -82,13 +80,14 @@ Sign-off's ir check at the peak workload::
            fail drop/VSS: 1.8423 % (at most 1.6), 12.9 mV at u_reorder.u_buffer.g_64.u_macro (113.812, 149.232)
            fail drop/VDD: 2.0459 % (at most 1.6), 14.3 mV at clock_strip_0_macro_2 (65.718, 67.77)
    after (this grid, 170.43 mW)
-   PASS  ir           2 of 2 items passed, 458 s
+   PASS  ir           2 of 2 items passed, 469 s
            drop/VSS: 1.2964 % (at most 1.6), 9.07 mV at clock_column_2_registers (111.51, 127.44)
            drop/VDD: 1.2776 % (at most 1.6), 8.94 mV at u_shard3 (311.871, 178.653)
 
 The same check on the first two changes alone (M8 and M9 still 1.6 um)
 read 1.5269% (VDD, at ``u_shard3``) and 1.4113% (VSS, at the reorder
-buffer's register file).
+buffer's register file). On the new grid sign-off's grid check (7 of 7
+items) and macros check (15 of 15) pass as well.
 
 Sign-off's drop at the points that failed or now lead, in mV (VDD, VSS):
 
