@@ -126,8 +126,9 @@ then reads 9.18 mV (VDD) and 8.97 mV (VSS) against 8.52 and 8.37 mV with
 three. Three were kept for the margin.
 
 The maps ``pictures/ir-top-func.png`` (sign-off's analysis) and
-``pictures/ir-top-shift.png`` (project script) now show this grid on
-top-route-07's layout, in place of top-route-03's.
+``pictures/ir-top-shift.png`` (project script), drawn by
+``scripts/ir_map.py``, now show this grid on top-route-07's layout, in
+place of top-route-03's.
 
 Routing cost
 ------------
