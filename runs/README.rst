@@ -441,7 +441,7 @@ every slack here is an estimate. A dash means the stage was not reached.
      - 43 (router), all in one patch
      - 464 slew pins at SS; shift setup -3.6 ps; func IR VSS 1.601%, shift 0.99% VDD and 0.76% VSS; ECO not run
    * - `top-eco-07 <top-eco-07.rst>`_
-     - 3922f5b, this record's commit
+     - 3922f5b, 867fed2
      - siamang_ct
      - ECO repair; detailed route stopped at half of its first pass
      - -58.9 (estimate)
@@ -450,3 +450,13 @@ every slack here is an estimate. A dash means the stage was not reached.
      - \-
      - 13,102 at half of the first pass
      - 364 cells inserted, 1,391 nets to route; the router keeps unchanged wires (380 violations at 20% of a pass with no edit)
+   * - `ir-02 <ir-02.rst>`_
+     - ace64f9
+     - siamang_ct
+     - IR drop, grid rebuilt on top-route-07's layout
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - func (sign-off) 1.28% VDD, 1.30% VSS, was 2.05% and 1.84%; shift 0.62% VDD, 0.70% VSS (project script), was 0.99% and 0.76%
