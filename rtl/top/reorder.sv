@@ -71,11 +71,13 @@ module reorder
     logic [SHARD_COUNT-1:0] ahead;
 
     // Find the lanes that come before this one after the last grant
+    // The distances are cast to unsigned, because a size cast of an int stays
+    // signed and would put the last granted lane ahead of the next.
     always_comb begin
       for (int other = 0; other < SHARD_COUNT; other++) begin
         ahead[other] = 1'b0;
         for (int last = 0; last < SHARD_COUNT; last++) begin
-          if (last_grant[last] && (2'(other - last - 1) < 2'(lane - last - 1))) begin
+          if (last_grant[last] && (unsigned'(2'(other - last - 1)) < unsigned'(2'(lane - last - 1)))) begin
             ahead[other] = 1'b1;
           end
         end
