@@ -33,16 +33,21 @@ module memory_arbiter
 
   localparam int WAIT_LIMIT = 32;
   localparam int WAIT_WIDTH = $clog2(WAIT_LIMIT + 1);
+  localparam int HOLD_CYCLES = 3;
+  localparam int HOLD_WIDTH = $clog2(HOLD_CYCLES + 1);
 
   logic [WAIT_WIDTH-1:0] walker_wait;
   logic                  walker_urgent;
+  logic [HOLD_WIDTH-1:0] lookup_hold;
+  logic                  lookup_held;
   logic                  memory_free;
 
   // Grant one operation per cycle
   assign walker_urgent = (walker_wait == WAIT_WIDTH'(WAIT_LIMIT));
+  assign lookup_held = (lookup_hold != '0);
   assign memory_free = !scan_enable && !clear_busy;
   assign clear_grant = clear_busy && !scan_enable;
-  assign lookup_grant = memory_free && lookup_request && !(walker_request && walker_urgent);
+  assign lookup_grant = memory_free && lookup_request && !lookup_held && !(walker_request && walker_urgent);
   assign walker_grant = memory_free && walker_request && !lookup_grant;
 
   // Count cycles the walker waits
@@ -51,6 +56,21 @@ module memory_arbiter
       walker_wait <= '0;
     end else if (!walker_urgent) begin
       walker_wait <= walker_wait + 1'b1;
+    end
+  end
+
+  // Hold lookups off for three cycles after an urgent walker grant
+  // The walker's next operation follows its CHECK cycle, so it is served
+  // without a second wait, and the held head lets the request queue fill to
+  // its last entry. A lookup waits at most four cycles, and a flood of lookups
+  // keeps 32 of every 36 cycles.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lookup_hold <= '0;
+    end else if (walker_grant && walker_urgent) begin
+      lookup_hold <= HOLD_WIDTH'(HOLD_CYCLES);
+    end else if (lookup_held) begin
+      lookup_hold <= lookup_hold - 1'b1;
     end
   end
 
