@@ -860,10 +860,12 @@ module siamang_ct_tb;
   endtask
 
   // Time updates of shard 0 without lookups and again with a lookup of shard 0 in every cycle.
-  // Lookups win the macros, so each macro operation of the walker must wait exactly WALKER_WAIT cycles.
+  // Lookups win the macros, so the walker waits exactly WALKER_WAIT cycles for its read. The arbiter then
+  // holds lookups off for three cycles, which serves the write after the CHECK cycle without a second wait.
   task automatic walker_arbitration();
     string names[3];
     int operations[3];
+    int waits[3];
     int idle[3];
     int loaded[3];
     int latency;
@@ -874,6 +876,7 @@ module siamang_ct_tb;
     key_t key;
     names = '{"delete of an absent key", "insert", "delete"};
     operations = '{1, 2, 2};
+    waits = '{1, 1, 1};
 
     note("latency: updates of shard 0 with no lookups");
     group = make_group(0, 1);
@@ -907,9 +910,9 @@ module siamang_ct_tb;
         if (missed > 2 * operations[step]) begin
           error($sformatf("latency: the request link missed %0d cycles during the %s, so the walker was not held off by lookups", missed,
                           names[step]));
-        end else if (latency != idle[step] + WALKER_WAIT * operations[step]) begin
-          error($sformatf("latency: %s responded after %0d cycles against a lookup in every cycle, expected %0d (%0d idle plus a wait of %0d cycles for each macro operation of the walker, %0d here)",
-                          names[step], latency, idle[step] + WALKER_WAIT * operations[step], idle[step], WALKER_WAIT, operations[step]));
+        end else if (latency != idle[step] + WALKER_WAIT * waits[step]) begin
+          error($sformatf("latency: %s responded after %0d cycles against a lookup in every cycle, expected %0d (%0d idle plus %0d waits of %0d cycles for the walker's %0d macro operations)",
+                          names[step], latency, idle[step] + WALKER_WAIT * waits[step], idle[step], waits[step], WALKER_WAIT, operations[step]));
         end
       end
       note($sformatf("latency: round %0d, %s after %0d, %s after %0d, %s after %0d cycles", round, names[0], loaded[0], names[1], loaded[1],
@@ -1902,7 +1905,7 @@ module siamang_ct_tb;
   endtask
 
   // Fill shard 0's request queue, first behind a held result link and then behind a walk in shard 0.
-  // Lookups win the macros, so each macro operation of the walker holds the queue back by one cycle.
+  // Lookups win the macros, so each urgent walker grant holds the queue back for four cycles.
   task automatic run_queue_fill();
     key_list_t group;
     key_list_t groups[$];
