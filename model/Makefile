@@ -2,7 +2,8 @@
 
 BUILD := ../build/model
 TIME_LIMIT := 300
-# The pipeline model's liveness proof took 818 s at 4 threads
+# The pipeline model's liveness proof took 818 s at 4 threads, and its run with
+# two return places 520 s at 2 threads
 LIVENESS_TIME_LIMIT := 1800
 THREADS := 4
 RUMUR_FLAGS := --threads $(THREADS) --deadlock-detection stuck --colour off --pack-state off
@@ -10,13 +11,16 @@ CFLAGS := -O2 -mcx16
 
 # Runs: model, constants set (NAME=value joined by commas, or none), expected
 # verdict. The pipeline model follows one key in each run and checks liveness
-# in a run of its own. The message model runs from each start layout.
+# in a run of its own. Its run with two return places is the one in which the
+# lookup hold of the memory arbiter meets a lookup that could leave. The
+# message model runs from each start layout.
 RUNS := shard_pipeline:FOLLOWED_KEY=1:pass \
         shard_pipeline:FOLLOWED_KEY=2:pass \
         shard_pipeline:FOLLOWED_KEY=3:pass \
         shard_pipeline:FOLLOWED_KEY=4:pass \
         shard_pipeline:FOLLOWED_KEY=5:pass \
         shard_pipeline:FOLLOWED_KEY=3,LIVENESS_RUN=1:pass \
+        shard_pipeline:FOLLOWED_KEY=3,RETURN_DEPTH=2:pass \
         lookup_credits:none:pass \
         tile_messages:none:pass \
         tile_messages:START=1:pass
@@ -69,7 +73,7 @@ runs:
 	    grep -q "^  $$constant: $$value;" $(BUILD)/$$name.m || { echo "$$name: no $$constant constant"; exit 1; }; \
 	  done; \
 	  limit=$(TIME_LIMIT); \
-	  case ",$$settings," in *,LIVENESS_RUN=1,*) limit=$(LIVENESS_TIME_LIMIT);; esac; \
+	  case ",$$settings," in *,LIVENESS_RUN=1,*|*,RETURN_DEPTH=2,*) limit=$(LIVENESS_TIME_LIMIT);; esac; \
 	  $(MAKE) --no-print-directory check MODEL=$$name TIME_LIMIT=$$limit \
 	    SOURCE=$(abspath $(BUILD))/$$name.m EXPECT=$$expect || status=1; \
 	done; \

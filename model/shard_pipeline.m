@@ -6,6 +6,7 @@ const
   STASH_ENTRIES: 1;
   WALK_LIMIT: 2;
   WAIT_LIMIT: 1;
+  HOLD_CYCLES: 3;
   ABORT_DELAY: 1;
   QUEUE_DEPTH: 2;
   QUEUE_CREDITS: QUEUE_DEPTH + 1;
@@ -46,6 +47,7 @@ type
   stash_index_t: 0..STASH_ENTRIES - 1;
   moves_t: 0..WALK_LIMIT;
   wait_t: 0..WAIT_LIMIT;
+  hold_t: 0..HOLD_CYCLES;
   abort_wait_t: 0..ABORT_DELAY;
   queue_credit_t: 0..QUEUE_CREDITS;
   return_credit_t: 0..RETURN_DEPTH;
@@ -118,6 +120,7 @@ var
   report: report_t;
   queue_credit_hops: array [1..QUEUE_CREDIT_HOPS] of boolean;
   return_credits: return_credit_t;
+  lookup_hold: hold_t;
   request_queue: array [0..QUEUE_DEPTH - 1] of item_t;
   queue_count: 0..QUEUE_DEPTH;
   head: item_t;
@@ -510,6 +513,7 @@ begin
     queue_credit_hops[hop] := false;
   end;
   return_credits := RETURN_DEPTH;
+  lookup_hold := 0;
   for i: 0..QUEUE_DEPTH - 1 do
     clear_item(request_queue[i]);
   end;
@@ -585,6 +589,7 @@ rule "cycle"
 ==>
 var seen: report_t;
   walker_wants: boolean;
+  walker_urgent: boolean;
   walker_granted: boolean;
   lookup_granted: boolean;
   release: boolean;
@@ -626,8 +631,14 @@ begin
   walker_wants := walker.phase = WALKER_READ
                 | walker.phase = WALKER_MOVE
                 | walker.phase = WALKER_WRITE;
-  lookup_granted := head_may_leave() & !(walker_wants & walker.wait = WAIT_LIMIT);
+  walker_urgent := walker_wants & walker.wait = WAIT_LIMIT;
+  lookup_granted := head_may_leave() & lookup_hold = 0 & !walker_urgent;
   walker_granted := walker_wants & !lookup_granted;
+  if walker_granted & walker_urgent then
+    lookup_hold := HOLD_CYCLES;
+  elsif lookup_hold > 0 then
+    lookup_hold := lookup_hold - 1;
+  end;
   if walker_wants & !walker_granted then
     walker.wait := walker.wait + 1;
   else
@@ -1096,3 +1107,11 @@ cover "re-insert blocked" exists i: stash_index_t do stash[i].blocked end;
 cover "second move into a free way" walker.phase = WALKER_WRITE & walker.write_kind = WRITE_PLACE
   & walker.moves = 1;
 cover "walker served after waiting" walker.wait = WAIT_LIMIT & head.kind != ITEM_EMPTY;
+
+-- With one return place the lookup that made the walker wait gets its credit
+-- back in the cycle the hold ends, so the hold never meets a lookup that could
+-- leave. These two are judged in the run with two return places.
+cover "lookup held after an urgent walker grant"
+  RETURN_DEPTH = 1 | lookup_hold > 0 & head_may_leave();
+cover "walker served while lookups are held"
+  RETURN_DEPTH = 1 | lookup_hold > 0 & walker.phase = WALKER_MOVE & head_may_leave();
