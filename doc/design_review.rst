@@ -33,7 +33,7 @@ committed (run records in ``runs/``).
    * - R3
      - All lookups select one shard, so its walker gets a memory cycle only after waiting and that shard's inserts fall behind.
      - high
-     - No fix with single-port macros. Lookups keep priority and the walker is served after 32 cycles of waiting (lookup rate 32/33). Stated as a known limit.
+     - No fix with single-port macros. Lookups keep priority, the walker is served after 32 cycles of waiting, and lookups are then held off for three cycles so that its next operation follows without a second wait (lookup rate 32/36). Stated as a known limit.
      - Bench run ``single_shard`` (own figures, no goal).
    * - R4
      - Reset clears only flops, so the first lookups read uninitialised macros, and the platform's table macro model ORs writes.

@@ -257,23 +257,16 @@ Known limits
 ------------
 
 - When every lookup selects one shard and that shard has commands waiting,
-  the lookup rate falls to 32/33 and the shard's inserts slow down. The
-  bench's ``single_shard`` run gives 97.17% of lookups and 20.31% of inserts
-  (sign-off run of top-route-03).
+  the lookup rate falls to 32/36 and the shard's inserts slow down. The
+  bench's ``single_shard`` run gives 89.53% of lookups and 17.19% of inserts
+  (function-08). A lookup waits at most four cycles for the walker.
 - The insert rate at 85% load reaches 99% on the bench's seed, but 8 of 32
   seeds stayed below it at commit e25c813, the lowest at 96.88%
   (bench-workload).
 - Functional behaviour while ``test_mode`` is 1 is not specified.
-- Answers from the four shards are not taken in round-robin order. After
-  the reorder unit takes an answer from shard L, it prefers shard L+3, then
-  L again, then L+1 and L+2, so a shard with a steady stream of answers
-  delays the two shards after it. In the bench an answer waited up to 66
-  cycles (stash_window run). Results stay correct and in request order, and the
-  14-cycle latency without contention is not affected.
-- A shard's request queue reaches 9 of its 12 entries, because only a hold
-  of the shard's head for four or more cycles in a row fills the last
-  three, and no traffic at the ports causes one. Request flow is not
-  affected, but the last three entries add area without use.
+- The routed views of both levels (shard-eco-03, top-route-07) were built
+  from the RTL before function-08, which changed the memory arbiter and the
+  reorder unit's grant. They must be rebuilt before hand-off.
 
 Open items
 ----------

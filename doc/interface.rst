@@ -271,7 +271,7 @@ configuration write behind an insert            waits until the insert and every
 seed write behind an insert                     as above, then refused (status 7) unless the table and the stash are both empty
 lookups around a seed write                     the table is empty, so every lookup misses with either seed
 counter read                                    runs after every earlier command, lookups counted up to that point
-lookups and updates in one shard                one macro operation per cycle, lookups first, an update served after 32 cycles of waiting
+lookups and updates in one shard                one macro operation per cycle, lookups first, an update served after 32 cycles of waiting, lookups then held for 3 cycles
 several shards answer in one cycle              each answer waits in its shard's return buffer, none is lost (return credits)
 several shards spill in one cycle               each spill goes to the stash entry reserved for its own walk
 result_ready held at 0                          results wait in the reorder buffer, requests stop when 64 are outstanding

@@ -134,24 +134,42 @@ full pass the return credits were taken at dispatch, which bound each lane to
 10 items in flight, so the queue never held more than 2 of its 12 entries
 (function-04).
 
-The design as built falls short of that at depth 12. A flood of lookups to one
-shard during a walk fills its queue to 9 entries (function-05). Of the lane's
-13 queue credits, five stay outside the queue at one item per cycle: the head
-register, the dispatch register, the ``answer_credit`` register and the two
-credits that the ready flag keeps in the counter. The queue therefore holds 8
-in steady flow and 9 after one cycle without a grant. The last three entries
-fill only when the head is held for four or more cycles in a row, and nothing
-at the top's ports does that. A held ``result_ready`` does not hold a shard,
-because the reorder unit pops every return buffer into its 64 slots and the
-ingress stops at 64 outstanding. The walker's urgent grant after 32 cycles of
-waiting lasts one cycle. A trace of the queue_fill case showed 72 held cycles
-during the walk, each alone, and 573 mixes of lookups to the other shards
-peaked at 10 or lower. The bound is the top three entries at any depth (5 of
-8 with the depth set to 8). Keeping lookups off a walking shard for three more
-cycles after an urgent walker grant filled all 12 entries in a trial copy of
-the memory arbiter, for about 89% lookup throughput to that shard during a
-walk instead of 97%. It is not in the design, because it needs the
-partition's flow and the protocol models again. This is open.
+The request queue fills to its last entry only when the shard's head is held
+for four or more cycles in a row. Of the lane's 13 queue credits, five stay
+outside the queue at one item per cycle: the head register, the dispatch
+register, the ``answer_credit`` register and the two credits that the ready
+flag keeps in the counter. The queue therefore holds 8 entries in steady flow
+and one more for each cycle without a grant. A held ``result_ready`` does not
+hold a shard, because the reorder unit pops every return buffer into its 64
+slots and the ingress stops at 64 outstanding. It is the walker that holds a
+shard back for several cycles.
+
+The memory arbiter gives lookups the macros first and serves the walker once
+it has waited 32 cycles. After that urgent grant it keeps lookups off the
+macros for three more cycles, which covers the walker's CHECK cycle, its next
+read, move or write, and the CHECK after a move. Each urgent grant therefore
+holds the head for four cycles, and a flood of lookups to a walking shard
+fills its queue to all 12 entries (function-08). A lookup in the head
+register that holds a return credit waits at most four cycles for the walker,
+outside the table clear and scan shift, because the walker's wait count
+starts again from 0 when the hold ends. A flood of lookups to a walking shard
+keeps 32 of every 36 cycles, 89% of its rate, against 97% when the urgent
+grant lasted one cycle. The walker gets two operations for each wait, so the
+walk of the queue_fill case (63 moves under a flood) takes 1,222 cycles
+instead of 2,212. An insert or delete that needs one read and one write now
+waits 32 cycles once, not twice. With the one-cycle grant the queue peaked at
+9 of 12, and a trace of the queue_fill case showed 72 held cycles during the
+walk, each alone (function-05).
+
+The reorder unit takes one answer per cycle from the four return buffers,
+round robin from the buffer after the one it took last, so a waiting answer
+is passed over by at most three grants to other buffers. Until function-08 its
+priority compare was signed, which gave the order L+3, L, L+1, L+2 after a
+grant to L, and an answer waited up to 66 grants in the bench.
+
+The routed databases of the partition (shard-eco-03) and the top
+(top-route-07) were built from the RTL before function-08 and must be
+rebuilt with the new arbiter and reorder unit.
 
 A lookup waits in cycle 3 until its lane is ready. The lane registers its
 ready flag from the next queue credit count, and the ingress and the lane

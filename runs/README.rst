@@ -440,3 +440,13 @@ every slack here is an estimate. A dash means the stage was not reached.
      - 0
      - 43 (router), all in one patch
      - 464 slew pins at SS; shift setup -3.6 ps; func IR VSS 1.601%, shift 0.99% VDD and 0.76% VSS; ECO not run
+   * - `function-08 <function-08.rst>`_
+     - 9a3fa3c, fee3476, 763b1ce
+     - tile RTL
+     - bench, mutants, probes, protocol models
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - queue peak 12 of 12; return grant at most 3; top 29 of 30 and 19 of 20, partition 27 of 30 and 18 of 20

@@ -14,8 +14,11 @@ per cycle at 1.190 GHz in ASAP7. The specification is in `doc/`: the plan
 
 The design is not signed off: no level has reached `SIGNOFF PASS`.
 
-RTL figures come from function-06 and function-07 (commits cbfc575,
-13052ae and ccb116b). The partition figures come from shard-eco-03 (RTL of
+RTL figures come from function-08 (commit 763b1ce), which made the
+reorder unit's return grant round robin and added a lookup hold to each
+partition's memory arbiter. The routed databases below, the partition's
+shard-eco-03 and the top's top-route-07, were built from the RTL before
+that change and must be rebuilt. The partition figures come from shard-eco-03 (RTL of
 ccb116b, flow of c7d3257): the held outline, routed with HB2xp67 hold
 cells, through the data and clock ECO stages, and signed off with every
 check passing but the locked aspect goal, whose figure names `signoff`
@@ -31,14 +34,14 @@ is an estimate.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| lookup rate at 85% load | at least 99% | 100% (100% at depth 4 too) | function-06, function-05 |
-| insert rate at 85% load | at least 99% | 100% on the bench's seed; 8 of 32 seeds below 99% at e25c813 | function-06, bench-workload |
-| lookup latency without contention | at most 14 cycles | 12 | function-07 |
-| mutants (top) | 85%, control 70% | 29 of 30, 19 of 20 | function-07 |
-| mutants (partition) | 85%, control 70% | 27 of 30, 15 of 20; mutants check passes | function-07, shard-eco-03 |
+| lookup rate at 85% load | at least 99% | 100% (100% at depth 4 too) | function-08, function-05 |
+| insert rate at 85% load | at least 99% | 100% on the bench's seed; 8 of 32 seeds below 99% at e25c813 | function-08, bench-workload |
+| lookup latency without contention | at most 14 cycles | 12 | function-08 |
+| mutants (top) | 85%, control 70% | 29 of 30, 19 of 20 | function-08 |
+| mutants (partition) | 85%, control 70% | 27 of 30, 18 of 20 | function-08 |
 | protocol models | every property proved | all pass, the pipeline model's liveness in 788 s | `make model` at ba39ad3 |
-| request queue reaches every entry | 12 of 12 | 9 of 12 (bound probe fails) | function-06 |
-| return grant, round robin | at most 3 grants to other lanes | 41 grants (queue_fill run), 66 (stash_window run); bound probe fails | `scripts/probe_sim.sh` at 80bbe90 |
+| request queue reaches every entry | 12 of 12 | 12 of 12 (bound probe passes) | function-08 |
+| return grant, round robin | at most 3 grants to other lanes | at most 3 in every bench entry (41 and 66 before the fix); bound probe passes | function-08 |
 | top flops per group | within 5% | 1,876 to 1,932 (1.48% from the mean) | synthesis at 575ed52 |
 | partition outline | 4:3 at 54%, at most 11,050 um2 | held at 119.9 x 90.5 um (1.326:1), 10,848 um2, 53.9% at the start | CI floorplan check at 98e9248 |
 | top outline | 3:2, at most 96,000 um2 | 374.2 x 255.4 um (1.465:1), 95,583 um2 | top-place-04 |
@@ -71,7 +74,9 @@ Closed: the specification, the review table (R13 to R17 and D1 to D5), the
 reference model, the protocol models with every safety and liveness
 property proved, the self-checking testbench with its chained cases, the
 bound probes for the queue, the return grant and the test-mode reset (`scripts/probe_sim.sh`),
-the RTL with the return path in the column and 12-cycle latency, the top's
+which all pass, the RTL with the return path in the column, 12-cycle
+latency, a request queue that fills to 12 of 12 and a round-robin return
+grant (function-08), the top's
 flops in quarters within 1.5%, both outlines, the designed clock structure
 with its feeds repeated over open rows (top-cts-03; routed hold within 7.4 ps where top-route-06 missed by 59.8 ps), repair in both modes
 after the tree and at global route (top-grt-02), partition-first scan stitching (the
@@ -109,21 +114,9 @@ Open (each stands in `signoff/pending` with its figure and cause):
 - The locked aspect goals divide `width_um` by `height_um`, figures that
   `signoff` does not measure; its `die_width_um` and `die_height_um` give
   1.326 for the held outline, inside the goal.
-- The request queue fills to 9 of its 12 entries under a one-shard flood,
-  because five of the lane's 13 queue credits stay outside the queue at one
-  item per cycle and nothing at the ports holds a shard for four cycles in a
-  row; the bound probe fails. The plan's section on the return path gives
-  the count and the arbiter change that would reach 12.
-- The reorder unit's return grant is not round robin. Its priority compare
-  is signed, so after a grant to lane L the order is L+3, L, L+1, L+2, and
-  the lane just granted keeps winning unless the lane before it has an
-  answer. A bound probe (`tests/probes/return_grant_probe.sv`) allows three
-  grants to other lanes and fails: an answer of shard 1 waited 41 grants in
-  the queue_fill run, and one of shard 2 waited 66 in the stash_window run.
-  With the compare made unsigned, in a copy outside the repository, every
-  bench entry passed and no wait exceeded 3 grants. Results stay correct
-  and in order, and the latency limit, which holds without contention, is
-  met.
+- The routed databases of both levels (shard-eco-03, top-route-07) hold the
+  RTL from before function-08 and must be rebuilt with the new memory
+  arbiter and return grant.
 - The insert rate holds on the bench's seed but not on 8 of 32 seeds.
 - Release 1.0 waits for a clean top and one clean `make signoff`. From an
   empty build folder that run holds two detailed routes of the top (4 h 42
