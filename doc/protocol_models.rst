@@ -12,8 +12,9 @@ unit, cycle by cycle. The message model (``model/tile_messages.m``) follows
 the messages between the top and two shards, with every interleaving of their
 steps.
 
-The walker, the stash and the command issue follow the RTL as built
-(``walker.sv``, ``command_issue.sv``, ``stash.sv``). The lookup return path
+The walker, the memory arbiter, the stash and the command issue follow the
+RTL as built (``walker.sv``, ``memory_arbiter.sv``, ``command_issue.sv``,
+``stash.sv``). The lookup return path
 follows the revised plan (the Siamang-CT plan, sections Pipeline and Changes
 after the first full pass), which the RTL of the first pass does not have
 yet. The return buffers stand in the west column, every flight between a
@@ -81,8 +82,9 @@ return buffer, and the model then moves every stage at once:
 * the return credit on its way back (``lookup_return_credit`` through the
   strip),
 * the memory arbiter, one operation per cycle, lookups first, the walker
-  served once it has waited ``WAIT_LIMIT`` cycles, and served at once while
-  the lookup in the head register waits for a return credit,
+  served once it has waited ``WAIT_LIMIT`` cycles, after which lookups are
+  held off for ``HOLD_CYCLES`` cycles, and served at once while the lookup
+  in the head register waits for a return credit,
 * the walker with its READ, CHECK, RESERVE, MOVE, WRITE and SPILL_WAIT states,
 * the stash with reservations, re-insert and blocked flags, and the marker
   request one cycle after the stash write,
@@ -113,6 +115,7 @@ return buffer places            1       sized for the loop
 registers from read to buffer   1       3 (hit, answer, strip)
 registers of each credit hop    1       2 (queue credit), 1 or more (return credit)
 walker wait limit               1       32
+lookup hold after that wait     3       3
 abort delay                     1       32
 walk limit                      2       63 after reset
 stash entries                   1       8
@@ -122,6 +125,10 @@ commands per run                2       unbounded
 With one return place the head register waits for a return credit after
 every lookup, so every stall of the head register occurs, but the credit
 loops are shorter than in the tile. The credit model has the longer loops.
+With one return place the lookup that made the walker wait also gets its
+credit back in the cycle in which the lookup hold ends, so the hold never
+keeps back a lookup that could leave. One more run, with two return places
+and followed key C, reaches those states.
 
 The keys have chosen bucket indices so that they collide. Keys A, B, C and E
 use bucket 0 of both sub-tables, and key D uses bucket 1 of sub-table 0 and
@@ -164,6 +171,8 @@ marker held back from a stale item, a stale item waiting for a queue credit, a
 full request queue behind a return stall, the walker served while a lookup
 waits for a return credit, an aborted, a placed and a blocked re-insert, a
 second move into a free way and a walker served after waiting all occur.
+In the run with two return places they also confirm a lookup kept back by
+the lookup hold and a walker move inside the hold.
 
 Credit model
 ------------
@@ -309,64 +318,68 @@ while it is in the carry register.
 Results
 -------
 
-The runs below are from one ``make -C model`` with 4 threads, run again
-once the liveness run had its own time limit, and the variants from one
-earlier ``make -C model faults`` on the same model files. The times are wall
-times and include the liveness proof where the run has one.
+The runs below are from one ``make -C model`` at commit 7d750bb, with the
+memory arbiter's lookup hold in the pipeline model (function-08), and the
+variants from one ``make -C model faults`` on the same model files. Both ran
+at 2 threads, with time limits raised to 900 s and 3,600 s for the liveness
+run. The times are wall times and include the liveness proof where the run
+has one.
 
-=================================== ========== ============ ======== =========
-Run                                 States     Rules fired  Time (s) Verdict
-=================================== ========== ============ ======== =========
-shard_pipeline, followed key A      4,284,807  12,733,371   97       pass
-shard_pipeline, followed key B      4,284,807  12,733,371   98       pass
-shard_pipeline, followed key C      4,274,063  12,702,571   101      pass
-shard_pipeline, followed key D      4,215,939  12,554,705   98       pass
-shard_pipeline, followed key E      5,200,964  15,336,546   119      pass
-shard_pipeline, liveness, key C     4,274,063  12,702,571   788      pass
-lookup_credits                      2,528,284  7,613,528    226      pass
-tile_messages, start layout 0       8,111,504  27,667,744   170      pass
-tile_messages, start layout 1       4,784,974  15,966,554   98       pass
-=================================== ========== ============ ======== =========
+===================================== ========== ============ ======== =========
+Run                                   States     Rules fired  Time (s) Verdict
+===================================== ========== ============ ======== =========
+shard_pipeline, followed key A        5,152,557  15,947,750   224      pass
+shard_pipeline, followed key B        5,152,557  15,947,750   214      pass
+shard_pipeline, followed key C        5,137,845  15,900,535   214      pass
+shard_pipeline, followed key D        5,075,493  15,741,036   218      pass
+shard_pipeline, followed key E        6,208,980  19,036,717   256      pass
+shard_pipeline, liveness, key C       5,137,845  15,900,535   1,039    pass
+shard_pipeline, two return places, C  10,456,196 38,668,735   510      pass
+lookup_credits                        2,528,284  7,613,528    249      pass
+tile_messages, start layout 0         8,111,504  27,667,744   206      pass
+tile_messages, start layout 1         4,784,974  15,966,554   114      pass
+===================================== ========== ============ ======== =========
 
 Keys A and B play the same part in the start layout, so their runs are the
 same. The pipeline model's liveness proof from followed key C
-(``LIVENESS_RUN`` 1) takes about 13 minutes, so that run alone has a time
-limit of 1,800 s, and the others keep 300 s. An earlier run of it under the
-300 s limit stopped with most states unproved. The other pipeline runs check
-deadlock only as a state with no enabled rule. The credit model proves
-liveness for the credit loops with the walker and the markers, and the
-message model for the commands.
+(``LIVENESS_RUN`` 1) took 788 s at 4 threads before the lookup hold, so that
+run and the run with two return places have a time limit of 1,800 s, and the
+others keep 300 s. Key E took 256 s at 2 threads, close to that limit. The
+other pipeline runs check deadlock only as a state with no enabled rule. The
+credit model proves liveness for the credit loops with the walker and the
+markers, and the message model for the commands.
 
 Variants
 ~~~~~~~~
 
 ``make -C model faults`` ran every variant once. Each gave its expected
-verdict.
+verdict. A failing run stops at its first error, and with several threads
+the number of states searched by then varies from run to run.
 
 =========================== =================================================== ======== ===================================================================
 Variant                     Changed rule                                        Expected Result
 =========================== =================================================== ======== ===================================================================
-shard_pipeline              ``LANE_FIX`` 0, lane before commit 7029ce7          fail     lookup missed a present key, 2,479,076 states
-shard_pipeline fault 1      marker on the item already in the dispatch register fail     lookup missed a present key, 2,494,000 states
-shard_pipeline fault 2      carry released at the stash write, no marker        fail     lookup missed a present key, 862,322 states
-shard_pipeline fault 3      no carry compare                                    fail     lookup missed a present key, 355,348 states
-shard_pipeline fault 4      marker rides on a stale item, followed key B        pass     pass, 4,202,439 states, 84 s
-shard_pipeline fault 5      carry compared when the item enters the head        fail     lookup missed a present key, 434,488 states
-shard_pipeline fault 6      walk starts without waiting for the grant           fail     spill without a reserved stash entry, 545,012 states
-shard_pipeline fault 7      command stash check while a re-insert runs          fail     invariant on the stash check (R14), 1,090,948 states
-shard_pipeline fault 8      lookup leaves the head without a return credit      fail     return credit invariant, 21,809 states
-lookup_credits fault 1      lone marker takes a return credit                   fail     return credit invariant, 473 states
-lookup_credits fault 2      lookup leaves the head without a return credit      fail     return credit invariant, 11,987 states
-lookup_credits fault 3      return credit given back at the buffer write        fail     return credit invariant, 23,216 states
-lookup_credits fault 4      no queue credit back for a lone marker              fail     queue credit invariant, 468 states
-tile_messages               ``LANE_FIX`` 0, lane before commit 7029ce7          fail     lookup missed a present key, 5,179,605 states
-tile_messages fault 1       stash check at command acceptance                   fail     stash answer for a key that left the stash, 1,894,004 states
-tile_messages fault 2       seed write issues before earlier commands complete  fail     seed write refused with no key present, 1,323,739 states
-tile_messages fault 3       command sent to a shard whose re-insert still runs  fail     invariant on the stash check (R14), 1,284,986 states
-tile_messages fault 4       command issues past an earlier command of its shard fail     insert response for a present key, 737,597 states
-tile_messages fault 5       walk starts without asking for a stash entry        fail     spill without a reserved stash entry, 210,062 states
-tile_messages fault 6       command starts while the re-insert's report travels fail     invariant on the stash check (R14), 1,817,129 states
-tile_messages fault 7       seed write checks only the table, start layout 1    fail     seed write with an entry held (R17), 1,673,914 states
+shard_pipeline              ``LANE_FIX`` 0, lane before commit 7029ce7          fail     lookup missed a present key, 2,977,368 states
+shard_pipeline fault 1      marker on the item already in the dispatch register fail     lookup missed a present key, 2,848,579 states
+shard_pipeline fault 2      carry released at the stash write, no marker        fail     lookup missed a present key, 999,350 states
+shard_pipeline fault 3      no carry compare                                    fail     lookup missed a present key, 447,848 states
+shard_pipeline fault 4      marker rides on a stale item, followed key B        pass     pass, 5,070,189 states, 214 s
+shard_pipeline fault 5      carry compared when the item enters the head        fail     lookup missed a present key, 475,309 states
+shard_pipeline fault 6      walk starts without waiting for the grant           fail     spill without a reserved stash entry, 599,962 states
+shard_pipeline fault 7      command stash check while a re-insert runs          fail     invariant on the stash check (R14), 1,243,016 states
+shard_pipeline fault 8      lookup leaves the head without a return credit      fail     return credit invariant, 18,306 states
+lookup_credits fault 1      lone marker takes a return credit                   fail     return credit invariant, 65 states
+lookup_credits fault 2      lookup leaves the head without a return credit      fail     return credit invariant, 9,041 states
+lookup_credits fault 3      return credit given back at the buffer write        fail     return credit invariant, 5,530 states
+lookup_credits fault 4      no queue credit back for a lone marker              fail     queue credit invariant, 225 states
+tile_messages               ``LANE_FIX`` 0, lane before commit 7029ce7          fail     lookup missed a present key, 5,078,626 states
+tile_messages fault 1       stash check at command acceptance                   fail     stash answer for a key that left the stash, 1,892,827 states
+tile_messages fault 2       seed write issues before earlier commands complete  fail     seed write refused with no key present, 1,258,740 states
+tile_messages fault 3       command sent to a shard whose re-insert still runs  fail     invariant on the stash check (R14), 1,303,025 states
+tile_messages fault 4       command issues past an earlier command of its shard fail     insert response for a present key, 738,057 states
+tile_messages fault 5       walk starts without asking for a stash entry        fail     spill without a reserved stash entry, 208,135 states
+tile_messages fault 6       command starts while the re-insert's report travels fail     invariant on the stash check (R14), 1,794,899 states
+tile_messages fault 7       seed write checks only the table, start layout 1    fail     seed write with an entry held (R17), 1,659,911 states
 =========================== =================================================== ======== ===================================================================
 
 Fault 4 of the message model shows the window rule at work. An insert of A,
@@ -415,7 +428,7 @@ Marker on a stale item
 No counterexample was found against the revised return path itself. The
 credit faults (variants 1 to 4 of the credit model and 8 of the pipeline
 model) show that each credit rule is needed and that the count invariants
-catch its loss within a few hundred to a few tens of thousands of states. A
+catch its loss within a few tens to a few tens of thousands of states. A
 lone marker that takes a return credit, or gives no queue credit back, loses
 a credit for good, which would stall its shard once all are lost. A lookup
 that leaves the head register without a return credit, or a credit that is
@@ -463,7 +476,7 @@ What the models leave out
 -------------------------
 
 The sizes above are cuts. The walker wait limit and the abort delay are 1
-against 32, the walk limit is 2 against 63, and each model has one stash
+against 32 (the lookup hold is 3, as in the tile), the walk limit is 2 against 63, and each model has one stash
 entry, so the per-shard limit of 5 is never the reason for a refusal and the
 order in which several stash entries are re-inserted is not checked. The
 message model's window of 2 is full only with three commands.

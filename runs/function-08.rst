@@ -119,6 +119,20 @@ leave. A run with two return places (``RETURN_DEPTH`` 2, followed key C)
 hits both and passes, 10,456,196 states in 520 s at 2 threads. It is now in
 the Makefile's runs, and the two covers are judged only there.
 
+``make -C model THREADS=2 TIME_LIMIT=900 LIVENESS_TIME_LIMIT=3600`` at
+7d750bb printed ``models: PASS`` in 54 min 54 s. No property failed, so no
+counterexample became a bench case::
+
+   shard_pipeline_followed_key_5: 6208980 states, 19036717 rules fired in 256s., 256 s wall
+   shard_pipeline_followed_key_3_liveness_run_1: 5137845 states, 15900535 rules fired in 1039s., 1039 s wall
+   shard_pipeline_followed_key_3_return_depth_2: 10456196 states, 38668735 rules fired in 510s., 510 s wall
+
+The followed-key runs of the pipeline model grew from 4.2 to 5.2 million
+states to 5.1 to 6.2 million with the hold counter. ``make -C model faults``
+with the same settings printed ``variants: PASS``, each variant with its
+expected verdict. The state counts are in the Siamang-CT protocol models,
+section Results.
+
 Landing checks
 --------------
 

@@ -39,7 +39,7 @@ is an estimate.
 | lookup latency without contention | at most 14 cycles | 12 | function-08 |
 | mutants (top) | 85%, control 70% | 29 of 30, 19 of 20 | function-08 |
 | mutants (partition) | 85%, control 70% | 27 of 30, 18 of 20 | function-08 |
-| protocol models | every property proved | all pass, the pipeline model's liveness in 788 s | `make model` at ba39ad3 |
+| protocol models | every property proved | all pass with the memory arbiter's lookup hold, the pipeline model's liveness in 1,039 s at 2 threads | `make model` at 7d750bb (function-08) |
 | request queue reaches every entry | 12 of 12 | 12 of 12 (bound probe passes) | function-08 |
 | return grant, round robin | at most 3 grants to other lanes | at most 3 in every bench entry (41 and 66 before the fix); bound probe passes | function-08 |
 | top flops per group | within 5% | 1,876 to 1,932 (1.48% from the mean) | synthesis at 575ed52 |
