@@ -69,7 +69,8 @@ latency case caught all three.
 The bench alone, ``signoff run ... --only lock,design,bench`` at both
 levels, passed 16 of 16 and 15 of 15 before the mutant runs.
 
-``scripts/probe_sim.sh`` at fee3476 prints ``PROBE_SIM PASS``::
+``scripts/probe_sim.sh`` prints ``PROBE_SIM PASS`` at fee3476 (with the
+measurement module below added to the probes) and again at c6036b7::
 
    PROBE u_shard0.u_request_queue.u_queue_probe PASS: occupancy peak 12 of 12 as required, first reached at 8974 ns
    PROBE u_reorder.u_grant_probe PASS: 9648 waits, 92 of them contended, none passed over by more than 3 grants to other lanes
