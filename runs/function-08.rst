@@ -31,8 +31,9 @@ The bench's latency case expected each macro operation of an update to wait
 32 cycles under a lookup in every cycle. With the hold the write of an insert
 or delete is served inside the hold, and the case failed 12 times (insert and
 delete after 50 cycles, 82 expected). It now expects one wait for the read
-and write (commit 763b1ce), and the check is still exact, so a shorter hold
-fails it.
+and write (commit 763b1ce). The check is still exact, so a hold of one
+cycle or none fails it. A hold of two would pass it but holds the head for
+only three cycles in a row, one short of filling the queue.
 
 Commands and results
 --------------------
