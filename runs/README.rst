@@ -460,3 +460,13 @@ every slack here is an estimate. A dash means the stage was not reached.
      - \-
      - \-
      - func (sign-off) 1.28% VDD, 1.30% VSS, was 2.05% and 1.84%; shift 0.62% VDD, 0.70% VSS (project script), was 0.99% and 0.76%
+   * - `function-08 <function-08.rst>`_
+     - 9a3fa3c, fee3476, 763b1ce
+     - tile RTL
+     - bench, mutants, probes, protocol models
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - queue peak 12 of 12; return grant at most 3; top 29 of 30 and 19 of 20, partition 27 of 30 and 18 of 20
