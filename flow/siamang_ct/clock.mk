@@ -15,6 +15,11 @@ export CLOCK_BRANCH_STEP = 75
 export CLOCK_REPEATER_STEP = 40
 export CLOCK_BALANCE_CORNERS = slow
 
+# Trunk stage cell. Four SLVT INVx8 in place of four BUFx16f took 16.6 ps
+# off the flat insertion at SS on the routed wires of top-route-07 (cells
+# swapped in sta), although their input load slows the mux by about 6 ps.
+export CLOCK_TRUNK_CELL = INVx8_ASAP7_75t_SL
+
 export CLOCK_TAP_TREE_ARGS = -sink_clustering_enable -sink_clustering_size 10 -sink_clustering_max_diameter 30 \
   -distance_between_buffers 50 -root_buf BUFx24_ASAP7_75t_L \
   -buf_list {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}

@@ -135,15 +135,32 @@ foreach group {0 1 2 3} {
 }
 set structure_nets [list $root_net]
 
+# Swap the mux and the group gates to SLVT, because every clock path
+# passes them. At SS this took 5.9 ps (mux) and 4.7 ps (gate) off the flat
+# insertion of top-route-07.
+foreach inst [concat [list $mux] $gates] {
+  set name [regsub {_(L|R)$} [[$inst getMaster] getName] _SL]
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    utl::error FLW 1127 "clock structure: no cell $name"
+  }
+  $inst swapMaster $master
+}
+
 # Build the trunk from the mux along the core's south edge and up the
 # column's east side to the gates. The first repeater stands beside the mux,
 # because the mux's AO22x2 took about 100 ps to drive the first stretch.
-set trunk_cell BUFx16f_ASAP7_75t_SL
+# An inverting trunk keeps an even number of stages, so the gates see the
+# root clock's rising edge.
+set trunk_cell $::env(CLOCK_TRUNK_CELL)
 set trunk_step [ord::microns_to_dbu 80.0]
 lassign [$mux getLocation] start_x start_y
 set horizontal [expr {$crossing_x - $start_x}]
 set trunk_length [expr {$horizontal + $crossing_y - $start_y}]
 set trunk_count [expr {max(1, round(double($trunk_length) / $trunk_step))}]
+if {[string match INV* $trunk_cell] && $trunk_count % 2 == 0} {
+  incr trunk_count
+}
 set net $root_net
 for {set stage 0} {$stage <= $trunk_count} {incr stage} {
   set distance [expr {$trunk_length * $stage / $trunk_count}]
@@ -156,6 +173,10 @@ for {set stage 0} {$stage <= $trunk_count} {incr stage} {
   }
   set net [clock_buffer $trunk_cell clock_trunk_$stage $net [clock_loads $net] $x $y]
   lappend structure_nets $net
+
+  # Keep each stage where it stands. The tree step's repair_clock_inverters
+  # would otherwise replace an inverter by a copy beside its load.
+  [$block findInst clock_trunk_$stage] setDoNotTouch 1
 }
 utl::info FLW 1113 [format "clock structure: trunk of %d %s over %.1f um" \
   [expr {$trunk_count + 1}] $trunk_cell [ord::dbu_to_microns $trunk_length]]
