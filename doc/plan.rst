@@ -282,8 +282,9 @@ its clock gates and its register taps (one tap per 60 um tile) through
 BUFx12f repeaters every 40 um along paths that keep off the partitions, and
 taps that share a stretch share its repeaters. The tree builder then builds
 a tree under each tap, and the script pads every gate and tap so that the
-middle of its tree meets the partition pin's latency plus the partition's
-own insertion at SS. In the first routed top the tree builder alone gave
+middle of its tree meets the partition pin's latency plus the middle of the
+partition's own insertion at SS, less 15 ps because the view's middle
+stands about 10 ps above the flat one (top-cts-04). In the first routed top the tree builder alone gave
 1,076.3 ps of flat insertion and 313.7 ps of skew at SS (top-route-03).
 Feeds that drove their taps over one unbuffered net of up to 434 um spread
 the routed register arrivals over 169.7 ps at FF and 157.5 ps at SS
@@ -309,7 +310,8 @@ margin                                          16
 total, 566 ps nominal and 594 ps derated        566
 =============================================== =========
 
-The trunk and branches use SLVT repeaters of x16 on M6 and M7 with a
+The trunk uses four SLVT INVx8 inverters and the branches SLVT BUFx16f,
+behind an SLVT mux and SLVT group gates, on M6 and M7 with a
 double-spacing rule (a double-width rule broke the rectangle-only rule of M4
 and M5 in top-route-06), and no detour. No column register is
 more than about 490 um of route from the port, so the column's local trees

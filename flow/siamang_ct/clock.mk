@@ -20,6 +20,13 @@ export CLOCK_BALANCE_CORNERS = slow
 # swapped in sta), although their input load slows the mux by about 6 ps.
 export CLOCK_TRUNK_CELL = INVx8_ASAP7_75t_SL
 
+# Aim the top's own registers 15 ps before the middle of the partition's
+# insertion in its view. On top-route-07 the flat analysis at SS put the
+# partition's registers at 192.2 to 255.5 ps after its pin, 10.4 ps below
+# the view's middle (197.1 to 271.5 ps), and the top's latest register
+# 16.9 ps after the partition's latest.
+export CLOCK_TARGET_OFFSET = -15
+
 export CLOCK_TAP_TREE_ARGS = -sink_clustering_enable -sink_clustering_size 10 -sink_clustering_max_diameter 30 \
   -distance_between_buffers 50 -root_buf BUFx24_ASAP7_75t_L \
   -buf_list {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}

@@ -426,10 +426,12 @@ foreach corner [lsort -unique [concat slow fast $::balance_corners]] {
   dict set ::inside $corner [partition_insertion $corner]
 }
 
-# Return the middle of the partition's insertion after its own pin, at one
-# corner or the mean of the balance corners
+# Return the target of the top's own registers behind a partition: the
+# middle of the partition's insertion after its own pin, moved by
+# CLOCK_TARGET_OFFSET, at one corner or the mean of the balance corners
+set ::target_offset $::env(CLOCK_TARGET_OFFSET)
 proc partition_target_at {partition corner} {
-  expr {[clock_arrival_at [get_pins $partition/clk] $corner] + [dict get $::inside $corner]}
+  expr {[clock_arrival_at [get_pins $partition/clk] $corner] + [dict get $::inside $corner] + $::target_offset}
 }
 
 proc partition_target_mean {partition} {
