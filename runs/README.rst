@@ -410,6 +410,16 @@ every slack here is an estimate. A dash means the stage was not reached.
      - 0
      - \-
      - repeated clock feeds; register clock spread 42.7 ps at FF and 54.3 ps at SS on the global routes (169.7 and 157.5 ps routed in top-route-06)
+   * - `top-cts-04 <top-cts-04.rst>`_
+     - 3922f5b, 87509e3
+     - siamang_ct
+     - tree step and its repair
+     - -27.3
+     - not recorded
+     - -40.8 (FF)
+     - \-
+     - \-
+     - SLVT mux and gates, INVx8 trunk, top target 15 ps earlier; flat clk insertion 614.6 ps estimated (635.0 for top-route-07's tree step), 586.2 ps projected routed; FF skew 99.1 ps estimated
    * - `top-grt-01 <top-grt-01.rst>`_
      - 3922f5b, e62082a
      - siamang_ct
