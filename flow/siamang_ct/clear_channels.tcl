@@ -30,18 +30,31 @@ proc clear_channels {{keep_clock 0} {fill_limit 0.50}} {
   set x_die [[$block getDieArea] xMax]
   set gap [ord::microns_to_dbu 2.5]
 
-  # Find the cells to move
+  # Find the cells to move, and the cells that repair set down in a region
+  # box without being members
+  set boxes {}
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
   set moving {}
+  set strays {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} continue
     if {$keep_clock && [drives_clock $inst]} continue
     lassign [$inst getLocation] x y
     set width [[$inst getMaster] getWidth]
     set height [[$inst getMaster] getHeight]
-    if {$x + $width <= $x_low || $y + $height <= $y_low || $y >= $y_high || $x >= $x_die} continue
+    if {$x + $width <= $x_low || $y + $height <= $y_low || $y >= $y_high || $x >= $x_die} {
+      if {[$inst getGroup] eq "NULL" && [channel_in_boxes [expr {$x + $width / 2}] [expr {$y + $height / 2}] $boxes]} {
+        lappend strays $inst
+      }
+      continue
+    }
     lappend moving $inst
   }
-  if {[llength $moving] == 0} {
+  if {[llength $moving] + [llength $strays] == 0} {
     utl::info FLW 971 "clear_channels: moved 0 cells out of the partition area"
     return 0
   }
@@ -52,9 +65,25 @@ proc clear_channels {{keep_clock 0} {fill_limit 0.50}} {
   foreach inst $moving {
     dict set moving_set $inst 1
   }
+  foreach inst $strays {
+    dict set moving_set $inst 1
+  }
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "NONE" || [dict exists $moving_set $inst]} continue
     fill_bins_add bins $inst
+  }
+
+  # Move the strays to the nearest bin with room. Left in the box, the
+  # legalizer pushes them into the rows along its edges: after the tree in
+  # top-place-07's first trial, the hold buffers of the return buffers'
+  # registers filled the rows west of the fence to 75 to 92%.
+  foreach inst [lsort -command fill_bins_compare_names $strays] {
+    lassign [$inst getLocation] x y
+    set location [fill_bins_take bins $inst $x $y $fill_limit]
+    if {$location eq ""} {
+      utl::error FLW 974 "clear_channels: no bin has room for [$inst getName]"
+    }
+    $inst setLocation {*}$location
   }
 
   # Place each cell by the nearest edge, then in the nearest bin with room
@@ -96,9 +125,19 @@ proc clear_channels {{keep_clock 0} {fill_limit 0.50}} {
     set distance_sum [expr {$distance_sum + $distance}]
     incr moved
   }
-  utl::info FLW 971 [format "clear_channels: moved %d cells out of the partition area, %d of them more than a bin past the edge, %.1f um on average, bins filled to %.0f%% at most" \
-    $moved $spread [expr {[ord::dbu_to_microns 1] * $distance_sum / $moved}] [expr {100.0 * $fill_limit}]]
-  return $moved
+  utl::info FLW 971 [format "clear_channels: moved %d cells out of the partition area, %d of them more than a bin past the edge, %.1f um on average, and %d out of the region boxes, bins filled to %.0f%% at most" \
+    $moved $spread [expr {$moved > 0 ? [ord::dbu_to_microns 1] * $distance_sum / $moved : 0.0}] [llength $strays] [expr {100.0 * $fill_limit}]]
+  return [expr {$moved + [llength $strays]}]
+}
+
+proc channel_in_boxes {x y boxes} {
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      return 1
+    }
+  }
+  return 0
 }
 
 proc drives_clock {inst} {
