@@ -30,8 +30,12 @@ proc clear_channels {{keep_clock 0} {fill_limit 0.50}} {
   set x_die [[$block getDieArea] xMax]
   set gap [ord::microns_to_dbu 2.5]
 
-  # Find the cells to move, and the cells that repair set down in a region
-  # box without being members
+  # Find the cells to move, and before the tree the cells that repair set
+  # down in a region box without being members. After the tree those are
+  # hold buffers and delay cells, which must stay beside their loads, so the
+  # legalizer takes them to the box's edge. Sent to bins under the limit
+  # after the tree, the hold buffers stood 8.4 um from their loads on
+  # average instead of 5.2 um (top-place-07).
   set boxes {}
   foreach region [$block getRegions] {
     foreach box [$region getBoundaries] {
@@ -47,7 +51,7 @@ proc clear_channels {{keep_clock 0} {fill_limit 0.50}} {
     set width [[$inst getMaster] getWidth]
     set height [[$inst getMaster] getHeight]
     if {$x + $width <= $x_low || $y + $height <= $y_low || $y >= $y_high || $x >= $x_die} {
-      if {[$inst getGroup] eq "NULL" && [channel_in_boxes [expr {$x + $width / 2}] [expr {$y + $height / 2}] $boxes]} {
+      if {!$keep_clock && [$inst getGroup] eq "NULL" && [channel_in_boxes [expr {$x + $width / 2}] [expr {$y + $height / 2}] $boxes]} {
         lappend strays $inst
       }
       continue
@@ -73,10 +77,8 @@ proc clear_channels {{keep_clock 0} {fill_limit 0.50}} {
     fill_bins_add bins $inst
   }
 
-  # Move the strays to the nearest bin with room. Left in the box, the
-  # legalizer pushes them into the rows along its edges: after the tree in
-  # top-place-07's first trial, the hold buffers of the return buffers'
-  # registers filled the rows west of the fence to 75 to 92%.
+  # Move the strays to the nearest bin with room, because the legalizer
+  # would push them into the rows along the box's edges
   foreach inst [lsort -command fill_bins_compare_names $strays] {
     lassign [$inst getLocation] x y
     set location [fill_bins_take bins $inst $x $y $fill_limit]
