@@ -440,3 +440,13 @@ every slack here is an estimate. A dash means the stage was not reached.
      - 0
      - 43 (router), all in one patch
      - 464 slew pins at SS; shift setup -3.6 ps; func IR VSS 1.601%, shift 0.99% VDD and 0.76% VSS; ECO not run
+   * - `top-place-07 <top-place-07.rst>`_
+     - 3922f5b, 3388797
+     - siamang_ct
+     - clock tree (a trial to global route, its repair stopped)
+     - -50.5 (after the tree)
+     - not recorded
+     - -34.6 (FF, after the tree)
+     - 0 (trial)
+     - \-
+     - band beside the return fence 60.4% after detailed placement (was 98.8%), 73.1% after the tree (was 97.9%); 8 column bins above 70% after the tree (was 12)
