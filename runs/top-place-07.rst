@@ -7,8 +7,8 @@ the routed partition's ``clock_eco`` variant, synthesis and floorplan
 copied from the build of top-route-07. One ``top-grt`` ran on the fifth
 trial below. Global placement repeats at 2 threads: in the first trial its
 fill in 1 um columns and the respread's count and distance matched
-top-route-07's own run at 8 threads. The figures for top-route-07 are read from its
-databases of each stage.
+top-route-07's own run at 8 threads. The figures for top-route-07 are read
+from its databases of each stage.
 
 Cause
 -----
@@ -138,8 +138,8 @@ final                           -50.5 (11)   -34.6 (87)   -123.5 (1)   5.1
 
 Endpoint counts are in parentheses. In all three runs the repair before
 legalization read about +5 ps of func setup, and legalization took it down.
-The worse func setup after the tree in the last two runs comes from the
-placement they share, not from the strays, and its paths were not read.
+The last two runs read the same, so the strays do not explain their worse
+func setup after the tree. Its paths were not read.
 
 Eight bins of the column stay above 70% after the tree:
 
@@ -173,9 +173,9 @@ fifth trial, 20 0                     0                      1
 =============== ===================== ====================== ==============
 
 The column's late overflow sits over the return fence (x 80 to 100 um, y
-100 to 140 um). The route guides cover the band (x 107.6 to 118 um, y 60 to
-125 um) with 41.1 um2 of guide a um2 over M1 to M7, against 51.1 in
-top-grt-02 (3,670 nets against 4,472). Total wirelength is 1,100,009 um
+100 to 140 um). In the band (x 107.6 to 118 um, y 60 to 125 um) the route
+guides of M1 to M7 cover 41.1 times the band's area, against 51.1 times in
+top-grt-02, and 3,670 nets have a guide there, against 4,472. Total wirelength is 1,100,009 um
 (top-grt-02: 1,060,960 um), layer usage 22.66% (21.79%).
 
 The repair hook read, before repair, func setup -39.0 ps and shift +57.0 ps
