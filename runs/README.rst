@@ -443,10 +443,10 @@ every slack here is an estimate. A dash means the stage was not reached.
    * - `top-place-07 <top-place-07.rst>`_
      - 3922f5b, 3388797
      - siamang_ct
-     - clock tree (a trial to global route, its repair stopped)
+     - global route, its repair stopped (EST-0104)
      - -50.5 (after the tree)
      - not recorded
      - -34.6 (FF, after the tree)
-     - 0 (trial)
+     - 0
      - \-
-     - band beside the return fence 60.4% after detailed placement (was 98.8%), 73.1% after the tree (was 97.9%); 8 column bins above 70% after the tree (was 12)
+     - band beside the return fence 60.4% after detailed placement (was 98.8%), 73.1% after the tree (was 97.9%); 8 column bins above 70% after the tree (was 12); global route 12 extra iterations, func setup -24.5 ps before repair (top-grt-02: -51.5)

@@ -4,9 +4,10 @@ top-place-07: the band beside the return fence thinned at placement
 ``make -C flow top-place`` and ``top-cts`` at 2 threads in
 ``build/siamang_ct`` of this branch, RTL of 3922f5b, the partition views of
 the routed partition's ``clock_eco`` variant, synthesis and floorplan
-copied from the build of top-route-07. One ``top-grt`` ran on the fifth
-trial below. Global placement repeats at 2 threads: in the first trial its
-fill in 1 um columns and the respread's count and distance matched
+copied from the build of top-route-07. ``top-grt`` ran on the fifth trial
+below and on the final flow. Global placement repeats at 2 threads: in the
+first trial its fill in 1 um columns and the respread's count and distance
+matched
 top-route-07's own run at 8 threads. The figures for top-route-07 are read
 from its databases of each stage.
 
@@ -100,19 +101,19 @@ Band and column fill
 ``scripts/column_fill.tcl`` on each stage's database. The band is x 105 to
 120 um, y 30 to 125 um; the column is x 5 to 120 um over the core's height.
 
-============================ ============= ============= ============= =================
-Stage                        band worst    sliding worst column worst  column bins
-                             5 um bin (%)  5 um bin (%)  5 um bin (%)  above 70%
-============================ ============= ============= ============= =================
-global placement, old        48.9          55.9          58.0          0
-global placement, final      49.8          55.5          58.0          0
-detailed placement, old      98.8          99.9          98.8          4
-detailed placement, final    60.4          65.6          60.4          0
-after the tree, old          97.9          98.6          97.9          12
-after the tree, final        73.1          83.7          88.5          8
-global route repair, old     97.8          99.1          97.9          13
-global route repair, final   not run
-============================ ============= ============= ============= =================
+====================================== ============= ============= ============= =================
+Stage                                  band worst    sliding worst column worst  column bins
+                                       5 um bin (%)  5 um bin (%)  5 um bin (%)  above 70%
+====================================== ============= ============= ============= =================
+global placement, old                  48.9          55.9          58.0          0
+global placement, final                49.8          55.5          58.0          0
+detailed placement, old                98.8          99.9          98.8          4
+detailed placement, final              60.4          65.6          60.4          0
+after the tree, old                    97.9          98.6          97.9          12
+after the tree, final                  73.1          83.7          88.5          8
+global route repair, old               97.8          99.1          97.9          13
+global route repair, final             not written (repair stopped, below)
+====================================== ============= ============= ============= =================
 
 The check fails on top-route-07's global route database (exit 1, 13 of
 1,127 bins above 70%, worst 97.9% at x 110 um, y 125 um) and on a missing
@@ -152,12 +153,25 @@ Eight bins of the column stay above 70% after the tree:
   buffers of the return buffers' registers, pushed out of the fence.
 - x 110 um, y 90 and 105 um (71 to 73%), beside the fence's east edge.
 
-Global route (fifth trial)
---------------------------
+Global route
+------------
 
-The global route of the fifth trial converged after 22 extra iterations
-(top-grt-02: 19), 18 min 12 s at 2 threads. Overflow in the congestion
-reports every fifth iteration:
+``top-grt`` ran twice: on the fifth trial, and on the final flow (ORFS's
+``grt`` target on the final tree, inputs as the tree step had copied them).
+The global route itself:
+
+================ ========== ================ ============ ============== ========== ==========
+Run              extra      wirelength (um)  layer usage  band guides    band nets  time
+                 iterations                                (band areas)
+================ ========== ================ ============ ============== ========== ==========
+top-grt-02       19         1,060,960        21.79%       51.1           4,472      13:45 at 8
+fifth trial      22         1,100,009        22.66%       41.1           3,670      18:12 at 2
+final            12         1,065,410        21.89%       40.5           3,867      10:15 at 2
+================ ========== ================ ============ ============== ========== ==========
+
+The band for the guides is x 107.6 to 118 um, y 60 to 125 um, and the
+figure is the area of the route guides of M1 to M7 over the band's area.
+Overflow in the congestion reports every fifth iteration:
 
 =============== ===================== ====================== ==============
 Iteration       band (x 100 to 120,   column (x below 120    die
@@ -170,28 +184,39 @@ fifth trial, 5  0                     94                     478
 fifth trial, 10 0                     16                     43
 fifth trial, 15 0                     6                      6
 fifth trial, 20 0                     0                      1
+final, 5        0                     9                      72
+final, 10       0                     1                      14
 =============== ===================== ====================== ==============
 
-The column's late overflow sits over the return fence (x 80 to 100 um, y
-100 to 140 um). In the band (x 107.6 to 118 um, y 60 to 125 um) the route
-guides of M1 to M7 cover 41.1 times the band's area, against 51.1 times in
-top-grt-02, and 3,670 nets have a guide there, against 4,472. Total wirelength is 1,100,009 um
-(top-grt-02: 1,060,960 um), layer usage 22.66% (21.79%).
+The fifth trial's late overflow sat over the return fence (x 80 to 100 um,
+y 100 to 140 um), where its strays had been moved out after the tree.
 
-The repair hook read, before repair, func setup -39.0 ps and shift +57.0 ps
-at SS with 426 slew violations (top-grt-02: -51.5 ps, +68.3 ps, 480). Its
-setup repair reached -10.7 ps. The first round of delay cells (137) took
-func setup to -190.3 ps on 29 endpoints before any cell was moved, and the
-reload after legalization confirmed it. The second setup repair then
-stopped with ``[ERROR EST-0104] inconsistent parasitics state``, and no
-database was written. Neither the cause of the -190.3 ps nor the error
-was traced.
+The repair hook, SS and FF on global-route parasitics:
+
+=============================== ============ ============ ============ =======
+Step                            func setup   func hold    shift setup  slew
+                                SS (ps)      FF (ps)      SS (ps)      pins
+=============================== ============ ============ ============ =======
+top-grt-02, before repair       -51.5        -35.8        +68.3        480
+final, before repair            -24.5        -34.7        +58.9        378
+final, after setup repair       +5.7         -34.7        \-           15
+final, after first delay cells  -163.4       -16.1        \-           26
+final, after legalization       -163.4       -12.7        +48.2        22
+=============================== ============ ============ ============ =======
+
+In both runs the first round of delay cells (137 and 149) took func setup
+down by 170 to 180 ps before any cell was moved, the reload after
+legalization confirmed it, and the second setup repair then stopped with
+``[ERROR EST-0104] inconsistent parasitics state``, so no global route
+database was written and the fill after global route repair could not be
+measured. top-grt-02 ran the same hook without either. Neither the delay
+cells' setup loss nor the error was traced.
 
 What was not checked
 --------------------
 
-The final flow was not run through global routing, so its fill, congestion
-and timing at global route are open, as is the detailed route. The channel
+The global route repair of the final flow did not finish, so its fill and
+timing after global route repair are open, as is the detailed route. The channel
 mouth (x 110 to 115 um, y 125 to 130 um) and the rows north of the reorder
 buffer's register file still fill after the tree, with the clock
 structure's pads and the register file's tie cells and repair buffers. The
