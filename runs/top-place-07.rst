@@ -112,10 +112,11 @@ detailed placement, final              60.4          65.6          60.4         
 after the tree, old                    97.9          98.6          97.9          12
 after the tree, final                  73.1          83.7          88.5          8
 global route repair, old               97.8          99.1          97.9          13
-global route repair, final             not written (repair stopped, below)
+global route repair, final             \-            \-            \-            \-
 ====================================== ============= ============= ============= =================
 
-The check fails on top-route-07's global route database (exit 1, 13 of
+The final flow wrote no global route database (see below). The check
+fails on top-route-07's global route database (exit 1, 13 of
 1,127 bins above 70%, worst 97.9% at x 110 um, y 125 um) and on a missing
 file (exit 2).
 
