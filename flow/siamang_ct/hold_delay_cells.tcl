@@ -35,7 +35,12 @@ proc repair_hold_by_delay_cells {cell rounds margin room prefix} {
         incr skipped
         continue
       }
-      lassign [[$iterm getInst] getLocation] x y
+
+      # Place the cell at the pin, not at the instance's origin, which for a
+      # register file or a partition lies up to 120 um from its pin
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
       while {[$block findInst ${prefix}_[incr number]] ne "NULL"} {}
       insert_buffer -buffer_cell $cell -load_pins $pin \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
