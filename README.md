@@ -115,7 +115,19 @@ Open (each stands in `signoff/pending` with its figure and cause):
   routed top will show whether it holds.
 - `clk` insertion is 619.5 ps flat at SS with the derate, 24.5 ps over
   the 595 ps limit, though flat skew now passes at 87.1 ps (top-route-07).
-  Flat setup at SS is -115.0 ps on 89 endpoints, as at the top alone.
+  Flat setup at SS is -115.0 ps on 89 endpoints, as at the top alone. The
+  flow now builds the clock unit in SLVT with an inverting trunk and aims
+  the top's registers 15 ps earlier: 614.6 ps estimated at the tree step
+  against 635.0 ps for top-route-07's, about 586 ps projected routed, and
+  FF skew 99.1 ps estimated (top-cts-04). Not yet routed.
+- The band between the return fence and partition 0 is now thinned at
+  placement: its worst 5 um bin is 60.4% after detailed placement and
+  73.1% after the tree, where top-route-07 had 98.8% and 97.9%
+  (top-place-07, `scripts/column_fill.tcl`). The global route's repair of
+  that trial stopped with EST-0104 after its delay cells took func setup
+  to -163.4 ps, because each delay cell was placed at its load instance's
+  origin, up to 120 um from a partition's pin; it is now placed at the pin,
+  and the global route has not run again yet.
 - The locked aspect goals divide `width_um` by `height_um`, figures that
   `signoff` does not measure; its `die_width_um` and `die_height_um` give
   1.326 for the held outline, inside the goal.
