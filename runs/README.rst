@@ -490,3 +490,13 @@ every slack here is an estimate. A dash means the stage was not reached.
      - 0
      - \-
      - band beside the return fence 60.4% after detailed placement (was 98.8%), 73.1% after the tree (was 97.9%); 8 column bins above 70% after the tree (was 12); global route 12 extra iterations, func setup -24.5 ps before repair (top-grt-02: -51.5)
+   * - `shard-route-07 <shard-route-07.rst>`_
+     - fee3476, 61808cf
+     - shard
+     - GDS through both ECO stages, signoff run (FAIL)
+     - -39.3
+     - -456.5
+     - -9.7 (FF)
+     - 0
+     - 0
+     - the data ECO fell back to a full reroute; port register skew 62.7 ps, clock-pin slew 125.9 ps at TT on 16 pins, 4 slew pins
