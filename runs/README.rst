@@ -500,3 +500,13 @@ every slack here is an estimate. A dash means the stage was not reached.
      - 0
      - 0
      - the data ECO fell back to a full reroute; port register skew 62.7 ps, clock-pin slew 125.9 ps at TT on 16 pins, 4 slew pins
+   * - `top-grt-03 <top-grt-03.rst>`_
+     - 1bddf59, this record's commit
+     - siamang_ct
+     - global route; its repair stopped twice (EST-0104)
+     - +5.6 before the delay cells, -204.5 after
+     - not recorded
+     - -27.7 (FF, after the tree)
+     - 0
+     - \-
+     - band 57.3% placed, 69.4% after the tree; hold delay cells cost 210 ps of setup on the global route's parasitics and none on placement parasitics

@@ -105,8 +105,17 @@ if {[sta::worst_slack_cmd max] < 0} {
 # delay cells that the platform bars with every *xp* cell. Sizing for setup
 # after it took the fast corner back to -16 ps in a trial, and
 # repair_timing -hold put in 3 cells for 320 failing endpoints.
+
+# Save the state ahead of the delay cells, then let the global router
+# track the nets that they split. In top-grt-03 the first round of delay
+# cells took func setup at SS from +5.6 to -204.5 ps on these parasitics,
+# with or without the incremental route open, and the next repair stopped
+# with EST-0104 (inconsistent parasitics state). On placement parasitics
+# a round of delay cells from the saved state cost no setup.
+write_db $::env(RESULTS_DIR)/5_1_grt_before_hold.odb
 set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 unset_dont_use $delay_cells
+global_route -start_incremental
 load_mode func
 repair_hold_by_delay_cells HB2xp67_ASAP7_75t_L 3 5 60 hold_delay_grt
 load_mode shift
@@ -121,7 +130,6 @@ foreach object $kept {
 
 # Legalize the new cells off the partitions and route their nets
 proc legalize_and_route {step} {
-  global_route -start_incremental
   clear_channels 1
   detailed_placement
   check_placement -verbose
@@ -143,6 +151,7 @@ load_mode func
 repair_timing -setup -setup_margin 5 -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
 report_state "after the second setup repair"
 unset_dont_use $delay_cells
+global_route -start_incremental
 repair_hold_by_delay_cells HB2xp67_ASAP7_75t_L 3 5 60 hold_delay_grt
 load_mode shift
 exclude_functional_pins hold

@@ -42,9 +42,17 @@ proc repair_hold_by_delay_cells {cell rounds margin room prefix} {
       set x [expr {([$box xMin] + [$box xMax]) / 2}]
       set y [expr {([$box yMin] + [$box yMax]) / 2}]
       while {[$block findInst ${prefix}_[incr number]] ne "NULL"} {}
+      set before [sta::worst_slack_cmd max]
       insert_buffer -buffer_cell $cell -load_pins $pin \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
         -buffer_name ${prefix}_$number -net_name ${prefix}_net_$number
+
+      # Log a cell that costs the worst setup slack more than 10 ps
+      set after [sta::worst_slack_cmd max]
+      if {$after < 0 && $before - $after > 10e-12} {
+        puts [format "hold delay cell %s in front of %s took worst setup from %.1f to %.1f ps" \
+          ${prefix}_$number $name [sta::time_sta_ui $before] [sta::time_sta_ui $after]]
+      }
       incr inserted
       incr count
     }

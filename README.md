@@ -126,8 +126,14 @@ Open (each stands in `signoff/pending` with its figure and cause):
   (top-place-07, `scripts/column_fill.tcl`). The global route's repair of
   that trial stopped with EST-0104 after its delay cells took func setup
   to -163.4 ps, because each delay cell was placed at its load instance's
-  origin, up to 120 um from a partition's pin; it is now placed at the pin,
-  and the global route has not run again yet.
+  origin, up to 120 um from a partition's pin. The cell now goes to the
+  pin, but the top on the new RTL and flow (top-grt-03) failed the same
+  way twice: the band held (57.3% placed, 69.4% after the tree), the
+  global route converged without overflow, and its setup repair reached
+  +5.6 ps, then one round of hold delay cells read -204.5 ps on the global
+  route's parasitics and the next repair stopped with EST-0104. The same
+  cells cost no setup on placement parasitics. Until the hold step works
+  there, the top has no global-route database on the new RTL.
 - The locked aspect goals divide `width_um` by `height_um`, figures that
   `signoff` does not measure; its `die_width_um` and `die_height_um` give
   1.326 for the held outline, inside the goal.
