@@ -501,7 +501,7 @@ every slack here is an estimate. A dash means the stage was not reached.
      - 0
      - the data ECO fell back to a full reroute; port register skew 62.7 ps, clock-pin slew 125.9 ps at TT on 16 pins, 4 slew pins
    * - `top-grt-03 <top-grt-03.rst>`_
-     - 1bddf59, this record's commit
+     - 1bddf59, f9b98a9
      - siamang_ct
      - global route; its repair stopped twice (EST-0104)
      - +5.6 before the delay cells, -204.5 after
