@@ -70,9 +70,13 @@ to the tenth of a picosecond:
 From the state saved ahead of the delay cells
 (``5_1_grt_before_hold.odb``, now written by the hook) with placement
 parasitics, one round put in 711 delay cells and left the worst setup
-where it was (-116.4 ps before and after). The loss therefore comes with
-the global route's parasitics of the split nets, not with the cells'
-delay. It was not traced further.
+where it was (-116.4 ps before and after), with every cell at its load
+pin. The loss therefore comes with the global route's parasitics of the
+split nets, not with the cells' delay or place. A session that routed the
+saved state again and then put in delay cells stopped at the first one
+with a floating-point exception in the legalizer
+(``dpl::Opendp::pointOffMacro``, called from
+``rsz::Resizer::insertBufferPostProcess``). Neither was traced further.
 
 Outcome
 -------
