@@ -149,8 +149,9 @@ Open (each stands in `signoff/pending` with its figure and cause):
 - The insert rate holds on the bench's seed but not on 8 of 32 seeds.
 - Release 1.0 waits for a clean top and one clean `make signoff`. From an
   empty build folder that run holds two detailed routes of the top (4 h 42
-  min in top-route-07, and the ECO stage's, about 3.5 hours in
-  top-route-06), so it does not yet fit in one working day of this
+  min in top-route-07, and the ECO stage's, which keeps unchanged wires but
+  still takes about 25 minutes a pass over the top and began like a new
+  route in top-eco-07), so it does not yet fit in one working day of this
   machine.
 
 ## Use
