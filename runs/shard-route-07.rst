@@ -59,8 +59,14 @@ Sign-off
            fail slew/func/TT: 125.93 ps (at most 60), u_walker.u_report_entry.q[126]$_DFF_P_/CLK; 16 of 3022 pins over
 
 Every function check, equiv, rtl, gatesim, routing, drc, lvs, ir, power,
-macros, grid, structure, crossings, corners, sdc and the coverage passed.
-The mutants check had not finished when this record was written.
+macros, grid, structure, crossings, corners, sdc, coverage and mutants
+(2 of 2 items, in 639 s) passed. The record check failed, because the
+figures of ``runs/signoff.csv`` are shard-eco-03's on the earlier RTL
+(single-shard lookup rate 89.53% against the recorded 97.31%, insert rate
+17.19% against 13.28%, setup -39.3 ps against +2.6 ps), and goals stopped
+on the locked aspect goal as before. The verdict line::
+
+   SIGNOFF FAIL shard (not signed off): 24 passed; failed: slack, clocks, electrical, record; open: goals
 
 =========================== ================ ================
 Figure                      shard-eco-03     shard-route-07
