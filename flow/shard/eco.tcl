@@ -211,6 +211,54 @@ foreach {moves options} {sizing {-skip_buffering -skip_gate_cloning -skip_buffer
   }
 }
 
+# Buffer a flop output that feeds an edited cell over a wide span, where the
+# net breaks the slew or capacitance limit or lies within the setup margin.
+# The scan flops have one size, and such a net, rerouted around the new
+# cells, came to 32 fF and 546 ps in place of 15 fF (carry register bit 52
+# in shard-route-06). Skip a net with a load near its hold limit, because
+# the buffer's stronger drive makes the far loads earlier. Buffered after
+# hold repair in shard-route-07, one such net took FF hold from +5.4 to
+# -14.3 ps. Hold is read with the scan enable free, so that scan hops count.
+read_sdc $::env(SDC_FILE)
+set flop_buffers 0
+set flop_hold_margin 25e-12
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells $name] && [dict get $cells $name] eq [[$inst getMaster] getName]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^(SDF|DFF)} [[[$driver getInst] getMaster] getName]]} continue
+    set box [$net getTermBBox]
+    if {[ord::dbu_to_microns [expr {[$box dx] + [$box dy]}]] <= 40.0} continue
+    set sta_net [get_nets [$net getName]]
+    set loads [get_pins -of_objects $sta_net -filter "direction == input"]
+    set driver_pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators -net $sta_net
+    set electrical [string match *VIOLATED* [sta::redirect_string_end]]
+    set setup [sta::time_ui_sta [get_property $driver_pin slack_max]]
+    if {!$electrical && $setup >= $setup_margin * 1e-12} continue
+    set hold [sta::time_ui_sta [tcl::mathfunc::min {*}[lmap load $loads {get_property $load slack_min}]]]
+    if {$hold < $flop_hold_margin} {
+      puts [format "eco: %s left unbuffered, a load has %.1f ps of hold" [$net getName] [expr {$hold * 1e12}]]
+      continue
+    }
+    lassign [$driver getAvgXY] found x y
+    incr flop_buffers
+    if {[catch {insert_buffer -buffer_cell BUFx6f_ASAP7_75t_SL -net [$net getName] -load_pins $loads \
+          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+          -buffer_name eco_flop_$flop_buffers -net_name eco_flop_net_$flop_buffers} message]} {
+      puts "eco: [$net getName] left unbuffered: $message"
+      incr flop_buffers -1
+    }
+  }
+}
+read_sdc $::env(REPAIR_SDC)
+report_state "after buffering $flop_buffers flop outputs"
+
 # Repair hold only if an edit broke it, with the scan enable free for the
 # shift paths. Use the tree stage's delay cells, which give more delay than a
 # BUFx2 for the same area.
@@ -230,35 +278,6 @@ if {$::flow_hold < 0} {
   read_sdc $::env(REPAIR_SDC)
   report_state "after hold repair"
 }
-
-# Buffer each flop output that feeds an edited cell over a wide span. The
-# scan flops have one size, and such a net, rerouted around the new cells,
-# came to 32 fF and 546 ps in place of 15 fF (carry register bit 52 in
-# shard-route-06).
-set flop_buffers 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells $name] && [dict get $cells $name] eq [[$inst getMaster] getName]} continue
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![regexp {^(SDF|DFF)} [[[$driver getInst] getMaster] getName]]} continue
-    set box [$net getTermBBox]
-    if {[ord::dbu_to_microns [expr {[$box dx] + [$box dy]}]] <= 40.0} continue
-    set loads [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
-    lassign [$driver getAvgXY] found x y
-    incr flop_buffers
-    if {[catch {insert_buffer -buffer_cell BUFx6f_ASAP7_75t_SL -net [$net getName] -load_pins $loads \
-          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-          -buffer_name eco_flop_$flop_buffers -net_name eco_flop_net_$flop_buffers} message]} {
-      puts "eco: [$net getName] left unbuffered: $message"
-      incr flop_buffers -1
-    }
-  }
-}
-report_state "after buffering $flop_buffers flop outputs"
 
 # Release the clock network
 foreach object $kept {
@@ -324,20 +343,40 @@ foreach net [$block getNets] {
     dict set dirty $name $net
   }
 }
+
+# Route the scan enable nets afresh as well. A scan flop's SE pin is a 1 um
+# M2 strap, and a kept wire that meets it across the edge of a router
+# worker, with every access point on the other side, stops the incremental
+# route with DRT-1231. It stopped on such a pin of a flop that no edit came
+# near in shard-eco-02, shard-route-04 and shard-route-07 (nearest changed
+# cell 10.7 um away).
+set scan_enable_nets 0
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  set iterm [$inst findITerm SE]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+  set net [$iterm getNet]
+  if {![dict exists $dirty [$net getName]]} {
+    dict set dirty [$net getName] $net
+    incr scan_enable_nets
+  }
+}
 dict for {name net} $dirty {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: wires of [dict size $dirty] nets destroyed"
+puts "eco: wires of [dict size $dirty] nets destroyed, $scan_enable_nets of them scan enable nets"
 
 # Route the changed nets globally
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# Route the open nets. A pin that a moved cell now blocks stops the router
-# with DRT-1231 even on a net that was not edited, so destroy that net's
-# wires as well and route again.
+# Route the open nets. A pin that the router cannot reach from a kept wire
+# still stops it with DRT-1231, so destroy that net's wires as well and route
+# again. Note that the retry, in the same session, counts the stopped pass's
+# violations too: shard-route-07's retry and full reroute both ended at
+# exactly its 1,228, and sign-off's routing check found none.
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_1_eco_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/maze.log -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
   -verbose 1]
@@ -360,6 +399,20 @@ for {set attempt 1} {$attempt <= 3} {incr attempt} {
       error "eco: pin $pin not found"
     }
     set net [$iterm getNet]
+    set box [[$iterm getInst] getBBox]
+    set nearest ""
+    foreach inst $moved_cells {
+      set other [$inst getBBox]
+      set gap [expr {max(0, max([$other xMin] - [$box xMax], [$box xMin] - [$other xMax]))
+                     + max(0, max([$other yMin] - [$box yMax], [$box yMin] - [$other yMax]))}]
+      if {$nearest eq "" || $gap < [lindex $nearest 0]} {
+        set nearest [list $gap [$inst getName]]
+      }
+    }
+    if {$nearest ne ""} {
+      puts [format "eco: nearest moved cell to %s is %s, %.2f um away" $pin [lindex $nearest 1] \
+        [ord::dbu_to_microns [lindex $nearest 0]]]
+    }
     puts "eco: no access to $pin, destroying the wires of [$net getName]"
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
