@@ -133,9 +133,9 @@ shard-eco-abstract: shard-eco
 	    RUN_LOG_NAME_STEM=abstract_$$corner CORNERS=$$corner ABSTRACT_SOURCE=6_final || exit 1; \
 	done
 
-# Clock ECO after the data ECO, as the variant clock_eco: threshold swaps on
-# the clock tree for the port register skew, then its final report, GDS and
-# views
+# Clock ECO after the data ECO, as the variant clock_eco: leaf nets split for
+# the clock-pin slew, threshold swaps on the clock tree for the port register
+# skew, then its final report, GDS and views
 .PHONY: shard-clock-eco shard-clock-eco-abstract
 
 # SHARD_CLOCK_ECO_SOURCE=base takes the routed partition without the data ECO
@@ -143,7 +143,7 @@ SHARD_CLOCK_ECO_SOURCE ?= eco
 SHARD_CLOCK_ECO_FROM = $(SHARD_WORK)/results/asap7/shard/$(SHARD_CLOCK_ECO_SOURCE)
 SHARD_CLOCK_ECO_RESULTS = $(SHARD_WORK)/results/asap7/shard/clock_eco
 SHARD_CLOCK_ECO_ORFS = $(SHARD_ORFS) FLOW_VARIANT=clock_eco
-SHARD_CLOCK_ECO_INPUTS = $(addprefix $(SHARD_CLOCK_ECO_FROM)/6_final.,odb spef sdc) $(ROOT)/flow/shard/clock_eco.tcl \
+SHARD_CLOCK_ECO_INPUTS = $(addprefix $(SHARD_CLOCK_ECO_FROM)/6_final.,odb spef sdc) $(ROOT)/flow/shard/clock_eco.tcl $(ROOT)/flow/shard/apply_swaps.tcl \
   $(SHARD_WORK)/inputs/constraints/shard_func.sdc $(SHARD_WORK)/inputs/constraints/shard_shift.sdc
 SHARD_CLOCK_ECO_STAMP = $(SHARD_CLOCK_ECO_RESULTS)/clock_eco_inputs.sha256
 
@@ -158,6 +158,7 @@ endif
 $(SHARD_CLOCK_ECO_RESULTS)/6_1_fill.odb: $(SHARD_CLOCK_ECO_FROM)/6_final.gds $(SHARD_CLOCK_ECO_STAMP)
 	$(SHARD_CLOCK_ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/shard/clock_eco.tcl RUN_LOG_NAME_STEM=6_1_clock_eco \
 	  CORNERS='slow fast typ' ECO_SOURCE=$(SHARD_CLOCK_ECO_FROM)/6_final CLOCK_ECO_HOLD_FLOOR_PS=-5
+	$(SHARD_CLOCK_ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/shard/apply_swaps.tcl RUN_LOG_NAME_STEM=6_1_swaps
 
 # The final partition's folder also gets the earlier stages' results that
 # sign-off, the hand-off and the measurements read

@@ -4,7 +4,8 @@
 # and late latency, and the mean over every register clock pin, not only the
 # port registers. Threshold-voltage swaps of clock buffers and gates move the
 # late port registers toward the mean, or slow whole trees to move the mean.
-# A swap keeps every pin and the outline, so no wire changes. Settings, with
+# A swap keeps every pin and the outline, so no wire changes. A leaf net whose
+# registers break the clock-pin slew limit is split and routed first. Settings, with
 # their defaults, are read below as CLOCK_ECO_* variables.
 
 proc log {message} {
@@ -298,6 +299,197 @@ proc timing_worse {state reference} {
   return ""
 }
 
+# Split the leaf nets whose register clock pins break the slew limit. The
+# sinks of such a net are grouped by distance, the group nearest the driver
+# stays on it, and each other group gets a copy of the driver at its middle,
+# fed from the driver's own input, so that no stage is added. The report
+# entry's leaf buffer drove nine registers 12 to 22 um south of it and one
+# 47 um away, and those read 56 to 126 ps at TT (shard-route-07).
+proc sink_groups {sinks reach} {
+  set groups {}
+  foreach sink $sinks {
+    lassign $sink iterm x y
+    set joined {}
+    set rest {}
+    foreach group $groups {
+      set near 0
+      foreach member $group {
+        if {abs([lindex $member 1] - $x) + abs([lindex $member 2] - $y) <= $reach} {
+          set near 1
+          break
+        }
+      }
+      if {$near} {
+        lappend joined {*}$group
+      } else {
+        lappend rest $group
+      }
+    }
+    set groups [concat $rest [list [concat $joined [list $sink]]]]
+  }
+  return $groups
+}
+set split_reach [env_or CLOCK_ECO_SPLIT_REACH_UM 10]
+set slew_scene [list [sta::find_scene $slew_corner]]
+set split_nets {}
+dict for {pin times} [arrivals] {
+  set vertex [lindex [$pin_of($pin) vertices] 0]
+  set worst 0.0
+  foreach edge {rise fall} {
+    set worst [expr {max($worst, [string trim [$vertex slew_scenes_string $edge $slew_scene max 0 4]])}]
+  }
+  if {$worst <= $max_slew} continue
+  set net [[sta::sta_to_db_pin $pin_of($pin)] getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    log [format "%s at %.1f ps is not on a buffered leaf, left as it is" $pin $worst]
+    continue
+  }
+  dict lappend split_nets [$net getName] [format "%s %.1f ps" $pin $worst]
+}
+set split_buffers {}
+set split_changed {}
+if {[dict size $split_nets]} {
+  log "before the split, [file tail $::loaded_sdc]: [timing_line [timing_state]]"
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  source $::env(FASTROUTE_TCL)
+  remove_fillers
+  global_route -start_incremental
+}
+dict for {name over} $split_nets {
+  set net [$block findNet $name]
+  set driver [[$net getFirstOutput] getInst]
+  set input [[$driver findITerm A] getNet]
+  lassign [[$driver findITerm Y] getAvgXY] found driver_x driver_y
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks [list $iterm [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  }
+  set groups [sink_groups $sinks $split_reach]
+  set kept_group 0
+  set nearest ""
+  foreach group $groups index [lsearch -all $groups *] {
+    foreach member $group {
+      set distance [expr {abs([lindex $member 1] - [ord::dbu_to_microns $driver_x]) + abs([lindex $member 2] - [ord::dbu_to_microns $driver_y])}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+        set kept_group $index
+      }
+    }
+  }
+  dict set split_changed $name $net
+  dict set split_changed [$input getName] $input
+  foreach group $groups index [lsearch -all $groups *] {
+    if {$index == $kept_group} continue
+    set count [expr {[llength $split_buffers] + 1}]
+    set copy [odb::dbInst_create $block [$driver getMaster] clock_eco_split_$count]
+    set copy_net [odb::dbNet_create $block clock_eco_split_net_$count]
+    $copy_net setSigType CLOCK
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $copy_net setNonDefaultRule [$net getNonDefaultRule]
+    }
+    [$copy findITerm A] connect $input
+    [$copy findITerm Y] connect $copy_net
+    set x 0.0
+    set y 0.0
+    foreach member $group {
+      set iterm [lindex $member 0]
+      $iterm disconnect
+      $iterm connect $copy_net
+      set x [expr {$x + [lindex $member 1] / [llength $group]}]
+      set y [expr {$y + [lindex $member 2] / [llength $group]}]
+    }
+    $copy setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $copy setPlacementStatus PLACED
+    lappend split_buffers $copy
+    dict set split_changed [$copy_net getName] $copy_net
+    log [format "%s: %d sinks moved to %s at (%.1f %.1f)" $name [llength $group] [$copy getName] $x $y]
+  }
+  log "$name split into [llength $groups] groups ([join $over {, }])"
+}
+
+# Legalize the new buffers around the other cells, which stay locked, and
+# route the changed nets
+if {[llength $split_buffers]} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $split_buffers} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_connect
+
+  # Route the scan enable nets afresh too, as the data ECO does: a kept wire
+  # on a scan flop's SE strap across a router worker's edge stops the route
+  # with DRT-1231
+  set dirty $split_changed
+  foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    set iterm [$inst findITerm SE]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      dict set dirty [[$iterm getNet] getName] [$iterm getNet]
+    }
+  }
+  dict for {name net} $dirty {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  log "wires of [dict size $dirty] nets destroyed"
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_clock_eco.rpt
+
+  # Route, and destroy the wires of any pin's net that the router cannot reach
+  set drc_report $::env(REPORTS_DIR)/6_1_clock_eco_drc.rpt
+  set route_args [list -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/maze.log \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$route_args} message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} break
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+    if {$pins eq "" || $attempt >= 3} {
+      error $message
+    }
+    foreach {match pin} $pins {
+      set net [[$block findITerm $pin] getNet]
+      log "no access to $pin, destroying the wires of [$net getName]"
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  set report [open $drc_report]
+  set violations [regexp -all {violation type:} [read $report]]
+  close $report
+  log "detailed routing ended with $violations violations after $attempt attempts"
+  if {$violations != 0} {
+    error "clock_eco: the split leaves $violations routing violations"
+  }
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+
+  # Write the routed stage before extraction, which drops the router's
+  # min-area patches. The swaps go into it afterwards from eco_swaps.tsv.
+  file mkdir $::env(RESULTS_DIR)
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(OBJECTS_DIR)/6_1_clock_eco.spef
+  write_spef $spef
+  load_mode $::loaded_sdc
+  log "after the split, [file tail $::loaded_sdc]: [timing_line [timing_state]]"
+}
+
 # The clock tree: each register's clock path, leaf first, and the registers
 # below each cell
 set ports_found [port_registers]
@@ -466,7 +658,7 @@ while {$trials < $max_trials} {
       set why [format "skew score %.2f, was %.2f" [expr {$trial_score * 1e12}] [expr {$score * 1e12}]]
     } else {
       lassign [clock_slew] trial_slew trial_slew_pin
-      if {$trial_slew > $max_slew} {
+      if {$trial_slew > max($max_slew, $slew) + 0.1} {
         set why [format "clock-pin slew %.1f ps at %s" $trial_slew $trial_slew_pin]
       } else {
         set why [timing_worse [timing_state] $start_timing]
@@ -662,7 +854,17 @@ if {[env_or REPORTS_DIR ""] ne ""} {
   }
   close $out
 }
+# Without a split the stage's database is written here. After one it was
+# written before extraction, and flow/shard/apply_swaps.tcl adds the swaps.
 file mkdir $::env(RESULTS_DIR)
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+set out [open $::env(RESULTS_DIR)/eco_swaps.tsv w]
+foreach swap $swaps {
+  lassign $swap inst from to
+  puts $out "[$inst getName]\t$to"
+}
+close $out
+if {![llength $split_buffers]} {
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+}
 file copy -force $source.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 log "wrote $::env(RESULTS_DIR)/6_1_fill.odb in [expr {[clock seconds] - $start_time}] s"

@@ -74,6 +74,18 @@ set ::clock_tree_built 1
 read_sdc $::env(REPAIR_SDC)
 report_state "as routed"
 
+# Split the clock leaf nets over the clock-pin slew limit here, so that the
+# repairs below and the route see them
+source [file join [file dirname [info script]] clock_split.tcl]
+set clock_split [split_clock_leaves [clock_pins_over typ 60] 10 eco]
+foreach object $clock_split {
+  $object setDoNotTouch 1
+  lappend kept $object
+}
+if {[llength $clock_split]} {
+  report_state "after splitting [expr {[llength $clock_split] / 2}] clock leaves"
+}
+
 # Repair slew and capacitance
 repair_design -slew_margin 5 -cap_margin 5 -verbose
 report_state "after repair_design"
@@ -195,6 +207,31 @@ for {set round 1} {$round <= 3 && [dict size $split_nets]} {incr round} {
   set split_nets [dict filter [failing_path_nets] script {name loads} {expr {![dict exists $done $name]}}]
 }
 
+# Hold the nets of 16 loads or more or over 40 um, and their cells, out of
+# setup repair. A resized cell's nets lose their wires, and the incremental
+# route took the compare broadcast's inverter net (_06939_, 27 loads) from
+# 17.9 to 29.6 fF after one of its loads was sized up, which set the worst
+# path at -71.2 ps in the first run of shard-eco-08 while the repair read
+# +10.3 ps. The repair also times a net whose cell it touches on placement
+# parasitics, which are optimistic for such a net. Threshold swaps after
+# routing keep the wires and reach these cells.
+set held {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+  set box [$net getTermBBox]
+  if {[llength [$net getITerms]] <= 16 && [ord::dbu_to_microns [expr {[$box dx] + [$box dy]}]] <= 40.0} continue
+  lappend held $net
+  foreach iterm [$net getITerms] {
+    lappend held [$iterm getInst]
+  }
+}
+set held [lmap object [lsort -unique $held] {
+  if {[$object isDoNotTouch]} continue
+  $object setDoNotTouch 1
+  set object
+}]
+puts "eco: [llength $held] long nets and their cells held out of setup repair"
+
 # Size cells on the failing setup paths, and allow the other moves only if that
 # falls short. Pin swaps are skipped because a swapped pin has no node in the
 # SPEF, so its wire would be timed as zero.
@@ -209,6 +246,9 @@ foreach {moves options} {sizing {-skip_buffering -skip_gate_cloning -skip_buffer
     report_state "after repair_timing with $moves moves, pass $pass"
     if {$slack - $previous < 0.5e-12} break
   }
+}
+foreach object $held {
+  $object setDoNotTouch 0
 }
 
 # Buffer a flop output that feeds an edited cell over a wide span, where the
@@ -476,7 +516,7 @@ report_state "routed and extracted"
 # Keep a swap only where setup improves and hold stays met.
 set swaps 0
 set swap_list {}
-for {set round 1} {$round <= 10 && [sta::worst_slack_cmd max] < 0} {incr round} {
+for {set round 1} {$round <= 20 && [sta::worst_slack_cmd max] < 0} {incr round} {
   set candidates {}
   foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
     foreach point [get_property $path points] {
