@@ -105,7 +105,7 @@ ci-shard: shard-place-global
 
 SHARD_ECO_RESULTS = $(SHARD_WORK)/results/asap7/shard/eco
 SHARD_ECO_ORFS = $(SHARD_ORFS) FLOW_VARIANT=eco
-SHARD_ECO_INPUTS = $(addprefix $(SHARD_RESULTS)/6_final.,odb spef sdc) $(ROOT)/flow/shard/eco.tcl $(ROOT)/flow/shard/apply_swaps.tcl \
+SHARD_ECO_INPUTS = $(addprefix $(SHARD_RESULTS)/6_final.,odb spef sdc) $(ROOT)/flow/shard/eco.tcl $(ROOT)/flow/shard/clock_split.tcl $(ROOT)/flow/shard/apply_swaps.tcl \
   $(SHARD_WORK)/inputs/constraints/shard_func.sdc $(SHARD_WORK)/inputs/flow/shard/flow.sdc
 SHARD_ECO_STAMP = $(SHARD_ECO_RESULTS)/eco_inputs.sha256
 
@@ -143,7 +143,7 @@ SHARD_CLOCK_ECO_SOURCE ?= eco
 SHARD_CLOCK_ECO_FROM = $(SHARD_WORK)/results/asap7/shard/$(SHARD_CLOCK_ECO_SOURCE)
 SHARD_CLOCK_ECO_RESULTS = $(SHARD_WORK)/results/asap7/shard/clock_eco
 SHARD_CLOCK_ECO_ORFS = $(SHARD_ORFS) FLOW_VARIANT=clock_eco
-SHARD_CLOCK_ECO_INPUTS = $(addprefix $(SHARD_CLOCK_ECO_FROM)/6_final.,odb spef sdc) $(ROOT)/flow/shard/clock_eco.tcl $(ROOT)/flow/shard/apply_swaps.tcl \
+SHARD_CLOCK_ECO_INPUTS = $(addprefix $(SHARD_CLOCK_ECO_FROM)/6_final.,odb spef sdc) $(ROOT)/flow/shard/clock_eco.tcl $(ROOT)/flow/shard/clock_split.tcl $(ROOT)/flow/shard/apply_swaps.tcl \
   $(SHARD_WORK)/inputs/constraints/shard_func.sdc $(SHARD_WORK)/inputs/constraints/shard_shift.sdc
 SHARD_CLOCK_ECO_STAMP = $(SHARD_CLOCK_ECO_RESULTS)/clock_eco_inputs.sha256
 

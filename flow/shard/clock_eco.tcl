@@ -299,115 +299,26 @@ proc timing_worse {state reference} {
   return ""
 }
 
-# Split the leaf nets whose register clock pins break the slew limit. The
-# sinks of such a net are grouped by distance, the group nearest the driver
-# stays on it, and each other group gets a copy of the driver at its middle,
-# fed from the driver's own input, so that no stage is added. The report
-# entry's leaf buffer drove nine registers 12 to 22 um south of it and one
-# 47 um away, and those read 56 to 126 ps at TT (shard-route-07).
-proc sink_groups {sinks reach} {
-  set groups {}
-  foreach sink $sinks {
-    lassign $sink iterm x y
-    set joined {}
-    set rest {}
-    foreach group $groups {
-      set near 0
-      foreach member $group {
-        if {abs([lindex $member 1] - $x) + abs([lindex $member 2] - $y) <= $reach} {
-          set near 1
-          break
-        }
-      }
-      if {$near} {
-        lappend joined {*}$group
-      } else {
-        lappend rest $group
-      }
-    }
-    set groups [concat $rest [list [concat $joined [list $sink]]]]
-  }
-  return $groups
-}
-set split_reach [env_or CLOCK_ECO_SPLIT_REACH_UM 10]
-set slew_scene [list [sta::find_scene $slew_corner]]
-set split_nets {}
-dict for {pin times} [arrivals] {
-  set vertex [lindex [$pin_of($pin) vertices] 0]
-  set worst 0.0
-  foreach edge {rise fall} {
-    set worst [expr {max($worst, [string trim [$vertex slew_scenes_string $edge $slew_scene max 0 4]])}]
-  }
-  if {$worst <= $max_slew} continue
-  set net [[sta::sta_to_db_pin $pin_of($pin)] getNet]
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    log [format "%s at %.1f ps is not on a buffered leaf, left as it is" $pin $worst]
-    continue
-  }
-  dict lappend split_nets [$net getName] [format "%s %.1f ps" $pin $worst]
-}
+# Split the leaf nets whose register clock pins break the slew limit, as the
+# data ECO does before its repairs, and route them
+source [file join [file dirname [info script]] clock_split.tcl]
+set split_over [clock_pins_over $slew_corner $max_slew]
 set split_buffers {}
 set split_changed {}
-if {[dict size $split_nets]} {
+if {[dict size $split_over]} {
   log "before the split, [file tail $::loaded_sdc]: [timing_line [timing_state]]"
   source $::env(PLATFORM_DIR)/setRC.tcl
   source $::env(FASTROUTE_TCL)
   remove_fillers
   global_route -start_incremental
-}
-dict for {name over} $split_nets {
-  set net [$block findNet $name]
-  set driver [[$net getFirstOutput] getInst]
-  set input [[$driver findITerm A] getNet]
-  lassign [[$driver findITerm Y] getAvgXY] found driver_x driver_y
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    lassign [$iterm getAvgXY] found x y
-    lappend sinks [list $iterm [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  dict for {sta_net pins} $split_over {
+    set net [sta::sta_to_db_net $sta_net]
+    dict set split_changed [$net getName] $net
   }
-  set groups [sink_groups $sinks $split_reach]
-  set kept_group 0
-  set nearest ""
-  foreach group $groups index [lsearch -all $groups *] {
-    foreach member $group {
-      set distance [expr {abs([lindex $member 1] - [ord::dbu_to_microns $driver_x]) + abs([lindex $member 2] - [ord::dbu_to_microns $driver_y])}]
-      if {$nearest eq "" || $distance < $nearest} {
-        set nearest $distance
-        set kept_group $index
-      }
-    }
+  foreach {buffer net} [split_clock_leaves $split_over [env_or CLOCK_ECO_SPLIT_REACH_UM 10] clock_eco] {
+    lappend split_buffers $buffer
+    dict set split_changed [$net getName] $net
   }
-  dict set split_changed $name $net
-  dict set split_changed [$input getName] $input
-  foreach group $groups index [lsearch -all $groups *] {
-    if {$index == $kept_group} continue
-    set count [expr {[llength $split_buffers] + 1}]
-    set copy [odb::dbInst_create $block [$driver getMaster] clock_eco_split_$count]
-    set copy_net [odb::dbNet_create $block clock_eco_split_net_$count]
-    $copy_net setSigType CLOCK
-    if {[$net getNonDefaultRule] ne "NULL"} {
-      $copy_net setNonDefaultRule [$net getNonDefaultRule]
-    }
-    [$copy findITerm A] connect $input
-    [$copy findITerm Y] connect $copy_net
-    set x 0.0
-    set y 0.0
-    foreach member $group {
-      set iterm [lindex $member 0]
-      $iterm disconnect
-      $iterm connect $copy_net
-      set x [expr {$x + [lindex $member 1] / [llength $group]}]
-      set y [expr {$y + [lindex $member 2] / [llength $group]}]
-    }
-    $copy setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-    $copy setPlacementStatus PLACED
-    lappend split_buffers $copy
-    dict set split_changed [$copy_net getName] $copy_net
-    log [format "%s: %d sinks moved to %s at (%.1f %.1f)" $name [llength $group] [$copy getName] $x $y]
-  }
-  log "$name split into [llength $groups] groups ([join $over {, }])"
 }
 
 # Legalize the new buffers around the other cells, which stay locked, and
