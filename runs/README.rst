@@ -500,6 +500,16 @@ every slack here is an estimate. A dash means the stage was not reached.
      - 0
      - 0
      - the data ECO fell back to a full reroute; port register skew 62.7 ps, clock-pin slew 125.9 ps at TT on 16 pins, 4 slew pins
+   * - `shard-eco-08 <shard-eco-08.rst>`_
+     - fee3476, b50e237
+     - shard
+     - both ECO stages on shard-route-07's layout, GDS, signoff run (FAIL)
+     - -3.5
+     - -3.5
+     - -2.0 (FF)
+     - 0
+     - 0
+     - incremental route clean at the first attempt; port register skew and clock-pin slew pass; 2 slew pins
    * - `top-grt-03 <top-grt-03.rst>`_
      - 1bddf59, f9b98a9
      - siamang_ct

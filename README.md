@@ -140,12 +140,11 @@ Open (each stands in `signoff/pending` with its figure and cause):
 - The routed databases of both levels (shard-eco-03, top-route-07) hold the
   RTL from before function-08 and must be rebuilt with the new memory
   arbiter and return grant. The partition was rebuilt on the new RTL
-  (shard-route-07) and routed clean, but its data ECO's incremental route
-  stopped on a blocked scan enable pin and fell back to a full reroute,
-  which left setup at -39.3 ps on 25 endpoints, hold at -9.7 ps at FF on 2,
-  port register skew at 62.7 ps against 42 ps and 16 clock pins at 125.9 ps
-  of slew. It is not closed, and its earlier views (shard-eco-03) stay in
-  use for the top until it is.
+  (shard-route-07), and its ECO stages, run again on that layout
+  (shard-eco-08), now route incrementally and pass port register skew and
+  clock-pin slew. Setup at SS (-3.5 ps, 1 endpoint), hold at FF (-2.0 ps,
+  1 endpoint) and 2 slew pins (357.6 ps) still fail. It is not closed, and
+  its earlier views (shard-eco-03) stay in use for the top until it is.
 - The insert rate holds on the bench's seed but not on 8 of 32 seeds.
 - Release 1.0 waits for a clean top and one clean `make signoff`. From an
   empty build folder that run holds two detailed routes of the top (4 h 42
