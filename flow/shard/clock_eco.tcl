@@ -723,6 +723,111 @@ while {$setup_swaps > 0 && [llength [set problems [check_modes]]]} {
 }
 log "$setup_swaps setup swaps in $setup_trials trials"
 load_mode $::env(REPAIR_SDC)
+
+# Swap data cells for the misses that the tree swaps leave: the driver of a
+# slew violation and the cells of a failing setup path one flavor faster, the
+# cells of a failing hold path one flavor slower. A swap keeps every pin, so
+# the wires stay exact. It stands only if it lowers a total of negative slack
+# or of slew excess, or raises a worst slack still under a 2 ps margin, and
+# no corner's setup, hold or slew gets worse. After the data ECO of
+# shard-eco-08 one setup path (-3.5 ps), one scan hop at FF (-2.0 ps) and one
+# INVx2 net (357.6 ps) were left. Without the margin, sign-off read the setup
+# path that the swaps took to 0.0 ps at -0.2 ps.
+proc slew_excess {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set total 0.0
+  foreach {line slack} [regexp -all -inline -line {^\S+\s+[-\d.]+\s+[-\d.]+\s+([-\d.]+) \(VIOLATED\)} [sta::redirect_string_end]] {
+    set total [expr {$total - $slack}]
+  }
+  return $total
+}
+proc data_candidates {} {
+  set found {}
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\)} [sta::redirect_string_end]] {
+    if {[catch {[[sta::sta_to_db_pin [get_pins $pin]] getNet] getFirstOutput} driver]} continue
+    if {$driver ne "NULL"} {
+      lappend found [$driver getInst] faster
+    }
+  }
+  foreach {side way} {max faster min slower} {
+    foreach path [find_timing_paths -path_delay $side -group_path_count 20 -endpoint_path_count 1 \
+                    -slack_max [sta::time_sta_ui $::data_margin]] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        if {[[$iterm getNet] getSigType] eq "CLOCK"} continue
+        lappend found [$iterm getInst] $way
+      }
+    }
+  }
+  return $found
+}
+proc data_better {after before excess_after excess_before} {
+  set gain 0
+  foreach corner $::corners {
+    foreach side {max min} {
+      set was [dict get $before wns,$corner,$side]
+      if {[dict get $after wns,$corner,$side] < min($was, 0) - 0.05e-12} {
+        return 0
+      }
+      set change [expr {[dict get $after tns,$corner,$side] - [dict get $before tns,$corner,$side]}]
+      if {$change < -0.05e-12} {
+        return 0
+      }
+      if {$change > 0.05e-12 || ($was < $::data_margin && [dict get $after wns,$corner,$side] > $was + 0.05e-12)} {
+        set gain 1
+      }
+    }
+  }
+  foreach key {failing,max failing,min slew_violations cap_violations} {
+    if {[dict get $after $key] > [dict get $before $key]} {
+      return 0
+    }
+  }
+  if {$excess_after > $excess_before + 0.05} {
+    return 0
+  }
+  expr {$gain || $excess_after < $excess_before - 0.05}
+}
+set data_margin [expr {[env_or CLOCK_ECO_DATA_MARGIN_PS 2] * 1e-12}]
+set data_swaps 0
+set data_rejected {}
+for {set round 1} {$round <= 5} {incr round} {
+  set accepted 0
+  foreach {inst way} [data_candidates] {
+    if {[dict exists $data_rejected $inst,$way]} continue
+    set master [neighbor $inst $way]
+    if {$master eq "NULL"} continue
+    set before [timing_state]
+    set excess_before [slew_excess]
+    set old [$inst getMaster]
+    $inst swapMaster $master
+    if {![data_better [timing_state] $before [slew_excess] $excess_before]} {
+      $inst swapMaster $old
+      dict set data_rejected $inst,$way 1
+      continue
+    }
+    lappend swaps [list $inst [$old getName] [$master getName]]
+    incr data_swaps
+    set accepted 1
+    log "data swap $data_swaps: [$inst getName] [$old getName] to [$master getName], [timing_line [timing_state]]"
+  }
+  if {!$accepted} break
+}
+while {$data_swaps > 0 && [llength [set problems [check_modes]]]} {
+  set swaps [lassign [lreverse $swaps] last]
+  set swaps [lreverse $swaps]
+  lassign $last inst from to
+  $inst swapMaster [[ord::get_db] findMaster $from]
+  incr data_swaps -1
+  log "undo [$inst getName] to $from: [join $problems {; }]"
+}
+log "$data_swaps data swaps"
+load_mode $::env(REPAIR_SDC)
 set result [measure]
 lassign [clock_slew] slew slew_pin
 
@@ -761,7 +866,9 @@ if {[env_or REPORTS_DIR ""] ne ""} {
   puts $out "instance\tfrom\tto\tregisters\tport_registers"
   foreach swap $swaps {
     lassign $swap inst from to
-    puts $out "[$inst getName]\t$from\t$to\t[llength $below($inst)]\t[llength [dict get $ports_below $inst]]"
+    set registers [expr {[info exists below($inst)] ? [llength $below($inst)] : 0}]
+    set port_registers [expr {[dict exists $ports_below $inst] ? [llength [dict get $ports_below $inst]] : 0}]
+    puts $out "[$inst getName]\t$from\t$to\t$registers\t$port_registers"
   }
   close $out
 }
