@@ -501,15 +501,15 @@ every slack here is an estimate. A dash means the stage was not reached.
      - 0
      - the data ECO fell back to a full reroute; port register skew 62.7 ps, clock-pin slew 125.9 ps at TT on 16 pins, 4 slew pins
    * - `shard-eco-08 <shard-eco-08.rst>`_
-     - fee3476, b50e237
+     - fee3476, d5b2e85
      - shard
-     - both ECO stages on shard-route-07's layout, GDS, signoff run (FAIL)
-     - -3.5
-     - -3.5
-     - -2.0 (FF)
+     - both ECO stages on shard-route-07's layout, GDS, signoff run
+     - +1.5
+     - 0.0
+     - +2.7 (FF)
      - 0
      - 0
-     - incremental route clean at the first attempt; port register skew and clock-pin slew pass; 2 slew pins
+     - incremental route clean at the first attempt; every timing item met; only the locked aspect goal open
    * - `top-grt-03 <top-grt-03.rst>`_
      - 1bddf59, f9b98a9
      - siamang_ct

@@ -8,25 +8,25 @@ shard,bench_outstanding_peak,64
 shard,bench_peak_end_ns,19494.7
 shard,bench_peak_start_ns,16054.1
 shard,bench_reset_ready_cycles,261
-shard,bench_single_shard_command_rate_pct,13.28
-shard,bench_single_shard_insert_rate_pct,13.28
-shard,bench_single_shard_lookup_rate_pct,97.31
-shard,bench_spill_rounds_focus_stashed,2
+shard,bench_single_shard_command_rate_pct,17.19
+shard,bench_single_shard_insert_rate_pct,17.19
+shard,bench_single_shard_lookup_rate_pct,89.53
+shard,bench_spill_rounds_focus_stashed,1
 shard,bench_stash_occupancy_max,4
 shard,bench_stuck_stash_command_rate_pct,100
 shard,bench_workload_command_rate_pct,100
-shard,cell_area_um2,2504.29
+shard,cell_area_um2,2507.61
 shard,core_area_um2,10398.3
 shard,die_area_um2,10848
 shard,excepted_endpoints,0
 shard,exceptions,2
-shard,hold_slack_ns,0.002392
+shard,hold_slack_ns,0.002672
 shard,period_ns,0.84
-shard,power_mw,31.2426
-shard,setup_slack_ns,0.00259
-shard,synth_cells,11960
+shard,power_mw,31.4897
+shard,setup_slack_ns,0.001461
+shard,synth_cells,11935
 shard,timed_endpoints,12653
-shard,wire_length_um,160959
+shard,wire_length_um,164008
 siamang_ct,bench_cycles,23569
 siamang_ct,bench_flowing_command_rate_pct,100
 siamang_ct,bench_insert_rate_pct,100
