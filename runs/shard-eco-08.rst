@@ -4,8 +4,8 @@ shard-eco-08: the ECO stages of shard-route-07 again, routed incrementally
 ``make -C flow shard-clock-eco-abstract`` at 4 threads on shard-route-07's
 routed partition (``base/6_final`` and its SPEF, RTL of function-08), with
 the flow of commits 72bdbff, b50e237 and d5b2e85. The partition was not
-rebuilt.
-Then ``signoff run signoff/shard.toml -j 4`` (out ``build/signoff/shard08``).
+rebuilt. Then ``signoff run signoff/shard.toml -j 4`` (out
+``build/signoff/shard08``).
 
 Why the incremental route stopped
 ---------------------------------
