@@ -4,7 +4,8 @@
 # and late latency, and the mean over every register clock pin, not only the
 # port registers. Threshold-voltage swaps of clock buffers and gates move the
 # late port registers toward the mean, or slow whole trees to move the mean.
-# A swap keeps every pin and the outline, so no wire changes. Settings, with
+# A swap keeps every pin and the outline, so no wire changes. A leaf net whose
+# registers break the clock-pin slew limit is split and routed first. Settings, with
 # their defaults, are read below as CLOCK_ECO_* variables.
 
 proc log {message} {
@@ -298,6 +299,108 @@ proc timing_worse {state reference} {
   return ""
 }
 
+# Split the leaf nets whose register clock pins break the slew limit, as the
+# data ECO does before its repairs, and route them
+source [file join [file dirname [info script]] clock_split.tcl]
+set split_over [clock_pins_over $slew_corner $max_slew]
+set split_buffers {}
+set split_changed {}
+if {[dict size $split_over]} {
+  log "before the split, [file tail $::loaded_sdc]: [timing_line [timing_state]]"
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  source $::env(FASTROUTE_TCL)
+  remove_fillers
+  global_route -start_incremental
+  dict for {sta_net pins} $split_over {
+    set net [sta::sta_to_db_net $sta_net]
+    dict set split_changed [$net getName] $net
+  }
+  foreach {buffer net} [split_clock_leaves $split_over [env_or CLOCK_ECO_SPLIT_REACH_UM 10] clock_eco] {
+    lappend split_buffers $buffer
+    dict set split_changed [$net getName] $net
+  }
+}
+
+# Legalize the new buffers around the other cells, which stay locked, and
+# route the changed nets
+if {[llength $split_buffers]} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $split_buffers} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_connect
+
+  # Route the scan enable nets afresh too, as the data ECO does: a kept wire
+  # on a scan flop's SE strap across a router worker's edge stops the route
+  # with DRT-1231
+  set dirty $split_changed
+  foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    set iterm [$inst findITerm SE]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      dict set dirty [[$iterm getNet] getName] [$iterm getNet]
+    }
+  }
+  dict for {name net} $dirty {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  log "wires of [dict size $dirty] nets destroyed"
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_clock_eco.rpt
+
+  # Route, and destroy the wires of any pin's net that the router cannot reach
+  set drc_report $::env(REPORTS_DIR)/6_1_clock_eco_drc.rpt
+  set route_args [list -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/maze.log \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$route_args} message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} break
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+    if {$pins eq "" || $attempt >= 3} {
+      error $message
+    }
+    foreach {match pin} $pins {
+      set net [[$block findITerm $pin] getNet]
+      log "no access to $pin, destroying the wires of [$net getName]"
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  set report [open $drc_report]
+  set violations [regexp -all {violation type:} [read $report]]
+  close $report
+  log "detailed routing ended with $violations violations after $attempt attempts"
+  if {$violations != 0} {
+    error "clock_eco: the split leaves $violations routing violations"
+  }
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+
+  # Write the routed stage before extraction, which drops the router's
+  # min-area patches. The swaps go into it afterwards from eco_swaps.tsv.
+  file mkdir $::env(RESULTS_DIR)
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(OBJECTS_DIR)/6_1_clock_eco.spef
+  write_spef $spef
+  load_mode $::loaded_sdc
+  log "after the split, [file tail $::loaded_sdc]: [timing_line [timing_state]]"
+}
+
 # The clock tree: each register's clock path, leaf first, and the registers
 # below each cell
 set ports_found [port_registers]
@@ -466,7 +569,7 @@ while {$trials < $max_trials} {
       set why [format "skew score %.2f, was %.2f" [expr {$trial_score * 1e12}] [expr {$score * 1e12}]]
     } else {
       lassign [clock_slew] trial_slew trial_slew_pin
-      if {$trial_slew > $max_slew} {
+      if {$trial_slew > max($max_slew, $slew) + 0.1} {
         set why [format "clock-pin slew %.1f ps at %s" $trial_slew $trial_slew_pin]
       } else {
         set why [timing_worse [timing_state] $start_timing]
@@ -620,6 +723,111 @@ while {$setup_swaps > 0 && [llength [set problems [check_modes]]]} {
 }
 log "$setup_swaps setup swaps in $setup_trials trials"
 load_mode $::env(REPAIR_SDC)
+
+# Swap data cells for the misses that the tree swaps leave: the driver of a
+# slew violation and the cells of a failing setup path one flavor faster, the
+# cells of a failing hold path one flavor slower. A swap keeps every pin, so
+# the wires stay exact. It stands only if it lowers a total of negative slack
+# or of slew excess, or raises a worst slack still under a 2 ps margin, and
+# no corner's setup, hold or slew gets worse. After the data ECO of
+# shard-eco-08 one setup path (-3.5 ps), one scan hop at FF (-2.0 ps) and one
+# INVx2 net (357.6 ps) were left. Without the margin, sign-off read the setup
+# path that the swaps took to 0.0 ps at -0.2 ps.
+proc slew_excess {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set total 0.0
+  foreach {line slack} [regexp -all -inline -line {^\S+\s+[-\d.]+\s+[-\d.]+\s+([-\d.]+) \(VIOLATED\)} [sta::redirect_string_end]] {
+    set total [expr {$total - $slack}]
+  }
+  return $total
+}
+proc data_candidates {} {
+  set found {}
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  foreach {line pin} [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\)} [sta::redirect_string_end]] {
+    if {[catch {[[sta::sta_to_db_pin [get_pins $pin]] getNet] getFirstOutput} driver]} continue
+    if {$driver ne "NULL"} {
+      lappend found [$driver getInst] faster
+    }
+  }
+  foreach {side way} {max faster min slower} {
+    foreach path [find_timing_paths -path_delay $side -group_path_count 20 -endpoint_path_count 1 \
+                    -slack_max [sta::time_sta_ui $::data_margin]] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        if {[[$iterm getNet] getSigType] eq "CLOCK"} continue
+        lappend found [$iterm getInst] $way
+      }
+    }
+  }
+  return $found
+}
+proc data_better {after before excess_after excess_before} {
+  set gain 0
+  foreach corner $::corners {
+    foreach side {max min} {
+      set was [dict get $before wns,$corner,$side]
+      if {[dict get $after wns,$corner,$side] < min($was, 0) - 0.05e-12} {
+        return 0
+      }
+      set change [expr {[dict get $after tns,$corner,$side] - [dict get $before tns,$corner,$side]}]
+      if {$change < -0.05e-12} {
+        return 0
+      }
+      if {$change > 0.05e-12 || ($was < $::data_margin && [dict get $after wns,$corner,$side] > $was + 0.05e-12)} {
+        set gain 1
+      }
+    }
+  }
+  foreach key {failing,max failing,min slew_violations cap_violations} {
+    if {[dict get $after $key] > [dict get $before $key]} {
+      return 0
+    }
+  }
+  if {$excess_after > $excess_before + 0.05} {
+    return 0
+  }
+  expr {$gain || $excess_after < $excess_before - 0.05}
+}
+set data_margin [expr {[env_or CLOCK_ECO_DATA_MARGIN_PS 2] * 1e-12}]
+set data_swaps 0
+set data_rejected {}
+for {set round 1} {$round <= 5} {incr round} {
+  set accepted 0
+  foreach {inst way} [data_candidates] {
+    if {[dict exists $data_rejected $inst,$way]} continue
+    set master [neighbor $inst $way]
+    if {$master eq "NULL"} continue
+    set before [timing_state]
+    set excess_before [slew_excess]
+    set old [$inst getMaster]
+    $inst swapMaster $master
+    if {![data_better [timing_state] $before [slew_excess] $excess_before]} {
+      $inst swapMaster $old
+      dict set data_rejected $inst,$way 1
+      continue
+    }
+    lappend swaps [list $inst [$old getName] [$master getName]]
+    incr data_swaps
+    set accepted 1
+    log "data swap $data_swaps: [$inst getName] [$old getName] to [$master getName], [timing_line [timing_state]]"
+  }
+  if {!$accepted} break
+}
+while {$data_swaps > 0 && [llength [set problems [check_modes]]]} {
+  set swaps [lassign [lreverse $swaps] last]
+  set swaps [lreverse $swaps]
+  lassign $last inst from to
+  $inst swapMaster [[ord::get_db] findMaster $from]
+  incr data_swaps -1
+  log "undo [$inst getName] to $from: [join $problems {; }]"
+}
+log "$data_swaps data swaps"
+load_mode $::env(REPAIR_SDC)
 set result [measure]
 lassign [clock_slew] slew slew_pin
 
@@ -658,11 +866,23 @@ if {[env_or REPORTS_DIR ""] ne ""} {
   puts $out "instance\tfrom\tto\tregisters\tport_registers"
   foreach swap $swaps {
     lassign $swap inst from to
-    puts $out "[$inst getName]\t$from\t$to\t[llength $below($inst)]\t[llength [dict get $ports_below $inst]]"
+    set registers [expr {[info exists below($inst)] ? [llength $below($inst)] : 0}]
+    set port_registers [expr {[dict exists $ports_below $inst] ? [llength [dict get $ports_below $inst]] : 0}]
+    puts $out "[$inst getName]\t$from\t$to\t$registers\t$port_registers"
   }
   close $out
 }
+# Without a split the stage's database is written here. After one it was
+# written before extraction, and flow/shard/apply_swaps.tcl adds the swaps.
 file mkdir $::env(RESULTS_DIR)
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+set out [open $::env(RESULTS_DIR)/eco_swaps.tsv w]
+foreach swap $swaps {
+  lassign $swap inst from to
+  puts $out "[$inst getName]\t$to"
+}
+close $out
+if {![llength $split_buffers]} {
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+}
 file copy -force $source.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 log "wrote $::env(RESULTS_DIR)/6_1_fill.odb in [expr {[clock seconds] - $start_time}] s"
