@@ -520,3 +520,13 @@ every slack here is an estimate. A dash means the stage was not reached.
      - 0
      - \-
      - band 57.3% placed, 69.4% after the tree; hold delay cells cost 210 ps of setup on the global route's parasitics and none on placement parasitics
+   * - `top-grt-04 <top-grt-04.rst>`_
+     - fee3476, 2b2a97d
+     - siamang_ct
+     - global route and its repair hook (three runs on top-grt-03's tree)
+     - +5.3
+     - 0.0
+     - -13.1 (FF, 115 endpoints)
+     - 0 (8 gcells of 1 in one hold round)
+     - \-
+     - the -204.5 ps came from legalizing the setup repair's buffers; EST-0104 fixed by a placement estimate ahead of each global route estimate; 146 delay cells
