@@ -530,3 +530,13 @@ every slack here is an estimate. A dash means the stage was not reached.
      - 0 (8 gcells of 1 in one hold round)
      - \-
      - the -204.5 ps came from legalizing the setup repair's buffers; EST-0104 fixed by a placement estimate ahead of each global route estimate; 146 delay cells
+   * - `top-grt-05 <top-grt-05.rst>`_
+     - fee3476, 2b2a97d
+     - siamang_ct
+     - synthesis to global route against shard-eco-08's views
+     - -48.5
+     - not recorded
+     - -4.2 (FF, 1 endpoint)
+     - 0
+     - \-
+     - 294 hold delay cells close hold but one; setup and 164 slew pins miss on the column-to-strip buses; band 59.8% placed, column 89.3% after the tree
