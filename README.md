@@ -27,7 +27,10 @@ top-route-07 (RTL of 3922f5b, flow of b7f002e): the top rebuilt against
 the final partition views with the designed clock structure and its
 repeated feeds (top-cts-03) and repair in both modes at global route
 (top-grt-02), routed and judged by a full `signoff` run and the project's
-scripts. Its ECO stage was stopped in detailed routing (top-eco-07). Records are in `runs/`, and
+scripts. Its ECO stage was stopped in detailed routing (top-eco-07). The
+top on the new RTL has been built against the closed partition's views
+up to its global route (top-grt-05, flow of 2b2a97d) and not routed.
+Records are in `runs/`, and
 `runs/signoff.csv` holds the partition's recorded figures.
 Timing rests on typical-only macro views with a 10% derate, so every slack
 is an estimate.
@@ -54,11 +57,11 @@ is an estimate.
 | partition DRC, LVS, equivalence, RTL proof, gate-level | clean | pass, 0 router violations | shard-eco-08 |
 | top RTL proof and equivalence | every register proved | pass on top-place-05's netlist (partition-first chains); 26 compare points rest on 20,000 random cycles | top-route-05 |
 | hold buffers | under 10% of cell area | partition 10.31% (3,548, 2,826 of them HB2xp67), over the limit; top 4.71% (3,392 cells) as routed | shard-eco-08, top-route-07 |
-| top setup, func, SS | 0 ps | routed: -115.0 ps, 102 endpoints (stash key compare into the ingress stage 3 handle); -13.7 ps on 1 endpoint on the global routes | top-route-07, top-grt-02 |
+| top setup, func, SS | 0 ps | routed: -115.0 ps, 102 endpoints (stash key compare into the ingress stage 3 handle); new RTL on its global routes: -48.5 ps on 8 endpoints (column-to-strip update key and walk limit bits) | top-route-07, top-grt-05 |
 | top setup, shift, SS | 0 ps | routed: -3.6 ps on 2 endpoints (reset synchronizer to the group 2 gate enable) | top-route-07 |
 | top port register skew, clock-pin slew | 42 ps at each corner, 60 ps at TT | pass (clocks check, 22 of 22 items) | top-route-07 |
-| top slew | 320 ps | routed: 464 pins over at SS (worst 570.2 ps, strip 3 update key); 9 on the global routes | top-route-07, top-grt-02 |
-| top hold | 0 ps | routed: -7.4 ps at FF on 9 endpoints in func and shift (command queue register file inputs); -59.8 ps on 142 in top-route-06 | top-route-07 |
+| top slew | 320 ps | routed: 464 pins over at SS (worst 570.2 ps, strip 3 update key); new RTL on its global routes: 164 pins over | top-route-07, top-grt-05 |
+| top hold | 0 ps | routed: -7.4 ps at FF on 9 endpoints in func and shift (command queue register file inputs); new RTL on its global routes: -4.2 ps at FF on 1 endpoint, shift +5.0 ps | top-route-07, top-grt-05 |
 | clock insertion, `clk` | at most 595 ps | 619.5 ps flat at SS with the derate, at the command issue unit's entry 0 check register | top-route-07 |
 | clock skew | at most 100 ps | 87.1 ps flat at SS across both levels (313.7 ps in top-route-03) | top-route-07 |
 | clock insertion, shift clocks | at most 714 ps, skew 100 ps | 598.8 to 618.7 ps, skew 64.4 to 87.1 ps flat at SS (pass) | top-route-07 |
@@ -83,9 +86,12 @@ after the tree and at global route (top-grt-02), partition-first scan stitching 
 top's RTL proof and equivalence pass on its netlist), register file straps,
 `rst_n` timed against `test_clk` in shift, resistance-aware global routing
 of the top, the column junction thinned at placement (top-place-06), the
-partition signed off but for the locked aspect goal's figure names, with
-setup, hold, port skew, slew, IR, routing, drc, lvs, gate-level simulation
-and mutants passing and its hold cells at 9.80% (shard-eco-03), on the
+partition on the new RTL signed off but for the locked aspect goal's
+figure names, with setup, hold, port skew, clock-pin slew, slew, IR,
+routing, drc, lvs, gate-level simulation and mutants passing
+(shard-eco-08; its hold cells at 10.31% are open), the global route's
+repair running to its end with hold delay cells legalized and routed
+round by round (top-grt-04, top-grt-05), on the
 routed top every function check, the clocks check, flat `clk` skew, the
 shift clocks' insertion and skew, scan shift simulation through all 32
 chains, four-state simulation, SLVT share, hold-buffer area, the outline
@@ -120,20 +126,21 @@ Open (each stands in `signoff/pending` with its figure and cause):
   the top's registers 15 ps earlier: 614.6 ps estimated at the tree step
   against 635.0 ps for top-route-07's, about 586 ps projected routed, and
   FF skew 99.1 ps estimated (top-cts-04). Not yet routed.
-- The band between the return fence and partition 0 is now thinned at
-  placement: its worst 5 um bin is 60.4% after detailed placement and
-  73.1% after the tree, where top-route-07 had 98.8% and 97.9%
-  (top-place-07, `scripts/column_fill.tcl`). The global route's repair of
-  that trial stopped with EST-0104 after its delay cells took func setup
-  to -163.4 ps, because each delay cell was placed at its load instance's
-  origin, up to 120 um from a partition's pin. The cell now goes to the
-  pin, but the top on the new RTL and flow (top-grt-03) failed the same
-  way twice: the band held (57.3% placed, 69.4% after the tree), the
-  global route converged without overflow, and its setup repair reached
-  +5.6 ps, then one round of hold delay cells read -204.5 ps on the global
-  route's parasitics and the next repair stopped with EST-0104. The same
-  cells cost no setup on placement parasitics. Until the hold step works
-  there, the top has no global-route database on the new RTL.
+- The top on the new RTL, built against the closed partition's views
+  (top-grt-05), is not ready for detailed routing. Its global route has no
+  overflow and its hold delay cells close hold but for one endpoint
+  (-4.2 ps at FF), but func setup misses by 48.5 ps at SS on 8 endpoints
+  and 164 pins are over the slew limit. The worst paths run from the
+  column to strips 1 and 3 on chains of wire buffers that the setup repair
+  sets down over the partitions and channel clearing then takes back to
+  the partition edges, which leaves one long wire in the chain (364 ps
+  for one stage). The global route's repair now runs to its end:
+  top-grt-04 found that its earlier -204.5 ps came from legalizing those
+  buffers, not from the delay cells, and that EST-0104 came from the
+  estimator's list of edited nets, which only a placement estimate
+  clears. The band beside the return fence holds at placement (59.8%,
+  `scripts/column_fill.tcl`), but the column's channel mouth beside the
+  group gates fills to 89.3% after the tree.
 - The locked aspect goals divide `width_um` by `height_um`, figures that
   `signoff` does not measure; its `die_width_um` and `die_height_um` give
   1.326 for the held outline, inside the goal.
@@ -142,8 +149,8 @@ Open (each stands in `signoff/pending` with its figure and cause):
   grant. The partition was rebuilt on the new RTL (shard-route-07) and
   closed by its ECO stages (shard-eco-08, `SIGNOFF OPEN` on the locked
   aspect goal alone), with thin margins (+1.5 ps setup, +2.7 ps hold,
-  319.8 ps slew) and its hold cells at 10.31% of the cell area. No top has
-  been built against its new views yet.
+  319.8 ps slew) and its hold cells at 10.31% of the cell area. The top
+  against its views stands at global route (above).
 - The insert rate holds on the bench's seed but not on 8 of 32 seeds.
 - Release 1.0 waits for a clean top and one clean `make signoff`. From an
   empty build folder that run holds two detailed routes of the top (4 h 42
