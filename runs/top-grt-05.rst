@@ -89,6 +89,27 @@ hold delay cells            146             294
 register clock spread, SS   75.4 ps         39.2 ps
 =========================== =============== ===============
 
+A fresh route of the final database
+-----------------------------------
+
+A side session read ``5_1_grt.odb``, read the functional constraints,
+routed it again from scratch with the stage's settings and timed it with
+the same estimates. It read -15.9 ps at SS in place of -48.5 ps, with the
+strip 3 update key bit at +191.8 ps and the strip 3 walk limit bit at
++68.4 ps. The walk limit bit still rides the lower layers over most of
+its length in that route::
+
+   layers: wire13184/Y net net13182 pins 4 bbox 124.1 x 8.9 guides M1 4 M2 13 M3 14 M4 4
+   layers: wire13183/Y net net13181 pins 5 bbox 129.6 x 1.4 guides M1 5 M2 12 M3 8 M4 1
+   layers: wire18016/Y net net18013 pins 2 bbox 6.2 x 203.8 guides M1 2 M2 6 M3 2
+
+The incremental routes of the hook therefore leave the repaired nets
+worse placed in the layers than a full route with the final timing
+does. The detailed router follows the guides of the last route, so the
+stage should end with a full route of the final netlist, and the walk
+limit and update key buses need the upper layers. Neither was run in the
+flow.
+
 What is open
 ------------
 
