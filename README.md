@@ -134,7 +134,9 @@ Open (each stands in `signoff/pending` with its figure and cause):
   column to strips 1 and 3 on chains of wire buffers that the setup repair
   sets down over the partitions and channel clearing then takes back to
   the partition edges, which leaves one long wire in the chain (364 ps
-  for one stage). The global route's repair now runs to its end:
+  for one stage). A full global route of the same database, instead of
+  the hook's incremental ones, reads -15.9 ps, so the stage should end
+  with one. The global route's repair now runs to its end:
   top-grt-04 found that its earlier -204.5 ps came from legalizing those
   buffers, not from the delay cells, and that EST-0104 came from the
   estimator's list of edited nets, which only a placement estimate
