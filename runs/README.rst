@@ -570,6 +570,16 @@ every slack here is an estimate. A dash means the stage was not reached.
      - 0
      - \-
      - the column-to-strip buses leave the worst paths (update key -8.3 ps); 229 slew pins on repair's long-wire chains; a repair after the route stopped with GRT-0183
+   * - `top-grt-08 <top-grt-08.rst>`_
+     - 1a83eff
+     - siamang_ct
+     - rebuilt against shard-hold-09's views, from synthesis to global route
+     - +5.1
+     - not recorded
+     - -6.5 (FF, 1 endpoint)
+     - 0
+     - \-
+     - same synthesis netlist; the hook's incremental routes read +5.1 ps and 34 slew pins where the full route read -44.5 ps and 217; the reroute step now keeps the better of the two
    * - `shard-hold-09 <shard-hold-09.rst>`_
      - ff6e697
      - shard

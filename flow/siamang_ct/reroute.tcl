@@ -36,11 +36,13 @@ proc report_mode {step mode} {
     [sta::endpoint_violation_count max] [sta::endpoint_violation_count min] \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
   puts $line
+  set slow [lindex $::env(CORNERS) 0]
+  return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $slow] max]]
 }
 
 # Time the guides of the repair's incremental routes
-report_mode "incremental routes" shift
-report_mode "incremental routes" func
+set incremental [expr {min([report_mode "incremental routes" shift], \
+  [report_mode "incremental routes" func])}]
 
 # Route every net again, on a database read back. The repair's
 # incremental routes keep each repaired net on the layers of its first
@@ -54,11 +56,23 @@ dict set mode_sdc flow $::env(FLOW_SDC)
 load_mode flow
 global_route {*}$::env(GLOBAL_ROUTE_ARGS) \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_reroute.rpt
-report_mode "full route" shift
-report_mode "full route" func
+set full [expr {min([report_mode "full route" shift], [report_mode "full route" func])}]
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end
 report_checks -path_delay max -fields {slew cap fanout} -digits 1
 report_slew_nets reroute
 
-write_db $::env(RESULTS_DIR)/5_1_grt.odb
+# Keep the full route only where its worst setup at the slow corner, over
+# both modes, is no worse than the incremental routes'. On top-grt-05's
+# repair the full route gained 20.1 ps (top-grt-07); on the repair of
+# top-grt-08 it lost 49.6 ps and tripled the slew misses, since that
+# repair's incremental routes had already put the repaired nets on good
+# layers.
+write_db $::env(RESULTS_DIR)/5_1_grt_full.odb
+if {$full >= $incremental} {
+  puts [format "reroute: keeping the full route, worst setup %.1f ps against %.1f ps" $full $incremental]
+  write_db $::env(RESULTS_DIR)/5_1_grt.odb
+} else {
+  puts [format "reroute: keeping the incremental routes, worst setup %.1f ps against %.1f ps" $incremental $full]
+  file copy -force $::env(RESULTS_DIR)/5_1_grt_incremental.odb $::env(RESULTS_DIR)/5_1_grt.odb
+}
 
