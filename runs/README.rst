@@ -571,7 +571,7 @@ every slack here is an estimate. A dash means the stage was not reached.
      - \-
      - the column-to-strip buses leave the worst paths (update key -8.3 ps); 229 slew pins on repair's long-wire chains; a repair after the route stopped with GRT-0183
    * - `top-grt-08 <top-grt-08.rst>`_
-     - 1a83eff
+     - f6ed0e8
      - siamang_ct
      - rebuilt against shard-hold-09's views, from synthesis to global route
      - +5.1

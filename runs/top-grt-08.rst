@@ -3,7 +3,7 @@ top-grt-08: the top rebuilt against the partition's final views, to global route
 
 ``make -C flow top-grt SHARD_VIEWS=build/shard/results/asap7/shard/clock_eco``
 at 8 threads in ``build/siamang_ct``: RTL of function-08, flow of 1a83eff,
-the partition views of shard-hold-09 as ``make -C flow
+the reroute step of f6ed0e8 (the change below), the partition views of shard-hold-09 as ``make -C flow
 shard-clock-eco-abstract`` reproduced them on main. The top's earlier
 global routes (top-grt-05, top-grt-07) were built against shard-eco-08's
 views. From synthesis to the end of the repair hook it took 1 h 46 min,
