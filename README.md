@@ -30,10 +30,9 @@ the final partition views with the designed clock structure and its
 repeated feeds (top-cts-03) and repair in both modes at global route
 (top-grt-02), routed and judged by a full `signoff` run and the project's
 scripts. Its ECO stage was stopped in detailed routing (top-eco-07). The
-top on the new RTL has been built against the closed partition's views
-up to its global route (top-grt-05, flow of 2b2a97d), whose repaired
-routes were routed again in a session of their own (top-grt-07, flow of
-73f457d), and not detail-routed.
+top on the new RTL has been rebuilt against the partition's final views
+(shard-hold-09) up to its global route (top-grt-08, flow of f6ed0e8), and
+not detail-routed.
 Records are in `runs/`, and
 `runs/signoff.csv` holds the partition's recorded figures.
 Timing rests on typical-only macro views with a 10% derate, so every slack
@@ -61,11 +60,11 @@ is an estimate.
 | partition DRC, LVS, equivalence, RTL proof, gate-level | clean | pass, 0 router violations | shard-eco-08 |
 | top RTL proof and equivalence | every register proved | pass on top-place-05's netlist (partition-first chains); 26 compare points rest on 20,000 random cycles | top-route-05 |
 | hold buffers | under 10% of cell area | partition 9.70% (3,313 cells) after the hold recovery step, 10.31% (3,548) before; top 4.71% (3,392 cells) as routed | shard-hold-09, shard-eco-08, top-route-07 |
-| top setup, func, SS | 0 ps | routed: -115.0 ps, 102 endpoints (stash key compare into the ingress stage 3 handle); new RTL on its global routes: -28.5 ps on 14 endpoints (the stash's match select in the column; -48.5 ps on the column-to-strip buses before the fresh route) | top-route-07, top-grt-07 |
-| top setup, shift, SS | 0 ps | routed: -3.6 ps on 2 endpoints (reset synchronizer to the group 2 gate enable) | top-route-07 |
+| top setup, func, SS | 0 ps | routed: -115.0 ps, 102 endpoints (stash key compare into the ingress stage 3 handle); new RTL against the final partition views, on its global routes: +5.1 ps | top-route-07, top-grt-08 |
+| top setup, shift, SS | 0 ps | routed: -3.6 ps on 2 endpoints (reset synchronizer to the group 2 gate enable); new RTL against the final partition views, on its global routes: +50.7 ps | top-route-07, top-grt-08 |
 | top port register skew, clock-pin slew | 42 ps at each corner, 60 ps at TT | pass (clocks check, 22 of 22 items) | top-route-07 |
-| top slew | 320 ps | routed: 464 pins over at SS (worst 570.2 ps, strip 3 update key); new RTL on its global routes: 229 pins over on 150 nets, most of them long-wire buffer chains in the column | top-route-07, top-grt-07 |
-| top hold | 0 ps | routed: -7.4 ps at FF on 9 endpoints in func and shift (command queue register file inputs); new RTL on its global routes: -5.5 ps at FF on 5 endpoints, shift -3.8 ps on 4 | top-route-07, top-grt-07 |
+| top slew | 320 ps | routed: 464 pins over at SS (worst 570.2 ps, strip 3 update key); new RTL against the final partition views, on its global routes: 34 pins over on 23 nets | top-route-07, top-grt-08 |
+| top hold | 0 ps | routed: -7.4 ps at FF on 9 endpoints in func and shift (command queue register file inputs); new RTL against the final partition views, on its global routes: -6.5 ps at FF on 1 endpoint in func, shift +5.3 ps | top-route-07, top-grt-08 |
 | clock insertion, `clk` | at most 595 ps | 619.5 ps flat at SS with the derate, at the command issue unit's entry 0 check register | top-route-07 |
 | clock skew | at most 100 ps | 87.1 ps flat at SS across both levels (313.7 ps in top-route-03) | top-route-07 |
 | clock insertion, shift clocks | at most 714 ps, skew 100 ps | 598.8 to 618.7 ps, skew 64.4 to 87.1 ps flat at SS (pass) | top-route-07 |
@@ -131,22 +130,22 @@ Open (each stands in `signoff/pending` with its figure and cause):
   the top's registers 15 ps earlier: 614.6 ps estimated at the tree step
   against 635.0 ps for top-route-07's, about 586 ps projected routed, and
   FF skew 99.1 ps estimated (top-cts-04). Not yet routed.
-- The top on the new RTL, built against shard-eco-08's views, stands at
-  global route and has not been detail-routed. The partition's final views
-  (shard-hold-09) differ on 557 port pins by up to 5.9 ps, so the top must
-  be rebuilt against them from synthesis, which reads them (about 2 h 10
-  min to the fresh route), before its detailed route. Its repair hook
-  leaves -48.5 ps of func setup at SS on the column-to-strip buses
-  (top-grt-05), because its incremental routes keep the repaired nets on
-  the layers of their first route. The stage now routes the repaired
-  database again in a session of its own (`flow/siamang_ct/reroute.tcl`),
-  which reads -28.5 ps func setup on 14 endpoints (the stash's match
-  select, logic inside the column), +66.1 ps shift, -5.5 ps func and
-  -3.8 ps shift hold at FF, and 229 slew pins on 150 nets, most of them
-  repair's long-wire chains in the column (top-grt-07). That database is
-  the start for detailed routing; its setup, hold and slew misses are left
-  to the ECO stage. A full route inside the hook's own session read
-  -392.5 ps (top-grt-06), and a repair after the fresh route stopped with
+- The top on the new RTL has been rebuilt against the partition's final
+  views (shard-hold-09) up to its global route and has not been
+  detail-routed (top-grt-08): func setup +5.1 ps and shift +50.7 ps at SS,
+  func hold -6.5 ps at FF on one endpoint, 34 slew pins on 23 nets, no
+  overflow. Synthesis gave the same netlist as against shard-eco-08's
+  views; the steps from floorplan on moved by a few picoseconds. On that
+  repair the hook's own incremental routes were the better ones: a full
+  route of its database read -44.5 ps and 217 slew pins, so the reroute
+  step (`flow/siamang_ct/reroute.tcl`) now keeps the full route only where
+  it is no worse. On top-grt-05's repair, built against the older views,
+  the incremental routes had read -48.5 ps on the column-to-strip buses and
+  the full route -28.5 ps (top-grt-07). The detailed route of top-grt-08's
+  database (about 4.7 h at 8 threads in top-route-07) and its small hold
+  and slew misses for the ECO stage are next. A full route inside the
+  hook's own session read -392.5 ps (top-grt-06), and a repair after the
+  fresh route stopped with
   GRT-0183 (top-grt-07). Feeding every column-to-strip net from the
   column's corners took 3,449 buffers off the partitions and gave -1.5 ps
   after the tree, but crowded the strip mouths into detours of up to
@@ -164,9 +163,8 @@ Open (each stands in `signoff/pending` with its figure and cause):
   aspect goal alone), with thin margins (+1.5 ps setup, +2.7 ps hold,
   319.8 ps slew) and its hold cells at 10.31% of the cell area. The hold
   recovery step took them to 9.70% (shard-hold-09, `SIGNOFF OPEN` on the
-  locked aspect goal alone), but the views' port arcs moved by up to 5.9 ps
-  and the top has not been timed against them. The top
-  against its views stands at global route (above).
+  locked aspect goal alone), and the views' port arcs moved by up to 5.9
+  ps; the top rebuilt against them stands at global route (above).
 - The insert rate holds on the bench's seed but not on 8 of 32 seeds.
 - Release 1.0 waits for a clean top and one clean `make signoff`. From an
   empty build folder that run holds two detailed routes of the top (4 h 42
@@ -198,7 +196,7 @@ signed off.
 | `make signoff` | both levels from a clean checkout to GDS (the partition through its ECO stages, the top against its views through its ECO stage), then `signoff run` of each level and the project's scripts (`scripts/signoff_all.sh`) |
 | `TOP_VARIANT=base scripts/signoff_all.sh` | the same checks on the routed top ahead of its ECO stage (`build/siamang_ct/results/asap7/siamang_ct/base`) |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF (one session a corner), netlists, SPEF, SDC, the chain order per shift group and the IR maps of both levels in `build/handoff/`, with a manifest |
-| `make -C flow top-grt` | the top through global routing and its repair in both modes, then a full route of the repaired database in a session of its own (`5_1_reroute.log`, the repair's routes kept as `5_1_grt_incremental.odb`), to judge congestion, timing and the clock arrivals (`5_1_grt_clock_arrivals.rpt`) before detailed routing |
+| `make -C flow top-grt` | the top through global routing and its repair in both modes, then a full route of the repaired database in a session of its own (`5_1_reroute.log`; the repair's routes, kept as `5_1_grt_incremental.odb`, stay unless the full route, `5_1_grt_full.odb`, is no worse), to judge congestion, timing and the clock arrivals (`5_1_grt_clock_arrivals.rpt`) before detailed routing |
 | `scripts/probe_sim.sh` | the bench with checkers bound into the RTL: full request queue, round-robin return grant, test-mode reset and scan enable (run by `make signoff`) |
 | `scripts/group_flops.sh` | flops per group clock from synthesis, spread within 5% |
 | `scripts/clock_breakdown.tcl` | the clock's insertion split into port, mux, trunk, gate, branch, partition pin and inside, per mode and corner |
