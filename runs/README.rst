@@ -580,6 +580,16 @@ every slack here is an estimate. A dash means the stage was not reached.
      - 0
      - \-
      - same synthesis netlist; the hook's incremental routes read +5.1 ps and 34 slew pins where the full route read -44.5 ps and 217; the reroute step now keeps the better of the two
+   * - `top-route-08 <top-route-08.rst>`_
+     - 70a22a0
+     - siamang_ct
+     - detailed route of top-grt-07's database (side folder), ended in its sixteenth pass
+     - \-
+     - \-
+     - \-
+     - 0
+     - 149 after passes 13 to 15
+     - every violation of pass 10 in one patch over the stash's key compare and the eight entry key tree roots; half of M2 and M3 taken off the global router there (judged at global route: M2 and M3 guides -37% and -33%, no overflow)
    * - `shard-hold-09 <shard-hold-09.rst>`_
      - ff6e697
      - shard

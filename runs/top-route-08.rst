@@ -14,9 +14,9 @@ Passes
 
 Violations at the end of each pass, against top-route-07 (old RTL)::
 
-   pass           0      1      2      3    4    5    6    7    8    9   10   11   12   13   14
-   top-route-08 24,329 7,939 7,878 1,597  853  580  502  399  376  333  255  222  206  149  149
-   top-route-07 24,515 8,140 7,617 1,622  978  863  636  540  492  389  321  238  231  231  231
+   pass           0      1      2      3    4    5    6    7    8    9   10   11   12   13   14   15
+   top-route-08 24,329 7,939 7,878 1,597  853  580  502  399  376  333  255  222  206  149  149  149
+   top-route-07 24,515 8,140 7,617 1,622  978  863  636  540  492  389  321  238  231  231  231  212
 
 Pass 0 took 38 min (28 min in top-route-07, which ran alone), and passes
 1 to 3 1 h 46 min; from pass 6 on, each pass ran on about one thread for

@@ -141,9 +141,18 @@ Open (each stands in `signoff/pending` with its figure and cause):
   step (`flow/siamang_ct/reroute.tcl`) now keeps the full route only where
   it is no worse. On top-grt-05's repair, built against the older views,
   the incremental routes had read -48.5 ps on the column-to-strip buses and
-  the full route -28.5 ps (top-grt-07). The detailed route of top-grt-08's
-  database (about 4.7 h at 8 threads in top-route-07) and its small hold
-  and slew misses for the ECO stage are next. A full route inside the
+  the full route -28.5 ps (top-grt-07). A detailed route of top-grt-07's
+  database (the same placement) followed top-route-07's pass by pass and
+  then stalled at 149 violations from its thirteenth pass, every one of
+  them (at the tenth pass) in one patch
+  at x 70 to 90 um, y 80 to 95 um over the stash's key compare and the
+  roots of the eight entry key clock trees, and was ended after 5 h 5 min
+  in its sixteenth pass (top-route-08). The global route stage now takes
+  half of M2 and M3 off the global router over that patch
+  (`flow/siamang_ct/grt_layers.tcl`); in a plain global route that moved
+  a third of the patch's M2 and M3 guides to M4 and M5 with no overflow
+  and 4.3% more wire. The top's global route stage with it, then its
+  detailed route and ECO stage, are next. A full route inside the
   hook's own session read -392.5 ps (top-grt-06), and a repair after the
   fresh route stopped with
   GRT-0183 (top-grt-07). Feeding every column-to-strip net from the
