@@ -235,7 +235,7 @@ top-route: top-grt
 # scripts and the result, so that a new global route or a changed script
 # reroutes once.
 TOP_REROUTE_STAMP = $(TOP_RESULTS)/5_1_grt_reroute.sha256
-TOP_REROUTE_SCRIPTS = $(addprefix $(TOP_WORK)/inputs/flow/siamang_ct/,reroute.tcl slew_nets.tcl grt_layers.tcl)
+TOP_REROUTE_SCRIPTS = $(addprefix $(TOP_WORK)/inputs/flow/siamang_ct/,reroute.tcl slew_nets.tcl)
 top-grt: top-inputs
 	$(TOP_ORFS) grt
 	@cd $(TOP_RESULTS) && \
@@ -284,7 +284,7 @@ top-early:
 
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/siamang_ct/eco
 TOP_ECO_ORFS = $(TOP_ORFS) FLOW_VARIANT=eco
-TOP_ECO_INPUTS = $(addprefix $(TOP_RESULTS)/6_final.,odb spef sdc) $(ROOT)/flow/siamang_ct/eco.tcl $(ROOT)/flow/siamang_ct/hold_delay_cells.tcl $(ROOT)/flow/siamang_ct/grt_layers.tcl \
+TOP_ECO_INPUTS = $(addprefix $(TOP_RESULTS)/6_final.,odb spef sdc) $(ROOT)/flow/siamang_ct/eco.tcl $(ROOT)/flow/siamang_ct/hold_delay_cells.tcl \
   $(ROOT)/flow/siamang_ct/decongest.tcl $(TOP_REPORTS)/5_route_drc.rpt \
   $(TOP_WORK)/inputs/constraints/siamang_ct_func.sdc $(TOP_WORK)/inputs/constraints/siamang_ct_shift.sdc
 TOP_ECO_STAMP = $(TOP_ECO_RESULTS)/eco_inputs.sha256

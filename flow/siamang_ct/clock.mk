@@ -27,6 +27,10 @@ export CLOCK_TRUNK_CELL = INVx8_ASAP7_75t_SL
 # 16.9 ps after the partition's latest.
 export CLOCK_TARGET_OFFSET = -15
 
+# Spread the roots of the stash's eight entry key trees, which the builder
+# puts within 8 um of one another, onto a ring of 12 um (spread_roots.tcl)
+export CLOCK_ROOT_SPREAD = *u_stash.g_entry*.key_clk 12
+
 export CLOCK_TAP_TREE_ARGS = -sink_clustering_enable -sink_clustering_size 10 -sink_clustering_max_diameter 30 \
   -distance_between_buffers 50 -root_buf BUFx24_ASAP7_75t_L \
   -buf_list {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
@@ -41,4 +45,5 @@ export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 5
 
 # Rebuild the tree when the structure scripts change
-$(TOP_RESULTS)/4_1_cts.odb: $(INPUTS)/flow/siamang_ct/clock_structure.tcl $(INPUTS)/flow/siamang_ct/clock_unit_placement.tcl
+$(TOP_RESULTS)/4_1_cts.odb: $(INPUTS)/flow/siamang_ct/clock_structure.tcl $(INPUTS)/flow/siamang_ct/clock_unit_placement.tcl \
+  $(INPUTS)/flow/siamang_ct/spread_roots.tcl

@@ -449,6 +449,16 @@ proc partition_target_latest {} {
 # Build the local trees
 clock_tap_trees $trees
 
+# Spread the roots that CLOCK_ROOT_SPREAD names (a net pattern and a radius
+# in um), and legalize them
+source [file join [file dirname [info script]] spread_roots.tcl]
+if {[info exists ::env(CLOCK_ROOT_SPREAD)]} {
+  lassign $::env(CLOCK_ROOT_SPREAD) pattern radius
+  if {[clock_spread_roots [lsearch -all -inline -glob $trees $pattern] [ord::microns_to_dbu $radius]]} {
+    detailed_placement
+  }
+}
+
 # Pad each column and strip feed so that its latest tree meets the middle of
 # the partition's insertion after its own partition pin, then pad every
 # earlier gate and register tap below it to the same point

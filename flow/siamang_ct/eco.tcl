@@ -83,7 +83,6 @@ set ::spef $source.spef
 read_db $source.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FASTROUTE_TCL)
-source [file join [file dirname [info script]] grt_layers.tcl]
 set_dont_use $::env(DONT_USE_CELLS)
 remove_fillers
 global_route -start_incremental

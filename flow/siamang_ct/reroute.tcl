@@ -9,7 +9,6 @@ if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
 } else {
   source $::env(PLATFORM_DIR)/fastroute.tcl
 }
-source [file join [file dirname [info script]] grt_layers.tcl]
 source [file join [file dirname [info script]] slew_nets.tcl]
 set ::clock_tree_built 1
 set mode_sdc [dict create func $::env(REPAIR_SDC) shift $::env(REPAIR_SHIFT_SDC)]
