@@ -235,7 +235,7 @@ top-route: top-grt
 # scripts and the result, so that a new global route or a changed script
 # reroutes once.
 TOP_REROUTE_STAMP = $(TOP_RESULTS)/5_1_grt_reroute.sha256
-TOP_REROUTE_SCRIPTS = $(addprefix $(TOP_WORK)/inputs/flow/siamang_ct/,reroute.tcl slew_nets.tcl)
+TOP_REROUTE_SCRIPTS = $(addprefix $(TOP_WORK)/inputs/flow/siamang_ct/,reroute.tcl slew_nets.tcl grt_layers.tcl)
 top-grt: top-inputs
 	$(TOP_ORFS) grt
 	@cd $(TOP_RESULTS) && \

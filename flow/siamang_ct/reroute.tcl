@@ -10,6 +10,7 @@ if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
   source $::env(PLATFORM_DIR)/fastroute.tcl
 }
 source [file join [file dirname [info script]] slew_nets.tcl]
+source [file join [file dirname [info script]] grt_layers.tcl]
 set ::clock_tree_built 1
 set mode_sdc [dict create func $::env(REPAIR_SDC) shift $::env(REPAIR_SHIFT_SDC)]
 
@@ -61,18 +62,14 @@ report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format
 report_checks -path_delay max -fields {slew cap fanout} -digits 1
 report_slew_nets reroute
 
-# Keep the full route only where its worst setup at the slow corner, over
-# both modes, is no worse than the incremental routes'. On top-grt-05's
-# repair the full route gained 20.1 ps (top-grt-07); on the repair of
-# top-grt-08 it lost 49.6 ps and tripled the slew misses, since that
-# repair's incremental routes had already put the repaired nets on good
-# layers.
+# Keep the full route, with half of M2 and M3 over the stash's key compare
+# (grt_layers.tcl), for the detailed router. On those guides a detailed
+# route of top-grt-08's tree database was down to 32 violations in its
+# third pass, where top-route-08, on guides without it, had 1,597 and
+# stalled at 149 from its thirteenth. The incremental routes had been kept
+# where they timed better (top-grt-08: 49.6 ps and 183 slew pins better);
+# the ECO stage now repairs that timing on the routed database, where the
+# incremental routes' guides would have left the router's stall.
 write_db $::env(RESULTS_DIR)/5_1_grt_full.odb
-if {$full >= $incremental} {
-  puts [format "reroute: keeping the full route, worst setup %.1f ps against %.1f ps" $full $incremental]
-  write_db $::env(RESULTS_DIR)/5_1_grt.odb
-} else {
-  puts [format "reroute: keeping the incremental routes, worst setup %.1f ps against %.1f ps" $incremental $full]
-  file copy -force $::env(RESULTS_DIR)/5_1_grt_incremental.odb $::env(RESULTS_DIR)/5_1_grt.odb
-}
-
+puts [format "reroute: keeping the full route, worst setup %.1f ps against %.1f ps on the incremental routes" $full $incremental]
+write_db $::env(RESULTS_DIR)/5_1_grt.odb
