@@ -64,9 +64,9 @@ report_slew_nets reroute
 
 # Keep the full route, with half of M2 and M3 over the stash's key compare
 # (grt_layers.tcl), for the detailed router. On those guides a detailed
-# route of top-grt-08's tree database was down to 32 violations in its
-# third pass, where top-route-08, on guides without it, had 1,597 and
-# stalled at 149 from its thirteenth. The incremental routes had been kept
+# route of top-grt-08's tree database was down to 32 violations after its
+# fourth pass (top-route-09), where top-route-08, on guides without it,
+# had 853 and stalled at 149 from its thirteenth. The incremental routes had been kept
 # where they timed better (top-grt-08: 49.6 ps and 183 slew pins better);
 # the ECO stage now repairs that timing on the routed database, where the
 # incremental routes' guides would have left the router's stall.
