@@ -590,6 +590,36 @@ every slack here is an estimate. A dash means the stage was not reached.
      - 0
      - 149 after passes 13 to 15
      - every violation of pass 10 in one patch over the stash's key compare and the eight entry key tree roots; half of M2 and M3 taken off the global router there (judged at global route: M2 and M3 guides -37% and -33%, no overflow)
+   * - `top-grt-09 <top-grt-09.rst>`_
+     - 70a22a0
+     - siamang_ct
+     - global route with half of M2 and M3 over the stash's key compare, stopped in the repair hook
+     - -1,732.7 (after legalizing the first repair)
+     - not recorded
+     - -36.1 (FF)
+     - 0
+     - \-
+     - the hook's incremental routes took nets with a pin in the halved patch up to 745 um round it; the adjustment left the global route stage
+   * - `top-cts-05 <top-cts-05.rst>`_
+     - 5fcce28
+     - siamang_ct
+     - tree step with the stash's entry key tree roots spread on a 12 um ring (side folder), then a plain global route
+     - -51.8 (after the tree's repair, legalized)
+     - \-
+     - -16.6 (SS), -32.0 (FF)
+     - 0
+     - \-
+     - tree figures and global route guides as before; kept for the detailed router's stall at the roots
+   * - `top-route-09 <top-route-09.rst>`_
+     - 70a22a0
+     - siamang_ct
+     - detailed route of top-grt-08's tree database on guides with half of M2 and M3 over the stash (side folder, trial)
+     - \-
+     - \-
+     - \-
+     - 0
+     - 0 after pass 6 (2 h 22 min)
+     - the patch clears where top-route-08 stalled at 149; the reroute step now uses the adjustment and keeps its full route
    * - `shard-hold-09 <shard-hold-09.rst>`_
      - ff6e697
      - shard

@@ -31,8 +31,9 @@ repeated feeds (top-cts-03) and repair in both modes at global route
 (top-grt-02), routed and judged by a full `signoff` run and the project's
 scripts. Its ECO stage was stopped in detailed routing (top-eco-07). The
 top on the new RTL has been rebuilt against the partition's final views
-(shard-hold-09) up to its global route (top-grt-08, flow of f6ed0e8), and
-not detail-routed.
+(shard-hold-09) up to its global route (top-grt-10, flow of 8f759d5), and
+not detail-routed; a trial detailed route of an unrepaired global route of
+the same placement routed without a violation (top-route-09).
 Records are in `runs/`, and
 `runs/signoff.csv` holds the partition's recorded figures.
 Timing rests on typical-only macro views with a 10% derate, so every slack
@@ -60,17 +61,17 @@ is an estimate.
 | partition DRC, LVS, equivalence, RTL proof, gate-level | clean | pass, 0 router violations | shard-eco-08 |
 | top RTL proof and equivalence | every register proved | pass on top-place-05's netlist (partition-first chains); 26 compare points rest on 20,000 random cycles | top-route-05 |
 | hold buffers | under 10% of cell area | partition 9.70% (3,313 cells) after the hold recovery step, 10.31% (3,548) before; top 4.71% (3,392 cells) as routed | shard-hold-09, shard-eco-08, top-route-07 |
-| top setup, func, SS | 0 ps | routed: -115.0 ps, 102 endpoints (stash key compare into the ingress stage 3 handle); new RTL against the final partition views, on its global routes: +5.1 ps | top-route-07, top-grt-08 |
-| top setup, shift, SS | 0 ps | routed: -3.6 ps on 2 endpoints (reset synchronizer to the group 2 gate enable); new RTL against the final partition views, on its global routes: +50.7 ps | top-route-07, top-grt-08 |
+| top setup, func, SS | 0 ps | routed: -115.0 ps, 102 endpoints (stash key compare into the ingress stage 3 handle); new RTL against the final partition views, on its global routes: +5.4 ps on the repair's routes, -39.9 ps (37 endpoints, stash read select to the update key) on the full route kept for detailed routing | top-route-07, top-grt-10 |
+| top setup, shift, SS | 0 ps | routed: -3.6 ps on 2 endpoints (reset synchronizer to the group 2 gate enable); new RTL against the final partition views, on its global routes: +56.5 ps on the repair's routes, +64.1 ps on the full route | top-route-07, top-grt-10 |
 | top port register skew, clock-pin slew | 42 ps at each corner, 60 ps at TT | pass (clocks check, 22 of 22 items) | top-route-07 |
-| top slew | 320 ps | routed: 464 pins over at SS (worst 570.2 ps, strip 3 update key); new RTL against the final partition views, on its global routes: 34 pins over on 23 nets | top-route-07, top-grt-08 |
-| top hold | 0 ps | routed: -7.4 ps at FF on 9 endpoints in func and shift (command queue register file inputs); new RTL against the final partition views, on its global routes: -6.5 ps at FF on 1 endpoint in func, shift +5.3 ps | top-route-07, top-grt-08 |
+| top slew | 320 ps | routed: 464 pins over at SS (worst 570.2 ps, strip 3 update key); new RTL against the final partition views, on its global routes: 82 pins over on the repair's routes, 476 on 211 nets on the full route | top-route-07, top-grt-10 |
+| top hold | 0 ps | routed: -7.4 ps at FF on 9 endpoints in func and shift (command queue register file inputs); new RTL against the final partition views, on its global routes: -6.3 ps at FF on 2 endpoints in func on the repair's routes, -7.9 ps on 7 on the full route; shift +5.0 and -1.5 ps | top-route-07, top-grt-10 |
 | clock insertion, `clk` | at most 595 ps | 619.5 ps flat at SS with the derate, at the command issue unit's entry 0 check register | top-route-07 |
 | clock skew | at most 100 ps | 87.1 ps flat at SS across both levels (313.7 ps in top-route-03) | top-route-07 |
 | clock insertion, shift clocks | at most 714 ps, skew 100 ps | 598.8 to 618.7 ps, skew 64.4 to 87.1 ps flat at SS (pass) | top-route-07 |
 | top IR drop at peak power | at most 1.6% | routed: 2.05% VDD at a clock repeater in strip 0, 1.84% VSS at the reorder register file (sign-off's ir check at 170.5 mW); present grid rebuilt on that layout: 1.28% VDD, 1.30% VSS, not yet routed | top-route-07, ir-02 |
 | top IR drop in shift | at most 1.6% | 0.99% VDD, 0.76% VSS (project script); present grid on that layout: 0.62% VDD, 0.70% VSS | top-route-07, ir-02 |
-| top DRC, LVS | clean | router: 43 violations, all in one patch at x 100 to 120 um, y 90 to 110 um; lvs: the router's 6 shorts; drc: 2 M5.S.2 markers at the same patch | top-route-07 |
+| top DRC, LVS | clean | router: 43 violations, all in one patch at x 100 to 120 um, y 90 to 110 um; lvs: the router's 6 shorts; drc: 2 M5.S.2 markers at the same patch; new RTL, trial route of an unrepaired global route with half of M2 and M3 over the stash: 0 router violations after 7 passes, lvs without a short | top-route-07, top-route-09 |
 | SLVT share | at most 25% of cells | 10.0% of the tile (11,317 of 112,818 cells) | top-route-07 |
 | scan chains | 8 a group, none across groups, partition first | stitched partition first; scan shift simulation passes on all 32 chains (615 to 619 flops in groups 2 and 3), four-state simulation passes | top-route-07 |
 
@@ -132,30 +133,32 @@ Open (each stands in `signoff/pending` with its figure and cause):
   FF skew 99.1 ps estimated (top-cts-04). Not yet routed.
 - The top on the new RTL has been rebuilt against the partition's final
   views (shard-hold-09) up to its global route and has not been
-  detail-routed (top-grt-08): func setup +5.1 ps and shift +50.7 ps at SS,
-  func hold -6.5 ps at FF on one endpoint, 34 slew pins on 23 nets, no
-  overflow. Synthesis gave the same netlist as against shard-eco-08's
-  views; the steps from floorplan on moved by a few picoseconds. On that
-  repair the hook's own incremental routes were the better ones: a full
-  route of its database read -44.5 ps and 217 slew pins, so the reroute
-  step (`flow/siamang_ct/reroute.tcl`) now keeps the full route only where
-  it is no worse. On top-grt-05's repair, built against the older views,
-  the incremental routes had read -48.5 ps on the column-to-strip buses and
-  the full route -28.5 ps (top-grt-07). A detailed route of top-grt-07's
-  database (the same placement) followed top-route-07's pass by pass and
-  then stalled at 149 violations from its thirteenth pass, every one of
-  them (at the tenth pass) in one patch
-  at x 70 to 90 um, y 80 to 95 um over the stash's key compare and the
-  roots of the eight entry key clock trees, and was ended after 5 h 5 min
-  in its sixteenth pass (top-route-08). The global route stage now takes
-  half of M2 and M3 off the global router over that patch
-  (`flow/siamang_ct/grt_layers.tcl`); in a plain global route that moved
-  a third of the patch's M2 and M3 guides to M4 and M5 with no overflow
-  and 4.3% more wire. The top's global route stage with it, then its
-  detailed route and ECO stage, are next. A full route inside the
-  hook's own session read -392.5 ps (top-grt-06), and a repair after the
-  fresh route stopped with
-  GRT-0183 (top-grt-07). Feeding every column-to-strip net from the
+  detail-routed (top-grt-10). On the repair hook's own routes it reads
+  func setup +5.4 ps and shift +56.5 ps at SS, func hold -6.3 ps at FF on
+  2 endpoints and 82 slew pins; the reroute step's full route, which the
+  detailed router takes, reads -39.9 ps on 37 endpoints (the stash's read
+  select to the update key, its match select and the ingress stage 3
+  handle), -7.9 ps hold at FF on 7 and 476 slew pins, mostly on the
+  repair's long-wire chains, for the ECO stage to repair. Its detailed
+  route (`make -C flow top-final`), ECO stage and sign-off are next.
+  Detailed routes of the earlier builds stalled in one patch at x 70 to 90
+  um, y 80 to 95 um over the stash's key compare and the roots of the eight
+  entry key clock trees (top-route-08: 149 violations from its thirteenth
+  pass, ended after 5 h 5 min). On a global route with half of M2 and M3
+  taken off the global router over that patch, a trial detailed route of
+  the same placement (the tree step's netlist, unrepaired) ended with no
+  violation after 7 passes in 2 h 22 min (top-route-09). The repair
+  hook's incremental routes cannot live with that adjustment: they took
+  nets with a pin in the patch up to 745 um round it (-1,732.7 ps) and the
+  repair stalled (top-grt-09), so only the reroute step's full route uses
+  it now (`flow/siamang_ct/grt_layers.tcl`, `reroute.tcl`), and that step
+  keeps the full route even where the repair's routes time better. The
+  eight key tree roots, all within 8 um, are also spread on a 12 um ring
+  (`flow/siamang_ct/spread_roots.tcl`, top-cts-05): the tree's figures
+  and the global route guides did not move, and whether it helps the
+  router is not yet shown. A full route inside the hook's own session
+  read -392.5 ps (top-grt-06), and a repair after the fresh route stopped
+  with GRT-0183 (top-grt-07). Feeding every column-to-strip net from the
   column's corners took 3,449 buffers off the partitions and gave -1.5 ps
   after the tree, but crowded the strip mouths into detours of up to
   792 um at global route (top-place-08), so it was taken out. The band
@@ -177,7 +180,8 @@ Open (each stands in `signoff/pending` with its figure and cause):
 - The insert rate holds on the bench's seed but not on 8 of 32 seeds.
 - Release 1.0 waits for a clean top and one clean `make signoff`. From an
   empty build folder that run holds two detailed routes of the top (4 h 42
-  min in top-route-07, and the ECO stage's, which keeps unchanged wires but
+  min in top-route-07, 2 h 22 min in the trial top-route-09 once the
+  stash's patch cleared, and the ECO stage's, which keeps unchanged wires but
   still takes about 25 minutes a pass over the top and began like a new
   route in top-eco-07), so it does not yet fit in one working day of this
   machine.
