@@ -620,6 +620,16 @@ every slack here is an estimate. A dash means the stage was not reached.
      - 0
      - 0 after pass 6 (2 h 22 min)
      - the patch clears where top-route-08 stalled at 149; the reroute step now uses the adjustment and keeps its full route
+   * - `top-grt-10 <top-grt-10.rst>`_
+     - 8f759d5
+     - siamang_ct
+     - tree step with spread key tree roots, global route, repair hook, and the reroute step's full route with half of M2 and M3 over the stash
+     - +5.4 (repair's routes), -39.9 (full route kept)
+     - not recorded
+     - -6.3 (FF, 2 endpoints); -7.9 (FF, 7) on the full route
+     - 0
+     - \-
+     - the database for the next detailed route; 476 slew pins on the full route, mostly on the repair's long-wire chains, left to the ECO stage
    * - `shard-hold-09 <shard-hold-09.rst>`_
      - ff6e697
      - shard
