@@ -44,6 +44,27 @@ repairs the timing it costs on the routed database.
 Sign-off on this layout
 -----------------------
 
-See below; the layout was filled, finished and streamed in the side
-folder, and the routing, drc, lvs, slack, electrical, parasitics and
-clocks groups of ``signoff`` were run on it.
+The layout was filled, finished and streamed in the side folder
+(``do-finish``, ``do-gds``), and ``signoff run`` was given the routing,
+drc, lvs, slack, electrical, parasitics and clocks groups, with the top's
+configuration pointed at the side folder (the verdict's own lines)::
+
+   PASS  parasitics   3 of 3 items passed, 178 s
+   FAIL  electrical   1 of 13 items passed, 179 s
+   OPEN  slack        34 of 45 items passed, 180 s
+   FAIL  lvs          7 of 8 items passed, 283 s
+           fail pending/shorts: nothing fails under the pending row siamang_ct:lvs:shorts: remove the row
+   PASS  clocks       22 of 22 items passed, 445 s
+   FAIL  routing      6 of 7 items passed, 587 s
+           fail pending/rules/*: nothing fails under the pending row siamang_ct:routing:rules/*: remove the row
+   FAIL  drc          3 of 4 items passed, 1351 s
+           fail pending/rule/M5.S.2: nothing fails under the pending row siamang_ct:drc:rule/M5.S.2: remove the row
+
+So the router's rules, drc and lvs find nothing on this layout; they fail only
+because the pending rows still describe top-route-07, which stays the
+routed product until the rebuilt top is routed. The clocks check passes
+all 22 items. Timing and electrical fail as the missing repair says they
+must: func setup -706.4 ps at SS (931 endpoints, the update key from the
+command issue unit to strip 3), 1,793 slew pins at SS and 6 capacitance
+pins. These say nothing about the product's repaired database
+(top-grt-10).

@@ -71,7 +71,7 @@ is an estimate.
 | clock insertion, shift clocks | at most 714 ps, skew 100 ps | 598.8 to 618.7 ps, skew 64.4 to 87.1 ps flat at SS (pass) | top-route-07 |
 | top IR drop at peak power | at most 1.6% | routed: 2.05% VDD at a clock repeater in strip 0, 1.84% VSS at the reorder register file (sign-off's ir check at 170.5 mW); present grid rebuilt on that layout: 1.28% VDD, 1.30% VSS, not yet routed | top-route-07, ir-02 |
 | top IR drop in shift | at most 1.6% | 0.99% VDD, 0.76% VSS (project script); present grid on that layout: 0.62% VDD, 0.70% VSS | top-route-07, ir-02 |
-| top DRC, LVS | clean | router: 43 violations, all in one patch at x 100 to 120 um, y 90 to 110 um; lvs: the router's 6 shorts; drc: 2 M5.S.2 markers at the same patch; new RTL, trial route of an unrepaired global route with half of M2 and M3 over the stash: 0 router violations after 7 passes, lvs without a short | top-route-07, top-route-09 |
+| top DRC, LVS | clean | router: 43 violations, all in one patch at x 100 to 120 um, y 90 to 110 um; lvs: the router's 6 shorts; drc: 2 M5.S.2 markers at the same patch; new RTL, trial route of an unrepaired global route with half of M2 and M3 over the stash: 0 router violations after 7 passes, and sign-off's routing, drc and lvs checks find nothing | top-route-07, top-route-09 |
 | SLVT share | at most 25% of cells | 10.0% of the tile (11,317 of 112,818 cells) | top-route-07 |
 | scan chains | 8 a group, none across groups, partition first | stitched partition first; scan shift simulation passes on all 32 chains (615 to 619 flops in groups 2 and 3), four-state simulation passes | top-route-07 |
 
