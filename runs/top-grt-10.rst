@@ -59,6 +59,10 @@ back on M2 and M3, as in top-grt-08's full route), and stash entry key
 register outputs whose guides leave the halved patch on M4 to M6. Those
 are for the ECO stage to repair on the routed database.
 
-This is the database that ``make -C flow top-final`` detail-routes next;
-the run ended here, within the time of this session, and the detailed
-route (about 2 h 20 min in top-route-09) has not started.
+This is the database that ``make -C flow top-final`` detail-routes next.
+Its detailed route (``make -C flow top-route``, 8 threads) was started at
+the end of this session only to read its first pass, and was ended with
+the session, so there is no routed database: pass 0 ended with 28,393
+violations in 28 min 20 s, against 28,385 in 29 min for top-route-09's
+trial on the same adjustment and 24,329 for top-route-08. The whole route
+took 2 h 22 min in the trial.
