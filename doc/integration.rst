@@ -127,9 +127,11 @@ Reset
 
 ``rst_n`` is active low. Its assertion acts at once, and its release passes a
 two-flop synchronizer on the root clock. There is one reset domain. In
-functional mode hold ``rst_n`` low for at least 4 ``clk`` cycles. While it is
-low, every valid and every ready of the block is 0 from the second root
-clock edge, and no port takes a transfer.
+functional mode hold ``rst_n`` low for at least 4 ``clk`` cycles.
+``request_ready`` and ``command_ready`` are 0 at the second rising edge after
+the assertion and at every later edge while ``rst_n`` is low, and every valid
+and every ready is 0 at the third edge and later. A result or response can
+still transfer at the first and second edges.
 
 After the release each partition clears its table, and ``request_ready`` and
 ``command_ready`` rise no later than 270 cycles after the first ``clk`` edge
@@ -204,7 +206,7 @@ Level               Share   Functional (VDD, VSS)      Shift (VDD, VSS)         
 =================== ======= ========================== ========================== ================================
 partition           0.8%    0.55%, 0.57%               0.23%, 0.24%               shard-eco-03
 top, as routed      1.6%    2.05%, 1.84% (fails)       0.99%, 0.76%               top-route-07
-top, present grid   1.6%    1.28%, 1.30%               0.62%, 0.70%              ir-02, on top-route-07's layout
+top, present grid   1.6%    1.28%, 1.30%               0.62%, 0.70%               ir-02, on top-route-07's layout
 =================== ======= ========================== ========================== ================================
 
 On the grid of the routed top the functional drop peaks at a clock
@@ -261,13 +263,15 @@ Known limits
 ------------
 
 - When every lookup selects one shard and that shard has commands waiting,
-  the lookup rate falls to 32/36 and the shard's inserts slow down. The
-  bench's ``single_shard`` run gives 89.53% of lookups and 17.19% of inserts
-  (function-08). A lookup waits at most four cycles for the walker.
+  the lookup rate falls to about 32/36 (89%) and the shard's inserts slow
+  down. The bench's ``single_shard`` run gives 89.53% of lookups and 17.19%
+  of inserts (function-08). A lookup waits at most four cycles for the walker.
 - The insert rate at 85% load reaches 99% on the bench's seed, but 8 of 32
   seeds stayed below it at commit e25c813, the lowest at 96.88%
   (bench-workload).
-- Functional behaviour while ``test_mode`` is 1 is not specified.
+- Apart from the rule of section Reset, which holds in test mode with
+  ``test_clk`` as the root clock, functional behaviour while ``test_mode`` is
+  1 is not specified.
 - The routed views of both levels (shard-eco-03, top-route-07) were built
   from the RTL before function-08, which changed the memory arbiter and the
   reorder unit's grant. They must be rebuilt before hand-off.

@@ -127,9 +127,10 @@ result transfer that ends this, and may also be 0 for some cycles while a
 shard has no room for another request. ``result_ready`` at 0
 stops results only. Requests keep being accepted until 64 are outstanding.
 
-Without contention (an empty tile, ``result_ready`` held at 1) the latency
-from a request transfer to its result transfer is 12 cycles. The longest
-latency without contention is at most 14 cycles.
+Without contention, that is with no command or re-insert running in the
+lookup's shard and ``result_ready`` held at 1, the latency from a request
+transfer to its result transfer is 12 cycles (limit 14), whatever the table
+holds and at any request rate.
 
 The result of a lookup of key K reflects the table at some instant between
 its request transfer and its result transfer. So:
@@ -140,7 +141,8 @@ its request transfer and its result transfer. So:
 - if K was absent and no command on K is accepted before the result leaves,
   the result is a miss;
 - while a command on K is in progress (accepted but not yet responded), the
-  lookup may return the state before or after that command.
+  lookup may return the state before or after that command, and a lookup
+  accepted from the edge of the command's response on returns the new state.
 
 Moves of other keys, stash spills and stash re-inserts never change the
 result of a lookup.
@@ -148,16 +150,16 @@ result of a lookup.
 Command and response
 --------------------
 
-============ ========= =========================================================
+============ ========= ==============================================================
 Field        Bits      Meaning
-============ ========= =========================================================
+============ ========= ==============================================================
 opcode       143:140   see below
 reserved     139:136   must be 0, ignored
-address      135:128   configuration or counter address
+address      135:128   configuration or counter address, ignored by insert and delete
 reserved     127       must be 0, ignored
 handle       126:112   handle for an insert
 key          111:0     key for an insert or delete; data for a configuration write
-============ ========= =========================================================
+============ ========= ==============================================================
 
 ======== ================ =====================================================
 Opcode   Command          Action
@@ -170,7 +172,8 @@ other    none             response with status bad opcode, no other effect
 ======== ================ =====================================================
 
 Every command gets exactly one response, and responses leave in command order.
-The command queue holds 128 commands. ``command_ready`` is 0 while it is full.
+The command queue holds 128 commands from their transfer until they issue.
+``command_ready`` is 0 while it is full.
 
 Response word for every command but a counter read:
 
@@ -213,13 +216,13 @@ which would reject every walk in the other three.
 Configuration registers
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-========= =========== ============= ==============================================
+========= =========== ============= ======================================================================
 Address   Register    Reset         Data
-========= =========== ============= ==============================================
+========= =========== ============= ======================================================================
 ``0``     hash seeds  all ``FFFF``  ``[47:32]`` shard, ``[31:16]`` index 0, ``[15:0]`` index 1
-``1``     walk limit  63            ``[5:0]``, the largest number of moves of one walk
+``1``     walk limit  63            ``[5:0]``, the largest number of moves of one walk, ``[47:6]`` ignored
 other     none                      response configured, no effect
-========= =========== ============= ==============================================
+========= =========== ============= ======================================================================
 
 A configuration write runs only after every earlier command has completed and
 every stash re-insert has finished. A seed write is refused (status 7) unless
@@ -232,11 +235,13 @@ Counters
 
 Counters are 32 bits wide, wrap around, are cleared by reset and are not
 cleared by a read. A counter read runs after every earlier command has
-responded, so it counts all of their effects.
+responded, so it counts all of their effects. The lookups and lookup hits
+counters count the transfers up to an instant between the counter read's
+transfer and its response.
 
-========= ==================== ====================================================
+========= ==================== ==================================================================================
 Address   Counter              Counts
-========= ==================== ====================================================
+========= ==================== ==================================================================================
 ``0``     lookups              request transfers
 ``1``     lookup hits          result transfers with hit 1
 ``2``     inserts              responses with status 0 or 1
@@ -244,21 +249,21 @@ Address   Counter              Counts
 ``4``     deletes              responses with status 3
 ``5``     delete misses        responses with status 4
 ``6``     rejects              responses with status 5
-``7``     spills               entries written to the stash by a walk or a failed re-insert
-``8``     re-inserts           stash entries placed back into the table
+``7``     spills               entries written to the stash by a walk, or by a re-insert that fails or ends early
+``8``     re-inserts           re-inserts that end without a spill
 ``9``     occupancy            entries now in the table and the stash
 ``10``    stash occupancy      entries now in the stash
 other     none                 reads as 0
-========= ==================== ====================================================
+========= ==================== ==================================================================================
 
 Ordering where requests meet
 ----------------------------
 
-=============================================== ===============================================================
+=============================================== =========================================================================================================================
 Case                                            Outcome
-=============================================== ===============================================================
-lookup of K while an insert of K runs           old or new state until the insert's response, new state after
-lookup of K while a delete of K runs            hit or miss until the delete's response, miss after
+=============================================== =========================================================================================================================
+lookup of K while an insert of K runs           old or new state until the insert's response, new state from the edge of the response on
+lookup of K while a delete of K runs            hit or miss until the delete's response, miss from the edge of the response on
 lookup of K while a walk moves K                hit, K is in a macro, the carry register or the stash at every read
 lookup of K while K goes from carry to stash    hit, the carry keeps K until every lookup that searched the stash before K arrived has read the table
 lookup of K while K is re-inserted              hit, K stays in the stash until it is placed
@@ -275,7 +280,7 @@ lookups and updates in one shard                one macro operation per cycle, l
 several shards answer in one cycle              each answer waits in its shard's return buffer, none is lost (return credits)
 several shards spill in one cycle               each spill goes to the stash entry reserved for its own walk
 result_ready held at 0                          results wait in the reorder buffer, requests stop when 64 are outstanding
-=============================================== ===============================================================
+=============================================== =========================================================================================================================
 
 A stash entry whose re-insert reaches the walk limit is not tried again until
 a delete has removed an entry from the table of its shard. A re-insert in progress ends early,
@@ -292,10 +297,11 @@ at least 4 cycles of the root clock. The reset clears every register: the
 seeds and the walk limit return to their reset values, every counter is 0,
 the stash is empty, and every request and command in progress is dropped
 without a result or response. A request or command transferred at the first
-root clock edge after the assertion is dropped in the same way. From the
-second edge on ``request_ready`` and ``command_ready`` are 0, so no request or
-command is taken while ``rst_n`` is low, and from the third edge on every
-valid and every ready of the top is 0.
+root clock edge after the assertion is dropped in the same way.
+``request_ready`` and ``command_ready`` are 0 at the second rising edge after
+the assertion and at every later edge while ``rst_n`` is low, and every valid
+and every ready is 0 at the third edge and later. A result or response can
+still transfer at the first and second edges.
 
 After the release each shard writes 0 to all 256 rows of its four macros, one
 row per cycle, which empties the table. ``request_ready`` and
@@ -330,8 +336,7 @@ release on each test clock phase               ``reset_phase`` (checks every gro
 minimum length, test mode                      ``reset_phase_minimum`` (eight test-mode resets of 4 test clock
                                                edges, asserted 0 and 500 ps after an edge of each group, then a
                                                shift sequence), and the four-state simulation at 4 test clocks
-reset in mid-traffic, in test mode             does not apply, because functional behaviour in test mode is not
-                                               specified
+reset in mid-traffic, in test mode             does not apply, because traffic in test mode is not specified
 ============================================== ===================================================================
 
 Test mode
@@ -353,8 +358,9 @@ every scan flop passes its scan input to an inverting output.
 ``scan_enable`` is sampled by a register on group 0's clock. Its output,
 ANDed with ``test_mode``, is the scan enable of every scan flop and clock gate
 and deselects the macros. Groups 1 to 3 see the change one group clock frame
-before group 0. Functional behaviour while ``test_mode`` is 1 is not
-specified.
+before group 0. Apart from the rule of section Reset, which holds in test
+mode with ``test_clk`` as the root clock, functional behaviour while
+``test_mode`` is 1 is not specified.
 
 In test mode drive ``rst_n`` synchronously to ``test_clk``. Both its
 assertion and its release must come within 40% of the test clock period
