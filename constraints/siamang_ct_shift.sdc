@@ -61,12 +61,12 @@ proc set_link_budget {outside patterns budget} {
 }
 
 # Functional links keep their budgets, against the clock of the group that
-# holds each unit: ingress in group 0, reorder in group 2, command path in
-# group 3.
+# holds each port's registers: ingress and command queue in group 0, reorder
+# and response order in group 2.
 set_link_budget [at_mean_arrival shift_clk0] {request_*} 340
 set_link_budget [at_mean_arrival shift_clk2] {result_*} 380
-set_link_budget [at_mean_arrival shift_clk3] {command_*} 460
-set_link_budget [at_mean_arrival shift_clk3] {response_*} 420
+set_link_budget [at_mean_arrival shift_clk0] {command_*} 460
+set_link_budget [at_mean_arrival shift_clk2] {response_*} 420
 
 # Scan chains, 40% of the shift period against the chain's group clock
 set scan_budget [expr {0.40 * $shift_period}]

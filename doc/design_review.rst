@@ -103,7 +103,7 @@ committed (run records in ``runs/``).
    * - S5
      - Five keys of one shard share both buckets, so one stash entry can never be placed, and its retries of 126 or more memory cycles each block the shard's commands.
      - medium
-     - A re-insert that reaches the walk limit sets its entry aside until a delete completes in its shard, and a command that has waited 32 cycles ends a re-insert at its next move. The issue window lets commands of other shards pass.
+     - A re-insert that reaches the walk limit sets its entry aside until a delete removes an entry from the table of its shard or a configuration write changes the walk limit, and a command that has waited 32 cycles ends a re-insert at its next move. The issue window lets commands of other shards pass.
      - Message model; bench case in run ``stash``.
    * - R13
      - 370 ps to the farthest partition pin and 200 ps inside is 570 ps nominal, which the 5% late derate at SS takes to 598.5 ps against 595. Gates at the crossing of the channels put the column's registers 620 to 740 um of route from the port.

@@ -106,8 +106,8 @@ Ports               Functional mode                    Scan shift
 =================== ================================== =============================================
 ``request_*``       340 ps, ``clk``                    340 ps, ``shift_clk0``
 ``result_*``        380 ps, ``clk``                    380 ps, ``shift_clk2``
-``command_*``       460 ps, ``clk``                    460 ps, ``shift_clk3``
-``response_*``      420 ps, ``clk``                    420 ps, ``shift_clk3``
+``command_*``       460 ps, ``clk``                    460 ps, ``shift_clk0``
+``response_*``      420 ps, ``clk``                    420 ps, ``shift_clk2``
 ``scan_in``         held, 84 ps, ``clk``               2.0 ns (40% of 5 ns), the chain's group clock
 ``scan_out``        constant 0                         2.0 ns, the chain's group clock
 ``scan_enable``     held at 0                          2.0 ns, ``shift_clk0``

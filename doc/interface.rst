@@ -283,10 +283,11 @@ result_ready held at 0                          results wait in the reorder buff
 =============================================== =========================================================================================================================
 
 A stash entry whose re-insert reaches the walk limit is not tried again until
-a delete has removed an entry from the table of its shard. A re-insert in progress ends early,
-returning its entry in motion to the stash, when a command has waited 32
-cycles for its shard. That entry may be tried again as soon as its shard is
-free.
+a delete has removed an entry from the table of its shard, or a configuration
+write has changed the walk limit (a write of the same value changes nothing).
+A re-insert in progress ends early, returning its entry in motion to the
+stash, when a command has waited 32 cycles for its shard. That entry may be
+tried again as soon as its shard is free.
 
 Reset
 -----

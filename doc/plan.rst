@@ -237,8 +237,9 @@ and it must walk. The top grants an entry if one is free and fewer than 5 are
 held for that shard, and otherwise refuses, so the insert is rejected before
 anything moves. Without the limit of 5, the fullest shard's spills filled the
 whole stash and every walk in the other shards was refused. A re-insert that
-reaches the walk limit sets its entry aside until a delete completes in its
-shard. A re-insert in progress ends at its next move once a command has
+reaches the walk limit sets its entry aside until a delete removes an entry
+from the table of its shard or a configuration write changes the walk limit.
+A re-insert in progress ends at its next move once a command has
 waited 32 cycles for its shard, and its entry is tried again at once.
 
 At 85% load the walk is long. A model of one shard in Python with random-walk

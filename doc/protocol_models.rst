@@ -449,8 +449,9 @@ decisions, and the RTL and the testbench must use the same ones.
   stash entry. One ended by ``update_abort`` earlier does not, and the entry
   is tried again as soon as its shard is free.
 * A blocked entry is tried again after a delete report (deleted) from its
-  shard. A delete answered from the stash frees no table slot and does not
-  count.
+  shard, or after a configuration write that changes the walk limit. A delete
+  answered from the stash frees no table slot and does not count. The models
+  keep a fixed walk limit, so the retry on a new limit is not modelled.
 * A reserved entry is not free. A walk in another shard that asks while every
   entry is visible or reserved is refused, even if the reserving insert then
   ends without a spill. The reservation is released by the final report of

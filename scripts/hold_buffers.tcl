@@ -38,8 +38,9 @@ proc hold_area {path} {
     incr cells
     set cell_area [expr {$cell_area + $area}]
 
-    # Match the hold<N> names that repair_timing -hold gives its buffers
-    if {[regexp {(^|/)hold\d+$} [$inst getName]]} {
+    # Match the names of every hold step: hold<N> from repair_timing -hold,
+    # hold_delay_<step>_<N> from the top's delay cell rounds
+    if {[regexp {(^|/)hold(\d+|_delay_[a-z]+_\d+)$} [$inst getName]]} {
       incr buffers
       set buffer_area [expr {$buffer_area + $area}]
       dict incr masters $name
@@ -86,7 +87,7 @@ if {![dict exists $options top] || ![dict exists $options shard]} {
   puts "hold_buffers FAIL"
   exit 1
 }
-puts "hold_buffers: standard-cell area without fill, tap and decap; hold buffers are the cells named hold<N>"
+puts "hold_buffers: standard-cell area without fill, tap and decap; hold buffers are the cells named hold<N> or hold_delay_<step>_<N>"
 if {[catch {main $options} message]} {
   puts "FAIL hold_buffers: $message"
   lappend failures hold_buffers

@@ -45,6 +45,7 @@ module stash (
   import siamang_pkg::REPORT_PLACED;
   import siamang_pkg::REPORT_REPLACED;
   import siamang_pkg::REPORT_DELETED;
+  import siamang_pkg::WALK_LIMIT_RESET;
 
   localparam int ENTRIES = STASH_ENTRIES;
   localparam int SHARD_LIMIT = 5;
@@ -71,6 +72,8 @@ module stash (
   logic [3:0]               placed_q;
   logic [3:0]               deleted_q;
   logic [3:0]               failed_q;
+  logic [5:0]               walk_limit_q;
+  logic                     limit_changed_q;
   logic [ENTRIES-1:0]       entry_spill;
   logic [ENTRIES-1:0]       free_select;
   logic [ENTRIES-1:0]       eligible;
@@ -107,6 +110,17 @@ module stash (
   always_ff @(posedge clk) begin
     placed_q <= placed;
     failed_q <= failed;
+  end
+
+  // Flag a walk limit write that changed the limit
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walk_limit_q <= WALK_LIMIT_RESET;
+      limit_changed_q <= 1'b0;
+    end else begin
+      walk_limit_q <= walk_limit;
+      limit_changed_q <= (walk_limit != walk_limit_q);
+    end
   end
 
   // Pick the lowest free entry for a reservation
@@ -281,8 +295,9 @@ module stash (
           reserved_q <= 1'b0;
         end
 
-        // End a re-insert. An entry that reached the walk limit waits for a delete in its shard,
-        // while an entry returned by an abort may go again as soon as its shard is free.
+        // End a re-insert. An entry that reached the walk limit waits for a delete in its shard
+        // or a new walk limit, while an entry returned by an abort may go again as soon as its
+        // shard is free.
         if (entry_final & visible_q & busy_q) begin
           busy_q <= 1'b0;
           if (placed_q[shard_q]) begin
@@ -293,8 +308,8 @@ module stash (
           end
         end
 
-        // Retry blocked entries once the shard has room again
-        if (deleted_q[shard_q]) begin
+        // Retry blocked entries once the shard has room again or the walk limit has changed
+        if (deleted_q[shard_q] | limit_changed_q) begin
           blocked_q <= 1'b0;
         end
 

@@ -50,7 +50,7 @@ mutate() {
     echo "run_bad: $(basename "$script") failed, see $output.log"
     exit 2
   fi
-  grep -E '^(swap_slvt|move_shard|thin_floorplan):|RSZ-0032' "$output.log" | sed 's/^/  /'
+  grep -E '^(swap_slvt|move_shard|thin_floorplan|rename_hold):|RSZ-0032' "$output.log" | sed 's/^/  /'
 }
 
 rm -rf "$scratch"
@@ -101,6 +101,11 @@ expect_no_failure hold_clean hold_buffers_shard \
   "$root/scripts/hold_buffers.tcl" -top "$inputs/siamang_ct.odb" -shard "$inputs/shard.odb"
 expect_failure hold_repaired hold_buffers_shard \
   "$root/scripts/hold_buffers.tcl" -top "$inputs/siamang_ct.odb" -shard "$scratch/shard_hold.odb"
+
+# Hold buffers: the same copy with its buffers under the delay cell names
+mutate "$cases/rename_hold.tcl" "$scratch/shard_hold.odb" "$scratch/shard_hold_delay.odb"
+expect_failure hold_delay_named hold_buffers_shard \
+  "$root/scripts/hold_buffers.tcl" -top "$inputs/siamang_ct.odb" -shard "$scratch/shard_hold_delay.odb"
 
 # Floorplan: a partition moved 20 um, and a floorplan with a quarter of its logic gone
 mutate "$cases/move_shard.tcl" "$inputs/siamang_ct.odb" "$scratch/top_moved.odb"
