@@ -16,6 +16,10 @@ module siamang_ct_tb;
   localparam int WALKER_WAIT = 32;
   localparam real TEST_CLOCK_PERIOD_NS = 1.25;
   localparam int RESET_OFFSETS = 16;
+  localparam int WORKLOAD_TARGET = 3481;
+  localparam int WORKLOAD_BATCH = 200;
+  localparam int WORKLOAD_DEADLINE = 500;
+  localparam int WORKLOAD_SEEDS = 32;
 
   typedef key_t key_list_t[$];
 
@@ -679,24 +683,29 @@ module siamang_ct_tb;
     end
   endtask
 
-  // Share of the counted inserts that were stored by the deadline.
-  function automatic real insert_rate(longint deadline);
-    int effective;
-    int rejected;
-    int late;
+  // Sort the counted inserts by their outcome at the deadline.
+  function automatic void count_inserts(longint deadline, output int stored, output int rejected, output int late);
     int status;
-    effective = 0;
+    stored = 0;
     rejected = 0;
     late = 0;
     foreach (offered_inserts[i]) begin
       if (responses.exists(offered_inserts[i]) && response_cycles[offered_inserts[i]] <= deadline) begin
         status = responses[offered_inserts[i]][31:28];
-        if (status == STATUS_INSERTED || status == STATUS_SPILLED) effective++;
+        if (status == STATUS_INSERTED || status == STATUS_SPILLED) stored++;
         if (status == STATUS_REJECTED) rejected++;
       end else begin
         late++;
       end
     end
+  endfunction
+
+  // Share of the counted inserts that were stored by the deadline.
+  function automatic real insert_rate(longint deadline);
+    int effective;
+    int rejected;
+    int late;
+    count_inserts(deadline, effective, rejected, late);
     note($sformatf("%0d inserts offered: %0d stored, %0d rejected, %0d without response by cycle %0d", offered_inserts.size(), effective, rejected,
                    late, deadline));
     return offered_inserts.size() > 0 ? 100.0 * effective / offered_inserts.size() : 0.0;
@@ -773,81 +782,116 @@ module siamang_ct_tb;
 
   // Runs
 
-  // Print the stash occupancy every 1024 cycles while stash_sampling is set.
-  bit stash_sampling;
-  int stash_max;
-
-  task automatic sample_stash();
-    bit [31:0] stash;
-    while (stash_sampling) begin
-      read_counter(COUNTER_STASH, stash);
-      note($sformatf("stash occupancy %0d, table occupancy %0d", stash, model.occupancy()));
-      if (stash > stash_max) stash_max = stash;
-      wait_cycles(1024);
-    end
+  // Insert count random keys and wait for the last response.
+  task automatic insert_random(int count);
+    key_list_t keys;
+    for (int i = 0; i < count; i++) keys.push_back(random_key());
+    insert_keys(keys, -1);
   endtask
 
-  task automatic run_workload();
+  // Fill the tile from reset to 85% load and measure one window of lookups and updates.
+  task automatic workload_seed(int stimulus_seed, int window, output real insert_pct, output real lookup_pct, output real command_pct,
+                               output int stash);
+    longint start;
     longint window_start;
     longint window_end;
     longint lookups_start;
-    int warm_inserts[$];
-    int last_top_up;
-    bit [31:0] response;
-    int window;
-    real lookup_rate;
-    if (!$value$plusargs("window=%d", window)) window = 65536;
-    note("workload: filling the table to 3480 entries (85%)");
-    fill_table(3480, -1);
+    int placed;
+    int rejected;
+    int late;
+    bit [31:0] value;
 
-    note("workload: lookups every cycle, one insert and one delete every 32 cycles, 4096 cycles of warm-up");
+    // Reseed so that each seed gives the same stimulus in any run
+    void'($urandom(stimulus_seed));
+    stop_traffic();
+    drain_lookups();
+    drain_commands();
+    reset_tile(0, '0);
+
+    start = cycle;
+    while (model.occupancy() < WORKLOAD_TARGET) begin
+      insert_random(WORKLOAD_TARGET - model.occupancy() < WORKLOAD_BATCH ? WORKLOAD_TARGET - model.occupancy() : WORKLOAD_BATCH);
+      if (cycle - start > 100000) begin
+        error($sformatf("workload: seed %0d, table holds %0d entries after %0d cycles of filling, target %0d", stimulus_seed, model.occupancy(),
+                        cycle - start, WORKLOAD_TARGET));
+        return;
+      end
+    end
+    note($sformatf("workload: seed %0d, filled %0d entries in %0d cycles, %0d rejected", stimulus_seed, model.occupancy(), cycle - start,
+                   model.rejects));
+
+    // Offer an insert in cycle 32k and a delete in cycle 32k + 16 of the window
     lookup_present_pct = 50;
     request_offer_pct = 100;
     request_stream = 1;
-    update_shard = -1;
-    update_interval = UPDATE_INTERVAL;
-    updates_counted = 1;
-    offered_inserts.delete();
-    stash_max = 0;
-    stash_sampling = 1;
-    fork
-      sample_stash();
-    join_none
-    updates_on = 1;
-    wait_cycles(4096);
-    window_closed = cycle;
-    warm_inserts = offered_inserts;
-    updates_counted = 0;
-
-    // Restore the load that the warm-up lost to rejected inserts.
-    note($sformatf("workload: topping up %0d entries to 3480", 3480 - model.occupancy()));
-    while (model.occupancy() < 3480 && cycle - window_closed < 20000) begin
-      last_top_up = send(insert_word(random_key(), random_handle()));
-      wait_response(last_top_up, response);
-    end
-    wait_cycles(512);
-
-    note($sformatf("workload: measured window at %0d entries", model.occupancy()));
-    updates_counted = 1;
     offered_inserts.delete();
     offered_commands.delete();
-    stash_max = 0;
     window_start = cycle;
     lookups_start = lookups_total;
-    wait_cycles(window);
+    for (int k = 0; k < window / UPDATE_INTERVAL; k++) begin
+      offered_inserts.push_back(send(insert_word(random_key(), random_handle())));
+      offered_commands.push_back(offered_inserts[$]);
+      wait_cycles(UPDATE_INTERVAL / 2);
+      offered_commands.push_back(send(delete_word(model.any_present_key())));
+      wait_cycles(UPDATE_INTERVAL / 2);
+    end
     window_end = cycle;
-    lookup_rate = 100.0 * (lookups_total - lookups_start) / (window_end - window_start);
-    updates_on = 0;
-    updates_counted = 0;
-    stash_sampling = 0;
+    lookup_pct = 100.0 * (lookups_total - lookups_start) / (window_end - window_start);
     request_stream = 0;
+    drain_lookups();
     drain_commands();
-    figure("lookup_rate_pct", lookup_rate);
-    figure("insert_rate_pct", insert_rate(window_end + 1024));
-    figure("workload_command_rate_pct", command_rate(window_end + 1024));
+
+    count_inserts(window_end + WORKLOAD_DEADLINE, placed, rejected, late);
+    insert_pct = offered_inserts.size() > 0 ? 100.0 * placed / offered_inserts.size() : 0.0;
+    command_pct = command_rate(window_end + WORKLOAD_DEADLINE);
+    read_counter(COUNTER_STASH, value);
+    stash = int'(value);
+    note($sformatf("workload: seed %0d, %0d of %0d inserts placed (%0.2f%%), %0d rejected, %0d without response, lookup rate %0.2f%%, stash %0d",
+                   stimulus_seed, placed, offered_inserts.size(), insert_pct, rejected, late, lookup_pct, stash));
+  endtask
+
+  // Report the lowest rates over the seeds. A low insert rate is a measured figure and never fails the run.
+  task automatic run_workload();
+    int seeds;
+    int window;
+    int below;
+    real insert_pct;
+    real lookup_pct;
+    real command_pct;
+    int stash;
+    real insert_lowest;
+    real insert_sum;
+    real lookup_lowest;
+    real command_lowest;
+    int stash_max;
+    if (!$value$plusargs("rate_seeds=%d", seeds)) seeds = WORKLOAD_SEEDS;
+    if (!$value$plusargs("window=%d", window)) window = 8192;
+    watchdog_limit = cycle + 200000 + 60000 * longint'(seeds);
+    note($sformatf("workload: %0d seeds from seed %0d, fill to %0d entries (85%%), window of %0d cycles", seeds, seed, WORKLOAD_TARGET, window));
+
+    below = 0;
+    insert_lowest = 100.0;
+    insert_sum = 0.0;
+    lookup_lowest = 100.0;
+    command_lowest = 100.0;
+    stash_max = 0;
+    for (int i = 0; i < seeds; i++) begin
+      workload_seed(seed + i, window, insert_pct, lookup_pct, command_pct, stash);
+      if (insert_pct < 99.0) below++;
+      if (insert_pct < insert_lowest) insert_lowest = insert_pct;
+      insert_sum += insert_pct;
+      if (lookup_pct < lookup_lowest) lookup_lowest = lookup_pct;
+      if (command_pct < command_lowest) command_lowest = command_pct;
+      if (stash > stash_max) stash_max = stash;
+    end
+
+    figure("lookup_rate_pct", lookup_lowest);
+    figure("insert_rate_pct", insert_lowest);
+    figure("insert_rate_mean_pct", insert_sum / seeds);
+    figure("insert_rate_seeds_below_99", below);
+    figure("workload_seeds", seeds);
+    figure("workload_command_rate_pct", command_lowest);
     figure("stash_occupancy_max", stash_max);
-    offered_inserts = warm_inserts;
-    note($sformatf("warm-up: %0.2f%% of its inserts stored by cycle %0d", insert_rate(window_start + 1024), window_start + 1024));
   endtask
 
   // Run one command and measure the cycles from its transfer to its response.
@@ -1262,6 +1306,42 @@ module siamang_ct_tb;
     expect_stash_drains(0, 1000);
   endtask
 
+  // Fill the stash at walk limit 0 in a table 42% full, then raise the limit. The write must unblock
+  // every stash entry, so the stash drains and no later insert is rejected.
+  task automatic stash_drain();
+    bit [31:0] stash;
+    int inserts[$];
+    int rejected;
+    note("stash_drain: filling the stash at walk limit 0 from reset");
+    stop_traffic();
+    drain_lookups();
+    drain_commands();
+    reset_tile(0, '0);
+    set_walk_limit(0);
+    stash = 0;
+    while (stash < STASH_ENTRIES && model.occupancy() < 4096) begin
+      insert_random(64);
+      read_counter(COUNTER_STASH, stash);
+    end
+    note($sformatf("stash_drain: stash holds %0d entries with %0d keys stored", stash, model.occupancy()));
+
+    // Raise the limit and leave the tile idle
+    set_walk_limit(63);
+    wait_cycles(3000);
+    read_counter(COUNTER_STASH, stash);
+    if (stash != 0) begin
+      error($sformatf("stash_drain: stash holds %0d entries 3000 cycles after the walk limit went from 0 to 63 with %0d keys stored, expected 0",
+                      stash, model.occupancy()));
+    end
+
+    for (int i = 0; i < 200; i++) inserts.push_back(send(insert_word(random_key(), random_handle())));
+    drain_commands();
+    rejected = 0;
+    foreach (inserts[i]) if (responses[inserts[i]][31:28] == STATUS_REJECTED) rejected++;
+    if (rejected > 0) error($sformatf("stash_drain: %0d of 200 inserts rejected after the walk limit was raised to 63", rejected));
+    note($sformatf("stash_drain: stash %0d after 3000 idle cycles, %0d of 200 inserts rejected", stash, rejected));
+  endtask
+
   task automatic run_stash();
     key_list_t groups[$];
     key_list_t group;
@@ -1358,6 +1438,7 @@ module siamang_ct_tb;
     read_counter(COUNTER_STASH, response);
     if (response < 1) error($sformatf("stash holds %0d entries, expected at least the one key that cannot be placed", response));
     protected_keys.delete();
+    stash_drain();
   endtask
 
   task automatic run_reset();
@@ -2237,6 +2318,58 @@ module siamang_ct_tb;
     delete_keys(rest, STATUS_DELETED);
   endtask
 
+  // Free the last slot under a blocked shard 2 stash entry while two shard 1 commands hold the oldest
+  // window entries. A replace of the stash entry then leaves from window entry 2, and a shard 1 insert
+  // behind it keeps the window full. Shard 2 is idle for two cycles before the queued insert to the
+  // freed slot can enter. The entry must be re-inserted in those two cycles, and the insert then spills.
+  task automatic reinsert_in_window_gap();
+    key_list_t group;
+    key_list_t waiting;
+    key_list_t rest;
+    bit [31:0] response;
+    bit [31:0] reinserts_before;
+    bit [31:0] reinserts_after;
+    int refill;
+    note("stash_window: re-insert in the two idle cycles after a stash hit from window entry 2");
+    set_walk_limit(0);
+    group = make_group(2, 5);
+    insert_keys(group[0:3], STATUS_INSERTED);
+    run_command(insert_word(group[4], 15'd1), STATUS_SPILLED, response);
+    wait_cycles(100);
+    read_counter(COUNTER_REINSERTS, reinserts_before);
+
+    // Slow the shard 1 walker with lookups, so that its commands wait in the window
+    for (int i = 0; i < 4; i++) waiting.push_back(model.craft_in_shard(1));
+    for (int i = 0; i < 4; i++) lookup_pool.push_back(model.craft_in_shard(1));
+    lookup_pool_pct = 100;
+    request_offer_pct = 100;
+    request_stream = 1;
+    wait_cycles(20);
+
+    // Send the window sequence in one burst
+    for (int i = 0; i < 3; i++) void'(send(insert_word(waiting[i], random_handle()), STATUS_INSERTED));
+    void'(send(delete_word(group[0]), STATUS_DELETED));
+    void'(send(insert_word(group[4], 15'd2), STATUS_REPLACED));
+    void'(send(insert_word(waiting[3], random_handle()), STATUS_INSERTED));
+    refill = send(insert_word(group[0], random_handle()), STATUS_SPILLED);
+    wait_response(refill, response);
+    stop_traffic();
+    drain_lookups();
+
+    // Check that the stash entry was placed ahead of the queued insert
+    read_counter(COUNTER_REINSERTS, reinserts_after);
+    if (reinserts_after != reinserts_before + 1) begin
+      error($sformatf("stash_window: %0d re-inserts placed while the insert to the freed slot waited in the queue, expected 1 (insert status %0d)",
+                      reinserts_after - reinserts_before, response[31:28]));
+    end
+
+    rest = waiting;
+    foreach (group[i]) if (model.is_present(group[i])) rest.push_back(group[i]);
+    delete_keys(rest, STATUS_DELETED);
+    expect_counter(COUNTER_OCCUPANCY, 0);
+    expect_counter(COUNTER_STASH, 0);
+  endtask
+
   task automatic run_stash_window();
     bit reinserted;
     int waited;
@@ -2270,6 +2403,7 @@ module siamang_ct_tb;
     figure("stash_window_delete_offsets_ahead", ahead);
     expect_counter(COUNTER_OCCUPANCY, 0);
     expect_counter(COUNTER_STASH, 0);
+    reinsert_in_window_gap();
   endtask
 
   // Fill every stash entry with a key that cannot be placed, each failing its re-insert at walk
@@ -2508,8 +2642,6 @@ module siamang_ct_tb;
     update_interval = UPDATE_INTERVAL;
     updates_counted = 0;
     focus_covered = 0;
-    stash_sampling = 0;
-    stash_max = 0;
     protected_place = '1;
     window_closed = 0;
     peak_feeding = 0;

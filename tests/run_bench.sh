@@ -44,17 +44,17 @@ shift $((OPTIND - 1))
 # Plusargs of each run, as the sign-off configuration lists them
 declare -A plusargs=(
   [workload]="+test=workload"
-  [latency]="+test=latency"
-  [single_shard]="+test=single_shard"
-  [spill]="+test=spill"
-  [stash]="+test=stash"
-  [reset]="+test=reset"
-  [backpressure]="+test=backpressure"
-  [config]="+test=config"
+  [latency]="+test=latency +then=stash_retry"
+  [single_shard]="+test=single_shard +then=reset_phase_minimum"
+  [spill]="+test=spill +then=marker_stall"
+  [stash]="+test=stash +then=stash_window"
+  [reset]="+test=reset +then=reset_phase"
+  [backpressure]="+test=backpressure +then=queue_fill"
+  [config]="+test=config +then=seed_guard"
   [random1]="+test=random +seed=1"
   [random2]="+test=random +seed=2"
   [random3]="+test=random +seed=3"
-  [peak]="+test=peak"
+  [peak]="+test=peak +then=reset_entry"
 )
 order=(workload latency single_shard spill stash reset backpressure config random1 random2 random3 peak)
 
