@@ -29,7 +29,7 @@ committed (run records in ``runs/``).
      - At 85% load about 1% of walks reach the limit and only deletes empty the stash, so it fills and about 30% of inserts are rejected.
      - high
      - The walker re-inserts the oldest stash entry when its shard has no command. The entry stays visible until it is placed. An insert reserves an entry only when it must walk, and at most 5 entries are held for one shard.
-     - Bench run ``workload`` (``insert_rate_pct`` 99 or more on seed 1, 24 of 32 seeds at one commit; stash occupancy).
+     - Bench run ``workload`` (``insert_rate_pct``, the lowest over 32 seeds, below the goal of 99; stash occupancy).
    * - R3
      - All lookups select one shard, so its walker gets a memory cycle only after waiting and that shard's inserts fall behind.
      - high

@@ -266,9 +266,16 @@ Known limits
   the lookup rate falls to about 32/36 (89%) and the shard's inserts slow
   down. The bench's ``single_shard`` run gives 89.53% of lookups and 17.19%
   of inserts (function-08). A lookup waits at most four cycles for the walker.
-- The insert rate at 85% load reaches 99% on the bench's seed, but 8 of 32
-  seeds stayed below it at commit e25c813, the lowest at 96.88%
-  (bench-workload).
+- The insert rate at 85% load misses its target of 99%. It is measured from
+  a table filled to 3,481 entries, over a window of 8,192 cycles with a
+  lookup every cycle and one insert and one delete every 32 cycles, as the
+  share of the inserts offered in the window that respond with status 0 or
+  1 within 500 cycles of the window's end. Over the bench's 32 stimulus
+  seeds it is 91.80% at the lowest and 98.17% on average, and 13 of the 32
+  seeds (41%) fall below 99%, while the lookup rate stays at 100%
+  (function-09). The fullest shard of a random table sits near 88% load,
+  where its walks are long and often spill, so it holds its 5 stash
+  entries and its further walks are refused (bench-workload).
 - Apart from the rule of section Reset, which holds in test mode with
   ``test_clk`` as the root clock, functional behaviour while ``test_mode`` is
   1 is not specified.

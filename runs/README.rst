@@ -640,3 +640,33 @@ every slack here is an estimate. A dash means the stage was not reached.
      - 0
      - 0
      - 235 hold cells taken out, 3,313 left at 9.70% of 2,490.5 um2; port arcs of the views moved by up to 5.9 ps
+   * - `function-09 <function-09.rst>`_
+     - 1084d56
+     - tile RTL
+     - bench, coverage, mutants
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - all pass; insert rate 91.80% at the lowest over 32 seeds (13 below 99%); 29 of 30 and 20 of 20 mutants caught
+   * - `bench-workload <bench-workload.rst>`_
+     - 1084d56
+     - tile RTL
+     - insert rate from a filled table over 32 seeds, three changes to the stash and re-insert policy
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - no change reached 99% on every seed (best mean 98.83% against 97.91%); the RTL stays, the miss is listed
+   * - `hold-share-01 <hold-share-01.rst>`_
+     - 52fd496
+     - both
+     - hold buffer share script on a renamed shard copy
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - the delay cell names are counted: 23.62% (FAIL) where the script before read 0.00% (PASS)

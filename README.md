@@ -41,10 +41,10 @@ is an estimate.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| lookup rate at 85% load | at least 99% | 100% (100% at depth 4 too) | function-08, function-05 |
-| insert rate at 85% load | at least 99% | 100% on the bench's seed; 8 of 32 seeds below 99% at e25c813 | function-08, bench-workload |
-| lookup latency without contention | at most 14 cycles | 12 | function-08 |
-| mutants (top) | 85%, control 70% | 29 of 30, 19 of 20 | function-08 |
+| lookup rate at 85% load | at least 99% | 100% on every seed (100% at depth 4 too) | function-09, function-05 |
+| insert rate at 85% load | at least 99% | 91.80% at the lowest over 32 seeds, mean 98.17%, 13 of 32 seeds below 99% (missed, see below) | function-09, bench-workload |
+| lookup latency without contention | at most 14 cycles | 12 | function-09 |
+| mutants (top) | 85%, control 70% | 29 of 30, 20 of 20 | function-09 |
 | mutants (partition) | 85%, control 70% | 27 of 30, 18 of 20 | function-08 |
 | protocol models | every property proved | all pass with the memory arbiter's lookup hold, the pipeline model's liveness in 1,039 s at 2 threads | `make model` at 7d750bb (function-08) |
 | request queue reaches every entry | 12 of 12 | 12 of 12 (bound probe passes) | function-08 |
@@ -60,7 +60,7 @@ is an estimate.
 | partition IR drop, func | at most 0.8% | pass (ir check) | shard-eco-08 |
 | partition DRC, LVS, equivalence, RTL proof, gate-level | clean | pass, 0 router violations | shard-eco-08 |
 | top RTL proof and equivalence | every register proved | pass on top-place-05's netlist (partition-first chains); 26 compare points rest on 20,000 random cycles | top-route-05 |
-| hold buffers | under 10% of cell area | partition 9.70% (3,313 cells) after the hold recovery step, 10.31% (3,548) before; top 4.71% (3,392 cells) as routed | shard-hold-09, shard-eco-08, top-route-07 |
+| hold buffers | under 10% of cell area | partition 9.70% (3,313 cells) after the hold recovery step, 10.31% (3,548) before; top 4.71% (3,392 cells) as routed, by the script before it counted the top's 209 HB delay cells (about 15 um2 more); the script now counts them | shard-hold-09, shard-eco-08, top-route-07, hold-share-01 |
 | top setup, func, SS | 0 ps | routed: -115.0 ps, 102 endpoints (stash key compare into the ingress stage 3 handle); new RTL against the final partition views, on its global routes: +5.4 ps on the repair's routes, -39.9 ps (37 endpoints, stash read select to the update key) on the full route kept for detailed routing | top-route-07, top-grt-10 |
 | top setup, shift, SS | 0 ps | routed: -3.6 ps on 2 endpoints (reset synchronizer to the group 2 gate enable); new RTL against the final partition views, on its global routes: +56.5 ps on the repair's routes, +64.1 ps on the full route | top-route-07, top-grt-10 |
 | top port register skew, clock-pin slew | 42 ps at each corner, 60 ps at TT | pass (clocks check, 22 of 22 items) | top-route-07 |
@@ -177,7 +177,17 @@ Open (each stands in `signoff/pending` with its figure and cause):
   recovery step took them to 9.70% (shard-hold-09, `SIGNOFF OPEN` on the
   locked aspect goal alone), and the views' port arcs moved by up to 5.9
   ps; the top rebuilt against them stands at global route (above).
-- The insert rate holds on the bench's seed but not on 8 of 32 seeds.
+- The insert rate at 85% load misses its target of 99%: measured as the
+  share of the inserts offered in an 8,192-cycle window (a lookup every
+  cycle, an insert and a delete every 32 cycles, from a table filled to
+  3,481 entries) that respond with status 0 or 1 within 500 cycles of the
+  window's end, it is 91.80% at the lowest over the bench's 32 seeds and
+  98.17% on average, with 13 seeds below 99% (function-09). The fullest
+  shard of a random table sits near 88% load, where its walks are long and
+  often spill, so it holds its 5 stash entries and its further walks are
+  refused. Three changes to the stash and re-insert policy each missed 99%
+  on every seed (bench-workload); meeting it needs more walker work per
+  cycle in the fullest shard, which is a change of the architecture.
 - Release 1.0 waits for a clean top and one clean `make signoff`. From an
   empty build folder that run holds two detailed routes of the top (4 h 42
   min in top-route-07, 2 h 22 min in the trial top-route-09 once the
