@@ -26,14 +26,17 @@ expect_failure() {
   fi
 }
 
-# Run a check on the unbroken inputs and expect the same item to pass or be absent
+# Run a check on the unbroken inputs and expect the same item to pass or be
+# absent. A log without any PASS line means that the check stopped before
+# it measured anything, which is wrong too.
 expect_no_failure() {
   local case_name=$1 item=$2
   shift 2
   echo "run_bad: case $case_name, expecting no FAIL $item"
   "$@" >"$scratch/$case_name.log" 2>&1
-  if grep -q "^FAIL $item" "$scratch/$case_name.log" || ! tail -1 "$scratch/$case_name.log" | grep -Eq ' (PASS|FAIL)$'; then
-    echo "  WRONG: $(grep -m1 "^FAIL $item" "$scratch/$case_name.log" || tail -1 "$scratch/$case_name.log")"
+  if grep -q "^FAIL $item" "$scratch/$case_name.log" || ! grep -q "^PASS " "$scratch/$case_name.log" ||
+      ! tail -1 "$scratch/$case_name.log" | grep -Eq ' (PASS|FAIL)$'; then
+    echo "  WRONG: $(grep -m1 "^FAIL $item" "$scratch/$case_name.log" || grep -m1 "^FAIL " "$scratch/$case_name.log" || tail -1 "$scratch/$case_name.log")"
     wrong=$((wrong + 1))
   else
     echo "  ok: $(grep -m1 "^PASS $item" "$scratch/$case_name.log" || echo "no $item line")"
