@@ -279,9 +279,12 @@ Known limits
 - Apart from the rule of section Reset, which holds in test mode with
   ``test_clk`` as the root clock, functional behaviour while ``test_mode`` is
   1 is not specified.
-- The routed views of both levels (shard-eco-03, top-route-07) were built
-  from the RTL before function-08, which changed the memory arbiter and the
-  reorder unit's grant. They must be rebuilt before hand-off.
+- The partition's views (shard-hold-10) hold the present RTL. The top's
+  routed views (top-route-07) were built from the RTL before function-08,
+  which changed the memory arbiter and the reorder unit's grant, and
+  before the stash's retry after a walk limit change and the shift
+  budgets of the command and response links on ``shift_clk0`` and
+  ``shift_clk2``. The top must be rebuilt before hand-off.
 
 Open items
 ----------
@@ -290,9 +293,10 @@ These misses stand in ``signoff/pending``.
 
 - The partition passes every check of its own sign-off but the locked
   aspect goal, whose figure names ``signoff`` does not measure. Its setup
-  slack is +2.6 ps at SS, its hold +2.4 ps at FF and its port registers
-  are within 35.6 ps of the mean clock arrival, so its margins are thin
-  (shard-eco-03).
+  slack is +1.1 ps at SS, its hold +3.1 ps at FF and its port registers
+  are within 38.7 ps of the mean clock arrival at SS and 39.9 ps at FF, so
+  its margins are thin (shard-hold-09, repeated from an empty build folder
+  in shard-hold-10).
 - The routed top (top-route-07) misses setup by 115.0 ps at SS on 102
   endpoints in functional mode and by 3.6 ps on 2 in shift, hold by 7.4 ps
   at FF on 9 endpoints in both modes, and has 464 pins over the slew limit.

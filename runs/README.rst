@@ -670,3 +670,33 @@ every slack here is an estimate. A dash means the stage was not reached.
      - \-
      - \-
      - the delay cell names are counted: 23.62% (FAIL) where the script before read 0.00% (PASS)
+   * - `shard-hold-10 <shard-hold-10.rst>`_
+     - 915d5a1
+     - shard
+     - rebuilt from an empty build folder through its ECO stages and views
+     - +1.1 (as shard-hold-09)
+     - \-
+     - +3.1 at FF (as shard-hold-09)
+     - 0
+     - 0
+     - every step's log line as in shard-route-07, shard-eco-08 and shard-hold-09; hold cells 9.70%
+   * - `top-grt-11 <top-grt-11.rst>`_
+     - 915d5a1
+     - top
+     - trial global route against the partition's tree-step views
+     - -352.1 on the repair's routes
+     - not recorded
+     - -7.4 at FF func (3), +5.1 at FF shift
+     - 0
+     - \-
+     - 52,133 instances; shift hold at ``command_valid`` -36.5 ps at FF after the tree with the corrected budget clock (+3,721.0 ps on the old one); hold buffers 4.66%
+   * - `measure-01 <measure-01.rst>`_
+     - a3c9621
+     - both
+     - measurement cases run as a whole
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 of 14 cases wrong; a clean case now needs a PASS line, and 6 are wrong with the top's inputs missing

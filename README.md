@@ -14,10 +14,11 @@ per cycle at 1.190 GHz in ASAP7. The specification is in `doc/`: the plan
 
 The design is not signed off: no level has reached `SIGNOFF PASS`.
 
-RTL figures come from function-08 (commit 763b1ce), which made the
-reorder unit's return grant round robin and added a lookup hold to each
-partition's memory arbiter. The top's routed database, top-route-07, was
-built from the RTL before that change and must be rebuilt. The partition
+RTL figures come from function-09 (commit 1084d56), whose stash retries
+its blocked entries once the walk limit changes. The top's routed
+database, top-route-07, was built from the RTL before function-08 (the
+round-robin return grant and the memory arbiter's lookup hold) and must be
+rebuilt. The partition
 figures come from shard-eco-08 (RTL of function-08, routed in
 shard-route-07, flow of d5b2e85): the held outline, routed with HB2xp67
 hold cells, through the data and clock ECO stages, and signed off with
@@ -33,7 +34,15 @@ scripts. Its ECO stage was stopped in detailed routing (top-eco-07). The
 top on the new RTL has been rebuilt against the partition's final views
 (shard-hold-09) up to its global route (top-grt-10, flow of 8f759d5), and
 not detail-routed; a trial detailed route of an unrepaired global route of
-the same placement routed without a violation (top-route-09).
+the same placement routed without a violation (top-route-09). The
+partition was built again from an empty build folder and every step
+repeated shard-hold-09's figures (shard-hold-10, checkout of 915d5a1). The
+top with the present RTL and shift constraints (commit 52fd496: the
+stash's retry after a walk limit change, and the command and response
+budgets on their own group clocks) has been built only as a trial against
+the partition's tree-step views, up to its global route (top-grt-11); its
+build against shard-hold-10's final views was started and did not reach
+global route in the session.
 Records are in `runs/`, and
 `runs/signoff.csv` holds the partition's recorded figures.
 Timing rests on typical-only macro views with a 10% derate, so every slack
@@ -60,12 +69,12 @@ is an estimate.
 | partition IR drop, func | at most 0.8% | pass (ir check) | shard-eco-08 |
 | partition DRC, LVS, equivalence, RTL proof, gate-level | clean | pass, 0 router violations | shard-eco-08 |
 | top RTL proof and equivalence | every register proved | pass on top-place-05's netlist (partition-first chains); 26 compare points rest on 20,000 random cycles | top-route-05 |
-| hold buffers | under 10% of cell area | partition 9.70% (3,313 cells) after the hold recovery step, 10.31% (3,548) before; top 4.71% (3,392 cells) as routed, by the script before it counted the top's 209 HB delay cells (about 15 um2 more); the script now counts them | shard-hold-09, shard-eco-08, top-route-07, hold-share-01 |
+| hold buffers | under 10% of cell area | partition 9.70% (3,313 cells) after the hold recovery step, 10.31% (3,548) before; top 4.66% (3,440 cells, 210 of them the global route's HB delay cells) on the trial global route of the present RTL; 4.71% (3,392 cells) as routed in top-route-07 by the script before it counted the delay cells | shard-hold-10, shard-eco-08, top-grt-11, top-route-07, hold-share-01 |
 | top setup, func, SS | 0 ps | routed: -115.0 ps, 102 endpoints (stash key compare into the ingress stage 3 handle); new RTL against the final partition views, on its global routes: +5.4 ps on the repair's routes, -39.9 ps (37 endpoints, stash read select to the update key) on the full route kept for detailed routing | top-route-07, top-grt-10 |
 | top setup, shift, SS | 0 ps | routed: -3.6 ps on 2 endpoints (reset synchronizer to the group 2 gate enable); new RTL against the final partition views, on its global routes: +56.5 ps on the repair's routes, +64.1 ps on the full route | top-route-07, top-grt-10 |
 | top port register skew, clock-pin slew | 42 ps at each corner, 60 ps at TT | pass (clocks check, 22 of 22 items) | top-route-07 |
 | top slew | 320 ps | routed: 464 pins over at SS (worst 570.2 ps, strip 3 update key); new RTL against the final partition views, on its global routes: 82 pins over on the repair's routes, 476 on 211 nets on the full route | top-route-07, top-grt-10 |
-| top hold | 0 ps | routed: -7.4 ps at FF on 9 endpoints in func and shift (command queue register file inputs); new RTL against the final partition views, on its global routes: -6.3 ps at FF on 2 endpoints in func on the repair's routes, -7.9 ps on 7 on the full route; shift +5.0 and -1.5 ps | top-route-07, top-grt-10 |
+| top hold | 0 ps | routed: -7.4 ps at FF on 9 endpoints in func and shift (command queue register file inputs); new RTL against the final partition views, on its global routes: -6.3 ps at FF on 2 endpoints in func on the repair's routes, -7.9 ps on 7 on the full route; shift +5.0 and -1.5 ps; with the command and response budgets on their own group clocks (trial against the partition's tree-step views), shift hold at `command_valid` reads -36.5 ps at FF after the tree (+3,721.0 ps against the old budget clock) and +5.1 ps at FF for the whole of shift mode after the global route's hold repair | top-route-07, top-grt-10, top-grt-11 |
 | clock insertion, `clk` | at most 595 ps | 619.5 ps flat at SS with the derate, at the command issue unit's entry 0 check register | top-route-07 |
 | clock skew | at most 100 ps | 87.1 ps flat at SS across both levels (313.7 ps in top-route-03) | top-route-07 |
 | clock insertion, shift clocks | at most 714 ps, skew 100 ps | 598.8 to 618.7 ps, skew 64.4 to 87.1 ps flat at SS (pass) | top-route-07 |
@@ -165,6 +174,18 @@ Open (each stands in `signoff/pending` with its figure and cause):
   beside the return fence holds at placement (59.8%,
   `scripts/column_fill.tcl`), but the column's channel mouth beside the
   group gates fills to 89.3% after the tree.
+- The top has not been laid out with the stash's retry after a walk limit
+  change and the command and response budgets on their own group clocks
+  (52fd496), so no routed or signed-off top carries them. The trial of
+  top-grt-11 was built against the partition's tree-step views, and its
+  global route reads -352.1 ps of func setup at SS, from the command issue
+  unit's update key to strip 3, whose register is clocked 89.2 ps before
+  the one that launches it and whose two wire repeaters take 254.0 and
+  454.6 ps. Those figures do not stand for the top on the final views,
+  where top-grt-10 read +5.4 ps on the same step. The build against them
+  (`make -C flow top-grt SHARD_VIEWS=build/shard/results/asap7/shard/clock_eco`)
+  takes about 1.5 to 2 hours to global route and 2 h 22 min more to detailed
+  route (top-route-09) before the ECO stage and sign-off.
 - The locked aspect goals divide `width_um` by `height_um`, figures that
   `signoff` does not measure; its `die_width_um` and `die_height_um` give
   1.326 for the held outline, inside the goal.
