@@ -42,6 +42,27 @@ took 4 h 52 min.
 Sign-off
 --------
 
-``signoff run signoff/shard.toml --out build/signoff/shard10 -j 4`` was
-started on the rebuilt partition; its outcome is given below when it
-finished within the session.
+``signoff run signoff/shard.toml --out build/signoff/shard10 -j 4`` on the
+rebuilt partition, against the ``runs/signoff.csv`` of shard-hold-09::
+
+   PASS  slack        36 of 36 items passed, 946 s
+   PASS  electrical   13 of 13 items passed, 946 s
+   PASS  clocks       10 of 10 items passed, 1062 s
+   PASS  drc          3 of 3 items passed, 1344 s
+   PASS  mutants      2 of 2 items passed, 1735 s
+   OPEN  goals        1 of 2 items passed, 0 s
+   FAIL  record       26 of 30 items passed, 0 s
+           fail listed: 3 figures are not in runs/signoff.csv (--record writes them): bench_insert_rate_mean_pct, bench_insert_rate_seeds_below_99, bench_workload_seeds
+           fail bench_insert_rate_pct: 91.8, recorded as 100 (within 2)
+           fail bench_stash_occupancy_max: 5, recorded as 4 (within 0.08)
+           fail bench_workload_command_rate_pct: 93.75, recorded as 100 (within 2)
+   SIGNOFF FAIL shard (not signed off): 27 passed; failed: record; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every layout figure equals shard-hold-09's: setup +1.053 ps at SS, hold
++3.112 ps at FF, 2,490.5 um2 of cells, and routing, lvs, drc, equiv, rtl,
+gatesim, ir, power, coverage and mutants pass. The record fails only on
+bench figures, which the shared testbench now measures from a filled
+table over 32 seeds (1084d56), so they moved with the measure and not with
+the layout. ``runs/signoff.csv`` has not been written again with
+``--record`` (a run of about 30 minutes), so the record check stays failed
+and is listed in ``signoff/pending``.
