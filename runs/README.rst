@@ -679,7 +679,7 @@ every slack here is an estimate. A dash means the stage was not reached.
      - +3.1 at FF (as shard-hold-09)
      - 0
      - 0
-     - every step's log line as in shard-route-07, shard-eco-08 and shard-hold-09; hold cells 9.70%; sign-off FAIL on the record check alone (bench figures of the new insert-rate measure)
+     - every step's log line as in shard-route-07, shard-eco-08 and shard-hold-09; hold cells 9.70%; sign-off FAIL on the record check alone (bench figures of the new insert-rate measure), then OPEN on the aspect goal alone once they were recorded
    * - `top-grt-11 <top-grt-11.rst>`_
      - 915d5a1
      - top

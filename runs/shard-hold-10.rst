@@ -60,9 +60,28 @@ rebuilt partition, against the ``runs/signoff.csv`` of shard-hold-09::
 
 Every layout figure equals shard-hold-09's: setup +1.053 ps at SS, hold
 +3.112 ps at FF, 2,490.5 um2 of cells, and routing, lvs, drc, equiv, rtl,
-gatesim, ir, power, coverage and mutants pass. The record fails only on
+gatesim, ir, power, coverage and mutants pass. The record failed only on
 bench figures, which the shared testbench now measures from a filled
 table over 32 seeds (1084d56), so they moved with the measure and not with
-the layout. ``runs/signoff.csv`` has not been written again with
-``--record`` (a run of about 30 minutes), so the record check stays failed
-and is listed in ``signoff/pending``.
+the layout.
+
+Record
+------
+
+``signoff run signoff/shard.toml --record --out build/signoff/shard10rec
+-j 4`` wrote the 31 figures of this layout to ``runs/signoff.csv`` (the
+record check then failed only because the pending row for it had nothing
+left under it). With the row removed, a plain run
+(``--out build/signoff/shard10b -j 4``, 31 min)::
+
+   PASS  slack        36 of 36 items passed, 532 s
+   PASS  bench        15 of 15 items passed, 1089 s
+   PASS  ir           2 of 2 items passed, 1172 s
+   PASS  drc          3 of 3 items passed, 1346 s
+   PASS  mutants      2 of 2 items passed, 1864 s
+   OPEN  goals        1 of 2 items passed, 0 s
+   PASS  record       33 of 33 items passed, 0 s
+   SIGNOFF OPEN shard (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The partition is open on the locked aspect goal alone, as in
+shard-hold-09 (pending row ``shard:goals:aspect_ratio``).

@@ -1,7 +1,9 @@
 name,figure,value
 shard,bench_cycles,23569
 shard,bench_flowing_command_rate_pct,100
-shard,bench_insert_rate_pct,100
+shard,bench_insert_rate_mean_pct,98.17
+shard,bench_insert_rate_pct,91.8
+shard,bench_insert_rate_seeds_below_99,13
 shard,bench_lookup_latency_cycles,12
 shard,bench_lookup_rate_pct,100
 shard,bench_outstanding_peak,64
@@ -12,9 +14,10 @@ shard,bench_single_shard_command_rate_pct,17.19
 shard,bench_single_shard_insert_rate_pct,17.19
 shard,bench_single_shard_lookup_rate_pct,89.53
 shard,bench_spill_rounds_focus_stashed,1
-shard,bench_stash_occupancy_max,4
+shard,bench_stash_occupancy_max,5
 shard,bench_stuck_stash_command_rate_pct,100
-shard,bench_workload_command_rate_pct,100
+shard,bench_workload_command_rate_pct,93.75
+shard,bench_workload_seeds,32
 shard,cell_area_um2,2490.48
 shard,core_area_um2,10398.3
 shard,die_area_um2,10848

@@ -37,9 +37,9 @@ not detail-routed; a trial detailed route of an unrepaired global route of
 the same placement routed without a violation (top-route-09). The
 partition was built again from an empty build folder and every step
 repeated shard-hold-09's figures (shard-hold-10, checkout of 915d5a1).
-Its sign-off reads `SIGNOFF FAIL` on the record check alone, because the
-testbench's new insert-rate measure (1084d56) moved three recorded bench
-figures and added three, and `runs/signoff.csv` has not been written again. The
+Its sign-off reads `SIGNOFF OPEN` on the locked aspect goal alone, with
+the bench figures of the new insert-rate measure (1084d56) recorded in
+`runs/signoff.csv`. The
 top with the present RTL and shift constraints (commit 52fd496: the
 stash's retry after a walk limit change, and the command and response
 budgets on their own group clocks) has been built only as a trial against
