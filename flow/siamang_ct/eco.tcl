@@ -130,14 +130,6 @@ set ::mode_sdc [dict create func $::env(REPAIR_SDC) shift $::env(REPAIR_SHIFT_SD
 set ::modes {func shift}
 report_both "as routed" func
 
-# Give the partitions' scan enable pins their own drivers. The internal
-# scan enable is constant in func, so repair its new wires in shift.
-source [file join [file dirname [info script]] scan_enable_redrive.tcl]
-load_mode shift
-repair_design -slew_margin 5 -cap_margin 5 -verbose
-report_state "after the scan enable drivers"
-load_mode func
-
 # Repair slew and capacitance in the functional mode. With a margin of 15%,
 # repair_design stopped with RSZ-3006 on a unit clock gate's enable, whose
 # kept gate takes no buffer in front of it.
