@@ -5,8 +5,10 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 BUILD = $(ROOT)/build
 override NUM_CORES := 4
-# The top runs at 8 threads; results repeat only at a fixed count
-override TOP_CORES := 8
+# The top runs at 4 threads to global route and at 8 from detailed route
+# on; results repeat only at a fixed count
+override TOP_CORES := 4
+override TOP_ROUTE_CORES := 8
 export TMPDIR = /tmp
 
 # Keep DFFHQx4, which has no scan twin, and the platform's list out of synthesis
@@ -226,7 +228,7 @@ top-cts: top-inputs
 	$(TOP_ORFS) cts
 
 top-route: top-grt
-	$(TOP_ORFS) route
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) route
 
 # Global routing alone, to judge congestion and timing before detailed
 # routing. The repaired database is then routed again in a session of its
@@ -254,7 +256,7 @@ top-grt: top-inputs
 # clock ahead of the group gates' reference pins, which does not end. The
 # partition's layout goes into the top's GDS.
 top-final: top-route
-	$(TOP_ORFS) SKIP_REPORT_METRICS=1 ADDITIONAL_GDS=$(TOP_WORK)/inputs/macros/shard.gds finish
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) SKIP_REPORT_METRICS=1 ADDITIONAL_GDS=$(TOP_WORK)/inputs/macros/shard.gds finish
 
 # Worst functional paths at the slow corner after detailed placement
 top-timing: top-place
@@ -283,7 +285,7 @@ top-early:
 .PHONY: top-eco
 
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/siamang_ct/eco
-TOP_ECO_ORFS = $(TOP_ORFS) FLOW_VARIANT=eco
+TOP_ECO_ORFS = $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) FLOW_VARIANT=eco
 TOP_ECO_INPUTS = $(addprefix $(TOP_RESULTS)/6_final.,odb spef sdc) $(ROOT)/flow/siamang_ct/eco.tcl $(ROOT)/flow/siamang_ct/hold_delay_cells.tcl \
   $(ROOT)/flow/siamang_ct/decongest.tcl $(TOP_REPORTS)/5_route_drc.rpt \
   $(TOP_WORK)/inputs/constraints/siamang_ct_func.sdc $(TOP_WORK)/inputs/constraints/siamang_ct_shift.sdc

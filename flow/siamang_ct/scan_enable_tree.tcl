@@ -14,11 +14,14 @@ set branch_master [$db findMaster BUFx12f_ASAP7_75t_L]
 set partition [$block findInst u_shard0]
 set enable_net [[$partition findITerm scan_enable] getNet]
 
-# Take the loads off any repeaters already on the net
+# Take the loads off any repeaters already on the net. Leave the partition
+# pins on the driver's net, because each partition's own enable tree takes
+# about 230 ps of the 1.25 ns that group 1 has, and a leaf of the shared
+# tree can sit far from its partition's pin.
 proc net_loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
+    if {[$iterm isInputSignal] && ![[$iterm getInst] isBlock]} {
       lappend loads $iterm
     }
   }
