@@ -284,7 +284,8 @@ Known limits
   which changed the memory arbiter and the reorder unit's grant, and
   before the stash's retry after a walk limit change and the shift
   budgets of the command and response links on ``shift_clk0`` and
-  ``shift_clk2``. The top must be rebuilt before hand-off.
+  ``shift_clk2``. The top on the present RTL has reached global route
+  (top-grt-13) and must be routed and signed off before hand-off.
 
 Open items
 ----------

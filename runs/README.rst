@@ -700,3 +700,23 @@ every slack here is an estimate. A dash means the stage was not reached.
      - \-
      - \-
      - 0 of 14 cases wrong; a clean case now needs a PASS line, and 6 are wrong with the top's inputs missing
+   * - `top-grt-12 <top-grt-12.rst>`_
+     - 0008076
+     - top
+     - global route and repair, full reroute
+     - -80.3 func, -208.2 shift on the repair's routes
+     - not recorded
+     - +0.5 at FF func, +5.3 shift
+     - 0
+     - \-
+     - 52,151 instances; shift miss at ``u_shard1/scan_enable`` from the enable tree's clustering; func misses on update key bits with a 400 um detour; hold buffers 4.67%; not detail-routed
+   * - `top-grt-13 <top-grt-13.rst>`_
+     - ef94d76
+     - top
+     - global route and repair, full reroute
+     - +5.1 func, +175.7 shift on the repair's routes; -57.6 func on the full route
+     - not recorded
+     - -2.4 at FF func (1), +5.0 shift
+     - 0
+     - \-
+     - 52,124 instances; the enable tree leaves the partition pins on its root; 45 slew pins

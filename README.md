@@ -15,37 +15,22 @@ per cycle at 1.190 GHz in ASAP7. The specification is in `doc/`: the plan
 The design is not signed off: no level has reached `SIGNOFF PASS`.
 
 RTL figures come from function-09 (commit 1084d56), whose stash retries
-its blocked entries once the walk limit changes. The top's routed
-database, top-route-07, was built from the RTL before function-08 (the
-round-robin return grant and the memory arbiter's lookup hold) and must be
-rebuilt. The partition
-figures come from shard-eco-08 (RTL of function-08, routed in
-shard-route-07, flow of d5b2e85): the held outline, routed with HB2xp67
-hold cells, through the data and clock ECO stages, and signed off with
-every check passing but the locked aspect goal, whose figure names
-`signoff` does not measure (`SIGNOFF OPEN`). Its hold recovery step
-(shard-hold-09, flow of ff6e697) then took out 235 hold cells and was
-signed off the same way; its figures are given where they differ. The routed top figures come from
-top-route-07 (RTL of 3922f5b, flow of b7f002e): the top rebuilt against
-the final partition views with the designed clock structure and its
-repeated feeds (top-cts-03) and repair in both modes at global route
-(top-grt-02), routed and judged by a full `signoff` run and the project's
-scripts. Its ECO stage was stopped in detailed routing (top-eco-07). The
-top on the new RTL has been rebuilt against the partition's final views
-(shard-hold-09) up to its global route (top-grt-10, flow of 8f759d5), and
-not detail-routed; a trial detailed route of an unrepaired global route of
-the same placement routed without a violation (top-route-09). The
-partition was built again from an empty build folder and every step
-repeated shard-hold-09's figures (shard-hold-10, checkout of 915d5a1).
-Its sign-off reads `SIGNOFF OPEN` on the locked aspect goal alone, with
-the bench figures of the new insert-rate measure (1084d56) recorded in
-`runs/signoff.csv`. The
-top with the present RTL and shift constraints (commit 52fd496: the
-stash's retry after a walk limit change, and the command and response
-budgets on their own group clocks) has been built only as a trial against
-the partition's tree-step views, up to its global route (top-grt-11); its
-build against shard-hold-10's final views was started and did not reach
-global route in the session.
+its blocked entries once the walk limit changes. The partition was rebuilt
+on that RTL from an empty build folder and repeated every step of
+shard-hold-09 (shard-hold-10, checkout of 915d5a1). Its sign-off reads
+`SIGNOFF OPEN` on the locked aspect goal alone, whose figure names
+`signoff` does not measure, with every other check passing.
+The routed top figures still come from top-route-07 (RTL of 3922f5b, flow
+of b7f002e), which was built before function-08 and before the shift
+budgets of the command and response links moved to their own group clocks
+(52fd496), so it must be replaced. The top on the present RTL against
+shard-hold-10's views stands at global route: top-grt-13 (flow of ef94d76,
+the build that `make` now gives) reads func setup +5.1 ps and shift
++175.7 ps at SS, hold -2.4 ps at FF on one endpoint and 45 slew pins on
+the repair's routes, and func setup -57.6 ps at SS (see top-grt-13) on the full route that the
+detailed router takes. Its detailed route, ECO stage and sign-off have not
+run, so no routed or signed-off top carries the present RTL and
+constraints.
 Records are in `runs/`, and
 `runs/signoff.csv` holds the partition's recorded figures.
 Timing rests on typical-only macro views with a 10% derate, so every slack
@@ -72,12 +57,12 @@ is an estimate.
 | partition IR drop, func | at most 0.8% | pass (ir check) | shard-eco-08 |
 | partition DRC, LVS, equivalence, RTL proof, gate-level | clean | pass, 0 router violations | shard-eco-08 |
 | top RTL proof and equivalence | every register proved | pass on top-place-05's netlist (partition-first chains); 26 compare points rest on 20,000 random cycles | top-route-05 |
-| hold buffers | under 10% of cell area | partition 9.70% (3,313 cells) after the hold recovery step, 10.31% (3,548) before; top 4.66% (3,440 cells, 210 of them the global route's HB delay cells) on the trial global route of the present RTL; 4.71% (3,392 cells) as routed in top-route-07 by the script before it counted the delay cells | shard-hold-10, shard-eco-08, top-grt-11, top-route-07, hold-share-01 |
-| top setup, func, SS | 0 ps | routed: -115.0 ps, 102 endpoints (stash key compare into the ingress stage 3 handle); new RTL against the final partition views, on its global routes: +5.4 ps on the repair's routes, -39.9 ps (37 endpoints, stash read select to the update key) on the full route kept for detailed routing | top-route-07, top-grt-10 |
-| top setup, shift, SS | 0 ps | routed: -3.6 ps on 2 endpoints (reset synchronizer to the group 2 gate enable); new RTL against the final partition views, on its global routes: +56.5 ps on the repair's routes, +64.1 ps on the full route | top-route-07, top-grt-10 |
+| hold buffers | under 10% of cell area | partition 9.70% (3,313 cells) after the hold recovery step, 10.31% (3,548) before; top 4.67% (3,446 cells, 228 of them the global route's HB delay cells) on top-grt-12's repaired global route; 4.71% (3,392 cells) as routed in top-route-07 by the script before it counted the delay cells | shard-hold-10, shard-eco-08, top-grt-12, top-route-07, hold-share-01 |
+| top setup, func, SS | 0 ps | routed: -115.0 ps, 102 endpoints (stash key compare into the ingress stage 3 handle); present RTL and views, global route: +5.1 ps on the repair's routes, -57.6 ps on the full route | top-route-07, top-grt-13 |
+| top setup, shift, SS | 0 ps | routed: -3.6 ps on 2 endpoints (reset synchronizer to the group 2 gate enable); present RTL and views, global route: +175.7 ps on the repair's routes, see top-grt-13 on the full route; -208.2 ps at `u_shard1/scan_enable` before the enable tree left the partition pins on its root | top-route-07, top-grt-13, top-grt-12 |
 | top port register skew, clock-pin slew | 42 ps at each corner, 60 ps at TT | pass (clocks check, 22 of 22 items) | top-route-07 |
-| top slew | 320 ps | routed: 464 pins over at SS (worst 570.2 ps, strip 3 update key); new RTL against the final partition views, on its global routes: 82 pins over on the repair's routes, 476 on 211 nets on the full route | top-route-07, top-grt-10 |
-| top hold | 0 ps | routed: -7.4 ps at FF on 9 endpoints in func and shift (command queue register file inputs); new RTL against the final partition views, on its global routes: -6.3 ps at FF on 2 endpoints in func on the repair's routes, -7.9 ps on 7 on the full route; shift +5.0 and -1.5 ps; with the command and response budgets on their own group clocks (trial against the partition's tree-step views), shift hold at `command_valid` reads -36.5 ps at FF after the tree (+3,721.0 ps against the old budget clock) and +5.1 ps at FF for the whole of shift mode after the global route's hold repair | top-route-07, top-grt-10, top-grt-11 |
+| top slew | 320 ps | routed: 464 pins over at SS (worst 570.2 ps, strip 3 update key); present RTL and views, global route: 45 pins over on the repair's routes, see top-grt-13 on the full route | top-route-07, top-grt-13 |
+| top hold | 0 ps | routed: -7.4 ps at FF on 9 endpoints in func and shift (command queue register file inputs); present RTL and views, global route: func -2.4 ps at FF on 1 endpoint (ingress stage 3 stash handle), shift +5.0 ps at FF with `command_*` on `shift_clk0` and `response_*` on `shift_clk2` (the old `shift_clk3` budget read +3,721.0 ps at `command_valid` where the corrected one reads -36.5 ps before repair, top-grt-11); see top-grt-13 on the full route | top-route-07, top-grt-13, top-grt-11 |
 | clock insertion, `clk` | at most 595 ps | 619.5 ps flat at SS with the derate, at the command issue unit's entry 0 check register | top-route-07 |
 | clock skew | at most 100 ps | 87.1 ps flat at SS across both levels (313.7 ps in top-route-03) | top-route-07 |
 | clock insertion, shift clocks | at most 714 ps, skew 100 ps | 598.8 to 618.7 ps, skew 64.4 to 87.1 ps flat at SS (pass) | top-route-07 |
@@ -143,64 +128,42 @@ Open (each stands in `signoff/pending` with its figure and cause):
   the top's registers 15 ps earlier: 614.6 ps estimated at the tree step
   against 635.0 ps for top-route-07's, about 586 ps projected routed, and
   FF skew 99.1 ps estimated (top-cts-04). Not yet routed.
-- The top on the new RTL has been rebuilt against the partition's final
-  views (shard-hold-09) up to its global route and has not been
-  detail-routed (top-grt-10). On the repair hook's own routes it reads
-  func setup +5.4 ps and shift +56.5 ps at SS, func hold -6.3 ps at FF on
-  2 endpoints and 82 slew pins; the reroute step's full route, which the
-  detailed router takes, reads -39.9 ps on 37 endpoints (the stash's read
-  select to the update key, its match select and the ingress stage 3
-  handle), -7.9 ps hold at FF on 7 and 476 slew pins, mostly on the
-  repair's long-wire chains, for the ECO stage to repair. Its detailed
-  route (`make -C flow top-final`), ECO stage and sign-off are next.
+- The top on the present RTL and constraints has been built against the
+  partition's final views (shard-hold-10) up to its global route and has
+  not been detail-routed (top-grt-13, flow of ef94d76). On the repair
+  hook's own routes it reads func setup +5.1 ps and shift +175.7 ps at SS,
+  func hold -2.4 ps at FF on one endpoint and 45 slew pins; the reroute
+  step's full route, which the detailed router takes, reads
+  func setup -57.6 ps at SS (see top-grt-13). Its detailed route (`make -C flow top-final`, about
+  2 h 22 min at 8 threads in top-route-09), ECO stage and sign-off are
+  next. The build before it (top-grt-12) missed shift setup by 208.2 ps
+  at `u_shard1/scan_enable`, because the enable tree clustered the
+  partition pins with the top's scan flops and partition 1's pin hung from
+  a leaf whose branch stood in the north strip; the tree now leaves the
+  partition pins on its root. top-grt-12 also missed func setup by 81.0 ps
+  on 8 update key bits of strips 1 and 3, whose buffers run from the column
+  down to the south channel and back before turning north (about 400 um of
+  detour), and top-grt-11 had the same path at -352.1 ps. The detour comes
+  from the global route's repair and the clearing of the partitions after
+  it, and is not fixed.
   Detailed routes of the earlier builds stalled in one patch at x 70 to 90
   um, y 80 to 95 um over the stash's key compare and the roots of the eight
   entry key clock trees (top-route-08: 149 violations from its thirteenth
   pass, ended after 5 h 5 min). On a global route with half of M2 and M3
   taken off the global router over that patch, a trial detailed route of
   the same placement (the tree step's netlist, unrepaired) ended with no
-  violation after 7 passes in 2 h 22 min (top-route-09). The repair
-  hook's incremental routes cannot live with that adjustment: they took
-  nets with a pin in the patch up to 745 um round it (-1,732.7 ps) and the
-  repair stalled (top-grt-09), so only the reroute step's full route uses
-  it now (`flow/siamang_ct/grt_layers.tcl`, `reroute.tcl`), and that step
-  keeps the full route even where the repair's routes time better. The
-  eight key tree roots, all within 8 um, are also spread on a 12 um ring
-  (`flow/siamang_ct/spread_roots.tcl`, top-cts-05): the tree's figures
-  and the global route guides did not move, and whether it helps the
-  router is not yet shown. A full route inside the hook's own session
-  read -392.5 ps (top-grt-06), and a repair after the fresh route stopped
-  with GRT-0183 (top-grt-07). Feeding every column-to-strip net from the
-  column's corners took 3,449 buffers off the partitions and gave -1.5 ps
-  after the tree, but crowded the strip mouths into detours of up to
-  792 um at global route (top-place-08), so it was taken out. The band
-  beside the return fence holds at placement (59.8%,
-  `scripts/column_fill.tcl`), but the column's channel mouth beside the
-  group gates fills to 89.3% after the tree.
-- The top has not been laid out with the stash's retry after a walk limit
-  change and the command and response budgets on their own group clocks
-  (52fd496), so no routed or signed-off top carries them. The trial of
-  top-grt-11 was built against the partition's tree-step views, and its
-  global route reads -352.1 ps of func setup at SS, from the command issue
-  unit's update key to strip 3, whose register is clocked 89.2 ps before
-  the one that launches it and whose two wire repeaters take 254.0 and
-  454.6 ps. Those figures do not stand for the top on the final views,
-  where top-grt-10 read +5.4 ps on the same step. The build against them
-  (`make -C flow top-grt SHARD_VIEWS=build/shard/results/asap7/shard/clock_eco`)
-  takes about 1.5 to 2 hours to global route and 2 h 22 min more to detailed
-  route (top-route-09) before the ECO stage and sign-off.
+  violation after 7 passes in 2 h 22 min (top-route-09), so the reroute
+  step's full route uses that adjustment (`flow/siamang_ct/grt_layers.tcl`,
+  `reroute.tcl`) and is kept for detailed routing even where the repair's
+  routes time better. The repair hook's incremental routes cannot live with
+  it: they took nets with a pin in the patch up to 745 um round it and the
+  repair stalled (top-grt-09).
 - The locked aspect goals divide `width_um` by `height_um`, figures that
   `signoff` does not measure; its `die_width_um` and `die_height_um` give
   1.326 for the held outline, inside the goal.
-- The top's routed database (top-route-07) holds the RTL from before
-  function-08 and must be rebuilt with the new memory arbiter and return
-  grant. The partition was rebuilt on the new RTL (shard-route-07) and
-  closed by its ECO stages (shard-eco-08, `SIGNOFF OPEN` on the locked
-  aspect goal alone), with thin margins (+1.5 ps setup, +2.7 ps hold,
-  319.8 ps slew) and its hold cells at 10.31% of the cell area. The hold
-  recovery step took them to 9.70% (shard-hold-09, `SIGNOFF OPEN` on the
-  locked aspect goal alone), and the views' port arcs moved by up to 5.9
-  ps; the top rebuilt against them stands at global route (above).
+- The partition passes every check of its own sign-off but the locked
+  aspect goal, with thin margins: +1.1 ps setup at SS, +3.1 ps hold at FF
+  and its hold cells at 9.70% of the cell area (shard-hold-10).
 - The insert rate at 85% load misses its target of 99%: measured as the
   share of the inserts offered in an 8,192-cycle window (a lookup every
   cycle, an insert and a delete every 32 cycles, from a table filled to
