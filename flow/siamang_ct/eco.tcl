@@ -16,7 +16,29 @@ proc load_mode {mode} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::spef
   }
+  if {[info exists ::net_pins]} {
+    estimate_edited_nets
+  }
   set ::loaded_mode $mode
+}
+
+# Estimate every net whose pins differ from the routed top's. The SPEF
+# still holds such a net's routed wire to its old loads, so a net that a
+# buffer split would carry the whole routed tree as the load of its first
+# part. In top-eco-07 the slew misses read 13 before the first reload after
+# repair_design and 156 after it.
+proc estimate_edited_nets {} {
+  set count 0
+  foreach net [get_nets *] {
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] in {POWER GROUND}} continue
+    set name [$db_net getName]
+    set pins [lsort [lmap iterm [$db_net getITerms] {$iterm getName}]]
+    if {[dict exists $::net_pins $name] && [dict get $::net_pins $name] eq $pins} continue
+    est::estimate_parasitic_net $net
+    incr count
+  }
+  puts "eco: $count edited nets estimated"
 }
 
 # Print setup and hold of the loaded mode at each corner
