@@ -60,4 +60,22 @@ were update key bits whose buffers detour through the south channel.
 What the change does explain is shift mode, whose one miss was the
 partition pin.
 
-The reroute step kept its full route: func setup -57.6 ps at SS against +5.1 ps on the repair's routes. Its detailed route has not run.
+Reroute
+-------
+
+The reroute step routed the repaired database again in a session of its
+own, with half of M2 and M3 over the stash's key compare, and kept that
+full route for the detailed router::
+
+   reroute: incremental routes, func, slow setup 5.1 hold 15.4, fast setup 182.6 hold -2.4, failing setup 0 hold 1, 45 slew and 0 capacitance violations
+   reroute: full route, shift, slow setup 186.1 hold 12.5, fast setup 424.4 hold -8.1, failing setup 0 hold 13, 428 slew and 1 capacitance violations
+   reroute: full route, func, slow setup -57.6 hold 12.5, fast setup 174.4 hold -8.1, failing setup 28 hold 14, 428 slew and 1 capacitance violations
+   reroute: 428 slew violation lines on 179 nets, 428 counted by the timer
+   reroute: keeping the full route, worst setup -57.6 ps against 5.1 ps on the incremental routes
+
+Of the 179 slew nets, 112 are driven by repeaters (``BUFx16f``, ``BUFx6f``,
+``BUFx12f``) on nets whose boxes are 38 to 252 um on their longer side, and 41 by the
+stash's entry key registers (``SDFHx1`` with five to seven loads over about
+50 um). Why their full routes load them more than the repair's routes did
+was not traced. The ECO stage's ``repair_design`` is meant to take them up
+on the routed database, as it took top-eco-07's from 464 to 14.

@@ -27,7 +27,7 @@ budgets of the command and response links moved to their own group clocks
 shard-hold-10's views stands at global route: top-grt-13 (flow of ef94d76,
 the build that `make` now gives) reads func setup +5.1 ps and shift
 +175.7 ps at SS, hold -2.4 ps at FF on one endpoint and 45 slew pins on
-the repair's routes, and func setup -57.6 ps at SS (see top-grt-13) on the full route that the
+the repair's routes, and func setup -57.6 ps at SS on the full route that the
 detailed router takes. Its detailed route, ECO stage and sign-off have not
 run, so no routed or signed-off top carries the present RTL and
 constraints.
@@ -59,10 +59,10 @@ is an estimate.
 | top RTL proof and equivalence | every register proved | pass on top-place-05's netlist (partition-first chains); 26 compare points rest on 20,000 random cycles | top-route-05 |
 | hold buffers | under 10% of cell area | partition 9.70% (3,313 cells) after the hold recovery step, 10.31% (3,548) before; top 4.67% (3,446 cells, 228 of them the global route's HB delay cells) on top-grt-12's repaired global route; 4.71% (3,392 cells) as routed in top-route-07 by the script before it counted the delay cells | shard-hold-10, shard-eco-08, top-grt-12, top-route-07, hold-share-01 |
 | top setup, func, SS | 0 ps | routed: -115.0 ps, 102 endpoints (stash key compare into the ingress stage 3 handle); present RTL and views, global route: +5.1 ps on the repair's routes, -57.6 ps on the full route | top-route-07, top-grt-13 |
-| top setup, shift, SS | 0 ps | routed: -3.6 ps on 2 endpoints (reset synchronizer to the group 2 gate enable); present RTL and views, global route: +175.7 ps on the repair's routes, see top-grt-13 on the full route; -208.2 ps at `u_shard1/scan_enable` before the enable tree left the partition pins on its root | top-route-07, top-grt-13, top-grt-12 |
+| top setup, shift, SS | 0 ps | routed: -3.6 ps on 2 endpoints (reset synchronizer to the group 2 gate enable); present RTL and views, global route: +175.7 ps on the repair's routes, +186.1 ps on the full route; -208.2 ps at `u_shard1/scan_enable` before the enable tree left the partition pins on its root | top-route-07, top-grt-13, top-grt-12 |
 | top port register skew, clock-pin slew | 42 ps at each corner, 60 ps at TT | pass (clocks check, 22 of 22 items) | top-route-07 |
-| top slew | 320 ps | routed: 464 pins over at SS (worst 570.2 ps, strip 3 update key); present RTL and views, global route: 45 pins over on the repair's routes, see top-grt-13 on the full route | top-route-07, top-grt-13 |
-| top hold | 0 ps | routed: -7.4 ps at FF on 9 endpoints in func and shift (command queue register file inputs); present RTL and views, global route: func -2.4 ps at FF on 1 endpoint (ingress stage 3 stash handle), shift +5.0 ps at FF with `command_*` on `shift_clk0` and `response_*` on `shift_clk2` (the old `shift_clk3` budget read +3,721.0 ps at `command_valid` where the corrected one reads -36.5 ps before repair, top-grt-11); see top-grt-13 on the full route | top-route-07, top-grt-13, top-grt-11 |
+| top slew | 320 ps | routed: 464 pins over at SS (worst 570.2 ps, strip 3 update key); present RTL and views, global route: 45 pins over on the repair's routes, 428 on the full route | top-route-07, top-grt-13 |
+| top hold | 0 ps | routed: -7.4 ps at FF on 9 endpoints in func and shift (command queue register file inputs); present RTL and views, global route: func -2.4 ps at FF on 1 endpoint (ingress stage 3 stash handle), shift +5.0 ps at FF with `command_*` on `shift_clk0` and `response_*` on `shift_clk2` (the old `shift_clk3` budget read +3,721.0 ps at `command_valid` where the corrected one reads -36.5 ps before repair, top-grt-11); on the full route -8.1 ps at FF, 14 endpoints in func and 13 in shift | top-route-07, top-grt-13, top-grt-11 |
 | clock insertion, `clk` | at most 595 ps | 619.5 ps flat at SS with the derate, at the command issue unit's entry 0 check register | top-route-07 |
 | clock skew | at most 100 ps | 87.1 ps flat at SS across both levels (313.7 ps in top-route-03) | top-route-07 |
 | clock insertion, shift clocks | at most 714 ps, skew 100 ps | 598.8 to 618.7 ps, skew 64.4 to 87.1 ps flat at SS (pass) | top-route-07 |
@@ -134,7 +134,7 @@ Open (each stands in `signoff/pending` with its figure and cause):
   hook's own routes it reads func setup +5.1 ps and shift +175.7 ps at SS,
   func hold -2.4 ps at FF on one endpoint and 45 slew pins; the reroute
   step's full route, which the detailed router takes, reads
-  func setup -57.6 ps at SS (see top-grt-13). Its detailed route (`make -C flow top-final`, about
+  func setup -57.6 ps at SS, hold -8.1 ps at FF and 428 slew pins. Its detailed route (`make -C flow top-final`, about
   2 h 22 min at 8 threads in top-route-09), ECO stage and sign-off are
   next. The build before it (top-grt-12) missed shift setup by 208.2 ps
   at `u_shard1/scan_enable`, because the enable tree clustered the
@@ -206,7 +206,7 @@ signed off.
 | `make signoff` | both levels from a clean checkout to GDS (the partition through its ECO stages, the top against its views through its ECO stage), then `signoff run` of each level and the project's scripts (`scripts/signoff_all.sh`) |
 | `TOP_VARIANT=base scripts/signoff_all.sh` | the same checks on the routed top ahead of its ECO stage (`build/siamang_ct/results/asap7/siamang_ct/base`) |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF (one session a corner), netlists, SPEF, SDC, the chain order per shift group and the IR maps of both levels in `build/handoff/`, with a manifest |
-| `make -C flow top-grt` | the top through global routing and its repair in both modes, then a full route of the repaired database in a session of its own (`5_1_reroute.log`; the repair's routes, kept as `5_1_grt_incremental.odb`, stay unless the full route, `5_1_grt_full.odb`, is no worse), to judge congestion, timing and the clock arrivals (`5_1_grt_clock_arrivals.rpt`) before detailed routing |
+| `make -C flow top-grt` | the top through global routing and its repair in both modes, then a full route of the repaired database in a session of its own with half of M2 and M3 over the stash's key compare (`5_1_reroute.log`), which is kept for detailed routing (the repair's routes stay as `5_1_grt_incremental.odb`), to judge congestion, timing and the clock arrivals (`5_1_grt_clock_arrivals.rpt`) before detailed routing |
 | `scripts/probe_sim.sh` | the bench with checkers bound into the RTL: full request queue, round-robin return grant, test-mode reset and scan enable (run by `make signoff`) |
 | `scripts/group_flops.sh` | flops per group clock from synthesis, spread within 5% |
 | `scripts/clock_breakdown.tcl` | the clock's insertion split into port, mux, trunk, gate, branch, partition pin and inside, per mode and corner |
