@@ -719,4 +719,4 @@ every slack here is an estimate. A dash means the stage was not reached.
      - -2.4 at FF func (1), +5.0 shift on the repair's routes; -8.1 at FF (14 func, 13 shift) on the full route
      - 0
      - \-
-     - 52,124 instances; the enable tree leaves the partition pins on its root; 45 slew pins on the repair's routes, 428 on the full route
+     - 52,124 instances; the enable tree leaves the partition pins on its root; 45 slew pins on the repair's routes, 428 on the full route; hold buffers 4.67%

@@ -79,3 +79,18 @@ stash's entry key registers (``SDFHx1`` with five to seven loads over about
 50 um). Why their full routes load them more than the repair's routes did
 was not traced. The ECO stage's ``repair_design`` is meant to take them up
 on the routed database, as it took top-eco-07's from 464 to 14.
+
+Hold buffers
+------------
+
+``scripts/hold_buffers.tcl`` on a copy of the kept ``5_1_grt.odb``, whose
+cells the detailed router does not change, with the partition's
+``clock_eco`` database::
+
+   top    ...   45309     7382.7     3472      344.9   4.67%
+     top hold buffer masters: BUFx2_ASAP7_75t_R 1 HB1xp67_ASAP7_75t_L 43 HB2xp67_ASAP7_75t_L 258 HB4xp67_ASAP7_75t_R 3170
+   shard  ...   16619     2490.5     3313      241.5   9.70%
+   hold_buffers PASS
+
+The 301 ``HB1xp67`` and ``HB2xp67`` cells are the global route's delay
+cells (``hold_delay_grt_<N>``), which the script now counts.

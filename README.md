@@ -57,7 +57,7 @@ is an estimate.
 | partition IR drop, func | at most 0.8% | pass (ir check) | shard-eco-08 |
 | partition DRC, LVS, equivalence, RTL proof, gate-level | clean | pass, 0 router violations | shard-eco-08 |
 | top RTL proof and equivalence | every register proved | pass on top-place-05's netlist (partition-first chains); 26 compare points rest on 20,000 random cycles | top-route-05 |
-| hold buffers | under 10% of cell area | partition 9.70% (3,313 cells) after the hold recovery step, 10.31% (3,548) before; top 4.67% (3,446 cells, 228 of them the global route's HB delay cells) on top-grt-12's repaired global route; 4.71% (3,392 cells) as routed in top-route-07 by the script before it counted the delay cells | shard-hold-10, shard-eco-08, top-grt-12, top-route-07, hold-share-01 |
+| hold buffers | under 10% of cell area | partition 9.70% (3,313 cells) after the hold recovery step, 10.31% (3,548) before; top 4.67% (3,472 cells, 301 of them the global route's HB delay cells) on top-grt-13's netlist, which its detailed route keeps; 4.71% (3,392 cells) as routed in top-route-07 by the script before it counted the delay cells | shard-hold-10, shard-eco-08, top-grt-13, top-route-07, hold-share-01 |
 | top setup, func, SS | 0 ps | routed: -115.0 ps, 102 endpoints (stash key compare into the ingress stage 3 handle); present RTL and views, global route: +5.1 ps on the repair's routes, -57.6 ps on the full route | top-route-07, top-grt-13 |
 | top setup, shift, SS | 0 ps | routed: -3.6 ps on 2 endpoints (reset synchronizer to the group 2 gate enable); present RTL and views, global route: +175.7 ps on the repair's routes, +186.1 ps on the full route; -208.2 ps at `u_shard1/scan_enable` before the enable tree left the partition pins on its root | top-route-07, top-grt-13, top-grt-12 |
 | top port register skew, clock-pin slew | 42 ps at each corner, 60 ps at TT | pass (clocks check, 22 of 22 items) | top-route-07 |
