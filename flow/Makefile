@@ -308,3 +308,10 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_1_fill.odb
 	cp $(addprefix $(TOP_RESULTS)/,1_2_yosys.v 2_floorplan.odb scan_chains.txt) $(TOP_ECO_RESULTS)/
 
 top-eco: $(TOP_ECO_RESULTS)/6_final.gds
+
+# Timing of the routed top in both modes, as the ECO stage reads it before
+# its first edit (6_routed_timing.log)
+.PHONY: top-routed-timing
+top-routed-timing:
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(ROOT)/flow/siamang_ct/eco.tcl RUN_LOG_NAME_STEM=6_routed_timing \
+	  CORNERS='slow fast typ' ECO_SOURCE=$(TOP_RESULTS)/6_final ECO_DRC_REPORT=$(TOP_REPORTS)/5_route_drc.rpt ECO_MEASURE_ONLY=1

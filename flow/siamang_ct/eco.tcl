@@ -152,6 +152,11 @@ set ::mode_sdc [dict create func $::env(REPAIR_SDC) shift $::env(REPAIR_SHIFT_SD
 set ::modes {func shift}
 report_both "as routed" func
 
+# Stop here when only the routed timing is asked for
+if {[env_var_equals ECO_MEASURE_ONLY 1]} {
+  exit
+}
+
 # Repair slew and capacitance in the functional mode. With a margin of 15%,
 # repair_design stopped with RSZ-3006 on a unit clock gate's enable, whose
 # kept gate takes no buffer in front of it.
