@@ -284,8 +284,10 @@ Known limits
   which changed the memory arbiter and the reorder unit's grant, and
   before the stash's retry after a walk limit change and the shift
   budgets of the command and response links on ``shift_clk0`` and
-  ``shift_clk2``. The top on the present RTL has reached global route
-  (top-grt-13) and must be routed and signed off before hand-off.
+  ``shift_clk2``. The top on the present RTL is routed without violation
+  (top-route-10), but misses func setup by 254.6 ps at SS and hold by
+  7.3 ps at FF and has 850 slew pins, and its ECO stage and sign-off must
+  run before hand-off.
 
 Open items
 ----------

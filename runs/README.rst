@@ -720,3 +720,13 @@ every slack here is an estimate. A dash means the stage was not reached.
      - 0
      - \-
      - 52,124 instances; the enable tree leaves the partition pins on its root; 45 slew pins on the repair's routes, 428 on the full route; hold buffers 4.67%
+   * - `top-route-10 <top-route-10.rst>`_
+     - ef94d76
+     - top
+     - detailed route, fill, GDS
+     - -254.6 func (208), +92.0 shift, extracted
+     - not recorded
+     - -7.3 at FF (15, both modes)
+     - \-
+     - 0 router violations after 8 passes (5 h 50 min)
+     - 52,124 instances; 850 slew pins; no ECO and no sign-off yet

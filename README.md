@@ -8,7 +8,7 @@ per cycle at 1.190 GHz in ASAP7. The specification is in `doc/`: the plan
 (`doc/plan.rst`), the interface (`doc/interface.rst`), the review table
 (`doc/design_review.rst`) and the protocol models (`doc/protocol_models.rst`).
 
-![The routed top: partitions, strips, the west column with the clock structure on its east side (run top-route-07)](runs/pictures/top-route-07.png)
+![The routed top on the present RTL: partitions, strips, the west column with the clock structure on its east side (run top-route-10)](runs/pictures/top-route-10.png)
 
 ## Targets and results
 
@@ -20,17 +20,16 @@ on that RTL from an empty build folder and repeated every step of
 shard-hold-09 (shard-hold-10, checkout of 915d5a1). Its sign-off reads
 `SIGNOFF OPEN` on the locked aspect goal alone, whose figure names
 `signoff` does not measure, with every other check passing.
-The routed top figures still come from top-route-07 (RTL of 3922f5b, flow
-of b7f002e), which was built before function-08 and before the shift
-budgets of the command and response links moved to their own group clocks
-(52fd496), so it must be replaced. The top on the present RTL against
-shard-hold-10's views stands at global route: top-grt-13 (flow of ef94d76,
-the build that `make` now gives) reads func setup +5.1 ps and shift
-+175.7 ps at SS, hold -2.4 ps at FF on one endpoint and 45 slew pins on
-the repair's routes, and func setup -57.6 ps at SS on the full route that the
-detailed router takes. Its detailed route, ECO stage and sign-off have not
-run, so no routed or signed-off top carries the present RTL and
-constraints.
+The top on the present RTL and constraints (52fd496) against
+shard-hold-10's views is routed without violation (top-route-10, flow of
+ef94d76, 8 passes in 5 h 50 min). Read with its extracted parasitics
+(`make -C flow top-routed-timing` at 39fd098), it misses func setup by
+254.6 ps at SS on 208 endpoints (update key bits of strips 1 and 3, the
+ingress stage 3 stash handle), hold by 7.3 ps at FF on 15 endpoints, and
+has 850 slew pins, while shift setup holds at +92.0 ps. Its ECO stage and
+its sign-off have not run, so the sign-off figures of the top below (IR
+drop, clocks, DRC, LVS, insertion) still come from top-route-07, which was
+built from an older RTL and constraints.
 Records are in `runs/`, and
 `runs/signoff.csv` holds the partition's recorded figures.
 Timing rests on typical-only macro views with a 10% derate, so every slack
@@ -58,17 +57,17 @@ is an estimate.
 | partition DRC, LVS, equivalence, RTL proof, gate-level | clean | pass, 0 router violations | shard-eco-08 |
 | top RTL proof and equivalence | every register proved | pass on top-place-05's netlist (partition-first chains); 26 compare points rest on 20,000 random cycles | top-route-05 |
 | hold buffers | under 10% of cell area | partition 9.70% (3,313 cells) after the hold recovery step, 10.31% (3,548) before; top 4.67% (3,472 cells, 301 of them the global route's HB delay cells) on top-grt-13's netlist, which its detailed route keeps; 4.71% (3,392 cells) as routed in top-route-07 by the script before it counted the delay cells | shard-hold-10, shard-eco-08, top-grt-13, top-route-07, hold-share-01 |
-| top setup, func, SS | 0 ps | routed: -115.0 ps, 102 endpoints (stash key compare into the ingress stage 3 handle); present RTL and views, global route: +5.1 ps on the repair's routes, -57.6 ps on the full route | top-route-07, top-grt-13 |
-| top setup, shift, SS | 0 ps | routed: -3.6 ps on 2 endpoints (reset synchronizer to the group 2 gate enable); present RTL and views, global route: +175.7 ps on the repair's routes, +186.1 ps on the full route; -208.2 ps at `u_shard1/scan_enable` before the enable tree left the partition pins on its root | top-route-07, top-grt-13, top-grt-12 |
+| top setup, func, SS | 0 ps | -254.6 ps routed and extracted, 208 endpoints (update key bits of strips 1 and 3, ingress stage 3 stash handle), no ECO yet; global route: +5.1 ps on the repair's routes, -57.6 ps on the full route | top-route-10, top-grt-13 |
+| top setup, shift, SS | 0 ps | +92.0 ps routed and extracted; -208.2 ps at `u_shard1/scan_enable` at global route before the enable tree left the partition pins on its root | top-route-10, top-grt-12 |
 | top port register skew, clock-pin slew | 42 ps at each corner, 60 ps at TT | pass (clocks check, 22 of 22 items) | top-route-07 |
-| top slew | 320 ps | routed: 464 pins over at SS (worst 570.2 ps, strip 3 update key); present RTL and views, global route: 45 pins over on the repair's routes, 428 on the full route | top-route-07, top-grt-13 |
-| top hold | 0 ps | routed: -7.4 ps at FF on 9 endpoints in func and shift (command queue register file inputs); present RTL and views, global route: func -2.4 ps at FF on 1 endpoint (ingress stage 3 stash handle), shift +5.0 ps at FF with `command_*` on `shift_clk0` and `response_*` on `shift_clk2` (the old `shift_clk3` budget read +3,721.0 ps at `command_valid` where the corrected one reads -36.5 ps before repair, top-grt-11); on the full route -8.1 ps at FF, 14 endpoints in func and 13 in shift | top-route-07, top-grt-13, top-grt-11 |
+| top slew | 320 ps | 850 pins over at SS routed and extracted (worst 1,002.4 ps), 1 capacitance miss, no ECO yet; 45 pins on the global route's repaired routes | top-route-10, top-grt-13 |
+| top hold | 0 ps | -7.3 ps at FF on 15 endpoints in func and shift, routed and extracted, no ECO yet, with `command_*` on `shift_clk0` and `response_*` on `shift_clk2` in shift (the old `shift_clk3` budget read +3,721.0 ps at `command_valid` where the corrected one reads -36.5 ps before repair, top-grt-11) | top-route-10, top-grt-11 |
 | clock insertion, `clk` | at most 595 ps | 619.5 ps flat at SS with the derate, at the command issue unit's entry 0 check register | top-route-07 |
 | clock skew | at most 100 ps | 87.1 ps flat at SS across both levels (313.7 ps in top-route-03) | top-route-07 |
 | clock insertion, shift clocks | at most 714 ps, skew 100 ps | 598.8 to 618.7 ps, skew 64.4 to 87.1 ps flat at SS (pass) | top-route-07 |
 | top IR drop at peak power | at most 1.6% | routed: 2.05% VDD at a clock repeater in strip 0, 1.84% VSS at the reorder register file (sign-off's ir check at 170.5 mW); present grid rebuilt on that layout: 1.28% VDD, 1.30% VSS, not yet routed | top-route-07, ir-02 |
 | top IR drop in shift | at most 1.6% | 0.99% VDD, 0.76% VSS (project script); present grid on that layout: 0.62% VDD, 0.70% VSS | top-route-07, ir-02 |
-| top DRC, LVS | clean | router: 43 violations, all in one patch at x 100 to 120 um, y 90 to 110 um; lvs: the router's 6 shorts; drc: 2 M5.S.2 markers at the same patch; new RTL, trial route of an unrepaired global route with half of M2 and M3 over the stash: 0 router violations after 7 passes, and sign-off's routing, drc and lvs checks find nothing | top-route-07, top-route-09 |
+| top DRC, LVS | clean | router: 0 violations after 8 passes on the present RTL, no antenna violation; sign-off's drc and lvs have not run on it (top-route-07, older RTL: 43 router violations, 6 shorts, 2 M5.S.2 markers) | top-route-10, top-route-07 |
 | SLVT share | at most 25% of cells | 10.0% of the tile (11,317 of 112,818 cells) | top-route-07 |
 | scan chains | 8 a group, none across groups, partition first | stitched partition first; scan shift simulation passes on all 32 chains (615 to 619 flops in groups 2 and 3), four-state simulation passes | top-route-07 |
 
@@ -101,20 +100,18 @@ and channels, and shift IR drop (top-route-07), the hand-off script
 (`make handoff`) and the integration notes (`doc/integration.rst`).
 
 Open (each stands in `signoff/pending` with its figure and cause):
-- The routed top (top-route-07) misses func setup by 115.0 ps at SS on 102
-  endpoints, hold by 7.4 ps at FF on 9 endpoints in both modes, shift
-  setup by 3.6 ps on 2, and has 464 pins over the slew limit. On the
-  global routes it had read -13.7 ps, -3.3 ps and 9 pins. Its 43 router
-  violations and the 6 shorts that lvs finds all lie in one patch of about
-  20 by 20 um on the column's east side, where the stash's spill keys and
-  the ingress stage 3 handle meet in rows that are too dense, and the
-  worst setup paths run through it. The ECO stage ran on it (top-eco-07)
-  and estimated func setup at -58.9 ps with hold and most slew repaired,
-  but its detailed route of the 1,391 edited nets began like a new route
-  (13,102 violations at half of the first pass) and was stopped, so there
-  is no ECO database. The router keeps the wires of unchanged nets, so the
-  cost comes from the edits in the dense column rows. The patch and the
-  routed timing need a fix at placement.
+- The top on the present RTL is routed without violation (top-route-10)
+  but misses func setup by 254.6 ps at SS on 208 endpoints and hold by
+  7.3 ps at FF on 15, and has 850 slew pins, read with its extracted
+  parasitics. On the global route's full route it had read -57.6 ps, -8.1
+  ps and 428. The worst paths are update key bits of strips 1 and 3,
+  where two repeater nets carry 293.4 ps and 181.0 ps of wire delay, and
+  the ingress stage 3 stash handle. Its ECO stage (`make -C flow top-eco`,
+  whose reloads of the routed SPEF now estimate every edited net) and its
+  sign-off are next. The last ECO stage on a routed top (top-eco-07, on
+  top-route-07) estimated setup at -58.9 ps from -115.0 ps, but its
+  detailed route of 1,391 edited nets began like a new route and was
+  stopped, so a routed ECO of this top may take as long as a route.
 - The functional IR drop of the top at peak power is 2.05% on VDD (at a
   clock repeater in strip 0) and 1.84% on VSS (at the reorder buffer's
   register file) against 1.6%, by sign-off's ir check (top-route-07). Shift
@@ -128,36 +125,18 @@ Open (each stands in `signoff/pending` with its figure and cause):
   the top's registers 15 ps earlier: 614.6 ps estimated at the tree step
   against 635.0 ps for top-route-07's, about 586 ps projected routed, and
   FF skew 99.1 ps estimated (top-cts-04). Not yet routed.
-- The top on the present RTL and constraints has been built against the
-  partition's final views (shard-hold-10) up to its global route and has
-  not been detail-routed (top-grt-13, flow of ef94d76). On the repair
-  hook's own routes it reads func setup +5.1 ps and shift +175.7 ps at SS,
-  func hold -2.4 ps at FF on one endpoint and 45 slew pins; the reroute
-  step's full route, which the detailed router takes, reads
-  func setup -57.6 ps at SS, hold -8.1 ps at FF and 428 slew pins. Its detailed route (`make -C flow top-final`, about
-  2 h 22 min at 8 threads in top-route-09), ECO stage and sign-off are
-  next. The build before it (top-grt-12) missed shift setup by 208.2 ps
-  at `u_shard1/scan_enable`, because the enable tree clustered the
-  partition pins with the top's scan flops and partition 1's pin hung from
-  a leaf whose branch stood in the north strip; the tree now leaves the
-  partition pins on its root. top-grt-12 also missed func setup by 81.0 ps
-  on 8 update key bits of strips 1 and 3, whose buffers run from the column
-  down to the south channel and back before turning north (about 400 um of
+- The update key bits of strips 1 and 3 missed func setup by 81.0 ps at
+  global route in top-grt-12, whose buffers ran from the column down to
+  the south channel and back before turning north (about 400 um of
   detour), and top-grt-11 had the same path at -352.1 ps. The detour comes
   from the global route's repair and the clearing of the partitions after
-  it, and is not fixed.
-  Detailed routes of the earlier builds stalled in one patch at x 70 to 90
-  um, y 80 to 95 um over the stash's key compare and the roots of the eight
-  entry key clock trees (top-route-08: 149 violations from its thirteenth
-  pass, ended after 5 h 5 min). On a global route with half of M2 and M3
-  taken off the global router over that patch, a trial detailed route of
-  the same placement (the tree step's netlist, unrepaired) ended with no
-  violation after 7 passes in 2 h 22 min (top-route-09), so the reroute
+  it, and is not fixed. Whether top-route-10's worst nets take it was not
+  checked. The detailed router clears the stash's key compare only with
+  half of M2 and M3 taken off the global router over it, so the reroute
   step's full route uses that adjustment (`flow/siamang_ct/grt_layers.tcl`,
   `reroute.tcl`) and is kept for detailed routing even where the repair's
-  routes time better. The repair hook's incremental routes cannot live with
-  it: they took nets with a pin in the patch up to 745 um round it and the
-  repair stalled (top-grt-09).
+  routes time better (top-route-08 stalled at 149 violations without it;
+  top-route-09 and top-route-10 ended with none).
 - The locked aspect goals divide `width_um` by `height_um`, figures that
   `signoff` does not measure; its `die_width_um` and `die_height_um` give
   1.326 for the held outline, inside the goal.
@@ -176,9 +155,8 @@ Open (each stands in `signoff/pending` with its figure and cause):
   on every seed (bench-workload); meeting it needs more walker work per
   cycle in the fullest shard, which is a change of the architecture.
 - Release 1.0 waits for a clean top and one clean `make signoff`. From an
-  empty build folder that run holds two detailed routes of the top (4 h 42
-  min in top-route-07, 2 h 22 min in the trial top-route-09 once the
-  stash's patch cleared, and the ECO stage's, which keeps unchanged wires but
+  empty build folder that run holds two detailed routes of the top (5 h 50
+  min in top-route-10, 4 h 42 min in top-route-07, and the ECO stage's, which keeps unchanged wires but
   still takes about 25 minutes a pass over the top and began like a new
   route in top-eco-07), so it does not yet fit in one working day of this
   machine.
