@@ -361,7 +361,23 @@ puts "eco: detailed routing ended with $violations violations after $attempt att
 # Fill the rows again and connect the supplies of new cells
 filler_placement $::env(FILL_CELLS)
 check_placement
+
+# Release every do-not-touch cell while the supplies are connected, since
+# global_connect passes over such a cell (ODB-0383). The clock trunk's
+# inverters, marked at the tree step, came to the routed top of
+# top-route-10 with no supply.
+set untouched {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend untouched $inst
+  }
+}
 global_connect
+foreach inst $untouched {
+  $inst setDoNotTouch 1
+}
+puts "eco: supplies connected, [llength $untouched] do-not-touch cells released for it"
 
 # Write the stage with the routed constraints before extraction, which drops
 # the router's min-area patches from the database
