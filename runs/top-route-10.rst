@@ -70,6 +70,50 @@ The worst slew pins (``report_check_types -max_slew -violators``) are::
    g_strip[0].u_strip.report_key[11]$_DFF_P_/SI  320.0  895.3 -575.3 (VIOLATED)
    g_strip[0].u_strip.report_handle[9]$_DFF_P_/QN  320.0  895.2 -575.2 (VIOLATED)
 
+Sign-off
+--------
+
+``signoff run`` on this database (``build/siamang_ct/results/.../base``,
+the sign-off configuration with its layout paths moved to the base
+variant, as ``TOP_VARIANT=base scripts/signoff_all.sh`` writes it), with
+``-j 8``. The groups that had ended when this record was written::
+
+   PASS  structure, design, crossings, equiv, parasitics, corners, coverage,
+         rtl, clocks, sdc, power, bench, macros, gatesim, size, placement, lock
+   FAIL  grid         6 of 7 items passed, 294 s
+           fail pins: 8 supply pins are on no net of their kind (global_connect ties cells that were added late): clock_trunk_1/VDD, clock_trunk_1/VSS, clock_trunk_0/VDD, clock_trunk_0/VSS, clock_trunk_3/VDD and 3 more
+   FAIL  electrical   1 of 13 items passed, 336 s
+           fail capacitance/func/SS: 1 pins over; worst g_strip[0].u_strip.report_handle[9]$_DFF_P_/QN 68.78 fF (at most 46.08)
+           fail slew/func/SS: 850 pins over; worst _49899_/A 1.002 ns (at most 0.32), g_strip[0].u_strip.report_key[11]$_DFF_P_/SI 0.8953 ns
+   OPEN  slack        41 of 45 items passed, 339 s
+           fail setup/func/SS: -0.25461 ns, update_key_q[81] to g_strip[3].u_strip.shard_update_key[81]; 165 of 16909 endpoints miss, by 7.079 ns in all
+           fail setup/func/TT: -0.095322 ns, the same path; 4 of 16909 endpoints miss
+           fail hold/func/FF: -0.007324 ns, u_ingress.stage1_request[49] to u_ingress.skid_request[50]/SI; 15 of 16909 endpoints miss
+           fail hold/shift/FF: -0.007324 ns, the same path; 15 of 24611 endpoints miss
+   FAIL  lvs          7 of 8 items passed, 774 s
+           fail pending/shorts: nothing fails under the pending row siamang_ct:lvs:shorts: remove the row
+   ERROR ir           0 of 1 items passed, 1006 s
+           error run: the current of clock_trunk_1, clock_trunk_0, clock_trunk_3 and 1 more cannot be counted, since their supply pins are on no supply net
+   FAIL  routing      6 of 7 items passed, 1340 s
+           fail pending/rules/*: nothing fails under the pending row siamang_ct:routing:rules/*: remove the row
+
+Sign-off's setup and hold equal the flow's reading to 0.1 ps. Routing and
+lvs find nothing on the layout; they fail only on the pending rows of
+top-route-07's router violations and shorts, which are now removed. The
+clocks check passes all 22 items on the present RTL.
+
+The four inverters of the clock trunk have no supply. The tree step marks
+them do-not-touch as it places them and connects supplies after, and
+``global_connect`` passes over such cells::
+
+   [WARNING ODB-0383] clock_trunk_0 is marked do not touch and will be skipped in global connections.
+
+They were unconnected from ``4_1_cts_tree.odb`` on. The ECO stage now
+releases every do-not-touch cell while it connects the supplies; on a copy
+of this database that gave the trunk's inverters VDD and VSS. The tree
+step keeps the fault, because a change there would rebuild the top from
+the tree on, and the ECO stage is the flow's last.
+
 Outcome
 -------
 
@@ -78,6 +122,5 @@ setup by 254.6 ps at SS on 208 endpoints and has 850 slew pins, so it is
 not a sign-off candidate as routed. The ECO stage (``make -C flow
 top-eco``), whose ``repair_design`` and sizing work on these extracted
 parasitics and whose reloads now estimate every edited net, is next,
-followed by sign-off. Neither ran in this session, and ``signoff run`` has
-not been run on this database. The hold share of this netlist is 4.67%
-(top-grt-13).
+followed by sign-off of its database. The ECO stage has not run on it.
+The hold share of this netlist is 4.67% (top-grt-13).

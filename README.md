@@ -26,10 +26,14 @@ ef94d76, 8 passes in 5 h 50 min). Read with its extracted parasitics
 (`make -C flow top-routed-timing` at 39fd098), it misses func setup by
 254.6 ps at SS on 208 endpoints (update key bits of strips 1 and 3, the
 ingress stage 3 stash handle), hold by 7.3 ps at FF on 15 endpoints, and
-has 850 slew pins, while shift setup holds at +92.0 ps. Its ECO stage and
-its sign-off have not run, so the sign-off figures of the top below (IR
-drop, clocks, DRC, LVS, insertion) still come from top-route-07, which was
-built from an older RTL and constraints.
+has 850 slew pins, while shift setup holds at +92.0 ps. `signoff run` on
+this routed database agrees on setup and hold, passes the function,
+equivalence, crossings, clocks, sdc, power and gate-level checks, and
+finds no short or routing violation, but its grid check fails because the
+clock trunk's four inverters have no supply, so its ir check cannot run.
+The ECO stage, which now connects them, has not run, so the top's IR drop,
+insertion and flat timing figures below still come from top-route-07,
+which was built from an older RTL and constraints.
 Records are in `runs/`, and
 `runs/signoff.csv` holds the partition's recorded figures.
 Timing rests on typical-only macro views with a 10% derate, so every slack
@@ -59,7 +63,7 @@ is an estimate.
 | hold buffers | under 10% of cell area | partition 9.70% (3,313 cells) after the hold recovery step, 10.31% (3,548) before; top 4.67% (3,472 cells, 301 of them the global route's HB delay cells) on top-grt-13's netlist, which its detailed route keeps; 4.71% (3,392 cells) as routed in top-route-07 by the script before it counted the delay cells | shard-hold-10, shard-eco-08, top-grt-13, top-route-07, hold-share-01 |
 | top setup, func, SS | 0 ps | -254.6 ps routed and extracted, 208 endpoints (update key bits of strips 1 and 3, ingress stage 3 stash handle), no ECO yet; global route: +5.1 ps on the repair's routes, -57.6 ps on the full route | top-route-10, top-grt-13 |
 | top setup, shift, SS | 0 ps | +92.0 ps routed and extracted; -208.2 ps at `u_shard1/scan_enable` at global route before the enable tree left the partition pins on its root | top-route-10, top-grt-12 |
-| top port register skew, clock-pin slew | 42 ps at each corner, 60 ps at TT | pass (clocks check, 22 of 22 items) | top-route-07 |
+| top port register skew, clock-pin slew | 42 ps at each corner, 60 ps at TT | pass (clocks check, 22 of 22 items) | top-route-10 |
 | top slew | 320 ps | 850 pins over at SS routed and extracted (worst 1,002.4 ps), 1 capacitance miss, no ECO yet; 45 pins on the global route's repaired routes | top-route-10, top-grt-13 |
 | top hold | 0 ps | -7.3 ps at FF on 15 endpoints in func and shift, routed and extracted, no ECO yet, with `command_*` on `shift_clk0` and `response_*` on `shift_clk2` in shift (the old `shift_clk3` budget read +3,721.0 ps at `command_valid` where the corrected one reads -36.5 ps before repair, top-grt-11) | top-route-10, top-grt-11 |
 | clock insertion, `clk` | at most 595 ps | 619.5 ps flat at SS with the derate, at the command issue unit's entry 0 check register | top-route-07 |
@@ -67,7 +71,7 @@ is an estimate.
 | clock insertion, shift clocks | at most 714 ps, skew 100 ps | 598.8 to 618.7 ps, skew 64.4 to 87.1 ps flat at SS (pass) | top-route-07 |
 | top IR drop at peak power | at most 1.6% | routed: 2.05% VDD at a clock repeater in strip 0, 1.84% VSS at the reorder register file (sign-off's ir check at 170.5 mW); present grid rebuilt on that layout: 1.28% VDD, 1.30% VSS, not yet routed | top-route-07, ir-02 |
 | top IR drop in shift | at most 1.6% | 0.99% VDD, 0.76% VSS (project script); present grid on that layout: 0.62% VDD, 0.70% VSS | top-route-07, ir-02 |
-| top DRC, LVS | clean | router: 0 violations after 8 passes on the present RTL, no antenna violation; sign-off's drc and lvs have not run on it (top-route-07, older RTL: 43 router violations, 6 shorts, 2 M5.S.2 markers) | top-route-10, top-route-07 |
+| top DRC, LVS | clean | router: 0 violations after 8 passes, no antenna violation; sign-off's routing and lvs find nothing on it; its drc check had not ended when the run was recorded | top-route-10 |
 | SLVT share | at most 25% of cells | 10.0% of the tile (11,317 of 112,818 cells) | top-route-07 |
 | scan chains | 8 a group, none across groups, partition first | stitched partition first; scan shift simulation passes on all 32 chains (615 to 619 flops in groups 2 and 3), four-state simulation passes | top-route-07 |
 
