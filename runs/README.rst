@@ -728,5 +728,5 @@ every slack here is an estimate. A dash means the stage was not reached.
      - not recorded
      - -7.3 at FF (15, both modes)
      - \-
-     - 0 router violations after 8 passes (5 h 50 min)
-     - 52,124 instances; 850 slew pins; no ECO and no sign-off yet
+     - 0 router violations after 8 passes (5 h 50 min); sign-off drc, lvs and routing clean
+     - 52,124 instances; 850 slew pins; sign-off as routed: SIGNOFF FAIL (grid and ir on the clock trunk's supply, slew, slack, record); no ECO yet

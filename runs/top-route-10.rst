@@ -76,7 +76,7 @@ Sign-off
 ``signoff run`` on this database (``build/siamang_ct/results/.../base``,
 the sign-off configuration with its layout paths moved to the base
 variant, as ``TOP_VARIANT=base scripts/signoff_all.sh`` writes it), with
-``-j 8``. The groups that had ended when this record was written::
+``-j 8``, in 59 min::
 
    PASS  structure, design, crossings, equiv, parasitics, corners, coverage,
          rtl, clocks, sdc, power, bench, macros, gatesim, size, placement, lock
@@ -96,10 +96,17 @@ variant, as ``TOP_VARIANT=base scripts/signoff_all.sh`` writes it), with
            error run: the current of clock_trunk_1, clock_trunk_0, clock_trunk_3 and 1 more cannot be counted, since their supply pins are on no supply net
    FAIL  routing      6 of 7 items passed, 1340 s
            fail pending/rules/*: nothing fails under the pending row siamang_ct:routing:rules/*: remove the row
+   FAIL  drc          3 of 4 items passed, 3529 s
+           fail pending/rule/M5.S.2: nothing fails under the pending row siamang_ct:drc:rule/M5.S.2: remove the row
+   PASS  mutants      2 of 2 items passed, 2751 s
+   FAIL  record       10 of 31 items passed
+   SIGNOFF FAIL siamang_ct (not signed off): 20 passed; failed: grid, routing, ir, drc, lvs, electrical, record; open: slack, levels, goals; not applicable: frozen, antenna, rebuilt, faults
 
-Sign-off's setup and hold equal the flow's reading to 0.1 ps. Routing and
-lvs find nothing on the layout; they fail only on the pending rows of
-top-route-07's router violations and shorts, which are now removed. The
+Sign-off's setup and hold equal the flow's reading to 0.1 ps. Routing,
+drc and lvs find nothing on the layout; they fail only on the pending rows
+of top-route-07's router violations, shorts and M5 spacing markers, which
+are now removed. The record check fails because the top's figures in
+``runs/signoff.csv`` predate the present RTL and bench. The
 clocks check passes all 22 items on the present RTL.
 
 The four inverters of the clock trunk have no supply. The tree step marks

@@ -29,7 +29,7 @@ ingress stage 3 stash handle), hold by 7.3 ps at FF on 15 endpoints, and
 has 850 slew pins, while shift setup holds at +92.0 ps. `signoff run` on
 this routed database agrees on setup and hold, passes the function,
 equivalence, crossings, clocks, sdc, power and gate-level checks, and
-finds no short or routing violation, but its grid check fails because the
+finds no drc, short or routing violation, but its grid check fails because the
 clock trunk's four inverters have no supply, so its ir check cannot run.
 The ECO stage, which now connects them, has not run, so the top's IR drop,
 insertion and flat timing figures below still come from top-route-07,
@@ -71,7 +71,7 @@ is an estimate.
 | clock insertion, shift clocks | at most 714 ps, skew 100 ps | 598.8 to 618.7 ps, skew 64.4 to 87.1 ps flat at SS (pass) | top-route-07 |
 | top IR drop at peak power | at most 1.6% | routed: 2.05% VDD at a clock repeater in strip 0, 1.84% VSS at the reorder register file (sign-off's ir check at 170.5 mW); present grid rebuilt on that layout: 1.28% VDD, 1.30% VSS, not yet routed | top-route-07, ir-02 |
 | top IR drop in shift | at most 1.6% | 0.99% VDD, 0.76% VSS (project script); present grid on that layout: 0.62% VDD, 0.70% VSS | top-route-07, ir-02 |
-| top DRC, LVS | clean | router: 0 violations after 8 passes, no antenna violation; sign-off's routing and lvs find nothing on it; its drc check had not ended when the run was recorded | top-route-10 |
+| top DRC, LVS | clean | router: 0 violations after 8 passes, no antenna violation; sign-off's routing, drc and lvs find nothing on it | top-route-10 |
 | SLVT share | at most 25% of cells | 10.0% of the tile (11,317 of 112,818 cells) | top-route-07 |
 | scan chains | 8 a group, none across groups, partition first | stitched partition first; scan shift simulation passes on all 32 chains (615 to 619 flops in groups 2 and 3), four-state simulation passes | top-route-07 |
 
