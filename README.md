@@ -110,9 +110,12 @@ Open (each stands in `signoff/pending` with its figure and cause):
   parasitics. On the global route's full route it had read -57.6 ps, -8.1
   ps and 428. The worst paths are update key bits of strips 1 and 3,
   where two repeater nets carry 293.4 ps and 181.0 ps of wire delay, and
-  the ingress stage 3 stash handle. Its ECO stage (`make -C flow top-eco`,
-  whose reloads of the routed SPEF now estimate every edited net) and its
-  sign-off are next. The last ECO stage on a routed top (top-eco-07, on
+  the ingress stage 3 stash handle. Its sign-off as routed fails on these
+  and on the clock trunk's four inverters, which have no supply, so the
+  grid check fails and the ir check cannot run. Its ECO stage (`make -C
+  flow top-eco`, whose reloads of the routed SPEF now estimate every edited
+  net and which now connects the trunk) and the sign-off of the ECO
+  database are next. The last ECO stage on a routed top (top-eco-07, on
   top-route-07) estimated setup at -58.9 ps from -115.0 ps, but its
   detailed route of 1,391 edited nets began like a new route and was
   stopped, so a routed ECO of this top may take as long as a route.
