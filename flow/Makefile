@@ -286,7 +286,7 @@ top-early:
 
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/siamang_ct/eco
 TOP_ECO_ORFS = $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) FLOW_VARIANT=eco
-TOP_ECO_INPUTS = $(addprefix $(TOP_RESULTS)/6_final.,odb spef sdc) $(ROOT)/flow/siamang_ct/eco.tcl $(ROOT)/flow/siamang_ct/hold_delay_cells.tcl \
+TOP_ECO_INPUTS = $(addprefix $(TOP_RESULTS)/6_final.,odb spef sdc) $(ROOT)/flow/siamang_ct/eco.tcl $(ROOT)/flow/siamang_ct/hold_delay_cells.tcl $(ROOT)/flow/siamang_ct/broadcast_trees.tcl \
   $(ROOT)/flow/siamang_ct/decongest.tcl $(TOP_REPORTS)/5_route_drc.rpt \
   $(TOP_WORK)/inputs/constraints/siamang_ct_func.sdc $(TOP_WORK)/inputs/constraints/siamang_ct_shift.sdc
 TOP_ECO_STAMP = $(TOP_ECO_RESULTS)/eco_inputs.sha256

@@ -157,6 +157,13 @@ if {[env_var_equals ECO_MEASURE_ONLY 1]} {
   exit
 }
 
+# Give each row of strips its own repeater chain on the command issue
+# unit's broadcast nets, whose old trees crossed the die twice
+source [file join [file dirname [info script]] broadcast_trees.tcl]
+rebuild_broadcast_trees BUFx12f_ASAP7_75t_L 100
+load_mode func
+report_state "after the broadcast trees"
+
 # Repair slew and capacitance in the functional mode. With a margin of 15%,
 # repair_design stopped with RSZ-3006 on a unit clock gate's enable, whose
 # kept gate takes no buffer in front of it.
