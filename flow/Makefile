@@ -281,12 +281,13 @@ top-early:
 	cd $(ROOT) && signoff run signoff/siamang_ct.toml --early $$($(MAKE) -s -C $(ROOT)/flow top-early-input) \
 	  --out build/signoff/siamang_ct.early
 
-# ECO on the routed top as the variant eco, then its final report and GDS
+# ECO on the routed top as the variant eco, threshold swaps on its
+# extracted timing, then its final report and GDS
 .PHONY: top-eco
 
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/siamang_ct/eco
 TOP_ECO_ORFS = $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) FLOW_VARIANT=eco
-TOP_ECO_INPUTS = $(addprefix $(TOP_RESULTS)/6_final.,odb spef sdc) $(ROOT)/flow/siamang_ct/eco.tcl $(ROOT)/flow/siamang_ct/hold_delay_cells.tcl $(ROOT)/flow/siamang_ct/broadcast_trees.tcl \
+TOP_ECO_INPUTS = $(addprefix $(TOP_RESULTS)/6_final.,odb spef sdc) $(ROOT)/flow/siamang_ct/eco.tcl $(ROOT)/flow/siamang_ct/hold_delay_cells.tcl $(ROOT)/flow/siamang_ct/broadcast_trees.tcl $(ROOT)/flow/siamang_ct/eco_swaps.tcl \
   $(ROOT)/flow/siamang_ct/decongest.tcl $(TOP_REPORTS)/5_route_drc.rpt \
   $(TOP_WORK)/inputs/constraints/siamang_ct_func.sdc $(TOP_WORK)/inputs/constraints/siamang_ct_shift.sdc
 TOP_ECO_STAMP = $(TOP_ECO_RESULTS)/eco_inputs.sha256
@@ -300,6 +301,8 @@ endif
 $(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_ECO_STAMP)
 	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/siamang_ct/eco.tcl RUN_LOG_NAME_STEM=6_1_eco \
 	  CORNERS='slow fast typ' ECO_SOURCE=$(TOP_RESULTS)/6_final ECO_DRC_REPORT=$(TOP_REPORTS)/5_route_drc.rpt
+	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/siamang_ct/eco_swaps.tcl RUN_LOG_NAME_STEM=6_1_swaps \
+	  CORNERS='slow fast typ'
 
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_1_fill.odb
 	$(TOP_ECO_ORFS) SKIP_REPORT_METRICS=1 do-6_report
