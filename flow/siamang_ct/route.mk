@@ -13,6 +13,9 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
   -resistance_aware -critical_nets_percentage 10
 
+# Rebuild the update bus repeater trees that cross the die
+export PRE_GLOBAL_ROUTE_TCL = $(INPUTS)/flow/siamang_ct/pre_global_route.tcl
+
 # Repair both modes on the global routes, then report the register clock
 # arrivals there
 export POST_GLOBAL_ROUTE_TCL = $(INPUTS)/flow/siamang_ct/global_route_hook.tcl
@@ -26,4 +29,5 @@ export DETAILED_ROUTE_END_ITERATION = 20
 # Rerun global routing when these settings change
 $(TOP_RESULTS)/5_1_grt.odb: $(INPUTS)/flow/siamang_ct/route.mk $(INPUTS)/flow/siamang_ct/global_route_hook.tcl \
   $(INPUTS)/flow/siamang_ct/clock_arrivals.tcl $(INPUTS)/flow/siamang_ct/global_route_repair.tcl \
-  $(INPUTS)/flow/siamang_ct/hold_delay_cells.tcl
+  $(INPUTS)/flow/siamang_ct/hold_delay_cells.tcl $(INPUTS)/flow/siamang_ct/pre_global_route.tcl \
+  $(INPUTS)/flow/siamang_ct/broadcast_trees.tcl $(INPUTS)/flow/siamang_ct/clear_channels.tcl
