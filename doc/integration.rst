@@ -286,8 +286,10 @@ Known limits
   budgets of the command and response links on ``shift_clk0`` and
   ``shift_clk2``. The top on the present RTL is routed without violation
   (top-route-10), but misses func setup by 254.6 ps at SS and hold by
-  7.3 ps at FF and has 850 slew pins, and its ECO stage and sign-off must
-  run before hand-off.
+  7.3 ps at FF and has 850 slew pins. Its ECO stage was stopped in
+  detailed routing (top-eco-10), and the update bus repeater trees behind
+  the setup miss are now rebuilt ahead of global routing, so a new detailed
+  route of the top and its sign-off must run before hand-off.
 
 Open items
 ----------

@@ -454,6 +454,12 @@ column. The channels carry wires only. No partition pin faces them, so soft
 blockages cover them, and any cell that placement or repair leaves over a
 partition or in a channel is moved to the nearest edge of the column or a
 strip, because global routing finds no track across a partition.
+The command issue unit drives each update bus bit to the strips of both
+rows from one register. Its repeaters form one chain a row, which runs
+along the row when the register is in that row's strip, and else down or
+up the column and then along the strip. The flow rebuilds a tree in this
+form before global routing wherever placement's repair left one that
+serves a row from the other row's strip.
 
 Strip crossing
 ~~~~~~~~~~~~~~

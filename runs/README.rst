@@ -730,3 +730,23 @@ every slack here is an estimate. A dash means the stage was not reached.
      - \-
      - 0 router violations after 8 passes (5 h 50 min); sign-off drc, lvs and routing clean
      - 52,124 instances; 850 slew pins; sign-off as routed: SIGNOFF FAIL (grid and ir on the clock trunk's supply, slew, slack, record); no ECO yet
+   * - `top-eco-10 <top-eco-10.rst>`_
+     - 76ac653
+     - top
+     - ECO repair; detailed route stopped at half of its first pass
+     - -254.6 as routed; -66.4 func (49) after the broadcast chains and repair, estimated
+     - not recorded
+     - +5.0 at FF func, +5.2 shift, estimated
+     - \-
+     - 17,617 at half of the first pass (34 min)
+     - 739 repeaters out, 1,273 cells in; 58 slew pins estimated; no database
+   * - `top-grt-14 <top-grt-14.rst>`_
+     - bc3dd27
+     - top
+     - global route and repair; full reroute stopped on overflow
+     - +5.1 func, +181.0 shift on the repair's routes
+     - not recorded
+     - -2.5 at FF func (1), +5.1 shift
+     - 0 on the repair's routes; 2 gcells on the full route (GRT-0116)
+     - \-
+     - 52,117 instances; 85 broadcast trees rebuilt (433 repeaters out, 598 in); 13 slew pins

@@ -31,8 +31,17 @@ this routed database agrees on setup and hold, passes the function,
 equivalence, crossings, clocks, sdc, power and gate-level checks, and
 finds no drc, short or routing violation, but its grid check fails because the
 clock trunk's four inverters have no supply, so its ir check cannot run.
-The ECO stage, which now connects them, has not run, so the top's IR drop,
-insertion and flat timing figures below still come from top-route-07,
+The worst setup paths come from the update bus repeater trees, which
+served the south strips first and turned north from the south channel
+(352 um of routed wire on one net). The ECO stage on this database
+(top-eco-10), with a step that gives each strip row its own repeater
+chain, read -66.4 ps after its repair with the edited nets estimated, but
+its detailed route ran like a new one and was stopped, so there is no ECO
+database. The rebuild of those trees now runs ahead of global routing,
+and the top's global route with it (top-grt-14) repairs to +5.1 ps with
+13 slew pins, but its full route overflows in two gcells of the west
+column, so it has not been detail-routed. The top's IR
+drop, insertion and flat timing figures below still come from top-route-07,
 which was built from an older RTL and constraints.
 Records are in `runs/`, and
 `runs/signoff.csv` holds the partition's recorded figures.
@@ -61,11 +70,11 @@ is an estimate.
 | partition DRC, LVS, equivalence, RTL proof, gate-level | clean | pass, 0 router violations | shard-eco-08 |
 | top RTL proof and equivalence | every register proved | pass on top-place-05's netlist (partition-first chains); 26 compare points rest on 20,000 random cycles | top-route-05 |
 | hold buffers | under 10% of cell area | partition 9.70% (3,313 cells) after the hold recovery step, 10.31% (3,548) before; top 4.67% (3,472 cells, 301 of them the global route's HB delay cells) on top-grt-13's netlist, which its detailed route keeps; 4.71% (3,392 cells) as routed in top-route-07 by the script before it counted the delay cells | shard-hold-10, shard-eco-08, top-grt-13, top-route-07, hold-share-01 |
-| top setup, func, SS | 0 ps | -254.6 ps routed and extracted, 208 endpoints (update key bits of strips 1 and 3, ingress stage 3 stash handle), no ECO yet; global route: +5.1 ps on the repair's routes, -57.6 ps on the full route | top-route-10, top-grt-13 |
+| top setup, func, SS | 0 ps | -254.6 ps routed and extracted, 208 endpoints (update key bits of strips 1 and 3 through repeater trees that turn north from the south channel, ingress stage 3 stash handle); -66.4 ps on 49 after the ECO stage's repair, estimated, not routed; global route with the trees rebuilt: +5.1 ps on the repair's routes, full route stopped on 2 overflowing gcells | top-route-10, top-eco-10, top-grt-14 |
 | top setup, shift, SS | 0 ps | +92.0 ps routed and extracted; -208.2 ps at `u_shard1/scan_enable` at global route before the enable tree left the partition pins on its root | top-route-10, top-grt-12 |
 | top port register skew, clock-pin slew | 42 ps at each corner, 60 ps at TT | pass (clocks check, 22 of 22 items) | top-route-10 |
-| top slew | 320 ps | 850 pins over at SS routed and extracted (worst 1,002.4 ps), 1 capacitance miss, no ECO yet; 45 pins on the global route's repaired routes | top-route-10, top-grt-13 |
-| top hold | 0 ps | -7.3 ps at FF on 15 endpoints in func and shift, routed and extracted, no ECO yet, with `command_*` on `shift_clk0` and `response_*` on `shift_clk2` in shift (the old `shift_clk3` budget read +3,721.0 ps at `command_valid` where the corrected one reads -36.5 ps before repair, top-grt-11) | top-route-10, top-grt-11 |
+| top slew | 320 ps | 850 pins over at SS routed and extracted (worst 1,002.4 ps), 1 capacitance miss; 58 pins and no capacitance miss after the ECO stage's repair_design, estimated, not routed | top-route-10, top-eco-10 |
+| top hold | 0 ps | -7.3 ps at FF on 15 endpoints in func and shift, routed and extracted; +5.0 ps func and +5.2 ps shift after the ECO stage's delay cells, estimated, not routed; with `command_*` on `shift_clk0` and `response_*` on `shift_clk2` in shift (the old `shift_clk3` budget read +3,721.0 ps at `command_valid` where the corrected one reads -36.5 ps before repair, top-grt-11) | top-route-10, top-grt-11 |
 | clock insertion, `clk` | at most 595 ps | 619.5 ps flat at SS with the derate, at the command issue unit's entry 0 check register | top-route-07 |
 | clock skew | at most 100 ps | 87.1 ps flat at SS across both levels (313.7 ps in top-route-03) | top-route-07 |
 | clock insertion, shift clocks | at most 714 ps, skew 100 ps | 598.8 to 618.7 ps, skew 64.4 to 87.1 ps flat at SS (pass) | top-route-07 |
@@ -107,18 +116,25 @@ Open (each stands in `signoff/pending` with its figure and cause):
 - The top on the present RTL is routed without violation (top-route-10)
   but misses func setup by 254.6 ps at SS on 208 endpoints and hold by
   7.3 ps at FF on 15, and has 850 slew pins, read with its extracted
-  parasitics. On the global route's full route it had read -57.6 ps, -8.1
-  ps and 428. The worst paths are update key bits of strips 1 and 3,
-  where two repeater nets carry 293.4 ps and 181.0 ps of wire delay, and
-  the ingress stage 3 stash handle. Its sign-off as routed fails on these
-  and on the clock trunk's four inverters, which have no supply, so the
-  grid check fails and the ir check cannot run. Its ECO stage (`make -C
-  flow top-eco`, whose reloads of the routed SPEF now estimate every edited
-  net and which now connects the trunk) and the sign-off of the ECO
-  database are next. The last ECO stage on a routed top (top-eco-07, on
-  top-route-07) estimated setup at -58.9 ps from -115.0 ps, but its
-  detailed route of 1,391 edited nets began like a new route and was
-  stopped, so a routed ECO of this top may take as long as a route.
+  parasitics. Its sign-off as routed fails on these and on the clock
+  trunk's four inverters, which have no supply, so the grid check fails
+  and the ir check cannot run (the ECO stage now connects them). The worst
+  paths are update key bits of strips 1 and 3: each update bus bit leaves
+  one register for the four strips, and its repeaters formed one chain
+  that served the south strips first and turned north from the south
+  channel. The ECO stage on it (top-eco-10), with a step that takes out
+  the repeaters of every such tree and gives each row its own chain, read
+  -66.4 ps on 49 endpoints after its repair (estimated), but its detailed
+  route of 1,959 stripped nets ran like a new route and was stopped at half
+  of its first pass. A routed ECO of this top costs about as long as a
+  route, so the rebuild now runs before global routing, and only on the
+  trees that take a detour. The top's global route with it (top-grt-14)
+  repairs to +5.1 ps func and +181.0 ps shift at SS with 13 slew pins on
+  its incremental routes, but the full route that detailed routing starts
+  from overflows by one track in two gcells of the west column beside the
+  return buffers, where the chains' column legs add demand, so no detailed
+  route has run on it. The stash handle paths of ingress stage 3 are the other
+  worst paths.
 - The functional IR drop of the top at peak power is 2.05% on VDD (at a
   clock repeater in strip 0) and 1.84% on VSS (at the reorder buffer's
   register file) against 1.6%, by sign-off's ir check (top-route-07). Shift
@@ -132,15 +148,9 @@ Open (each stands in `signoff/pending` with its figure and cause):
   the top's registers 15 ps earlier: 614.6 ps estimated at the tree step
   against 635.0 ps for top-route-07's, about 586 ps projected routed, and
   FF skew 99.1 ps estimated (top-cts-04). Not yet routed.
-- The update key bits of strips 1 and 3 missed func setup by 81.0 ps at
-  global route in top-grt-12, whose buffers ran from the column down to
-  the south channel and back before turning north (about 400 um of
-  detour), and top-grt-11 had the same path at -352.1 ps. The detour comes
-  from the global route's repair and the clearing of the partitions after
-  it, and is not fixed. Whether top-route-10's worst nets take it was not
-  checked. The detailed router clears the stash's key compare only with
-  half of M2 and M3 taken off the global router over it, so the reroute
-  step's full route uses that adjustment (`flow/siamang_ct/grt_layers.tcl`,
+- The detailed router clears the stash's key compare only with half of M2
+  and M3 taken off the global router over it, so the reroute step's full
+  route uses that adjustment (`flow/siamang_ct/grt_layers.tcl`,
   `reroute.tcl`) and is kept for detailed routing even where the repair's
   routes time better (top-route-08 stalled at 149 violations without it;
   top-route-09 and top-route-10 ended with none).
@@ -186,12 +196,12 @@ signed off.
 | `make -C flow shard-final`, `top-final` | a level through routing, fill and GDS |
 | `make -C flow shard-eco` | the partition's routed data ECO as the flow variant `eco` |
 | `make -C flow shard-clock-eco-abstract` | the data ECO, then the clock ECO (threshold swaps for the port register skew) as the variant `clock_eco`, its GDS and views; `SHARD_CLOCK_ECO_SOURCE=base` skips the data ECO |
-| `make -C flow top-eco` | the top's routed ECO as the flow variant `eco`, its final report and GDS |
+| `make -C flow top-eco` | the top's routed ECO as the flow variant `eco` (broadcast trees where they detour, slew, setup and hold repair, detailed route, then threshold swaps on the extracted timing), its final report and GDS |
 | `make pictures` | layout pictures for `runs/` |
 | `make signoff` | both levels from a clean checkout to GDS (the partition through its ECO stages, the top against its views through its ECO stage), then `signoff run` of each level and the project's scripts (`scripts/signoff_all.sh`) |
 | `TOP_VARIANT=base scripts/signoff_all.sh` | the same checks on the routed top ahead of its ECO stage (`build/siamang_ct/results/asap7/siamang_ct/base`) |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF (one session a corner), netlists, SPEF, SDC, the chain order per shift group and the IR maps of both levels in `build/handoff/`, with a manifest |
-| `make -C flow top-grt` | the top through global routing and its repair in both modes, then a full route of the repaired database in a session of its own with half of M2 and M3 over the stash's key compare (`5_1_reroute.log`), which is kept for detailed routing (the repair's routes stay as `5_1_grt_incremental.odb`), to judge congestion, timing and the clock arrivals (`5_1_grt_clock_arrivals.rpt`) before detailed routing |
+| `make -C flow top-grt` | the top through global routing, with the update bus repeater trees rebuilt one chain a strip row ahead of it (`flow/siamang_ct/pre_global_route.tcl`), and its repair in both modes, then a full route of the repaired database in a session of its own with half of M2 and M3 over the stash's key compare (`5_1_reroute.log`), which is kept for detailed routing (the repair's routes stay as `5_1_grt_incremental.odb`), to judge congestion, timing and the clock arrivals (`5_1_grt_clock_arrivals.rpt`) before detailed routing |
 | `scripts/probe_sim.sh` | the bench with checkers bound into the RTL: full request queue, round-robin return grant, test-mode reset and scan enable (run by `make signoff`) |
 | `scripts/group_flops.sh` | flops per group clock from synthesis, spread within 5% |
 | `scripts/clock_breakdown.tcl` | the clock's insertion split into port, mux, trunk, gate, branch, partition pin and inside, per mode and corner |
